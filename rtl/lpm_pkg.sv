@@ -1,0 +1,38 @@
+// Sizes of the lookup engine
+package lpm_pkg;
+
+  // Bucket row
+  localparam int ENTRIES = 30;
+  localparam int SLICES = ENTRIES / 3;
+  localparam int MACROS = 2 * SLICES;
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int ROW_BITS = 64 * MACROS;
+  /* verilator lint_on UNUSEDPARAM */
+  localparam int ROW_WORDS = 2 * MACROS;
+
+  // Root table and its encoder groups
+  localparam int ROOT_ENTRIES = 128;
+  localparam int ROOT_GROUPS = 8;
+  localparam int GROUP_ENTRIES = ROOT_ENTRIES / ROOT_GROUPS;
+
+  // Reduction columns
+  localparam int COLUMNS = (SLICES > 10) ? 3 : 2;
+  localparam int COLUMN_SLICES = (SLICES + COLUMNS - 1) / COLUMNS;
+
+  // Default next hop and its valid bit, in the spare bits of the low slices
+  localparam int DEFAULT_BITS = 13;
+
+  // Number of default bits held by a slice
+  function automatic int spare_bits(int slice);
+    int remaining;
+    remaining = DEFAULT_BITS - 2 * slice;
+    if (remaining > 2) begin
+      remaining = 2;
+    end
+    if (remaining < 0) begin
+      remaining = 0;
+    end
+    return remaining;
+  endfunction
+
+endpackage
