@@ -1,0 +1,141 @@
+=========================
+Leveret-LPM design review
+=========================
+
+The plan was reviewed against the requirements before design work started,
+and each fault was shown on a concrete case. A second review of the fixed plan
+found three more (S1 to S3). Each finding below was fixed in the plan, and the
+last column names the testbench run (``+test=NAME`` of tb/leveret_tb.sv), the
+layout check or the sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the lowest root index winning and the index used as the row, a
+       new /16 pivot under a /8 pivot at index 0 needed an index below 0. The
+       split took four writes, and three even with a free lower index, since
+       root writes took separate slots.
+     - serious
+     - Each root entry carries a pivot length and the longest matching pivot
+       wins, so any free index serves. A row-and-root commit writes a bucket
+       and its pivot in one slot. An insert is one commit, a split two.
+     - ``+test=updates`` checks the lookups between the writes and counts one
+       hold cycle per commit
+   * - R2
+     - After a single lookup, a stage 11 gated by the stage 10 valid kept the
+       old tag and next hop while ``res_valid`` was low. Gating the valid bits
+       as well would repeat or drop results.
+     - serious
+     - The valid chain is ungated, each data station is gated by the valid of
+       the stage feeding it, and the stage 11 flops load zeros when stage 10
+       is empty.
+     - all runs check the result fields in each cycle with ``res_valid``
+       low, in particular ``+test=idle``, ``+test=slots`` and
+       ``+test=core_reset``
+   * - R3
+     - A root write timed as the slot passed stage 2 took effect from cycle
+       s+3. The lookup from s+1 matched in s+2 against the old entry, and a
+       row-and-root commit mixed the old root with the new row.
+     - serious
+     - The root entry loads at the end of s+1 and the row is written in s+4,
+       so s-1 sees the old table and s+1 the new.
+     - ``+test=slots``, lookups to the written entry just before and after
+       each slot
+   * - R4
+     - A core reset cleared a raised acknowledge after one cycle. The ring had
+       already released the staging, and the core wrote the row again from
+       staging that software was refilling.
+     - serious
+     - The request synchronizer and the acknowledge ignore the core reset.
+       Staging is released only after the acknowledge falls, and an unfinished
+       commit is redone once after the reset.
+     - ``+test=core_reset`` pulses the reset in each cycle around a write and
+       its acknowledge, then refills staging at once
+   * - R5
+     - A ring reset one edge after the core took a row commit to index 37
+       cleared the command, and the write went to row 0 or root entry 0.
+     - serious
+     - The command's type and index have no reset and are held with the
+       staging. The node reads busy until the acknowledge falls.
+     - ``+test=ring_reset`` resets the ring just after each kind of commit
+       starts and checks index and data
+   * - R6
+     - The root valid bits sat behind the per-entry write clock gates, which
+       stay closed in reset, so they stayed unknown and the first lookup could
+       hit a stale entry.
+     - serious
+     - The 128 valid bits are on the ungated clock and are cleared by the core
+       reset.
+     - ``checks/reset_xcheck``, and ``+test=core_reset`` checks that
+       lookups miss until the root is written
+   * - R7
+     - A 14 um slice channel gave 216 um\ :sup:`2` of rows for about 307 flops
+       and their logic, 66 to 75% full before repair, while the east band held
+       a third of the core for about 100 flops.
+     - serious
+     - The channel is 22 um wide (about 45% before repair) and the east band
+       narrows to about 60 um.
+     - ``checks/placement_check.py``, density of each slice channel
+   * - R8
+     - The budgets took 60 ps of flop overhead, but SDFHx1 at SS has 100 to
+       118 ps clock to QN and 20 to 36 ps setup, so each stage was about
+       90 ps short.
+     - minor
+     - Budgets recomputed: about 670 ps a stage, with the port budgets
+       derived the same way.
+     - signoff ``slack`` at SS
+   * - R9
+     - The row index reaches a stage 4 copy in each slice channel, more than
+       100 um from the encoders and off the middle line, which the bus plan
+       did not cover and M6 alone cannot reach.
+     - minor
+     - A separate bus plan row, cycle 3 to 4, M6 then M7 into the channels.
+     - ``checks/placement_check.py`` and ``checks/bus_slack.py``
+   * - R10
+     - The default next hop was not registered after stage 6. Only the 19-bit
+       slice winners travelled on, so the default was lost.
+     - minor
+     - The 13 default bits ride with the winners from stage 7 to stage 10.
+     - ``+test=select`` and ``+test=cases``, root hits with no matching entry
+       and the default valid or not
+   * - R11
+     - The macros' supplies are horizontal M4 stripes and M6 is horizontal
+       too, so M6 straps could not reach them.
+     - minor
+     - At least two vertical M5 straps over each macro, with V4 down to the
+       stripes.
+     - signoff ``grid`` and ``macros``
+   * - S1
+     - Row 0 has pivot 10.0.0.0/8, and row 1 has pivot 10.1.0.0/16 with
+       default A from 10.0.0.0/8. Inserting 10.0.0.0/12 to B with one commit to
+       row 0 left 10.1.9.9 returning A.
+     - serious
+     - Adding, changing or deleting a route also takes one row commit for
+       each longer pivot whose default it determines.
+     - ``+test=updates`` checks against a flat route list
+   * - S2
+     - An asynchronous reset assertion into synchronously reset flops could
+       tear an acknowledged write. The write enable flop was reset at an edge
+       at which the acknowledge flop was set.
+     - serious
+     - Each reset synchronizer output passes two plain flops, so assertion
+       also follows the clock and the reset net is an ordinary single-cycle
+       path. The acknowledge rises from the same registered slot marker that
+       drives the write enables.
+     - signoff ``slack`` on the reset nets, ``+test=core_reset``
+   * - S3
+     - After a short ring reset the node could not tell that the core was
+       still writing from the staging, and a one-cycle acknowledge could pass
+       unseen, so software could refill the staging mid-write.
+     - serious
+     - The node reads busy and refuses staging and command writes for 8 ring
+       cycles after a ring reset and until the synchronized acknowledge is
+       low. It does not wait for the acknowledge to rise.
+     - ``+test=ring_reset``

@@ -1,0 +1,185 @@
+==============================
+Leveret-LPM integration notes
+==============================
+
+Leveret-LPM is a hard block, one per ingress pipeline. It takes lookups from
+the parser on its west edge, returns results to the adjacency block on its east
+edge 11 cycles later, and is written over the register ring on its north edge.
+The core outline is about 232 x 116 um at 30 entries. The outline is fixed at
+RTL freeze, and the LEF gives the final figure. The behaviour at the ports is
+specified in doc/interface.rst, and the block's floorplan and budgets in
+doc/plan.rst.
+
+
+Pins
+====
+
+Port budgets are the share of the cycle that the chip may use outside the
+block. They are counted from the mean clock arrival at the block's port
+registers, so the chip's clock tree must account for the block's insertion
+delay, which the Liberty view gives. The block is timed with minimum input and
+output delays of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 12 40
+
+   * - Edge
+     - Pins
+     - Clock
+     - Chip's budget
+   * - west
+     - ``req_valid``, ``req_vrf[7:0]``, ``req_addr[31:0]``, ``req_tag[15:0]``
+     - ``clk``
+     - 578 ps input delay (65%)
+   * - west
+     - ``req_hold``
+     - ``clk``
+     - 578 ps output delay (65%)
+   * - east
+     - ``res_valid``, ``res_tag[15:0]``, ``res_next_hop[11:0]``, ``res_hit``
+     - ``clk``
+     - 400 ps output delay
+   * - north
+     - ``ring_in_valid``, ``ring_in_data[63:0]``
+     - ``ring_clk``
+     - 2 ns input delay
+   * - north
+     - ``ring_out_valid``, ``ring_out_data[63:0]``
+     - ``ring_clk``
+     - 2 ns output delay
+   * - north
+     - ``ring_clk``, ``ring_rst_n``
+     -
+     -
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk`` or ``ring_clk`` in shift
+     - 10 ns shift clock
+
+All outputs come straight from flops. ``VDD`` and ``VSS`` are pins on M9.
+The block routes signals on M1 to M7 and its power mesh on M8 and M9, so no
+chip wiring can pass over it.
+
+
+Clocks and resets
+=================
+
+``clk`` runs at 889 ps (1.125 GHz) and ``ring_clk`` at 4 ns (250 MHz). The two
+are asynchronous, and all crossings between them are inside the block. In shift
+mode both run at 10 ns. No clock leaves the block, and there is no divided
+clock.
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously.
+Each is synchronized to its clock inside the block, so the clock must run
+for the reset to take effect and to end. Hold each low for at least two rising
+edges of its clock. Either can be applied alone. A core reset leaves the ring
+working, and a ring reset leaves lookups going on. The cycle at which each port
+accepts again is given in the interface document.
+
+
+Parser side
+===========
+
+The parser sits across the die, behind top-level repeaters without flops.
+The request path from the parser's flops through those repeaters to our pins
+gets 578 ps of the 889 ps cycle at SS with OCV, and so does the path from
+``req_hold`` back to the parser's flops. The block keeps the remaining 311 ps.
+Its request flops stand within 20 um of their pins and ``req_hold`` comes from
+a flop next to its pin. The repeater chains must be sized and placed for these
+budgets, and the clocks of the parser and the block balanced, since any skew
+between them eats into the same figure.
+
+When ``req_hold`` is high in a cycle, the parser must send no request in the
+next one. Outside resets this happens once per table commit.
+
+
+Adjacency side
+==============
+
+The adjacency block schedules against a fixed latency. A request in cycle t
+returns its result in cycle t+11, always, and the result port has no
+back-pressure. ``res_valid`` marks each result, and the fields are 0 in all
+other cycles. Lookups in flight when a core reset acts are dropped without a
+result, so the adjacency block should take ``res_valid`` as the mark of a
+result rather than count requests. It has 400 ps of the cycle from our pins to
+its flops.
+
+
+Register ring
+=============
+
+The ring is a daisy chain. ``ring_out_*`` of one node drives ``ring_in_*`` of
+the next, and the last node returns to the ring master. Each node adds one
+flop stage, so a word takes one ring cycle per node. The hop count in bits
+[63:60] selects the node: the first node after the master is reached with hop
+0, the next with hop 1, and so on up to 15. A node passes a request with the
+hop count decremented and answers one with hop 0, and the response then goes on
+around the ring to the master. Each Leveret-LPM on the chip is one node.
+
+The block's part of each ring path is within its 2 ns budget on either
+side. The wiring and clock skew between two nodes have to fit into what the two
+blocks leave of the 4 ns cycle. A node in reset drops the words that reach it,
+so the master should time out and resend.
+
+
+Scan
+====
+
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
+hold the ``clk`` domain and chain 7 the ``ring_clk`` domain, so no chain mixes
+clocks. Chain 7 holds the ring node and the row staging of all slices, about
+1,500 flops, and the core chains about 1,330 each. The lengths are estimates
+until the chains are stitched after synthesis. Shift runs at 100 MHz with
+``scan_en`` high. All clock gates are then open, and the macros' chip and write
+enables are forced low, so shifting cannot write the SRAMs. The capture cycle
+is timed in the functional mode.
+
+The eight reset synchronizer flops are the only registers off the chains.
+Keep ``rst_n`` and ``ring_rst_n`` high during test, so that the internal resets
+are inactive and known. Capture cycles can load any state, and with
+``scan_en`` low they can write the macros, so after testing both domains are
+reset and software loads the tables again.
+
+
+Power
+=====
+
+The block is fed through its M9 pins. Its share of the static IR drop is 3% of
+the supply on each of VDD and VSS, measured from those pins, and the chip's
+grid must keep its drop to the pins within the chip's share, because the
+two add. For the analysis each macro is taken as read every cycle at 2.5 mW,
+50 mW for the 20 macros. The measured drop and power are reported with each
+sign-off run.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from the signed-off database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block with the macro layouts merged in
+   * - LEF
+     - outline, pins with their edges and layers, obstructions on M1 to M9
+   * - Liberty
+     - timing model of the ports at the slow and fast corners, with the clock
+       insertion delay
+   * - netlist
+     - final gate-level Verilog with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - the functional and shift modes, with the port budgets above and the
+       crossing constraints with their reasons
+   * - IR share
+     - 3% per rail at the M9 pins, with the figure measured at sign-off
+
+Figures that rest on the SRAM's typical-only timing view are estimates, and
+the Liberty view inherits that.
