@@ -1,0 +1,578 @@
+#!/usr/bin/env python3
+"""Leveret floorplan: outline, macro slots, regions and pin edges from the synthesized netlist."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+MACRO = "fakeram7_128x64"
+CHANNEL_UM = 22.0
+ROW_GAP_UM = 2.0
+DIE_MARGIN_UM = 2.16
+SITE_UM = 0.054
+ROW_UM = 0.27
+TRACK_GRID_UM = 0.048
+REGION_DENSITY = 0.55
+PORT_DENSITY = 0.35
+LANE_UM = 8.64
+CHANNEL_ALLOWANCE = 0.15
+CHANNEL_CAP = 0.65
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
+SCAN_TWIN = re.compile(r"^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$")
+UNSCANNED = re.compile(r"^u_(core|ring)_reset_sync[./]")
+SEP = r"[./]"
+
+
+def fail(message):
+    print(f"floorplan: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def snap(value, grid, mode="near"):
+    steps = value / grid
+    steps = {"near": round(steps), "up": math.ceil(steps - 1e-9), "down": math.floor(steps + 1e-9)}[mode]
+    return round(steps * grid, 4)
+
+
+# Library views
+
+def read_lef(path, masters):
+    name = None
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = {"dir": "INOUT", "use": "SIGNAL"}
+            elif words[0] == "DIRECTION" and pin:
+                masters[name]["pins"][pin]["dir"] = words[1]
+            elif words[0] == "USE" and pin:
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+
+
+# Netlist
+
+TERM = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+))?\s*\])?")
+CONST = re.compile(r"^\d*'[bhdo][0-9a-fA-FxXzZ_]+$|^\d+$")
+
+
+class Netlist:
+    def __init__(self, path, masters):
+        self.masters = masters
+        self.widths = {}
+        self.ports = {}
+        self.instances = {}
+        self.alias = {}
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        modules = re.findall(r"\bmodule\s+(\S+?)\s*\(", text)
+        if len(modules) != 1:
+            fail(f"{path} holds {len(modules)} modules; a flat netlist is expected")
+        self.top = modules[0]
+        body = text[text.index(";") + 1:]
+        for statement in body.split(";"):
+            self.statement(statement.strip())
+
+    def bits(self, expression):
+        expression = expression.strip()
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            result = []
+            for part in self.split_concat(expression[1:-1]):
+                result.extend(self.bits(part))
+            return result
+        if CONST.match(expression.replace(" ", "")):
+            width = int(expression.split("'")[0]) if "'" in expression and expression.split("'")[0] else 1
+            return [None] * width
+        match = TERM.match(expression)
+        if not match:
+            return [None]
+        base = match.group(1).lstrip("\\")
+        if match.group(2) is None:
+            if base in self.widths:
+                high, low = self.widths[base]
+                step = -1 if high >= low else 1
+                return [f"{base}[{index}]" for index in range(high, low + step, step)]
+            return [base]
+        high = int(match.group(2))
+        low = int(match.group(3)) if match.group(3) is not None else high
+        step = -1 if high >= low else 1
+        return [f"{base}[{index}]" for index in range(high, low + step, step)]
+
+    @staticmethod
+    def split_concat(inner):
+        parts = []
+        depth = 0
+        current = ""
+        for char in inner:
+            if char == "{":
+                depth += 1
+            elif char == "}":
+                depth -= 1
+            if char == "," and depth == 0:
+                parts.append(current)
+                current = ""
+            else:
+                current += char
+        parts.append(current)
+        return parts
+
+    def declare(self, kind, rest):
+        match = re.match(r"^\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*(.*)$", rest, flags=re.S)
+        width = None
+        if match:
+            width = (int(match.group(1)), int(match.group(2)))
+            rest = match.group(3)
+        for name in rest.split(","):
+            name = name.strip().lstrip("\\").strip()
+            if not name:
+                continue
+            if width:
+                self.widths[name] = width
+            if kind in ("input", "output", "inout"):
+                self.ports[name] = kind
+
+    def statement(self, statement):
+        if not statement or statement == "endmodule":
+            return
+        words = statement.split(None, 1)
+        if words[0] in ("input", "output", "inout", "wire"):
+            self.declare(words[0], words[1] if len(words) > 1 else "")
+            return
+        if words[0] == "assign":
+            left, right = words[1].split("=", 1)
+            for a, b in zip(self.bits(left), self.bits(right)):
+                if a and b:
+                    self.join(a, b)
+            return
+        if words[0] == "endmodule":
+            return
+        match = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, flags=re.S)
+        if not match:
+            return
+        master, name, connections = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        if master not in self.masters:
+            fail(f"instance {name} of {master}, which no LEF defines; a flat netlist is expected")
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\((.*?)\)\s*(?=,|$)", connections, flags=re.S):
+            nets = self.bits(expression)
+            lef_pins = self.masters[master]["pins"]
+            if pin in lef_pins:
+                pins[pin] = nets[0] if nets else None
+            else:
+                indexes = sorted((int(p[len(pin) + 1:-1]) for p in lef_pins if p.startswith(pin + "[")), reverse=True)
+                for index, net in zip(indexes, nets):
+                    pins[f"{pin}[{index}]"] = net
+        self.instances[name] = (master, pins)
+
+    def join(self, a, b):
+        root_a, root_b = self.find(a), self.find(b)
+        if root_a != root_b:
+            self.alias[root_a] = root_b
+
+    def find(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def port_bits(self, prefix=""):
+        result = []
+        for name, kind in self.ports.items():
+            if name.startswith(prefix):
+                result.extend((bit, kind) for bit in self.bits(name))
+        return result
+
+
+# Groups of cells that belong to one place
+
+def group_rules(slices, columns):
+    rules = [("west_ports", "ports", r"^req_"), ("east_ports", "ports", r"^res_")]
+    rules += [(f"slice_{s}", "hier", rf"^g_slice\[{s}\]{SEP}u_slice{SEP}") for s in range(slices)]
+    rules += [(f"column_{c}", "hier", rf"^u_reduce{SEP}g_column\[{c}\]{SEP}") for c in range(columns)]
+    rules += [
+        ("reduce", "hier", rf"^u_reduce{SEP}"),
+        ("root_table", "hier", rf"^u_root_table{SEP}"),
+        ("root_encoder", "hier", rf"^u_root_encoder{SEP}"),
+        ("writer", "hier", rf"^u_writer{SEP}"),
+        ("ring_node", "hier", rf"^u_ring_node{SEP}"),
+    ]
+    return rules
+
+
+def cell_area(netlist, name):
+    master = netlist.instances[name][0]
+    width, height = netlist.masters[master]["size"]
+    twin = SCAN_TWIN.match(master)
+    if twin and not UNSCANNED.match(name):
+        width, height = netlist.masters[f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"]["size"]
+    return width * height
+
+
+def assign_groups(netlist, rules):
+    drivers = {}
+    loads = defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            net = netlist.find(net)
+            direction = netlist.masters[master]["pins"].get(pin, {}).get("dir")
+            if direction == "OUTPUT":
+                drivers[net] = name
+            elif direction == "INPUT":
+                loads[net].append((name, pin))
+
+    def sequential(name):
+        return bool(SEQUENTIAL.match(netlist.instances[name][0]))
+
+    def outputs(name):
+        master, pins = netlist.instances[name]
+        return [netlist.find(n) for p, n in pins.items() if n and netlist.masters[master]["pins"][p]["dir"] == "OUTPUT"]
+
+    def data_inputs(name):
+        master, pins = netlist.instances[name]
+        lef_pins = netlist.masters[master]["pins"]
+        return [netlist.find(n) for p, n in pins.items()
+                if n and lef_pins[p]["dir"] == "INPUT" and lef_pins[p]["use"] != "CLOCK" and p not in ("CLK", "clk")]
+
+    group = {}
+    for label, kind, pattern in rules:
+        if kind == "ports":
+            for bit, direction in netlist.port_bits():
+                if not re.match(pattern, bit):
+                    continue
+                net = netlist.find(bit)
+                if direction == "input":
+                    for load, _ in loads[net]:
+                        if sequential(load):
+                            group.setdefault(load, label)
+                        else:
+                            for out in outputs(load):
+                                for second, _ in loads[out]:
+                                    if sequential(second) and not netlist.instances[second][0].startswith(MACRO):
+                                        group.setdefault(second, label)
+                elif net in drivers:
+                    driver = drivers[net]
+                    if sequential(driver):
+                        group.setdefault(driver, label)
+                    else:
+                        for source in data_inputs(driver):
+                            if source in drivers and sequential(drivers[source]):
+                                group.setdefault(drivers[source], label)
+        else:
+            expression = re.compile(pattern)
+            for name in netlist.instances:
+                if name not in group and sequential(name) and expression.match(name):
+                    if not netlist.instances[name][0].startswith(MACRO):
+                        group[name] = label
+
+    # Logic that feeds one group alone joins it; logic shared with others stays free
+    state = {}
+    work = []
+    for name in netlist.instances:
+        if sequential(name):
+            label = group.get(name, "-")
+            if netlist.instances[name][0].startswith(MACRO):
+                slice_match = re.match(rf"^g_slice\[(\d+)\]{SEP}", name)
+                label = f"slice_{slice_match.group(1)}" if slice_match else "-"
+            for net in data_inputs(name):
+                if net in drivers and not sequential(drivers[net]):
+                    work.append((drivers[net], label))
+    for bit, direction in netlist.port_bits():
+        net = netlist.find(bit)
+        if direction == "output" and net in drivers and not sequential(drivers[net]):
+            work.append((drivers[net], "-"))
+    while work:
+        name, label = work.pop()
+        old = state.get(name)
+        new = label if old is None or old == label else "*"
+        if new == old:
+            continue
+        state[name] = new
+        for net in data_inputs(name):
+            if net in drivers and not sequential(drivers[net]):
+                work.append((drivers[net], new))
+    for name, label in state.items():
+        if label not in ("-", "*"):
+            group[name] = label
+    return group
+
+
+# Geometry
+
+def box(x0, y0, x1, y1):
+    return [round(x0, 3), round(y0, 3), round(x1, 3), round(y1, 3)]
+
+
+def cut_box(boxes, hole):
+    result = []
+    for x0, y0, x1, y1 in boxes:
+        hx0, hy0, hx1, hy1 = hole
+        if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+            result.append([x0, y0, x1, y1])
+            continue
+        if hy0 > y0:
+            result.append([x0, y0, x1, hy0])
+        if hy1 < y1:
+            result.append([x0, hy1, x1, y1])
+        if hx0 > x0:
+            result.append([x0, max(y0, hy0), hx0, min(y1, hy1)])
+        if hx1 < x1:
+            result.append([hx1, max(y0, hy0), x1, min(y1, hy1)])
+    return [b for b in result if b[2] - b[0] > 0.01 and b[3] - b[1] > 0.01]
+
+
+def package_entries(path):
+    match = re.search(r"localparam\s+int\s+ENTRIES\s*=\s*(\d+)\s*;", open(path).read())
+    if not match:
+        fail(f"no ENTRIES in {path}")
+    return int(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default="build/synth/leveret.v")
+    parser.add_argument("--package", default="rtl/lpm_pkg.sv")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--out", default="build/floorplan")
+    parser.add_argument("--utilization", type=float, default=0.48)
+    parser.add_argument("--aspect", type=float, default=2.0)
+    args = parser.parse_args()
+
+    masters = {}
+    lef_dir = os.path.join(args.platform, "lef")
+    for vt in ("R", "L", "SL"):
+        read_lef(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
+    read_lef(os.path.join(lef_dir, f"{MACRO}.lef"), masters)
+    netlist = Netlist(args.netlist, masters)
+
+    # Sizes from the package and the netlist
+    entries = package_entries(args.package)
+    slices = entries // 3
+    columns = 3 if slices > 10 else 2
+    column_slices = (slices + columns - 1) // columns
+    macros = sorted(n for n, (m, _) in netlist.instances.items() if m == MACRO)
+    if len(macros) != 2 * slices:
+        fail(f"{len(macros)} macros in the netlist, but ENTRIES = {entries} asks for {2 * slices}")
+    macro_w, macro_h = masters[MACRO]["size"]
+
+    cells = {n: cell_area(netlist, n) for n, (m, _) in netlist.instances.items() if m != MACRO}
+    cell_um2 = sum(cells.values())
+    macro_um2 = len(macros) * macro_w * macro_h
+    scan_flops = sum(1 for n, (m, _) in netlist.instances.items() if SCAN_TWIN.match(m) and not UNSCANNED.match(n))
+
+    # Outline
+    core_um2 = (cell_um2 + macro_um2) / args.utilization
+    core_w = snap(math.sqrt(args.aspect * core_um2), 8 * SITE_UM)
+    core_h = snap(core_w / args.aspect, 8 * ROW_UM)
+    x0 = y0 = DIE_MARGIN_UM
+    x1, y1 = x0 + core_w, y0 + core_h
+    die = box(0, 0, x1 + DIE_MARGIN_UM, y1 + DIE_MARGIN_UM)
+    core = box(x0, y0, x1, y1)
+    utilization = (cell_um2 + macro_um2) / (core_w * core_h)
+
+    stack_h = column_slices * macro_h
+    north_h = core_h - stack_h - ROW_GAP_UM
+    if north_h < 2 * ROW_UM:
+        fail(f"core height {core_h:.2f} um leaves no rows above {column_slices} slices of {macro_h} um")
+
+    # Areas of the groups
+    rules = group_rules(slices, columns)
+    group = assign_groups(netlist, rules)
+    group_um2 = defaultdict(float)
+    group_cells = defaultdict(int)
+    for name, label in group.items():
+        group_um2[label] += cells.get(name, 0.0)
+        group_cells[label] += 1
+    free_um2 = cell_um2 - sum(group_um2.values())
+
+    # West band: port flops, root table, encoders, writer and a free lane
+    port_w = 4.32
+    port_h = snap(max(16.0, group_um2["west_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
+    y_mid = y0 + core_h / 2
+    writer_w = 8.64
+    writer_h = snap(max(2.16, group_um2["writer"] / (writer_w * REGION_DENSITY)), 8 * ROW_UM, "up")
+    root_w = snap((group_um2["root_table"] / REGION_DENSITY + port_w * port_h + writer_w * writer_h) / core_h,
+                  8 * SITE_UM, "up")
+    encoder_w = snap(group_um2["root_encoder"] / (core_h * REGION_DENSITY), 8 * SITE_UM, "up")
+    west_w = snap(root_w + encoder_w + LANE_UM, 8 * SITE_UM, "up")
+
+    column_w = 2 * macro_w + CHANNEL_UM
+    field_w = columns * column_w
+    east_w = core_w - west_w - field_w
+    if east_w < 2 * port_w + LANE_UM:
+        fail(f"east band of {east_w:.1f} um is too narrow (west {west_w:.1f} um, macros {field_w:.1f} um)")
+    field_x = x0 + west_w
+
+    port_box = box(x0, y_mid - port_h / 2, x0 + port_w, y_mid + port_h / 2)
+    writer_box = box(x0 + root_w - writer_w, y1 - writer_h, x0 + root_w, y1)
+    root_boxes = cut_box(cut_box([box(x0, y0, x0 + root_w, y1)], port_box), writer_box)
+    encoder_box = box(x0 + root_w, y0, x0 + root_w + encoder_w, y1)
+
+    # Macro field
+    slots = {}
+    channels = {}
+    for s in range(slices):
+        column, row = divmod(s, column_slices)
+        left_x = snap(field_x + column * column_w, SITE_UM)
+        right_x = snap(left_x + macro_w + CHANNEL_UM, SITE_UM)
+        y = snap(y0 + row * macro_h, TRACK_GRID_UM)
+        slots[s] = {"column": column, "left": [left_x, y], "right": [right_x, y]}
+        channels[s] = box(left_x + macro_w + ROW_GAP_UM, y, right_x - ROW_GAP_UM, y + macro_h)
+    slice_boxes = {s: [channels[s]] for s in range(slices)}
+    column_boxes = {}
+    for column in range(columns):
+        members = [s for s in range(slices) if slots[s]["column"] == column]
+        middle = y0 + len(members) * macro_h / 2
+        channel = channels[members[0]]
+        width = channel[2] - channel[0]
+        height = snap(max(2.16, group_um2[f"column_{column}"] / (width * REGION_DENSITY)), 4 * ROW_UM, "up")
+        column_boxes[column] = box(channel[0], middle - height / 2, channel[2], middle + height / 2)
+        for s in members:
+            slice_boxes[s] = cut_box(slice_boxes[s], column_boxes[column])
+
+    # North strip over the macro field: the ring node
+    ring_y0 = y0 + stack_h + ROW_GAP_UM
+    ring_w = snap(group_um2["ring_node"] / ((y1 - ring_y0) * REGION_DENSITY), 8 * SITE_UM, "up")
+    ring_w = min(ring_w, field_w)
+    field_mid = field_x + field_w / 2
+    ring_box = box(field_mid - ring_w / 2, ring_y0, field_mid + ring_w / 2, y1)
+
+    # East band: stages 9 and 10, then the result flops at the edge
+    result_h = snap(max(16.0, group_um2["east_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
+    result_box = box(x1 - port_w, y_mid - result_h / 2, x1, y_mid + result_h / 2)
+    reduce_w = 8.64
+    reduce_h = snap(max(8.0, group_um2["reduce"] / (reduce_w * REGION_DENSITY)), 8 * ROW_UM, "up")
+    reduce_box = box(x1 - port_w - reduce_w, y_mid - reduce_h / 2, x1 - port_w, y_mid + reduce_h / 2)
+
+    regions = {"west_ports": [port_box], "east_ports": [result_box], "root_table": root_boxes,
+               "root_encoder": [encoder_box], "writer": [writer_box], "ring_node": [ring_box],
+               "reduce": [reduce_box]}
+    for s in range(slices):
+        regions[f"slice_{s}"] = slice_boxes[s]
+    for column in range(columns):
+        regions[f"column_{column}"] = [column_boxes[column]]
+
+    # Channel density and its limit
+    channel_um2 = (channels[0][2] - channels[0][0]) * macro_h
+    slice_density = max(group_um2[f"slice_{s}"] for s in range(slices)) / channel_um2
+    channel_limit = round(min(CHANNEL_CAP, slice_density + CHANNEL_ALLOWANCE), 3)
+
+    # Pin edges
+    south_x0, south_x1 = x0 + root_w / 2, field_x
+    pins = [
+        {"prefix": "req_", "edge": "left", "begin": port_box[1], "end": port_box[3]},
+        {"prefix": "res_", "edge": "right", "begin": result_box[1], "end": result_box[3]},
+        {"prefix": "ring_", "edge": "top", "begin": max(x0, ring_box[0] - 20), "end": min(x1, ring_box[2] + 20)},
+        {"prefix": "clk", "edge": "bottom", "begin": south_x0, "end": south_x1},
+        {"prefix": "rst_n", "edge": "bottom", "begin": south_x0, "end": south_x1},
+        {"prefix": "scan_", "edge": "bottom", "begin": south_x0, "end": south_x1},
+    ]
+    named = [b for b, _ in netlist.port_bits()]
+    for bit in named:
+        if not any(bit.startswith(p["prefix"]) for p in pins):
+            fail(f"port {bit} has no edge")
+
+    os.makedirs(args.out, exist_ok=True)
+    source = os.path.relpath(args.netlist)
+
+    # Make settings
+    with open(os.path.join(args.out, "floorplan.mk"), "w") as mk:
+        mk.write(f"# Written by floorplan/floorplan.py from {source}\n")
+        mk.write(f"export DIE_AREA = {' '.join(f'{v:.3f}' for v in die)}\n")
+        mk.write(f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
+        mk.write(f"export MACRO_ROWS_HALO_X = {ROW_GAP_UM}\n")
+        mk.write(f"export MACRO_ROWS_HALO_Y = {ROW_GAP_UM}\n")
+
+    # Tcl for the floorplan hook
+    with open(os.path.join(args.out, "floorplan.tcl"), "w") as tcl:
+        tcl.write(f"# Written by floorplan/floorplan.py from {source}\n\n")
+        tcl.write(f"# Slices in {columns} columns of {column_slices}: left x, right x, y\n")
+        tcl.write("place_slice_macros {\n")
+        for s in range(slices):
+            slot = slots[s]
+            tcl.write(f"  {s} {{{slot['left'][0]} {slot['right'][0]} {slot['left'][1]}}}\n")
+        tcl.write("}\n")
+        tcl.write(f"set_macro_halos {ROW_GAP_UM}\n\n")
+        tcl.write("# Members: port flops, units by hierarchy, then the logic that feeds one place alone\n")
+        for label, kind, pattern in rules:
+            command = "claim_port_flops" if kind == "ports" else "claim_hierarchy"
+            tcl.write(f"{command} {label} {{{pattern}}}\n")
+        tcl.write("claim_cones\n\n")
+        tcl.write("# Regions\n")
+        for label, boxes in regions.items():
+            text = " ".join("{" + " ".join(f"{v:.3f}" for v in b) + "}" for b in boxes)
+            tcl.write(f"make_region {label} {{{text}}}\n")
+
+    with open(os.path.join(args.out, "pins.tcl"), "w") as tcl:
+        tcl.write(f"# Written by floorplan/floorplan.py from {source}\n")
+        for pin in pins:
+            tcl.write(f"set_io_pin_constraint -pin_names [ports_with_prefix {pin['prefix']}] "
+                      f"-region {pin['edge']}:{pin['begin']:.2f}-{pin['end']:.2f}\n")
+
+    # Figures for the placement check and the documents
+    figures = {
+        "netlist": source,
+        "entries": entries,
+        "slices": slices,
+        "columns": columns,
+        "column_slices": column_slices,
+        "cell_um2": round(cell_um2, 1),
+        "macro_um2": round(macro_um2, 1),
+        "scan_flops": scan_flops,
+        "utilization": round(utilization, 4),
+        "utilization_target": args.utilization,
+        "die": die,
+        "core": core,
+        "row_gap_um": ROW_GAP_UM,
+        "channel_um": CHANNEL_UM,
+        "bands_um": {"west": west_w, "macros": round(field_w, 3), "east": round(east_w, 3)},
+        "macros": {str(s): slots[s] for s in slots},
+        "channels": {str(s): channels[s] for s in channels},
+        "channel_density_estimate": round(slice_density, 3),
+        "channel_density_limit": channel_limit,
+        "regions": regions,
+        "group_um2": {k: round(v, 1) for k, v in sorted(group_um2.items())},
+        "group_cells": dict(sorted(group_cells.items())),
+        "free_um2": round(free_um2, 1),
+        "pins": pins,
+    }
+    with open(os.path.join(args.out, "floorplan.json"), "w") as out:
+        json.dump(figures, out, indent=1)
+
+    print(f"floorplan: {len(netlist.instances)} instances, cells {cell_um2:.0f} um2 with {scan_flops} scan flops, "
+          f"macros {macro_um2:.0f} um2")
+    print(f"floorplan: core {core_w:.2f} x {core_h:.2f} um at {100 * utilization:.1f}% "
+          f"(west {west_w:.1f}, macros {field_w:.1f}, east {east_w:.1f})")
+    print(f"floorplan: channel density {100 * slice_density:.0f}%, limit {100 * channel_limit:.0f}%")
+    for label in sorted(group_um2):
+        area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in regions[label])
+        print(f"floorplan:   {label:14s} {group_cells[label]:6d} cells {group_um2[label]:8.1f} um2 "
+              f"in {area:8.1f} um2 ({100 * group_um2[label] / area:.0f}%)")
+    print(f"floorplan:   {'free':14s} {free_um2:8.1f} um2")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,57 @@
+# Leveret-LPM layout settings, by stage
+
+export LEVERET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(LEVERET_ROOT)/flow
+export FLOORPLAN_DIR = $(LEVERET_ROOT)/build/floorplan
+
+# Design
+export DESIGN_NAME = leveret
+export DESIGN_NICKNAME = leveret
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(LEVERET_ROOT)/build/synth/leveret.v
+export SDC_FILE = $(LEVERET_ROOT)/constraints/leveret_func.sdc
+export LEVERET_SDC = $(SDC_FILE)
+
+# Libraries: the netlist mixes three Vts, RVT first for flops, taps and fill
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
+# Floorplan: outline, macro slots, regions and pin edges come from floorplan/floorplan.py
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+export FLOORPLAN_PINS = $(FLOORPLAN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_place.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_cells.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing: signals on M2 to M7, M8 and M9 carry power alone
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/region_wrap.tcl
+

@@ -1,0 +1,12 @@
+# Layout picture from a DEF
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Cells and pins only: the grid's straps would cover the placement
+save_image -width 2400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/*  false} \
+  $::env(LAYOUT_IMAGE)
