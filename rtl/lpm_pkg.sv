@@ -2,7 +2,7 @@
 package lpm_pkg;
 
   // Bucket row
-  localparam int ENTRIES = 30;
+  localparam int ENTRIES = 36;
   localparam int SLICES = ENTRIES / 3;
   localparam int MACROS = 2 * SLICES;
   /* verilator lint_off UNUSEDPARAM */
