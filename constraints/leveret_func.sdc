@@ -1,0 +1,92 @@
+# Leveret-LPM functional mode, in ps and fF
+
+# Clocks
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro has a typical view only, so its delays get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# Scan is off in this mode, so every clock gate follows its enable and the macros follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Parser interface, west edge
+set_input_delay {*}$core -max 578 [get_ports {req_valid req_vrf req_addr req_tag}]
+set_input_delay {*}$core -min 0 [get_ports {req_valid req_vrf req_addr req_tag}]
+set_output_delay {*}$core -max 578 [get_ports req_hold]
+set_output_delay {*}$core -min 0 [get_ports req_hold]
+
+# Result interface, east edge
+set_output_delay {*}$core -max 400 [get_ports {res_valid res_tag res_next_hop res_hit}]
+set_output_delay {*}$core -min 0 [get_ports {res_valid res_tag res_next_hop res_hit}]
+
+# Register ring, north edge
+set_input_delay {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data}]
+set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data}]
+
+# Scan chains, south edge (chain 7 is on the ring clock)
+set_input_delay {*}$core -max 444 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 444 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+
+# Resets, south and north edges
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+# rst_n asserts asynchronously into the two release flops of u_core_reset_sync and nothing else.
+# Bound its wire to one core period and drop hold, which means nothing for an asynchronous input.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
+# Hold is not defined for the asynchronous reset input.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
+
+# ring_rst_n likewise reaches only the release flops of u_ring_reset_sync, bounded to one ring period.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
+# Hold is not defined for the asynchronous reset input.
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
+
+# Commit request, ring to core. The first flop of u_request_sync samples a level that the ring holds
+# until the acknowledge returns. Bound the wire to one core period so that the second flop keeps
+# nearly a whole cycle to settle, and cut hold between the unrelated clocks.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
+# Hold between unrelated clocks means nothing at a synchronizer's first flop.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
+
+# Acknowledge and collision flag, core to ring, into the first flops of their synchronizers.
+# Bound to one core period for the same reason as the commit request.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
+# Hold between unrelated clocks means nothing at a synchronizer's first flop.
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
+
+# Qualified staging, ring to core: the row words into every macro's wd_in, and the root fields, command
+# type and index into the root table, the writer and the slices' row address. The ring holds them
+# stable from before the synchronized request rises until the acknowledge has fallen, so the core
+# samples them many cycles after they change. Bound them to one core period to keep the bus short
+# and its bits together, and cut hold, which cannot fail while the fields stand still.
+set_max_delay 889 -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
+# Hold cannot fail on staging fields that stand still while the core reads them.
+set_false_path -hold -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]

@@ -1,0 +1,84 @@
+# Leveret-LPM scan shift mode, in ps and fF
+
+# Clocks, both at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro has a typical view only, so its delays get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# Scan shifts in this mode, so every clock gate is held open and the macros' enables are held low.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Scan chains, south edge (chain 7 is on the ring clock)
+set_input_delay {*}$core -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+
+# Parser and result interfaces, west and east edges
+set_input_delay {*}$core -max 4000 [get_ports {req_valid req_vrf req_addr req_tag}]
+set_input_delay {*}$core -min 0 [get_ports {req_valid req_vrf req_addr req_tag}]
+set_output_delay {*}$core -max 4000 [get_ports {req_hold res_valid res_tag res_next_hop res_hit}]
+set_output_delay {*}$core -min 0 [get_ports {req_hold res_valid res_tag res_next_hop res_hit}]
+
+# Register ring, north edge
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data}]
+
+# Resets, south and north edges
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+# rst_n asserts asynchronously into the two release flops of u_core_reset_sync and nothing else.
+# Its wire keeps the functional bound of one core period (889 ps), and hold is dropped.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
+# Hold is not defined for the asynchronous reset input.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
+
+# ring_rst_n likewise reaches only the release flops of u_ring_reset_sync, bounded to one ring period.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
+# Hold is not defined for the asynchronous reset input.
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
+
+# Commit request, ring to core. The clocks stay unrelated in this mode, and the crossing keeps the
+# functional bound of one core period (889 ps) on its wire into the first flop of u_request_sync.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
+# Hold between unrelated clocks means nothing at a synchronizer's first flop.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
+
+# Acknowledge and collision flag, core to ring, with the same bound into their first flops.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
+# Hold between unrelated clocks means nothing at a synchronizer's first flop.
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
+
+# Qualified staging, ring to core, as in the functional mode: row words into the macros' wd_in and
+# the root and command fields into the root table, the writer and the slices. They keep the bound
+# of one core period (889 ps), and hold is cut because the fields stand still while the core reads them.
+set_max_delay 889 -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
+# Hold cannot fail on staging fields that stand still while the core reads them.
+set_false_path -hold -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
