@@ -1,0 +1,68 @@
+# The project's own checks, beyond what the sign-off command runs
+
+POPPY ?= poppy
+LAYPNR ?= laypnr
+CHECKS_WORK := build/checks
+CHECK_SEED ?= 1
+
+# Designs under check: the placed and stitched layout now, the final one once it is routed
+SCAN_NETLIST ?= build/flow/placed.v
+RESET_NETLIST ?= build/synth/leveret.v
+BUS_DESIGN ?= build/flow/placed.def
+BUS_SPEF ?=
+CELLS_DESIGN ?= build/flow/placed.def
+CELLS_MAX_UTILIZATION ?=
+
+# Four-state simulation, with the file list, bench top, seed and plusargs filled in by the scripts
+CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top} --seed {seed} --threads 4 {plusargs}
+# The timer session reads OpenROAD's Tcl, which the layout tool takes as it is
+CHECK_STA = $(LAYPNR) -exit -no_init
+
+check-scan:
+	python3 -B checks/scan_shift/scan_shift.py $(SCAN_NETLIST) --seed $(CHECK_SEED) \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/scan
+
+check-reset:
+	python3 -B checks/reset_xcheck/reset_xcheck.py --rtl --seed $(CHECK_SEED) \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/reset_rtl
+	python3 -B checks/reset_xcheck/reset_xcheck.py --netlist $(RESET_NETLIST) --seed $(CHECK_SEED) \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/reset_netlist
+
+check-bus:
+	python3 -B checks/bus_slack.py $(BUS_DESIGN) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) \
+	    --sta '$(CHECK_STA)' --workdir $(CHECKS_WORK)/bus
+
+check-cells:
+	python3 -B checks/cell_mix.py $(CELLS_DESIGN) $(if $(CELLS_MAX_UTILIZATION),--max-utilization $(CELLS_MAX_UTILIZATION))
+
+# Every check runs even when an earlier one fails, and the target fails if any did
+OWN_CHECKS := check-scan check-reset check-bus check-cells
+
+checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# After a full run, on the routed design
+own-checks:
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=build/flow/final.v RESET_NETLIST=build/flow/final.v \
+	    BUS_DESIGN=build/flow/final.def CELLS_DESIGN=build/flow/final.def
+
+# Inputs that each check must refuse. Exit status 1 is a miss and 2 a check that could not run.
+check-cases:
+	mkdir -p $(CHECKS_WORK)/cases
+	python3 -B tests/cases/check_scan_break.py $(SCAN_NETLIST) $(CHECKS_WORK)/cases/scan_broken.v
+	python3 -B checks/scan_shift/scan_shift.py $(CHECKS_WORK)/cases/scan_broken.v \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/scan; test $$? -eq 1
+	python3 -B tests/cases/check_reset_drop.py rtl/lpm_writer.sv collision_q $(CHECKS_WORK)/cases/lpm_writer.sv
+	python3 -B checks/reset_xcheck/reset_xcheck.py --rtl --replace rtl/lpm_writer.sv=$(CHECKS_WORK)/cases/lpm_writer.sv \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/reset; test $$? -eq 1
+	python3 -B tests/cases/check_bus_clock.py constraints/leveret_func.sdc 600 $(CHECKS_WORK)/cases/fast_clock.sdc
+	python3 -B checks/bus_slack.py $(BUS_DESIGN) --sdc $(CHECKS_WORK)/cases/fast_clock.sdc \
+	    --sta '$(CHECK_STA)' --workdir $(CHECKS_WORK)/cases/bus; test $$? -eq 1
+	python3 -B tests/cases/check_cells_slvt.py $(CELLS_DESIGN) 30 $(CHECKS_WORK)/cases/slvt$(suffix $(CELLS_DESIGN))
+	python3 -B checks/cell_mix.py $(CHECKS_WORK)/cases/slvt$(suffix $(CELLS_DESIGN)); test $$? -eq 1
+
+.PHONY: check-scan check-reset check-bus check-cells checks own-checks check-cases
