@@ -1,0 +1,44 @@
+# Leveret-LPM build: RTL to GDS, hand-off views and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+
+SIGNOFF_CONFIG := signoff/leveret.toml
+SIGNOFF_OUT := build/signoff
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed design
+early: $(FLOW_WORK)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+equiv-placed: $(FLOW_WORK)/placed.v
+	$(MAKE) equiv EQUIV_NETLIST=$<
+
+# What every landing runs; a failed step fails the whole run
+CI_STEPS := function place placement-check equiv-placed early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off from a clean tree
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/leveret
+	$(MAKE) own-checks
+
+.PHONY: bench function early equiv-placed ci signoff
