@@ -6,6 +6,10 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 TOOL_THREADS ?= 4
 
+# Clock tree options of the place-and-route tool: its builder spends skew on
+# timing unless the skew is bounded
+PNR_CTS_ARGS ?= -max_skew 20
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
