@@ -15,9 +15,21 @@ ROW_GAP_UM = 2.0
 DIE_MARGIN_UM = 2.16
 SITE_UM = 0.054
 ROW_UM = 0.27
-TRACK_GRID_UM = 0.048
 REGION_DENSITY = 0.55
+WEST_DENSITY = 0.55
+WEST_GROUPS = ("root_table", "root_encoder", "west_ports", "writer")
+
+# Slices start on multiples of 2.16 um from the core edge, a whole number of rows and of
+# M4 tracks, so the macros' pins stay on track.
+STACK_GRID_UM = 2.16
+
+# Macros never abut. Their M4 shapes fill the whole outline, so back-to-back columns stand
+# four sites apart and stacked slices one stack grid apart, which also clears the pins at
+# the top and bottom edges for the router.
+MACRO_GAP_UM = 4 * SITE_UM
 PORT_DENSITY = 0.35
+# Free lane between the west band's stations and the macro field. Without it the nets
+# from the encoders crowd the corners of the first column and global routing overflows.
 LANE_UM = 8.64
 CHANNEL_ALLOWANCE = 0.15
 CHANNEL_CAP = 0.65
@@ -393,11 +405,6 @@ def main():
     core = box(x0, y0, x1, y1)
     utilization = (cell_um2 + macro_um2) / (core_w * core_h)
 
-    stack_h = column_slices * macro_h
-    north_h = core_h - stack_h - ROW_GAP_UM
-    if north_h < 2 * ROW_UM:
-        fail(f"core height {core_h:.2f} um leaves no rows above {column_slices} slices of {macro_h} um")
-
     # Areas of the groups
     rules = group_rules(slices, columns)
     group = assign_groups(netlist, rules)
@@ -408,44 +415,56 @@ def main():
         group_cells[label] += 1
     free_um2 = cell_um2 - sum(group_um2.values())
 
-    # West band: port flops, root table, encoders, writer and a free lane
+    # West band: its stations at a stated density over the full core height
+    west_um2 = sum(group_um2[label] for label in WEST_GROUPS)
+    stations_w = snap(west_um2 / (WEST_DENSITY * core_h), 8 * SITE_UM, "up")
+    encoder_w = snap(group_um2["root_encoder"] / (WEST_DENSITY * core_h), 8 * SITE_UM, "up")
+    root_w = stations_w - encoder_w
+    west_w = stations_w + LANE_UM
     port_w = 4.32
     port_h = snap(max(16.0, group_um2["west_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
     y_mid = y0 + core_h / 2
     writer_w = 8.64
     writer_h = snap(max(2.16, group_um2["writer"] / (writer_w * REGION_DENSITY)), 8 * ROW_UM, "up")
-    root_w = snap((group_um2["root_table"] / REGION_DENSITY + port_w * port_h + writer_w * writer_h) / core_h,
-                  8 * SITE_UM, "up")
-    encoder_w = snap(group_um2["root_encoder"] / (core_h * REGION_DENSITY), 8 * SITE_UM, "up")
-    west_w = snap(root_w + encoder_w + LANE_UM, 8 * SITE_UM, "up")
-
-    column_w = 2 * macro_w + CHANNEL_UM
-    field_w = columns * column_w
-    east_w = core_w - west_w - field_w
-    if east_w < 2 * port_w + LANE_UM:
-        fail(f"east band of {east_w:.1f} um is too narrow (west {west_w:.1f} um, macros {field_w:.1f} um)")
-    field_x = x0 + west_w
-
     port_box = box(x0, y_mid - port_h / 2, x0 + port_w, y_mid + port_h / 2)
     writer_box = box(x0 + root_w - writer_w, y1 - writer_h, x0 + root_w, y1)
     root_boxes = cut_box(cut_box([box(x0, y0, x0 + root_w, y1)], port_box), writer_box)
-    encoder_box = box(x0 + root_w, y0, x0 + root_w + encoder_w, y1)
+    encoder_box = box(x0 + root_w, y0, x0 + stations_w, y1)
 
-    # Macro field
+    # Macro field, each column's stack centred between rows to its north and south.
+    # Offsets are rounded up to whole sites, so neighbouring columns never overlap.
+    right_offset = snap(macro_w + CHANNEL_UM, SITE_UM, "up")
+    column_w = snap(right_offset + macro_w + MACRO_GAP_UM, SITE_UM, "up")
+    field_w = columns * column_w
+    field_x = x0 + west_w
+    slice_pitch = macro_h + STACK_GRID_UM
+    stack_h = column_slices * slice_pitch - STACK_GRID_UM
+    stack_y = y0 + snap((core_h - stack_h) / 2, STACK_GRID_UM, "down")
+    south_h = stack_y - y0
+    north_h = y1 - stack_y - stack_h
+    if min(south_h, north_h) < ROW_GAP_UM + 4 * ROW_UM:
+        fail(f"core height {core_h:.2f} um leaves no rows around {column_slices} slices of {macro_h} um")
+
+    # East band: the rest, for stages 9 to 11
+    east_w = core_w - west_w - field_w
+    reduce_w = 8.64
+    if east_w < port_w + reduce_w:
+        fail(f"east band of {east_w:.1f} um is too narrow (west {west_w:.1f} um, macros {field_w:.1f} um)")
+
     slots = {}
     channels = {}
     for s in range(slices):
         column, row = divmod(s, column_slices)
-        left_x = snap(field_x + column * column_w, SITE_UM)
-        right_x = snap(left_x + macro_w + CHANNEL_UM, SITE_UM)
-        y = snap(y0 + row * macro_h, TRACK_GRID_UM)
+        left_x = round(field_x + column * column_w, 4)
+        right_x = round(left_x + right_offset, 4)
+        y = round(stack_y + row * slice_pitch, 4)
         slots[s] = {"column": column, "left": [left_x, y], "right": [right_x, y]}
         channels[s] = box(left_x + macro_w + ROW_GAP_UM, y, right_x - ROW_GAP_UM, y + macro_h)
     slice_boxes = {s: [channels[s]] for s in range(slices)}
     column_boxes = {}
     for column in range(columns):
         members = [s for s in range(slices) if slots[s]["column"] == column]
-        middle = y0 + len(members) * macro_h / 2
+        middle = stack_y + (len(members) * slice_pitch - STACK_GRID_UM) / 2
         channel = channels[members[0]]
         width = channel[2] - channel[0]
         height = snap(max(2.16, group_um2[f"column_{column}"] / (width * REGION_DENSITY)), 4 * ROW_UM, "up")
@@ -454,7 +473,7 @@ def main():
             slice_boxes[s] = cut_box(slice_boxes[s], column_boxes[column])
 
     # North strip over the macro field: the ring node
-    ring_y0 = y0 + stack_h + ROW_GAP_UM
+    ring_y0 = stack_y + stack_h + ROW_GAP_UM
     ring_w = snap(group_um2["ring_node"] / ((y1 - ring_y0) * REGION_DENSITY), 8 * SITE_UM, "up")
     ring_w = min(ring_w, field_w)
     field_mid = field_x + field_w / 2
@@ -463,7 +482,6 @@ def main():
     # East band: stages 9 and 10, then the result flops at the edge
     result_h = snap(max(16.0, group_um2["east_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
     result_box = box(x1 - port_w, y_mid - result_h / 2, x1, y_mid + result_h / 2)
-    reduce_w = 8.64
     reduce_h = snap(max(8.0, group_um2["reduce"] / (reduce_w * REGION_DENSITY)), 8 * ROW_UM, "up")
     reduce_box = box(x1 - port_w - reduce_w, y_mid - reduce_h / 2, x1 - port_w, y_mid + reduce_h / 2)
 
@@ -547,8 +565,13 @@ def main():
         "die": die,
         "core": core,
         "row_gap_um": ROW_GAP_UM,
-        "channel_um": CHANNEL_UM,
+        "channel_um": round(right_offset - macro_w, 3),
+        "slice_pitch_um": round(slice_pitch, 3),
+        "column_pitch_um": round(column_w, 3),
         "bands_um": {"west": west_w, "macros": round(field_w, 3), "east": round(east_w, 3)},
+        "west_band": {"station_um2": round(west_um2, 1), "density": WEST_DENSITY,
+                      "root_table_um": round(root_w, 3), "encoder_um": encoder_w, "lane_um": LANE_UM},
+        "field_rows_um": {"south": round(south_h, 3), "north": round(north_h, 3)},
         "macros": {str(s): slots[s] for s in slots},
         "channels": {str(s): channels[s] for s in channels},
         "channel_density_estimate": round(slice_density, 3),
@@ -566,6 +589,8 @@ def main():
           f"macros {macro_um2:.0f} um2")
     print(f"floorplan: core {core_w:.2f} x {core_h:.2f} um at {100 * utilization:.1f}% "
           f"(west {west_w:.1f}, macros {field_w:.1f}, east {east_w:.1f})")
+    print(f"floorplan: west band {west_um2:.0f} um2 at {100 * WEST_DENSITY:.0f}% over {core_h:.2f} um "
+          f"and a lane of {LANE_UM} um, rows {south_h:.2f} um south and {north_h:.2f} um north of the slices")
     print(f"floorplan: channel density {100 * slice_density:.0f}%, limit {100 * channel_limit:.0f}%")
     for label in sorted(group_um2):
         area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in regions[label])

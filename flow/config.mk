@@ -9,7 +9,7 @@ export DESIGN_NAME = leveret
 export DESIGN_NICKNAME = leveret
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(LEVERET_ROOT)/build/synth/leveret.v
-export SDC_FILE = $(LEVERET_ROOT)/constraints/leveret_func.sdc
+export SDC_FILE = $(LEVERET_ROOT)/build/flow/leveret_flow.sdc
 export LEVERET_SDC = $(SDC_FILE)
 
 # Libraries: the netlist mixes three Vts, RVT first for flops, taps and fill

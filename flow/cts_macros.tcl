@@ -1,4 +1,4 @@
-# Before the clock tree: take the macros off it
+# Before the clock tree: macros off it, clock gates sized up
 
 source $::env(FLOW_DIR)/region_wrap.tcl
 
@@ -13,3 +13,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 951 "[llength $::macro_clock_pins] macro clock pins taken off the tree."
+
+# Clock gates
+
+# The wrappers' ICGx1 cannot drive its station, so the tree builder hangs a buffer tree of
+# three levels under each gate and clocks the gate itself up to 300 ps ahead of the other
+# registers. Behind ICGx4 the gated branches are one level shorter.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::info FLW 953 "$gates clock gates sized up to ICGx4."

@@ -1,4 +1,4 @@
-# After the clock tree: macros onto the register tree, constraints again, timing repair
+# After the clock tree: macros onto it, port registers, constraints again, repair
 
 # Each macro joins the leaf net that clocks its own slice's read enable flop, which
 # launches the address and enables into it.
@@ -19,6 +19,8 @@ foreach iterm $::macro_clock_pins {
   }
   $iterm connect $leaf
 }
+
+source $::env(FLOW_DIR)/cts_ports.tcl
 
 # Port budgets follow the built tree, so the constraints are read again with it.
 set ::clock_tree_built 1

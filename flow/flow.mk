@@ -5,10 +5,12 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/leveret/base
 FLOW_REPORTS := $(FLOW_WORK)/reports
 FLOORPLAN_OUT := build/floorplan
 LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/leveret.v)
-LAYOUT_SDC ?= constraints/leveret_func.sdc
+FLOW_SDC := $(FLOW_WORK)/leveret_flow.sdc
+LAYOUT_SDC ?= $(FLOW_SDC)
 PNR_EXE = $(shell command -v $(LAYPNR))
 OPENROAD ?= openroad
 FLOW_CORES ?= 4
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     fakeram7_128x64.lef)
@@ -18,24 +20,38 @@ ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # The netlist and SDC are copied in as the flow's synthesis results, and -o keeps the
-# flow from remaking them with its own synthesis.
+# flow from remaking them with its own synthesis. The tree builder's own options, such
+# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+    $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)') \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/io_place.tcl flow/scan_enable_tree.tcl flow/region_cells.tcl
+CTS_HOOKS = flow/cts_macros.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/region_wrap.tcl
+ROUTE_HOOKS = flow/region_wrap.tcl
+LAYOUT_TCL_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
+
+# The flow's copy of the functional constraints leaves scan_en free, so that the
+# shift paths get hold repair. Exactly one line is dropped.
+$(FLOW_SDC): constraints/leveret_func.sdc
+	mkdir -p $(@D)
+	grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
 
 # Floorplan from the netlist
 $(FLOORPLAN_OUT)/floorplan.mk: floorplan/floorplan.py $(LAYOUT_NETLIST) rtl/lpm_pkg.sv
 	python3 floorplan/floorplan.py --netlist $(LAYOUT_NETLIST) --package rtl/lpm_pkg.sv --out $(FLOORPLAN_OUT)
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+# The netlist is usually passed with -o, which also hides a newer one from make, so the
+# copy is compared rather than dated.
+$(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) FORCE
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $(LAYOUT_NETLIST) $@ || cp $(LAYOUT_NETLIST) $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	mkdir -p $(@D)
@@ -62,23 +78,108 @@ $(FLOW_WORK)/placed.png: $(FLOW_WORK)/placed.def
 
 $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(@D)
-	LAYOUT_ODB=$< LAYOUT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_DIR=$(@D) FLOW_DIR=$(CURDIR)/flow \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -exit flow/place_report.tcl > $(@D)/place_report.log 2>&1
+	LAYOUT_ODB=$< LAYOUT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_DIR=$(@D) $(LAYOUT_TCL_ENV) \
+	    $(PNR_EXE) -exit flow/place_report.tcl > $(@D)/place_report.log 2>&1
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, loose supplies.
+# The committed constraints of each mode are checked, which hold scan_en by case analysis.
+# The flow's copy leaves it free, so every scan enable pin would count as unconstrained.
+CHECK_SDCS = constraints/leveret_func.sdc constraints/leveret_shift.sdc
+
+$(FLOW_REPORTS)/place_checks.log: $(FLOW_RESULTS)/3_place.odb $(CHECK_SDCS) flow/place_checks.tcl
+	rm -f $@.tmp
+	for sdc in $(CHECK_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  mkdir -p $(@D)/$$mode; \
+	  echo "constraints $$sdc" >> $@.tmp; \
+	  LAYOUT_ODB=$< LAYOUT_SDC=$(CURDIR)/$$sdc REPORT_DIR=$(@D)/$$mode $(LAYOUT_TCL_ENV) \
+	      $(PNR_EXE) -exit flow/place_checks.tcl >> $@.tmp 2>&1 || { grep "^constraints\|place check" $@.tmp; exit 1; }; \
+	done
+	grep "^constraints\|place check" $@.tmp
+	mv $@.tmp $@
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-place: $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.v $(FLOW_WORK)/placed.png $(FLOW_REPORTS)/place_timing.rpt
+place: $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.v $(FLOW_WORK)/placed.png $(FLOW_REPORTS)/place_timing.rpt \
+    $(FLOW_REPORTS)/place_checks.log
 
 placement-check: $(FLOW_WORK)/placed.def
 	python3 checks/placement_check.py --def $< --floorplan $(FLOORPLAN_OUT)/floorplan.json --config flow/config.mk
 
-cts: $(FLOW_RESULTS)/3_place.odb
+# Later stages: each starts from the saved database of the one before
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.log $(CTS_HOOKS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) cts
 
-route: cts
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS_MAKE) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) route
 
-final: route
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) finish
 
-.PHONY: floorplan place placement-check cts route final
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_WORK)/final.def: $(FLOW_RESULTS)/6_final.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ LAYOUT_VERILOG=$(FLOW_WORK)/final.v $(PNR_EXE) -exit flow/export_def.tcl
+
+$(FLOW_WORK)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	ln -sf $(abspath $<) $@
+
+$(FLOW_WORK)/final.png: $(FLOW_WORK)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(ASAP7_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# Final timing, one session a corner, as sign-off reads it
+$(FLOW_REPORTS)/final_%.rpt: $(FLOW_RESULTS)/6_final.odb flow/corner_timing.tcl
+	mkdir -p $(@D)
+	LAYOUT_ODB=$< LAYOUT_SDC=$(FLOW_RESULTS)/6_final.sdc LAYOUT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CORNER_NAME=$* REPORT=$@ $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/corner_timing.tcl > $(FLOW_REPORTS)/final_$*.log 2>&1
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.png $(FLOW_REPORTS)/final_SS.rpt \
+    $(FLOW_REPORTS)/final_FF.rpt
+
+.PHONY: floorplan place placement-check cts grt route final FORCE
+
+FORCE:
+
+# Hand-off views of the finished block
+HANDOFF := build/handoff
+
+$(HANDOFF)/leveret.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/leveret.v: $(FLOW_WORK)/final.def
+	mkdir -p $(@D)
+	cp $(FLOW_WORK)/final.v $@
+
+$(HANDOFF)/leveret.spef: $(FLOW_RESULTS)/6_final.odb constraints/leveret_func.sdc flow/handoff_views.tcl
+	mkdir -p $(@D)
+	LAYOUT_ODB=$< LAYOUT_SDC=constraints/leveret_func.sdc HANDOFF_DIR=$(@D) $(LAYOUT_TCL_ENV) \
+	    $(PNR_EXE) -exit flow/handoff_views.tcl > $(@D)/views.log 2>&1 || (tail -20 $(@D)/views.log; exit 1)
+
+$(HANDOFF)/leveret.lef $(HANDOFF)/leveret.sdc: $(HANDOFF)/leveret.spef
+
+$(HANDOFF)/model.sdc: constraints/leveret_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/leveret_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/leveret.spef $(HANDOFF)/model.sdc flow/handoff_model.tcl
+	LAYOUT_ODB=$< LAYOUT_SPEF=$(HANDOFF)/leveret.spef LAYOUT_SDC=$(HANDOFF)/model.sdc CORNER_NAME=$* MODEL_LIB=$@ \
+	    $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/handoff_model.tcl > $(@D)/model_$*.log 2>&1 || (tail -20 $(@D)/model_$*.log; exit 1)
+
+handoff: $(addprefix $(HANDOFF)/leveret,.gds .lef .v .spef .sdc _SS.lib _FF.lib)
+
+.PHONY: handoff

@@ -1,9 +1,7 @@
 # Placed timing at the slow corner and the congestion estimate
 
-foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*] {
-  read_liberty $lib
-}
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+source $::env(FLOW_DIR)/libraries.tcl
+read_corner_libraries SS
 read_db $::env(LAYOUT_ODB)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(FLOW_DIR)/wire_rc.tcl
@@ -12,6 +10,7 @@ estimate_parasitics -placement
 set report $::env(REPORT_DIR)
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded \
   > $report/place_timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report/place_endpoints.rpt
 report_checks -path_delay min -group_path_count 5 > $report/place_hold.rpt
 report_worst_slack -max > $report/place_summary.rpt
 report_tns >> $report/place_summary.rpt

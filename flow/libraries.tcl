@@ -1,0 +1,13 @@
+# Cell libraries of one corner (SS or FF) in the three Vts, and the macro's typical view
+
+proc read_corner_libraries { corner } {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                    OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                    SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$name
+    }
+  }
+  read_liberty $lib_dir/fakeram7_128x64.lib
+}
