@@ -185,22 +185,13 @@ module leveret
     end
   end
 
-  // Stage 1: port flops. The gate takes req_valid straight from the pin to keep
-  // the input path short. A request refused while the port is closed loads data
-  // that no valid bit follows.
-  logic        stage1_clk;
+  // Stage 1: port flops. These load every cycle: a clock gate here would need
+  // req_valid at its enable within the 578 ps input budget, which it misses.
   logic [7:0]  stage1_vrf_q;
   logic [31:0] stage1_addr_q;
   logic [15:0] stage1_tag_q;
 
-  lpm_clock_gate u_stage1_gate (
-    .clk       (clk),
-    .enable    (req_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
+  always_ff @(posedge clk) begin
     stage1_vrf_q <= req_vrf;
     stage1_addr_q <= req_addr;
     stage1_tag_q <= req_tag;
