@@ -4,9 +4,11 @@ Leveret-LPM design review
 
 The plan was reviewed against the requirements before design work started,
 and each fault was shown on a concrete case. A second review of the fixed plan
-found three more (S1 to S3). Each finding below was fixed in the plan, and the
-last column names the testbench run (``+test=NAME`` of tb/leveret_tb.sv), the
-layout check or the sign-off check that covers it.
+found three more (S1 to S3). One more case (P1) came from gate-level
+simulation from a random start in run r1. Each finding below was fixed in the
+plan, and the last column names the testbench run (``+test=NAME`` of
+tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
+sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,38 @@ layout check or the sign-off check that covers it.
        cycles after a ring reset and until the synchronized acknowledge is
        low. It does not wait for the acknowledge to rise.
      - ``+test=ring_reset``
+   * - P1
+     - At power-up the ring's commit request flop starts at a random value and
+       is cleared only once the ring reset has acted. A core that left reset
+       first took a random 1 as a commit and raised ``req_hold`` with no
+       commit open.
+     - serious
+     - Both resets are asserted at power-up, and ``rst_n`` stays low until
+       ``ring_rst_n`` has been low for at least four rising ``ring_clk``
+       edges.
+     - signoff ``gatesim``, the testbench runs on the netlists from random
+       start states
+
+R7 and R9 rest on the floorplan, so they were checked again on the layout as
+built at 36 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - ID
+     - As built
+     - Checked by
+   * - R7
+     - The channel is 22.05 um wide, with 18.05 x 21.6 um of rows. The fullest
+       slice has 154.8 um\ :sup:`2` of cells, a density estimate of 40%
+       before repair against the placement check's limit of 54.7%, and the
+       check found 41 to 42% on a placed 36-entry design. The east band is
+       15.98 um wide.
+     - ``checks/placement_check.py``, density of each slice channel
+   * - R9
+     - The row index runs from the encoder strip up to about 190 um to the
+       third column, on M6 and M7 (1,160 um on M7 and 895 um on M6 on the
+       worst paths in r1). Its slack at SS was +45.6 ps after placement with
+       ideal clocks and +66.7 ps after routing in r1.
+     - ``checks/bus_slack.py``, row index segment

@@ -5,10 +5,10 @@ Leveret-LPM integration notes
 Leveret-LPM is a hard block, one per ingress pipeline. It takes lookups from
 the parser on its west edge, returns results to the adjacency block on its east
 edge 11 cycles later, and is written over the register ring on its north edge.
-The core outline is about 232 x 116 um at 30 entries. The outline is fixed at
-RTL freeze, and the LEF gives the final figure. The behaviour at the ports is
-specified in doc/interface.rst, and the block's floorplan and budgets in
-doc/plan.rst.
+The die is 250.128 x 127.44 um, with a core of 245.808 x 123.12 um, and
+holds 36 bucket entries in 24 SRAM macros. The outline is fixed at RTL freeze,
+and the LEF gives the final figure. The behaviour at the ports is specified in
+doc/interface.rst, and the block's floorplan and budgets in doc/plan.rst.
 
 
 Pins
@@ -57,6 +57,12 @@ output delays of 0.
      - ``clk`` or ``ring_clk`` in shift
      - 10 ns shift clock
 
+Positions along an edge are measured from the die's south-west corner. The
+request and ``req_hold`` pins lie on the west edge between y = 55.08 and
+72.36 um, and the result pins on the east edge over the same span. The ring
+pins are on the north edge from x = 120.62 to 176.17 um, and the south pins
+from x = 26.57 to 64.80 um.
+
 All outputs come straight from flops. ``VDD`` and ``VSS`` are pins on M9.
 The block routes signals on M1 to M7 and its power mesh on M8 and M9, so no
 chip wiring can pass over it.
@@ -73,9 +79,15 @@ clock.
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously.
 Each is synchronized to its clock inside the block, so the clock must run
 for the reset to take effect and to end. Hold each low for at least two rising
-edges of its clock. Either can be applied alone. A core reset leaves the ring
-working, and a ring reset leaves lookups going on. The cycle at which each port
-accepts again is given in the interface document.
+edges of its clock.
+
+At power-up both resets must be asserted, and ``rst_n`` must stay low until
+``ring_rst_n`` has been low for at least four rising ``ring_clk`` edges. The
+ring's commit request flop is cleared only by the ring reset, and a core that
+left reset first would take its random start value as a table commit. After
+that either reset can be applied alone. A core reset leaves the ring working,
+and a ring reset leaves lookups going on. The cycle at which each port accepts
+again is given in the interface document.
 
 
 Parser side
@@ -85,10 +97,10 @@ The parser sits across the die, behind top-level repeaters without flops.
 The request path from the parser's flops through those repeaters to our pins
 gets 578 ps of the 889 ps cycle at SS with OCV, and so does the path from
 ``req_hold`` back to the parser's flops. The block keeps the remaining 311 ps.
-Its request flops stand within 20 um of their pins and ``req_hold`` comes from
-a flop next to its pin. The repeater chains must be sized and placed for these
-budgets, and the clocks of the parser and the block balanced, since any skew
-between them eats into the same figure.
+Its request flops and the ``req_hold`` flop stand within about 5 um of the
+west edge. The repeater chains must be sized and placed for these budgets, and
+the clocks of the parser and the block balanced, since any skew between them
+eats into the same figure.
 
 When ``req_hold`` is high in a cycle, the parser must send no request in the
 next one. Outside resets this happens once per table commit.
@@ -128,18 +140,18 @@ Scan
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
 hold the ``clk`` domain and chain 7 the ``ring_clk`` domain, so no chain mixes
-clocks. Chain 7 holds the ring node and the row staging of all slices, about
-1,500 flops, and the core chains about 1,330 each. The lengths are estimates
-until the chains are stitched after synthesis. Shift runs at 100 MHz with
-``scan_en`` high. All clock gates are then open, and the macros' chip and write
-enables are forced low, so shifting cannot write the SRAMs. The capture cycle
-is timed in the functional mode.
+clocks. Chain 7 holds the ring node and the row staging of all slices, 1,753
+flops, and the core chains hold 1,395 or 1,396 each, 11,524 scan flops in all
+as stitched in run r1. Shift runs at 100 MHz with ``scan_en`` high. All clock
+gates are then open, and the macros' chip and write enables are forced low, so
+shifting cannot write the SRAMs. The capture cycle is timed in the functional
+mode.
 
 The eight reset synchronizer flops are the only registers off the chains.
 Keep ``rst_n`` and ``ring_rst_n`` high during test, so that the internal resets
 are inactive and known. Capture cycles can load any state, and with
-``scan_en`` low they can write the macros, so after testing both domains are
-reset and software loads the tables again.
+``scan_en`` low they can write the macros. After testing, both domains are
+reset in the power-up order above and software loads the tables again.
 
 
 Power
@@ -149,8 +161,15 @@ The block is fed through its M9 pins. Its share of the static IR drop is 3% of
 the supply on each of VDD and VSS, measured from those pins, and the chip's
 grid must keep its drop to the pins within the chip's share, because the
 two add. For the analysis each macro is taken as read every cycle at 2.5 mW,
-50 mW for the 20 macros. The measured drop and power are reported with each
+60 mW for the 24 macros. The measured drop and power are reported with each
 sign-off run.
+
+The first routed design (run r1) drew 143.5 mW at TT on the testbench's
+workload, 135.8 mW of it in the macros. The macro figure rests on their
+typical-only view and is an estimate. The static drop was 3.84% on VDD and
+3.46% on VSS, above the 3% share, and the grid is being strengthened over the
+macros farthest from the pins. Until a sign-off run shows the drop under 3%,
+the block takes more than its share.
 
 
 Hand-off views

@@ -10,8 +10,8 @@ and each write takes one lookup slot. The block announces a slot by raising
 
 A cycle of a clock is named by the rising edge that ends it. A value present
 at an input in cycle t is sampled at the end of cycle t, and a flop loaded
-there holds its new value in cycle t+1. Sizes below are for 30 entries and
-follow ``ENTRIES`` as the plan (doc/plan.rst) gives it.
+there holds its new value in cycle t+1. Sizes below are for 36 entries, the
+value of ``ENTRIES`` in the plan (doc/plan.rst).
 
 
 Ports
@@ -231,7 +231,7 @@ and the top L bits of ``addr[31:16]`` for a pivot of length L. Lengths 17 to
 Bucket row
 ----------
 
-A bucket row has ``ROW_BITS`` bits (1,280). Slice s owns row bits
+A bucket row has ``ROW_BITS`` bits (3,072). Slice s owns row bits
 ``[128s+127 : 128s]``. Its left macro holds slice bits ``[63:0]`` and its right
 macro ``[127:64]``. Entry j of slice s (j = 0 to 2) occupies slice bits
 ``[42j+41 : 42j]`` and has the global index 3s + j. Slice bits ``[127:126]``
@@ -284,7 +284,7 @@ The spare bits of slices 7 and up are reserved and ignored.
 Row staging words
 -----------------
 
-Software writes a row as ``ROW_WORDS`` (40) staging words. ``ROW_DATA`` k holds
+Software writes a row as ``ROW_WORDS`` (48) staging words. ``ROW_DATA`` k holds
 row bits ``[32k+31 : 32k]``, so slice s has the words 4s to 4s+3, and the first
 two go to its left macro.
 
@@ -592,6 +592,17 @@ values from the third edge after the fall through E3 (R3), which is at least
 E2 and E3. Until the reset acts, the block runs as usual, and no port
 accepts a transfer while the logic behind it is in reset.
 
+Power-up
+--------
+
+At power-up every flop starts at an unknown value, the commit request flop
+of the ring domain included. That flop is cleared only once the ring reset
+has acted (R0 to R3), and the core would take an unknown request as a commit
+if it left reset first. Both resets must therefore be asserted at power-up,
+and ``rst_n`` must stay low until ``ring_rst_n`` has been low for at least
+four rising ``ring_clk`` edges. From then on each reset may be applied alone,
+as below.
+
 Core reset alone
 ----------------
 
@@ -686,13 +697,13 @@ one row commit is enough.
      - read ``STATUS``, repeated until the response is
        ``0x0C00_0000_0000_0000``
 
-The other 35 row words are written as 0. Each write comes back as a response
+The other 43 row words are written as 0. Each write comes back as a response
 with op 3 (``0x0C00_...`` with the same address and data) one ring cycle after
 the node sampled it. While the commit is open, ``STATUS`` answers
 ``0x0C00_0000_0000_0001``.
 
 In the core, the synchronized request raises ``req_hold`` in cycle s-1, and
-cycle s is the slot. All 20 macros write row 0 at the end of s+4. A lookup of
+cycle s is the slot. All 24 macros write row 0 at the end of s+4. A lookup of
 VRF 3, 10.1.2.3 in cycle s-1 returns next hop 0x010 (the default) with a hit
 in cycle s+10. The same lookup in cycle s+1 returns 0x02A in cycle s+12.
 

@@ -32,9 +32,13 @@ update instead.
 Sizes
 =====
 
-All sizes follow one parameter, ``ENTRIES`` in ``lpm_pkg``. It is 30 for the
-first floorplan and may be set to 24 to 36 in steps of 3 after the first
-synthesis.
+All sizes follow one parameter, ``ENTRIES`` in ``lpm_pkg``, which may be 24 to
+36 in steps of 3. It is 36. We synthesized the RTL at every allowed size
+(runs/sizes.rst) and got 25,760 cells at 24 entries up to 29,232 at 36. Each
+step of three entries adds two macros and only about 850 cells, because the
+root table and its encoder dominate and do not grow with the bucket. No size
+comes near the 48,000-cell estimate, so we took the nearest one and added
+nothing to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -42,31 +46,31 @@ synthesis.
 
    * - Name
      - Value
-     - At 30
+     - At 36
    * - ``SLICES``
      - ``ENTRIES / 3``
-     - 10
+     - 12
    * - ``MACROS``
      - ``2 * SLICES``
-     - 20
+     - 24
    * - ``ROW_BITS``
      - ``64 * MACROS``
-     - 1,280
+     - 3,072
    * - ``ROW_WORDS``
      - ``2 * MACROS`` (32-bit staging words)
-     - 40
+     - 48
    * - ``ROOT_ENTRIES``
      - 128
      - 128
    * - ``COLUMNS``
      - 3 if ``SLICES > 10``, else 2
-     - 2
+     - 3
    * - ``COLUMN_SLICES``
      - ``(SLICES + COLUMNS - 1) / COLUMNS``
-     - 5
+     - 4
 
-Slice ``s`` belongs to column ``s / COLUMN_SLICES``. Where the last column is
-short, the missing slice positions give no hit.
+Slice ``s`` belongs to column ``s / COLUMN_SLICES``, so the twelve slices fill
+three columns of four.
 
 The memory is ``fakeram7_128x64`` (128 words of 64 bits), 16.72 x 21.6 um, with
 all its signal pins on its left edge on M4 and its supplies as horizontal M4
@@ -78,89 +82,153 @@ that rest on this view are estimates.
 Area and outline
 ================
 
-The figures in this section are the plan's estimates for 30 entries. The
-floorplan script recomputes the outline from the first synthesis, and the
-outline is fixed at RTL freeze. The synthesized figures replace these then.
+The floorplan generator (floorplan/floorplan.py) derives the outline, the
+bands and the placement regions from the synthesized netlist. It counts each
+flop at the area of its scan twin (SDFHx1 and its larger sizes), because the
+flow swaps the scan flops in before placement. Only the eight reset
+synchronizer flops keep their plain area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 26 46
 
    * - Item
-     - Estimate
+     - Figure
      - Basis
-   * - Scan flops
-     - 10,800
-     - 0.36 um\ :sup:`2` each (SDFHx1), 3,900 um\ :sup:`2`
-   * - Other cells
-     - 15,000
-     - about 1,800 um\ :sup:`2`
-   * - Cells in all
-     - 26,000
-     - 5,700 um\ :sup:`2`
+   * - Cells
+     - 29,239
+     - synthesis at 36 entries, 11,532 of them flops
+   * - Cell area
+     - 5,853 um\ :sup:`2`
+     - after the scan swap, 11,524 scan flops
    * - Macros
-     - 20
-     - 20 x 16.72 x 21.6 = 7,223 um\ :sup:`2`
-   * - Core at 48% utilization
-     - 26,900 um\ :sup:`2`
-     - (5,700 + 7,223) / 0.48
+     - 8,668 um\ :sup:`2`
+     - 24 x 16.72 x 21.6 um
+   * - Core area at 48%
+     - 30,252 um\ :sup:`2`
+     - (5,853 + 8,668) / 0.48
    * - Core outline, 2:1
-     - 232 x 116 um
-     - the long side runs west to east
+     - 245.808 x 123.12 um
+     - the width, the square root of 2 x 30,252, rounded to 8 sites
+       (0.432 um), and half of it rounded to 8 rows (2.16 um)
+   * - Starting utilization
+     - 48.0%
+     - 14,521 / 30,264 um\ :sup:`2`
+   * - Die
+     - 250.128 x 127.44 um
+     - a margin of 2.16 um on each side
 
-Utilization counts cells and macros together. Outside the macros the rows
-are filled to about 29% on average, but the load is uneven, as the next
-section shows. At 36 entries there are 24 macros and twelve slices in three
-columns of four, and the same script lays them out.
+Utilization counts cells and macros together, and the long side runs west to
+east. Placement, the clock tree and repair add about 6,800 cells, and the
+routed design of run r1 holds 36,056 cells of 6,635 um\ :sup:`2` at 51.0%.
+
+The core is split into three bands from west to east.
+
+- The west band holds the request port, the root table, its encoder and the
+  writer, 3,638 um\ :sup:`2` of cells. At 55% density over the core height
+  they need 53.7 um, rounded up to 54.0 um (48.816 um of root table and a
+  5.184 um encoder strip). An 8.64 um lane follows before the first macro
+  column, which makes the band 62.64 um wide. Without the lane the nets from
+  the encoders crowded the corners of the first column and global routing
+  overflowed there.
+- The macro field is three columns on a pitch of 55.728 um, 167.184 um in
+  all. In a column the right macro stands 38.772 um east of the left one
+  (16.72 um of macro and a 22 um channel, rounded up to whole sites, which
+  makes the channel 22.05 um). Macros must not abut, because their M4 shapes
+  fill the whole outline, so the columns stand at least four sites (0.216 um)
+  apart, which is 0.236 um once the pitch is rounded to whole sites. Slices
+  stack on a pitch of 23.76 um, which leaves 2.16 um between them. Four
+  slices take 92.88 um, and the stack is centred with 15.12 um of rows to its
+  south and north.
+- The east band takes the rest, 245.808 - 62.64 - 167.184 = 15.984 um, for
+  stages 9 to 11.
+
+The trial at 30 entries (runs/trial30.rst) showed why the west band is sized
+from the netlist. The root table alone holds 6,912 flops and needed 67 um at
+55% instead of the 50 um first estimated.
 
 
 Floorplan
 =========
 
-Positions are given from the core's south-west corner. The floorplan script
-finds each object by its instance name (``g_slice[s].u_slice``,
-``u_sram_left``, ``u_sram_right``, ``u_macro``, ``u_root_table``,
-``u_root_encoder``, ``u_reduce``, ``u_writer``, ``u_ring_node``).
+Positions are given in um from the die's south-west corner, as in the DEF. The
+core starts 2.16 um in from each die edge. The floorplan generator finds each
+object by its instance name (``g_slice[s].u_slice``, ``u_sram_left``,
+``u_sram_right``, ``u_macro``, ``u_root_table``, ``u_root_encoder``,
+``u_reduce``, ``u_writer``, ``u_ring_node``).
+
+Slice ``s`` stands in column ``c = s / 4`` and row ``r = s % 4``, counted from
+the west and from the south. Its left macro is mirrored (MY) and has its
+lower-left corner at x = 64.8 + 55.728c, y = 17.28 + 23.76r. The right macro
+is placed in R0 at x + 38.772 on the same y, so that both pin edges face the
+channel. The channel's rows run from x + 18.72 to x + 36.772 (18.05 um), and
+they stop 2 um short of each macro. The channels of a column line up into one
+vertical corridor, centred at x = 92.5, 148.3 and 204.0 um. The middle of each
+stack, between slices 1 and 2 of the column, lies on the core's middle line
+(y = 63.72 um).
+
+Each unit is held in a placement region. A region takes the flops of its unit
+by instance name and the logic that feeds that unit alone. The port regions
+take the flops at a port or one gate from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 26 38 36
 
    * - Region
-     - x (um)
+     - Box (x0, y0 to x1, y1)
      - Contents
-   * - West band
-     - 0 to 50
-     - Request and hold flops against the middle of the west edge, the root
-       table behind them, the first-layer encoders along the band's east side,
-       the writer at its north end.
-   * - Macro field
-     - 50 to 170
-     - Two columns of five slices. Column 0 (slices 0 to 4) is the west one,
-       and slices are counted from the south.
-   * - East band
-     - 170 to 232
-     - Stages 9 and 10, and the result flops against the middle of the east
-       edge.
+   * - request port
+     - 2.16, 55.08 to 6.48, 72.36
+     - stage 1 port flops and ``req_hold``
+   * - root table
+     - x 2.16 to 50.98, full height, less the port and writer boxes
+     - 128 entries and the stage 2 match bits
+   * - writer
+     - 42.34, 123.12 to 50.98, 125.28
+     - commit writer
+   * - root encoder
+     - x 50.98 to 56.16, full height
+     - stage 3 group winners
+   * - lane
+     - x 56.16 to 64.80
+     - no region
+   * - slice ``s``
+     - the channel of slice ``s``
+     - stages 4 to 7 of the slice and its row staging
+   * - column ``c``
+     - the corridor of column ``c`` at its middle, y 62.10 to 65.34
+       (62.64 to 64.80 for column 2)
+     - stage 8 column winner and default bits
+   * - ring node
+     - 140.62, 112.16 to 156.17, 125.28
+     - ring node, north of column 1
+   * - reduction
+     - 235.01, 59.40 to 243.65, 68.04
+     - stages 9 and 10
+   * - result port
+     - 243.65, 55.08 to 247.97, 72.36
+     - stage 11 result flops
 
-The ring node sits at the north edge above the east side of the west band,
-next to the writer, with the ring pins above it. ``clk``, ``rst_n`` and the
-scan ports are on the south edge.
+The small regions are sized from their own cells at 55% density, and the port
+regions at 35%. The request pins lie on the west edge and the result pins on
+the east edge, both between y = 55.08 and 72.36. The ring pins are on the north
+edge from x = 120.62 to 176.17, above the ring node. ``clk``, ``rst_n`` and
+the scan ports are on the south edge from x = 26.57 to 64.80.
 
-A slice is 55.44 um wide: the left macro mirrored (MY), a 22 um channel, and
-the right macro in R0, so that both pin edges face the channel. Slices stand on
-a pitch of about 23.2 um, which puts the middle slice of each column on the
-die's middle line (y = 58 um). The channels of a column line up into one
-vertical corridor, with its centre near x = 80 um for column 0 and x = 140 um
-for column 1. Rows stop 2 um short of each macro.
+The key copies of stages 2 to 5, the tag and root hit stations and the slot
+marker belong to no region. In run r1 placement put the key copies in the
+lane, mostly in its southern half. The tag moved east a stage at a time, with
+stage 8 near column 0, stage 9 near column 1 and stage 10 spread between
+column 2 and the east band.
 
 The macro's pins set the order of the cells in the channel. The 64 read data
 pins lie in the lower 9.1 um of the macro, the write data pins from 9.8 to
 18.9 um, and address, write enable, chip enable and clock in the top 2 um. Both
-macros of a slice have their pins at the same heights. The read station of
-each macro is therefore placed on its side of the channel in the lower
-half, the row staging flops beside the write data pins, and the stage 4
-address and enable flops at the top of the slice.
+macros of a slice have their pins at the same heights. Placement is free
+inside the channel, and in r1 it put the read station low in the channel, the
+row staging beside the write data pins, and the stage 4 address flops at the
+top in all slices but slice 11, where they went to the bottom.
 
 
 Clocks and resets
@@ -184,18 +252,34 @@ Clocks and resets
      - 10 ns
      - Scan shift with ``scan_en`` high.
 
-The ``clk`` tree is built from the south edge. The macros' clock pins hang on
-the register tree, so that the stage 4 flops and the macro capture on balanced
-edges. The ``ring_clk`` tree starts at the north edge and reaches the node and
-the staging flops in each slice channel.
+The ``clk`` tree is built from the south edge. The macros' clock pins are
+taken off the net while the tree is built, and each is then joined to the leaf
+that clocks its slice's stage 4 read enable flop, so that the stage 4 flops and
+the macro capture on balanced edges. The ``ring_clk`` tree starts at the north
+edge and reaches the node and the staging flops in each slice channel. Port
+budgets count from the mean clock arrival at the port registers, so after the
+tree is built the registers at the request, result and ring ports are brought
+within 30 ps of that mean. In r1 the sign-off measured 19.5 ps of skew among
+them.
 
-Each data station is clock-gated by the valid bit of the stage that feeds it,
-through an explicit ``lpm_clock_gate`` (the kit's ICGx1) beside the station.
-The enable is a flop output, so it settles early in the cycle. The valid chain
-and the slot marker are not gated, and the stage 11 flops are clocked in each
-cycle. Each root entry has a gate for value, mask and length, opened by the root
-write. The 128 root valid bits stay on the ungated clock, so that a core reset
-reaches them. In shift mode all gates are held open through their test enables.
+The data stations are clock-gated through explicit ``lpm_clock_gate``
+instances beside them. The wrapper holds the kit's ICGx1, which the flow sizes
+up to ICGx4 before the tree is built, since ICGx1 cannot drive a station. Each
+station is gated by the valid of the stage that feeds it. In a slice that valid
+is the slice's own read enable (a valid lookup with a root hit), and the row
+address is gated by its read or write enable. The enables come from flops, or
+from a few gates behind them, so they settle early in the cycle.
+
+The stage 1 port flops (VRF, address and tag, 56 bits) are the exception and
+are clocked in every cycle. A gate there would need ``req_valid`` at its
+enable within the 578 ps input budget, and its enable check missed by 55 ps at
+SS after the clock tree was built. The stage 1 valid flop still decides whether
+a lookup follows them. The valid chain, the slot marker and the stage 11 flops
+are not gated either. Each root entry has a gate for value, mask and length,
+opened by the root write. The 128 root valid bits stay on the ungated clock, so
+that a core reset reaches them. The row staging words are gated on
+``ring_clk`` by their staging writes. In shift mode all gates are held open
+through their test enables.
 
 Each reset enters a ``lpm_reset_sync``. Its first two flops assert
 asynchronously and release on the clock. Two plain flops follow, so the
@@ -203,8 +287,15 @@ assertion also leaves on a clock edge and the distributed reset is an ordinary
 single-cycle path, timed like any other net. The outputs are the active-high
 synchronous resets ``core_reset`` and ``ring_reset``. All other flops reset
 synchronously or have no reset, because the kit's scan flops have no
-asynchronous one. The eight synchronizer flops are the only registers off the
-scan chains.
+asynchronous one. The eight reset synchronizer flops are the only registers
+off the scan chains.
+
+At power-up both resets must be asserted, and ``rst_n`` must stay low until
+``ring_rst_n`` has been low for at least four rising ``ring_clk`` edges. The
+ring's commit request flop starts at a random value and is cleared only by the
+ring reset. A core that leaves reset first takes a random request as a commit,
+which gate-level simulation from a random start showed in r1. After power-up
+each reset may be applied alone, as doc/interface.rst describes.
 
 Signals that cross between the clocks are listed below. The staging stays
 stable from the commit request until the acknowledge has fallen, so the core
@@ -235,8 +326,7 @@ Pipeline
 ========
 
 A request at the port in cycle t is held in the stage k registers in cycle t+k,
-and the result leaves the stage 11 flops in cycle t+11. Each data station is
-gated by the valid of the stage before it.
+and the result leaves the stage 11 flops in cycle t+11.
 
 .. list-table::
    :header-rows: 1
@@ -252,15 +342,15 @@ gated by the valid of the stage before it.
      - port to flop, no logic
    * - 2
      - 128 match bits, key copy
-     - root table
+     - root table, key copy in the lane
      - key broadcast into 128 entries, ternary match
    * - 3
      - 8 group winners (hit, 5-bit pivot length, 4-bit index)
-     - east side of the root table
+     - encoder strip
      - longest-pivot select over 16 entries, lowest index on a tie
    * - 4
      - row address, read enable, write enable, one copy per slice; root hit
-     - top of each slice channel
+     - each slice channel
      - final select, row index broadcast
    * - 5
      - macro output
@@ -268,7 +358,7 @@ gated by the valid of the stage before it.
      - read, address captured at the end of stage 4
    * - 6
      - read station (128 bits) and key copy, per slice
-     - lower half of each slice channel
+     - each slice channel, low
      - macro access and read bus
    * - 7
      - slice winner (hit, length, next hop) and spare bits
@@ -276,12 +366,12 @@ gated by the valid of the stage before it.
      - three masked compares, 3-way longest select
    * - 8
      - column winner, default bits of its slices
-     - middle slice channel of each column
-     - select over the column's slices
+     - middle of each column
+     - 4-way select over the column's slices
    * - 9
      - block winner, default field
-     - east of the macro field
-     - select between columns
+     - east band
+     - 3-way select between columns
    * - 10
      - final next hop and hit
      - east band
@@ -307,11 +397,12 @@ result port. The row index crosses the macro field as well and is planned with
 them. Each segment below has its layers, its stations and the cycle it
 occupies, given as the stage that launches it and the stage that captures it.
 ASAP7 routes M3, M5 and M7 vertically and M4 and M6 horizontally. Lengths are
-Manhattan estimates from the floorplan above.
+Manhattan distances between the stations as placed in r1, and the slack is the
+routed setup slack at SS that checks/bus_slack.py reported for r1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 22 8 22 25 12
+   :widths: 10 17 7 19 25 13 9
 
    * - Bus
      - Segment
@@ -319,58 +410,73 @@ Manhattan estimates from the floorplan above.
      - Layers
      - Stations
      - Length
+     - Slack (ps)
    * - key
      - port flops to root entries
      - 1 to 2
      - M4, M5
-     - stage 1 at the west edge (0, 58), stage 2 in the 128 entries
-     - up to 100 um, fan-out 128 per bit
+     - stage 1 in the request port region, stage 2 in the 128 entries
+     - up to 106 um, fan-out 128 a bit
+     - +69.5
    * - key
-     - root table to macro field
+     - root table to the lane
      - 2 to 5
-     - M6
-     - stage 3 at (45, 58), stage 4 at (80, 58), stage 5 in column 0's middle
-       channel near (88, 58)
-     - 45 um a cycle at most
+     - M2 to M5, short
+     - stages 2 to 5 in the lane, x 58 to 63
+     - a few um a cycle
+     - +632.1
    * - key
      - into the slices
      - 5 to 6
-     - M6 across to column 1, M7 over the macros, M5 in the channels
+     - M6 across, M7 over the macros, M5 in the channels
      - stage 6 in each slice channel
-     - up to 100 um
+     - up to 238 um
+     - +316.2
    * - row index
      - final select to the slices
      - 3 to 4
      - M6 to each column, M7 over the macros into the channels
-     - stage 3 at (45, 58), stage 4 at the top of each slice
-     - up to 150 um, fan-out 10
+     - stage 3 in the encoder strip, stage 4 in each slice channel
+     - about 190 um to the third column, fan-out 12
+     - +66.7
    * - read
      - macro pins to read station
      - 5 to 6
      - M4 out of the macro, M3 and M5 in the channel
-     - stage 6 in each slice channel, lower half
+     - stage 6 in each slice channel, low
      - under 20 um
+     - +356.1 (estimate)
    * - reduction
      - slices to column winner
      - 7 to 8
-     - M5 in the channel corridor, M7
-     - stage 8 in the middle slice channel of each column (80, 58) and (140, 58)
-     - up to 47 um
+     - M3 and M5 in the channel corridor
+     - stage 8 in the column regions at x = 92.5, 148.3 and 204.0,
+       y = 63.7
+     - up to 35 um
+     - +144.1
    * - reduction
      - columns to east edge
      - 8 to 11
      - M6
-     - stage 9 at (175, 58), stage 10 in the east band, stage 11 at (230, 58)
-     - 95 um, then about 30 um a cycle
+     - stages 9 and 10 at (239, 64), stage 11 at the east edge (246, 64)
+     - up to 156 um, then under 10 um a cycle
+     - +145.8
 
-The tag, valid and root hit stations stay out of the slice channels. They sit
-in the west band up to stage 7 and cross the macro field on M6 in one cycle
-into the east band.
+The routed lengths in r1 follow these layers. The row index nets on the worst
+paths ran 1,160 um on M7 and 895 um on M6, the key into the slices 3,144 um on
+M5, 1,985 um on M6 and 1,199 um on M7, and the segment from the columns to the
+east edge 1,018 um on M6. The first plan spread the key copies of stages 2 to
+5 along the middle line toward column 0, but they have no region, and
+placement kept them together in the lane. The long part of the key is
+therefore its last segment, which still has 316 ps of slack. The read bus
+slack rests on the macro's typical-only view and is an estimate.
 
-The flow estimates these nets on their planned layers, and placement regions
-keep each station where the table puts it. The placement check
-(checks/placement_check.py) holds the placed design to both, and
-checks/bus_slack.py reports each routed segment's slack at SS.
+Placement estimates every signal net with the mean values of M4 to M7, and the
+router chooses the layers. The placement regions keep the other stations
+where the tables above put them. The placement check
+(checks/placement_check.py) holds the placed design to the floorplan, and
+checks/bus_slack.py reports each routed segment's slack at SS and its wire
+length on each layer.
 
 
 Timing budgets
@@ -382,7 +488,7 @@ at SS we take the worst clock to QN of 118 ps and the worst setup of 36 ps.
 With the 5% derate on the launched path, what is left for logic and wire in a
 stage is (889 ps - 27 ps - setup) / 1.05 - launch delay, which is 669 ps
 between two flops. Port budgets are counted from the mean clock arrival at the
-port registers, and the uncommon part of the clock tree is taken as small.
+port registers.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +513,7 @@ port registers, and the uncommon part of the clock tree is taken as small.
    * - 3 to 4
      - flop to flop
      - 669 ps
-     - 8-way select, row index to ten slices over 150 um
+     - 8-way select, row index to twelve slices over about 190 um
    * - 4 to 5
      - 50 ps macro setup
      - 655 ps
@@ -423,11 +529,11 @@ port registers, and the uncommon part of the clock tree is taken as small.
    * - 7 to 8
      - flop to flop
      - 669 ps
-     - 5-way select, up to 47 um
+     - 4-way select, up to 35 um
    * - 8 to 9
      - flop to flop
      - 669 ps
-     - 95 um of M6, 2-way select
+     - up to 156 um of M6, 3-way select
    * - 9 to 10, 10 to 11
      - flop to flop
      - 669 ps
@@ -453,40 +559,45 @@ port registers, and the uncommon part of the clock tree is taken as small.
      - 889 ps
      - row staging to the macros' write data, root fields to 128 entries
 
-The tight ones are the two parser-side ports and the read bus. The read bus
-budget rests on the typical-only macro view and is an estimate. At FF the
-macro's 50 ps hold on its inputs needs hold buffers after the stage 4 flops,
-which are counted in the slice's cell estimate. The macros' write data is not
-a timed path from the core's point of view, because the staging is held stable
-while a commit is open. SLVT cells may make up at most 25% of the cells.
+The tight ones are the two parser-side ports and the read bus. In r1 the stage
+1 flops and the ``req_hold`` flop stood within 5.2 um of the west edge. At FF
+the macro's 50 ps hold on its inputs needs hold buffers after the stage 4
+flops. The macros' write data is not a timed path from the core's point
+of view, because the staging is held stable while a commit is open. SLVT cells
+may make up at most 25% of the cells, and r1 used 4.2%.
+
+The sign-off of r1 measured a worst setup slack of +30.4 ps at SS and a worst
+hold slack of +4.7 ps at FF, in the functional mode with extracted parasitics
+and 5% OCV. Paths into and out of the macros are timed with the typical-only
+view, so their share of these figures is an estimate. The same run failed the
+clock slew and pulse width at the macros of slice 9, whose leaf was driven by
+a BUFx2 (0.48 ns of slew at SS). Leaf drivers that gain macro clock pins are
+being sized up (runs/r1.rst).
 
 
 Channel and band density
 ========================
 
-A slice channel has 18 x 21.6 = 389 um\ :sup:`2` of rows. It holds about 310
-flops (128 read station, 24 key copy, 9 at stage 4, 21 at stage 7 and 128 row
-staging), which take 113 um\ :sup:`2`, and about 400 other cells (compares,
-select, clock gates, hold buffers) of about 50 um\ :sup:`2`. That is about 41%
-before repair and near 45% after it. The middle slice channel of each column
-also holds the column winner, and in column 0 the stage 4 and 5 key stations,
-about 100 flops more, which brings it near 50%. The placement check reports
-the density of each channel and fails above the floorplan's limit, which has
-to allow for these two.
+A slice channel has 18.05 x 21.6 = 390 um\ :sup:`2` of rows. It holds about 310
+flops (126 read station bits and up to 2 spare bits, 24 key copy, 11 at stages
+4 to 6, 21 at stage 7 and 128 row staging). After synthesis a slice has about
+790 cells of 154 um\ :sup:`2`, so the generator estimates 39.7% before repair
+for the fullest channel. It sets the placement check's limit 15 points above,
+at 54.7%. The middle channels also hold the column station, which the column
+region cuts out of them. On a placed 36-entry design the placement check found
+41 to 42% in the channels.
 
-The routing in the channel is light. Each macro's 263 signal pins sit on one M4
+The routing in the channel is light. Each macro's 138 signal pins sit on one M4
 track in three along its pin edge, and a read bus wire runs under 20 um to its
 station. The channel has about 500 M3 and 375 M5 vertical tracks across its
-18 um of rows. Over a macro there are about 260 M7 tracks. The key and row
-index need about 35 wires for each slice they reach, so fewer than 70 cross any
-one macro.
+18 um of rows. Over a macro there are about 260 M7 tracks, and the key and row
+index take 33 wires to each slice. In r1 global routing had no overflow and
+the router left no violations.
 
-The west band is the densest region. The root table alone holds 6,912 flops
-(128 entries of 54 bits, 2,520 um\ :sup:`2`), and its compares add about
-650 um\ :sup:`2`. With the port flops, the encoders and the writer the band's
-5,800 um\ :sup:`2` is filled to about 55%, against under 10% for the east band.
-If the first synthesis confirms this, we move the macro field east to widen
-the west band before the outline is frozen.
+The west band is the densest region. The root table holds 6,912 flops (128
+entries of 54 bits) and its compares, 3,270 um\ :sup:`2` in all, and the band's
+stations are placed at 55%. The east band holds 37 um\ :sup:`2` of stations in
+its two regions, so it is mostly empty rows.
 
 
 Power grid and IR drop
@@ -501,6 +612,24 @@ stripes.
 The block's share of the static IR drop is 3% of the supply on each rail (VDD
 and VSS), fed from its M9 pins. The drop in the chip's grid adds to this and is
 budgeted at the chip level. For the analysis each macro is taken as read every
-cycle at 2.5 mW, which gives 50 mW for the 20 macros (about 71 mA at 0.7 V,
+cycle at 2.5 mW, which gives 60 mW for the 24 macros (about 86 mA at 0.7 V,
 3.6 mA a macro, so under 2 mA per strap). The logic's power comes from the
 workload run of the testbench.
+
+In r1 the sign-off measured 143.5 mW at TT on the workload, 135.8 mW of it in
+the macros. The macro figure comes from the typical-only view and is an
+estimate. The static IR drop was 3.84% on VDD and 3.46% on VSS, above the 3%
+share, and worst over the third column's macros, farthest from the M9 pins.
+The upper mesh and the straps over the macros are being made denser to bring
+it under 3%.
+
+
+RTL freeze
+==========
+
+At RTL freeze the design is fixed at ``ENTRIES`` = 36 and a latency of 11
+cycles, with the outline above: a die of 250.128 x 127.44 um and a core of
+245.808 x 123.12 um. The outline then joins the specification's limits, and
+the floorplan generator must reproduce it. A later change to the RTL needs a
+reason from a run report, a review or a failing test, and its record names
+that reason.
