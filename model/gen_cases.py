@@ -1,0 +1,270 @@
+#!/usr/bin/env python3
+"""Write lookup, commit and register cases with the reference model's results into tests/cases/."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lpm_model as lpm  # noqa: E402
+
+# Cases use the first 24 entries and 32 row words, so they hold for every size from 24 to 36 entries.
+ENTRIES = 24
+ROW_WORDS = 32
+
+RECORD_END = 0x00
+RECORD_RING = 0x01
+RECORD_COMMIT = 0x02
+RECORD_LOOKUP = 0x03
+RECORD_COLLIDE = 0x04
+RECORD_STATUS = 0x05
+RECORD_CORE_RESET = 0x06
+RECORD_IDLE = 0x07
+RECORD_RING_RESET = 0x08
+RECORD_SETTLE = 0x09
+
+
+class CaseWriter:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.model = lpm.Leveret(ENTRIES, ROW_WORDS)
+        self.records = []
+        self.tag = 0x4000
+        self.before = None
+
+    def record(self, op, a=0, b=0):
+        self.records.append((op << 184) | (a << 64) | b)
+
+    # Ring words with the response the model gives
+    def ring(self, word):
+        response = self.model.ring(word)
+        self.record(RECORD_RING, word, response)
+
+    def write(self, address, data):
+        self.ring(lpm.ring_word(0, lpm.OP_WRITE, address, data))
+
+    def read(self, address):
+        self.ring(lpm.ring_word(0, lpm.OP_READ, address, self.random.getrandbits(32)))
+
+    def commit(self, kind, index, collide=None):
+        """Commit and take its slot; lookups that follow carry the old and the new result."""
+        self.before = self.model.tables.copy()
+        word = lpm.ring_word(0, lpm.OP_WRITE, lpm.COMMAND, (kind << 8) | index)
+        if collide is not None:
+            vrf, addr = collide
+            self.record(RECORD_COLLIDE, self.lookup_fields(vrf, addr), 0)
+        response = self.model.ring(word)
+        self.record(RECORD_COMMIT, word, response)
+        self.model.slot(collide=collide is not None)
+
+    def lookup_fields(self, vrf, addr):
+        self.tag = (self.tag + 1) & 0xFFFF
+        return (vrf << 56) | (addr << 24) | (self.tag << 8)
+
+    def lookup(self, vrf, addr):
+        hit, hop = self.model.lookup(vrf, addr)
+        new = (hit << 12) | hop
+        if self.before is not None:
+            hit, hop = self.before.lookup(vrf, addr)
+            old = (hit << 12) | hop
+        else:
+            old = new
+        self.record(RECORD_LOOKUP, self.lookup_fields(vrf, addr), (new << 13) | old)
+
+    def settle(self):
+        self.record(RECORD_SETTLE)
+        self.before = None
+
+    def status(self):
+        self.record(RECORD_STATUS, 0, self.model.collision << 1)
+
+    # Table loading through staging
+    def stage_root(self, value, mask, length, valid):
+        for address, data in ((lpm.ROOT_VALUE, value), (lpm.ROOT_MASK, mask), (lpm.ROOT_CONTROL, (valid << 8) | length)):
+            self.write(address, data)
+
+    def stage_row(self, row):
+        for index in range(ROW_WORDS):
+            word = (row >> (32 * index)) & 0xFFFFFFFF
+            if word != self.model.stage_row[index]:
+                self.write(lpm.ROW_DATA + index, word)
+
+    def random_row(self, base, default_percent):
+        row = 0
+        for index in range(ENTRIES):
+            choice = self.random.randrange(20)
+            if choice == 0:
+                length = 0
+            elif choice == 1:
+                length = self.random.randint(1, 7)
+            elif choice == 2:
+                length = self.random.randint(33, 63)
+            else:
+                length = self.random.randint(8, 32)
+            keep = self.random.randint(8, 31)
+            prefix = base ^ (self.random.getrandbits(24) & ~((0xFFFFFF << (32 - keep)) & 0xFFFFFF))
+            row = lpm.put_entry(row, index, lpm.make_entry(length, self.random.getrandbits(12), prefix & 0xFFFFFF))
+        valid = 1 if self.random.randrange(100) < default_percent else 0
+        return lpm.put_default(row, (self.random.getrandbits(1) << 13) | (valid << 12) | self.random.getrandbits(12))
+
+    def near_address(self, pivots):
+        if not pivots or self.random.randrange(100) < 5:
+            return self.random.choice((1, 2, 3, 9)), self.random.getrandbits(32)
+        index = self.random.choice(pivots)
+        root = self.model.tables.root[index]
+        key = (root.value & root.mask) | (self.random.getrandbits(24) & ~root.mask & 0xFFFFFF)
+        row = self.model.tables.rows[index]
+        entry = lpm.get_entry(row, self.random.randrange(ENTRIES))
+        length = (entry >> 36) & 0x3F
+        low = entry & 0xFFFFFF
+        if 8 < length < 32:
+            free = (1 << (32 - length)) - 1
+            low = (low & ~free) | (self.random.getrandbits(24) & free)
+        elif not 8 <= length <= 32:
+            low = self.random.getrandbits(24)
+        if self.random.randrange(4) == 0:
+            low ^= 1 << self.random.randrange(24)
+        high = (key & 0xFFFF) << 16
+        addr = high | low
+        addr = (addr & ~(root.mask & 0xFFFF) << 16 & 0xFFFFFFFF) | ((key & root.mask & 0xFFFF) << 16)
+        return key >> 16, addr & 0xFFFFFFFF
+
+    def lookups(self, pivots, count):
+        for _ in range(count):
+            self.lookup(*self.near_address(pivots))
+
+
+def pivot_mask(length):
+    return 0xFF0000 | ((0xFFFF << (16 - length)) & 0xFFFF)
+
+
+def generate(seed):
+    cases = CaseWriter(seed)
+    rnd = cases.random
+
+    # Staging starts unknown: write every word once
+    for index in range(ROW_WORDS):
+        cases.write(lpm.ROW_DATA + index, 0)
+    cases.stage_root(0, 0, 0, 0)
+
+    # Pivots with overlapping roots and random rows
+    pivots = []
+    for _ in range(24):
+        index = rnd.choice([i for i in range(lpm.ROOT_ENTRIES) if i not in pivots])
+        vrf = rnd.choice((1, 2, 3))
+        high = 0x0A00 | rnd.getrandbits(6)
+        length = rnd.randint(8, 16)
+        mask = pivot_mask(length)
+        if rnd.randrange(5) == 0:
+            mask &= ~(1 << rnd.randrange(16))
+        base = (high << 16 | rnd.getrandbits(16)) & 0xFFFFFF
+        cases.stage_root((vrf << 16) | high, mask, rnd.choice((length, length, rnd.randint(0, 31))), 1)
+        cases.stage_row(cases.random_row(base, 70))
+        cases.commit(lpm.ROW_AND_ROOT, index)
+        pivots.append(index)
+        cases.lookups(pivots, 12)
+    cases.settle()
+    cases.lookups(pivots, 300)
+
+    # Updates of rows and roots with lookups streaming across each slot
+    for step in range(24):
+        index = rnd.choice(pivots)
+        kind = rnd.choice((lpm.ROOT, lpm.ROW, lpm.ROW, lpm.ROW_AND_ROOT))
+        if kind & lpm.ROW:
+            row = cases.model.tables.rows[index]
+            for _ in range(rnd.randint(1, 4)):
+                row = lpm.put_entry(row, rnd.randrange(ENTRIES), lpm.make_entry(rnd.randint(8, 32), rnd.getrandbits(12), rnd.getrandbits(24)))
+            cases.stage_row(row)
+        if kind & lpm.ROOT:
+            root = cases.model.tables.root[index]
+            cases.stage_root(root.value, root.mask, rnd.randint(0, 20), rnd.choice((1, 1, 1, 0)))
+        cases.commit(kind, index)
+        cases.lookups(pivots, 60)
+        cases.settle()
+
+    # Register ring: read-back, unknown addresses, pass-through and hop count
+    cases.read(lpm.COMMAND)
+    cases.read(lpm.ROOT_VALUE)
+    cases.read(lpm.ROOT_MASK)
+    cases.read(lpm.ROOT_CONTROL)
+    cases.read(lpm.ROW_DATA + 5)
+    for address in (0x0005, 0x00FF, 0x0130, 0x0200, 0x7FFF, 0xFFFF):
+        cases.read(address)
+        cases.write(address, rnd.getrandbits(32))
+    for hop in range(16):
+        for op in (lpm.OP_NONE, lpm.OP_RESPONSE, lpm.OP_READ, lpm.OP_WRITE):
+            if op in (lpm.OP_READ, lpm.OP_WRITE) and hop == 0:
+                continue
+            cases.ring((hop << 60) | (op << 58) | rnd.getrandbits(58))
+    cases.write(lpm.ROOT_CONTROL, 0xFFFFFFFF)
+    cases.read(lpm.ROOT_CONTROL)
+    cases.ring(lpm.ring_word(0, lpm.OP_READ, lpm.ROOT_VALUE, 0, error=1, reserved=0x155))
+
+    # Collisions and the clearing commit
+    cases.status()
+    target = cases.near_address(pivots)
+    cases.stage_row(cases.model.tables.rows[pivots[0]])
+    cases.commit(lpm.ROW, pivots[0], collide=target)
+    cases.lookups(pivots, 10)
+    cases.settle()
+    cases.status()
+    cases.commit(lpm.CLEAR, 0)
+    cases.settle()
+    cases.status()
+    cases.commit(lpm.CLEAR, 0, collide=target)
+    cases.settle()
+    cases.status()
+    cases.commit(lpm.CLEAR, 0)
+    cases.settle()
+    cases.status()
+
+    # Core reset: roots gone, rows kept; then a collision flag cleared by reset
+    cases.stage_row(cases.model.tables.rows[pivots[1]])
+    cases.commit(lpm.ROW, pivots[1], collide=target)
+    cases.settle()
+    cases.status()
+    cases.record(RECORD_CORE_RESET, 6)
+    cases.model.core_reset()
+    cases.status()
+    cases.lookups(pivots, 40)
+    for index in pivots[:12]:
+        entry = cases.model.tables.root[index]
+        cases.stage_root(entry.value, entry.mask, entry.length, 1)
+        cases.commit(lpm.ROOT, index)
+        cases.lookups(pivots, 8)
+    cases.settle()
+    cases.lookups(pivots, 200)
+
+    # Ring reset: staging and command stay
+    cases.record(RECORD_RING_RESET, 3)
+    cases.model.ring_reset()
+    cases.model.post_reset_busy = 0
+    cases.read(lpm.COMMAND)
+    cases.read(lpm.ROOT_VALUE)
+    cases.read(lpm.ROOT_CONTROL)
+    cases.stage_row(cases.random_row(0x0A1234, 80))
+    cases.commit(lpm.ROW, pivots[2])
+    cases.lookups(pivots, 60)
+    cases.settle()
+
+    cases.record(RECORD_END)
+    return cases.records
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "model_cases.hex"))
+    args = parser.parse_args()
+    records = generate(args.seed)
+    with open(args.out, "w") as handle:
+        handle.write(f"// Generated by model/gen_cases.py --seed {args.seed} from model/lpm_model.py; regenerate, do not edit\n")
+        for value in records:
+            handle.write(f"{value:048x}\n")
+    print(f"{len(records)} records written to {os.path.normpath(args.out)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1128 @@
+// Runs of the lookup engine testbench, one task each
+
+  // ------------------------------------------------------------------ shared pieces
+
+  function automatic logic [23:0] pivot_mask(int length);
+    logic [15:0] addr_mask;
+    addr_mask = (length == 0) ? 16'd0 : (16'hffff << (16 - length));
+    return {8'hff, addr_mask};
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic check_status(bit collision);
+    ring_settle();
+    while ($realtime < collision_changed + 6.0 * RING_PERIOD_NS) begin
+      @(negedge ring_clk);
+    end
+    reg_read(REG_STATUS);
+    ring_drain();
+    if (last_status != {30'd0, collision, 1'b0}) begin
+      fail($sformatf("STATUS %08x, expected collision %b and not busy", last_status, collision));
+    end
+  endtask
+
+  task automatic wait_issued(int count);
+    int guard;
+    guard = 0;
+    while (commits_issued < count) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 100000) begin
+        fail("commit never issued");
+        return;
+      end
+    end
+  endtask
+
+  task automatic stream_for(int cycles);
+    stream_on = 1'b1;
+    wait_cycles(cycles);
+    stream_on = 1'b0;
+  endtask
+
+  // Load pivots of random rows at distinct indices
+  task automatic load_random_pivots(int count, logic [7:0] first_vrf, int vrfs);
+    int index;
+    int length;
+    logic [7:0] vrf;
+    logic [31:0] base;
+    bit used [ROOT_ENTRIES];
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      used[i] = 1'b0;
+    end
+    foreach (stream_pivots[i]) begin
+      used[stream_pivots[i]] = 1'b1;
+    end
+    for (int p = 0; p < count; p++) begin
+      do begin
+        index = rnd_range(0, ROOT_ENTRIES - 1);
+      end while (used[index]);
+      used[index] = 1'b1;
+      vrf = first_vrf + 8'(rnd_range(0, vrfs - 1));
+      base = rnd();
+      length = rnd_range(8, 16);
+      load_pivot(index, {vrf, base[31:16]}, pivot_mask(length), 5'(length), random_row(base, 70));
+      stream_pivots.push_back(index);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ sustained workload
+
+  task automatic test_workload();
+    int index;
+    int slots;
+    int cycles;
+    int results;
+    real start_ns;
+    real end_ns;
+    real percent;
+    row_t row;
+
+    load_random_pivots(40, 8'd1, 3);
+    ring_settle();
+
+    window_open = 1'b1;
+    stream_kind = STREAM_TABLE;
+    stream_miss_percent = 3;
+    stream_on = 1'b1;
+    start_ns = $realtime;
+    for (int k = 0; k < 14; k++) begin
+      wait_cycles(rnd_range(150, 350));
+      index = stream_pivots[rnd_range(0, stream_pivots.size() - 1)];
+      case (k % 3)
+        0: begin
+          row = row_model[index];
+          for (int j = 0; j < 3; j++) begin
+            row = put_entry(row, rnd_range(0, ENTRIES - 1), make_entry(rnd_range(8, 32), rnd(), rnd()));
+          end
+          load_row(index, row);
+        end
+        1: load_root(index, root_value[index], root_mask[index], 5'(rnd_range(8, 16)), 1'b1);
+        default: load_pivot(index, root_value[index], root_mask[index], root_len[index], random_row({root_value[index][15:0], 16'(rnd())}, 50));
+      endcase
+      ring_drain();
+    end
+    ring_settle();
+    wait_cycles(200);
+    stream_on = 1'b0;
+    window_open = 1'b0;
+    end_ns = $realtime;
+    core_drain();
+
+    cycles = window_last - window_first + 1;
+    slots = 0;
+    foreach (slot_cycles[i]) begin
+      if (slot_cycles[i] >= window_first && slot_cycles[i] <= window_last) begin
+        slots++;
+      end
+    end
+    results = 0;
+    foreach (window_result_sent[i]) begin
+      if (window_result_sent[i] <= window_last) begin
+        results++;
+      end
+    end
+    percent = 100.0 * results / (cycles - slots);
+    $display("FIGURE throughput_pct %0.2f", percent);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    $display("workload: %0d cycles, %0d write slots, %0d results", cycles, slots, results);
+    if (results != cycles - slots) begin
+      fail($sformatf("throughput %0.2f%%: %0d results in %0d cycles less %0d write slots", percent, results, cycles, slots));
+    end
+  endtask
+
+  // ------------------------------------------------------------------ root priority
+
+  task automatic root_lookups(int count);
+    int index;
+    logic [23:0] key;
+    for (int i = 0; i < count; i++) begin
+      index = rnd_range(0, ROOT_ENTRIES - 1);
+      key = (root_value[index] & root_mask[index]) | (24'(rnd()) & ~root_mask[index]);
+      if (chance(30)) begin
+        key ^= 24'(1) << rnd_range(0, 23);
+      end
+      if (chance(5)) begin
+        key = rnd();
+      end
+      lookup(key[23:16], {key[15:0], 16'(rnd())});
+      if (chance(10)) begin
+        core_idle(rnd_range(1, 4));
+      end
+    end
+  endtask
+
+  task automatic test_root();
+    logic [15:0] high;
+    logic [23:0] mask;
+    int length;
+    logic [7:0] vrf;
+
+    // Directed: length beats index, lowest index breaks a tie, VRF in the key
+    load_pivot(100, {8'd1, 16'h0a00}, pivot_mask(8), 5'd8, default_row(12'h864, 1'b1));
+    load_pivot(5, {8'd1, 16'h0a00}, pivot_mask(7), 5'd7, default_row(12'h805, 1'b1));
+    load_pivot(20, {8'd1, 16'h0a01}, pivot_mask(16), 5'd16, default_row(12'h814, 1'b1));
+    load_pivot(64, {8'd1, 16'h0a01}, pivot_mask(16), 5'd16, default_row(12'h840, 1'b1));
+    load_pivot(3, {8'd0, 16'h0a01}, {8'h00, 16'hffff}, 5'd12, default_row(12'h803, 1'b1));
+    load_pivot(50, {8'd2, 16'h0a01}, pivot_mask(16), 5'd16, default_row(12'h832, 1'b1));
+    load_pivot(127, {8'd1, 16'h0a01}, pivot_mask(16), 5'd31, default_row(12'h87f, 1'b1));
+    load_pivot(0, {8'd1, 16'h0a02}, {8'hff, 16'hfffe}, 5'd15, default_row(12'h800, 1'b1));
+    load_pivot(16, {8'd1, 16'h0a02}, pivot_mask(16), 5'd15, default_row(12'h810, 1'b1));
+    load_pivot(31, {8'd1, 16'h0a80}, pivot_mask(9), 5'd9, default_row(12'h81f, 1'b1));
+    load_pivot(47, {8'd1, 16'h0a80}, pivot_mask(9), 5'd9, default_row(12'h82f, 1'b1));
+    load_pivot(126, {8'd4, 16'h0000}, pivot_mask(0), 5'd0, default_row(12'h87e, 1'b1));
+    load_pivot(77, {8'h10, 16'h0c00}, {8'hf0, 16'hff00}, 5'd8, default_row(12'h84d, 1'b1));
+    load_pivot(78, {8'd1, 16'h0b00}, pivot_mask(8), 5'd8, default_row(12'h84e, 1'b0));
+    ring_settle();
+
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int v = 0; v < 9; v++) begin
+        vrf = (v < 5) ? 8'(v) : 8'(v * 7 + 1);
+        if (v == 8) begin
+          vrf = 8'h1f;
+        end
+        for (int a = 0; a < 9; a++) begin
+          case (a)
+            0: high = 16'h0a00;
+            1: high = 16'h0a01;
+            2: high = 16'h0a02;
+            3: high = 16'h0a03;
+            4: high = 16'h0a80;
+            5: high = 16'h0aff;
+            6: high = 16'h0b00;
+            7: high = 16'h0c55;
+            default: high = 16'h0d00;
+          endcase
+          lookup(vrf, {high, 16'(rnd())});
+        end
+      end
+      core_drain();
+      case (pass)
+        0: load_root(127, {8'd1, 16'h0a01}, pivot_mask(16), 5'd31, 1'b0);
+        1: load_root(20, {8'd1, 16'h0a01}, pivot_mask(16), 5'd16, 1'b0);
+        default: load_root(0, {8'd1, 16'h0a02}, {8'hff, 16'hfffe}, 5'd14, 1'b1);
+      endcase
+      ring_settle();
+    end
+
+    // Random: every entry written, keys near the entries
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      high = {12'h0a0, 4'(rnd())};
+      length = chance(10) ? rnd_range(17, 31) : rnd_range(0, 16);
+      mask = pivot_mask(rnd_range(8, 16));
+      if (chance(20)) begin
+        mask[15:0] = rnd();
+      end
+      if (chance(10)) begin
+        mask[23:16] = chance(50) ? 8'h00 : 8'(rnd());
+      end
+      vrf = 8'(rnd_range(1, 2));
+      load_pivot(i, {vrf, high}, mask, 5'(length), default_row(12'h800 | 12'(i), 1'b1));
+      if (chance(10)) begin
+        load_root(i, {vrf, high}, mask, 5'(length), 1'b0);
+      end
+    end
+    ring_settle();
+    root_lookups(1500);
+    core_drain();
+
+    // Tournaments: a few entries share a fresh key, so every entry and group gets to win and tie
+    for (int round = 0; round < 160; round++) begin
+      int players [4];
+      int lengths [4];
+      int count;
+      count = rnd_range(2, 4);
+      for (int p = 0; p < count; p++) begin
+        players[p] = rnd_range(0, ROOT_ENTRIES - 1);
+        lengths[p] = (p > 0 && chance(30)) ? lengths[p - 1] : rnd_range(0, 31);
+        length = lengths[p];
+        load_root(players[p], {8'h80 | 8'(round[15:8]), 8'(round), 8'h5a}, 24'hffffff, 5'(length), 1'b1);
+      end
+      ring_settle();
+      lookup(8'h80 | 8'(round[15:8]), {8'(round), 8'h5a, 16'(rnd())});
+      lookup(8'h80 | 8'(round[15:8]), {8'(round), 8'h5b, 16'(rnd())});
+    end
+    core_drain();
+  endtask
+
+  // ------------------------------------------------------------------ longest-length select and defaults
+
+  task automatic test_select();
+    row_t row;
+    logic [23:0] prefix;
+    logic [31:0] addr;
+    int order [ENTRIES];
+    int swap;
+    int other;
+
+    // One entry per prefix: every entry position wins once
+    row = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      row = put_entry(row, e, make_entry(32, 12'h100 + 12'(e), {8'(e), 16'h5a5a ^ 16'(e * 977)}));
+    end
+    row = put_default(row, {2'b01, 12'h0df});
+    load_pivot(15, {8'd4, 16'h2000}, pivot_mask(8), 5'd8, row);
+    ring_settle();
+    for (int e = 0; e < ENTRIES; e++) begin
+      lookup(8'd4, {8'h20, 8'(e), 16'h5a5a ^ 16'(e * 977)});
+      core_idle(rnd_range(0, 3));
+      lookup(8'd4, {8'h20, 8'(e), 16'h5a5a ^ 16'(e * 977) ^ (16'd1 << rnd_range(0, 15))});
+    end
+    core_drain();
+
+    // Length ladder in a shuffled order: one lookup per mismatching bit
+    for (int e = 0; e < ENTRIES; e++) begin
+      order[e] = e;
+    end
+    for (int e = ENTRIES - 1; e > 0; e--) begin
+      other = rnd_range(0, e);
+      swap = order[e];
+      order[e] = order[other];
+      order[other] = swap;
+    end
+    prefix = 24'h3c5a96;
+    row = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      row = put_entry(row, order[k], make_entry(8 + (k % 25), 12'h200 + 12'(k), prefix));
+    end
+    row = put_default(row, {2'b01, 12'h0d1});
+    load_pivot(16, {8'd4, 16'h2100}, pivot_mask(8), 5'd8, row);
+    ring_settle();
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      lookup(8'd4, {8'h21, prefix ^ (24'd1 << bit_index)});
+      lookup(8'd4, {8'h21, prefix ^ (24'(rnd()) & ((24'd1 << bit_index) - 24'd1))});
+    end
+    lookup(8'd4, {8'h21, prefix});
+    core_drain();
+
+    // Equal lengths: the lowest index wins, then the next once it is emptied
+    row = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      row = put_entry(row, e, make_entry(24, 12'h300 + 12'(e), 24'h777700));
+    end
+    row = put_default(row, {2'b01, 12'h0d2});
+    load_pivot(47, {8'd4, 16'h2200}, pivot_mask(8), 5'd8, row);
+    for (int e = 0; e < ENTRIES; e++) begin
+      ring_settle();
+      lookup(8'd4, 32'h22777712);
+      lookup(8'd4, 32'h227777ff);
+      core_idle(rnd_range(0, 5));
+      lookup(8'd4, 32'h22777800);
+      core_drain();
+      row = put_entry(row, e, make_entry((e % 2 == 0) ? 0 : 40 + e, 12'h300 + 12'(e), 24'h777700));
+      load_row(47, row);
+    end
+    ring_settle();
+    lookup(8'd4, 32'h22777712);
+    core_drain();
+
+    // Reserved lengths never match; a length of 8 matches everything
+    row = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      row = put_entry(row, e, make_entry((e % 2 == 0) ? 1 + (e % 7) : 33 + (e % 31), 12'h400 + 12'(e), 24'h123456));
+    end
+    row = put_default(row, {2'b11, 12'h0d3});
+    load_pivot(63, {8'd4, 16'h2300}, pivot_mask(8), 5'd8, row);
+    ring_settle();
+    lookup(8'd4, 32'h23123456);
+    lookup(8'd4, 32'h23000000);
+    core_drain();
+    for (int e = 0; e < ENTRIES; e += 7) begin
+      load_row(63, put_entry(row, e, make_entry(8, 12'h4f0 + 12'(e), 24'hffffff)));
+      ring_settle();
+      lookup(8'd4, 32'h23123456);
+      lookup(8'd4, {8'h23, 24'(rnd())});
+      core_drain();
+    end
+
+    // Empty row: default valid, default not valid, reserved spare bits set
+    row = '0;
+    for (int s = 7; s < SLICES; s++) begin
+      row[128 * s + 126 +: 2] = 2'b11;
+    end
+    load_pivot(64, {8'd4, 16'h2400}, pivot_mask(8), 5'd8, put_default(row, {2'b11, 12'h0d4}));
+    ring_settle();
+    lookup(8'd4, 32'h24000000);
+    lookup(8'd4, {8'h24, 24'(rnd())});
+    core_drain();
+    load_row(64, put_default(row, {2'b10, 12'habc}));
+    ring_settle();
+    lookup(8'd4, {8'h24, 24'(rnd())});
+    core_drain();
+    load_row(64, put_default(row, {2'b01, 12'h000}));
+    ring_settle();
+    lookup(8'd4, {8'h24, 24'(rnd())});
+    core_drain();
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      load_row(64, put_default(row, {2'b01, 12'd1 << bit_index}));
+      ring_settle();
+      lookup(8'd4, {8'h24, 24'(rnd())});
+      lookup(8'd9, {8'h24, 24'(rnd())});
+      core_drain();
+    end
+
+    // Random rows, with single lookups and idle gaps
+    for (int i = 0; i < 6; i++) begin
+      other = (i < 3) ? i : 122 + i;
+      addr = {8'h30 + 8'(i), 24'(rnd())};
+      load_pivot(other, {8'd5, addr[31:16]}, pivot_mask(8), 5'd8, random_row(addr, 60));
+      stream_pivots.push_back(other);
+    end
+    ring_settle();
+    stream_kind = STREAM_TABLE;
+    stream_miss_percent = 5;
+    stream_for(600);
+    for (int i = 0; i < 200; i++) begin
+      stream_for(rnd_range(1, 3));
+      wait_cycles(rnd_range(0, 14));
+    end
+    core_drain();
+  endtask
+
+  // ------------------------------------------------------------------ inserts and splits against a flat route list
+
+  function automatic logic [31:0] address(int a, int b, int c, int d);
+    return {8'(a), 8'(b), 8'(c), 8'(d)};
+  endfunction
+
+  // Commit every row that differs from what software wrote last; the route change rides on the first commit
+  task automatic soft_sync(int route_add, int route_delete);
+    row_t row;
+    int changed [$];
+    for (int p = 0; p < pivot_count; p++) begin
+      row = build_row(p);
+      if (!soft_row_valid[pivot_index[p]] || row != soft_row[pivot_index[p]]) begin
+        changed.push_back(p);
+      end
+    end
+    if (changed.size() == 0) begin
+      fail("bench: route change without a table change");
+      return;
+    end
+    foreach (changed[i]) begin
+      row = build_row(changed[i]);
+      stage_row_data(row);
+      commit(2'd2, pivot_index[changed[i]], (i == 0) ? route_add : -1, (i == 0) ? route_delete : -1, i == changed.size() - 1);
+      soft_row[pivot_index[changed[i]]] = row;
+      soft_row_valid[pivot_index[changed[i]]] = 1'b1;
+    end
+    ring_drain();
+  endtask
+
+  task automatic soft_add_pivot(logic [7:0] vrf, logic [31:0] addr, int length, int index);
+    int p;
+    int k;
+    int owner;
+    row_t row;
+    p = pivot_count;
+    pivot_count++;
+    pivot_vrf[p] = vrf;
+    pivot_addr[p] = (length == 0) ? 32'd0 : addr & (32'hffff_ffff << (32 - length));
+    pivot_len[p] = length;
+    pivot_index[p] = index;
+    k = 0;
+    for (int r = 0; r < route_count; r++) begin
+      if (route_soft[r] && route_bucket(r) == p) begin
+        slot_owner[index][k] = r;
+        k++;
+      end
+    end
+    row = build_row(p);
+    stage_root({vrf, pivot_addr[p][31:16]}, pivot_mask(length), 5'(length), 1'b1);
+    stage_row_data(row);
+    commit(2'd3, index, -1, -1, 1'b1);
+    soft_row[index] = row;
+    soft_row_valid[index] = 1'b1;
+
+    // The old buckets give up the moved routes
+    for (int q = 0; q < p; q++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        owner = slot_owner[pivot_index[q]][e];
+        if (owner >= 0 && route_bucket(owner) != q) begin
+          slot_owner[pivot_index[q]][e] = -1;
+        end
+      end
+      row = build_row(q);
+      if (row != soft_row[pivot_index[q]]) begin
+        stage_row_data(row);
+        commit(2'd2, pivot_index[q], -1, -1, 1'b1);
+        soft_row[pivot_index[q]] = row;
+      end
+    end
+    ring_drain();
+  endtask
+
+  task automatic soft_place(int r);
+    int bucket;
+    int index;
+    bucket = route_bucket(r);
+    if (bucket < 0) begin
+      return;
+    end
+    index = pivot_index[bucket];
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (slot_owner[index][e] < 0) begin
+        slot_owner[index][e] = r;
+        return;
+      end
+    end
+    fail($sformatf("bench: bucket %0d full", index));
+  endtask
+
+  task automatic soft_unplace(int r);
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (slot_owner[i][e] == r) begin
+          slot_owner[i][e] = -1;
+        end
+      end
+    end
+  endtask
+
+  task automatic soft_add_route(logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop, output int r);
+    r = route_count;
+    route_count++;
+    route_vrf[r] = vrf;
+    route_addr[r] = (length == 0) ? 32'd0 : addr & (32'hffff_ffff << (32 - length));
+    route_len[r] = length;
+    route_hop[r] = hop;
+    route_soft[r] = 1'b1;
+    route_live[r] = 1'b0;
+    soft_place(r);
+    soft_sync(r, -1);
+  endtask
+
+  task automatic soft_delete_route(int r);
+    route_soft[r] = 1'b0;
+    soft_unplace(r);
+    soft_sync(-1, r);
+  endtask
+
+  task automatic soft_change_hop(int r, logic [11:0] hop, output int replacement);
+    replacement = route_count;
+    route_count++;
+    route_vrf[replacement] = route_vrf[r];
+    route_addr[replacement] = route_addr[r];
+    route_len[replacement] = route_len[r];
+    route_hop[replacement] = hop;
+    route_soft[replacement] = 1'b1;
+    route_live[replacement] = 1'b0;
+    route_soft[r] = 1'b0;
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (slot_owner[i][e] == r) begin
+          slot_owner[i][e] = replacement;
+        end
+      end
+    end
+    soft_sync(replacement, r);
+  endtask
+
+  function automatic int bucket_fill(int index);
+    int count;
+    count = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (slot_owner[index][e] >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_updates();
+    int default_route;
+    int slash8;
+    int slash16;
+    int r;
+    int k;
+    int holds_before;
+
+    routes_check = 1'b1;
+    stream_kind = STREAM_ROUTES;
+    stream_miss_percent = 10;
+    stream_on = 1'b1;
+
+    // A /0 pivot with the default route, then 10/8 split off it
+    soft_add_pivot(8'd5, 32'd0, 0, 60);
+    soft_add_route(8'd5, 32'd0, 0, 12'h001, default_route);
+    soft_add_pivot(8'd5, address(10, 0, 0, 0), 8, 61);
+
+    // Inserts: one row commit and one hold each
+    holds_before = commits_applied;
+    soft_add_route(8'd5, address(10, 0, 0, 0), 8, 12'h0a0, slash8);
+    soft_add_route(8'd5, address(10, 1, 0, 0), 16, 12'h0a1, slash16);
+    soft_add_route(8'd5, address(10, 1, 2, 0), 24, 12'h0a2, r);
+    soft_add_route(8'd5, address(10, 1, 2, 128), 25, 12'h0a3, r);
+    soft_add_route(8'd5, address(10, 1, 2, 3), 32, 12'h0a4, r);
+    soft_add_route(8'd5, address(10, 128, 0, 0), 9, 12'h0a5, r);
+    soft_add_route(8'd5, address(10, 64, 0, 0), 10, 12'h0a6, r);
+    k = 10;
+    while (bucket_fill(61) < ENTRIES) begin
+      soft_add_route(8'd5, address(10, (k % 2 == 0) ? 1 : 2, k, 0), 24, 12'h600 + 12'(k), r);
+      k++;
+    end
+    ring_settle();
+    if (commits_applied - holds_before != ENTRIES) begin
+      fail($sformatf("%0d commits for %0d inserts", commits_applied - holds_before, ENTRIES));
+    end
+
+    // Split of the full bucket into a new pivot at a lower index: two commits
+    holds_before = commits_applied;
+    soft_add_pivot(8'd5, address(10, 1, 0, 0), 16, 7);
+    ring_settle();
+    if (commits_applied - holds_before != 2) begin
+      fail($sformatf("split took %0d commits", commits_applied - holds_before));
+    end
+    soft_add_route(8'd5, address(10, 3, 0, 0), 16, 12'h0b3, r);
+    soft_add_route(8'd5, address(10, 2, 200, 0), 22, 12'h0b4, r);
+    soft_add_route(8'd5, address(10, 1, 77, 0), 24, 12'h0b5, r);
+    soft_add_pivot(8'd5, address(10, 2, 0, 0), 16, 62);
+    soft_add_route(8'd5, address(10, 2, 3, 4), 30, 12'h0b6, r);
+
+    // Changes that also move the defaults of longer pivots
+    soft_change_hop(slash8, 12'h0c0, slash8);
+    soft_delete_route(slash16);
+    soft_add_route(8'd5, address(10, 1, 0, 0), 12, 12'h0c1, r);
+    soft_delete_route(default_route);
+
+    // A second VRF whose short route only sets defaults
+    soft_add_pivot(8'd9, address(11, 0, 0, 0), 8, 0);
+    soft_add_route(8'd9, address(11, 16, 0, 0), 12, 12'h111, r);
+    soft_add_route(8'd9, address(11, 16, 5, 0), 24, 12'h112, r);
+    soft_add_pivot(8'd9, 32'd0, 4, 1);
+    soft_add_route(8'd9, 32'd0, 4, 12'h094, r);
+    soft_add_route(8'd9, address(11, 0, 0, 0), 8, 12'h095, r);
+    ring_settle();
+    wait_cycles(200);
+    stream_on = 1'b0;
+    core_drain();
+  endtask
+
+  // ------------------------------------------------------------------ lookups around each slot, collisions
+
+  task automatic test_slots();
+    row_t row;
+    logic [31:0] target;
+
+    target = 32'h0c5a5a5a;
+    row = put_entry('0, 4, make_entry(24, 12'h111, target[23:0]));
+    load_pivot(10, {8'd6, 16'h0c00}, pivot_mask(8), 5'd8, put_default(row, {2'b01, 12'h0df}));
+    row = put_entry('0, 7, make_entry(24, 12'h222, target[23:0]));
+    load_row(11, put_default(row, {2'b01, 12'h0ee}));
+    ring_settle();
+
+    stream_kind = STREAM_FIXED;
+    stream_fixed.push_back({8'd6, target});
+    stream_fixed.push_back({8'd6, target ^ 32'h00000100});
+    stream_fixed.push_back({8'd6, target});
+    stream_fixed.push_back({8'd6, 32'h0c5a0000});
+    stream_fixed.push_back({8'd6, target});
+    stream_fixed.push_back({8'd7, target});
+    stream_on = 1'b1;
+    wait_cycles(40);
+
+    // Row, root, row and root together, clear
+    load_row(10, put_default(put_entry('0, 4, make_entry(24, 12'h333, target[23:0])), {2'b01, 12'h0df}));
+    ring_settle();
+    wait_cycles(30);
+    load_root(11, {8'd6, 16'h0c5a}, pivot_mask(16), 5'd16, 1'b1);
+    ring_settle();
+    wait_cycles(30);
+    row = put_entry('0, ENTRIES - 1, make_entry(23, 12'h444, target[23:0]));
+    load_pivot(9, {8'd6, 16'h0c5a}, pivot_mask(16), 5'd16, put_default(row, {2'b01, 12'h0cc}));
+    ring_settle();
+    wait_cycles(30);
+    load_root(9, {8'd6, 16'h0c5a}, pivot_mask(16), 5'd16, 1'b0);
+    ring_settle();
+    wait_cycles(30);
+    load_row(11, put_default(put_entry('0, 7, make_entry(24, 12'h555, target[23:0])), {2'b01, 12'h0ee}));
+    ring_settle();
+    wait_cycles(30);
+    commit(2'd0, 0);
+    ring_settle();
+    wait_cycles(30);
+    row = put_entry('0, 13, make_entry(32, 12'h666, target[23:0]));
+    load_pivot(11, {8'd6, 16'h0c5a}, pivot_mask(15), 5'd15, put_default(row, {2'b01, 12'h0ab}));
+    ring_settle();
+    wait_cycles(30);
+    for (int k = 0; k < 8; k++) begin
+      load_row(10, put_default(put_entry('0, 4, make_entry(24, 12'h700 + 12'(k), target[23:0])), {2'b01, 12'h0df}));
+      ring_drain();
+      wait_cycles(rnd_range(5, 40));
+    end
+    ring_settle();
+    wait_cycles(30);
+    stream_on = 1'b0;
+    core_drain();
+
+    // A request in the slot of each kind of commit
+    check_status(1'b0);
+    for (int kind = 1; kind < 4; kind++) begin
+      lookup_kind(S_SLOT, 8'd6, target);
+      lookup(8'd6, target);
+      lookup(8'd6, target);
+      commit(2'(kind), 11);
+      ring_settle();
+      core_drain();
+      check_status(1'b1);
+    end
+    commit(2'd0, 5);
+    ring_settle();
+    check_status(1'b0);
+
+    // A collision in the clearing slot sets the flag again
+    lookup_kind(S_SLOT, 8'd6, target);
+    lookup(8'd6, target);
+    commit(2'd0, 0);
+    ring_settle();
+    core_drain();
+    check_status(1'b1);
+    commit(2'd0, 127);
+    ring_settle();
+    check_status(1'b0);
+    lookup(8'd6, target);
+    core_drain();
+  endtask
+
+  // ------------------------------------------------------------------ register ring
+
+  task automatic test_ring();
+    logic [63:0] word;
+    logic [15:0] unknown [$];
+
+    // Register read-back and unused bits
+    reg_write(REG_ROOT_VALUE, 32'hffff_ffff);
+    reg_read(REG_ROOT_VALUE);
+    reg_write(REG_ROOT_MASK, 32'hffff_ffff);
+    reg_read(REG_ROOT_MASK);
+    reg_write(REG_ROOT_CONTROL, 32'hffff_ffff);
+    reg_read(REG_ROOT_CONTROL);
+    reg_read(REG_ROOT_VALUE);
+    reg_write(REG_ROOT_VALUE, 32'h0012_3456);
+    reg_write(REG_ROOT_MASK, 32'h00a5_5a0f);
+    reg_write(REG_ROOT_CONTROL, 32'h0000_000c);
+    ring_idle(1);
+    reg_read(REG_ROOT_CONTROL);
+    reg_read(REG_ROOT_MASK);
+    reg_read(REG_ROOT_VALUE);
+    reg_read(REG_STATUS);
+    for (int k = 0; k < ROW_WORDS; k++) begin
+      reg_write(REG_ROW_DATA + 16'(k), rnd());
+      if (k % 5 == 0) begin
+        reg_read(REG_ROW_DATA + 16'(k));
+      end
+    end
+    reg_read(REG_ROW_DATA + 16'(ROW_WORDS - 1));
+    ring_drain();
+    soft_stage_known = 1'b0;
+
+    // Unknown addresses, and a write to STATUS
+    unknown = '{16'h0005, 16'h0006, 16'h000f, 16'h0010, 16'h00ff, 16'h0101 + 16'(ROW_WORDS - 1), 16'h0200, 16'h1001, 16'h8000, 16'hffff};
+    foreach (unknown[i]) begin
+      reg_read(unknown[i]);
+      reg_write(unknown[i], rnd());
+    end
+    reg_write(REG_STATUS, 32'h0000_0003);
+    reg_read(REG_STATUS);
+
+    // Pass-through of empty words and responses, hop count of the rest
+    for (int hop = 0; hop < 16; hop++) begin
+      word = {rnd(), rnd()};
+      word[63:60] = 4'(hop);
+      word[59:58] = OP_NONE;
+      ring_send_word(word);
+      word = {rnd(), rnd()};
+      word[63:60] = 4'(hop);
+      word[59:58] = OP_RESPONSE;
+      ring_send_word(word);
+      if (hop != 0) begin
+        word = {rnd(), rnd()};
+        word[63:60] = 4'(hop);
+        word[59:58] = OP_READ;
+        ring_send_word(word);
+        word = {rnd(), rnd()};
+        word[63:60] = 4'(hop);
+        word[59:58] = OP_WRITE;
+        word[47:32] = REG_ROOT_VALUE + 16'(hop % 3);
+        ring_send_word(word);
+        word[47:32] = REG_COMMAND;
+        ring_send_word(word);
+      end
+      ring_idle(hop % 3);
+    end
+    reg_read(REG_ROOT_VALUE);
+    reg_read(REG_ROOT_MASK);
+    reg_read(REG_ROOT_CONTROL);
+
+    // Reserved bits and a set error flag in requests
+    word = ring_word(4'd0, OP_READ, REG_ROOT_MASK, rnd());
+    word[57] = 1'b1;
+    word[56:48] = 9'h1a5;
+    ring_send_word(word);
+    word = ring_word(4'd0, OP_WRITE, REG_ROOT_VALUE, 32'h00ab_cdef);
+    word[57] = 1'b1;
+    word[56:48] = 9'h05a;
+    ring_send_word(word);
+    word = ring_word(4'd0, OP_READ, 16'h0042, rnd());
+    word[56:48] = 9'h1ff;
+    ring_send_word(word);
+    reg_read(REG_ROOT_VALUE);
+    ring_drain();
+
+    // Writes while busy are refused and change nothing
+    stage_clear();
+    load_row(33, put_default(put_entry('0, 2, make_entry(16, 12'h5c5, 24'h440000)), {2'b01, 12'h0f0}));
+    reg_write(REG_ROW_DATA + 16'd1, 32'hffff_ffff, 1'b1);
+    reg_write(REG_COMMAND, 32'h0000_0321, 1'b1);
+    reg_read(REG_STATUS);
+    reg_read(REG_COMMAND);
+    ring_settle();
+    for (int k = 0; k < 4; k++) begin
+      reg_write(REG_ROOT_VALUE + 16'(k % 3), rnd(), 1'b0);
+      reg_write(REG_COMMAND, {22'd0, 2'd0, 1'b0, 7'(k)});
+      reg_write(REG_ROOT_MASK, rnd(), 1'b1);
+      reg_write(REG_ROW_DATA + 16'(k), rnd(), 1'b1);
+      reg_read(REG_COMMAND);
+      ring_settle();
+    end
+    soft_stage_known = 1'b0;
+    load_root(33, {8'd2, 16'h4400}, pivot_mask(8), 5'd8, 1'b1);
+    ring_settle();
+    lookup(8'd2, 32'h44000000);
+    lookup(8'd2, 32'h44010000);
+    lookup(8'd2, 32'h45000000);
+    reg_read(REG_COMMAND);
+    core_drain();
+    ring_drain();
+
+    // Back-to-back words with random gaps
+    for (int i = 0; i < 300; i++) begin
+      case (rnd_range(0, 6))
+        0: reg_read(REG_STATUS);
+        1: reg_read(REG_ROOT_VALUE + 16'(rnd_range(0, 2)));
+        2: reg_write(REG_ROOT_VALUE + 16'(rnd_range(0, 2)), rnd());
+        3: reg_read(REG_ROW_DATA + 16'(rnd_range(0, ROW_WORDS - 1)));
+        4: begin
+          word = {rnd(), rnd()};
+          if (word[59:58] == OP_WRITE && word[63:60] == 4'd0) begin
+            word[63:60] = 4'd1;
+          end
+          ring_send_word(word);
+        end
+        5: ring_idle(rnd_range(1, 3));
+        default: reg_read(16'(rnd()));
+      endcase
+    end
+    ring_drain();
+  endtask
+
+  // ------------------------------------------------------------------ core reset alone
+
+  task automatic core_reset_with_requests(int low_cycles);
+    stim_t item;
+    item = '{default: '0};
+    item.kind = S_RESET_LOW;
+    core_push(item);
+    for (int i = 0; i < low_cycles; i++) begin
+      lookup_kind(S_FORCE, 8'd3, {8'h0d, 24'(rnd())});
+    end
+    item.kind = S_RESET_HIGH;
+    core_push(item);
+    for (int i = 0; i < 6; i++) begin
+      lookup_kind(S_FORCE, 8'd3, {8'h0d, 24'(rnd())});
+    end
+    lookup(8'd3, {8'h0d, 24'(rnd())});
+  endtask
+
+  task automatic test_core_reset();
+    row_t row;
+    row_t refill;
+    int issued;
+    int index;
+
+    // Tables, then a reset in mid-traffic with a collision flag set
+    load_pivot(2, {8'd3, 16'h0d00}, pivot_mask(8), 5'd8, random_row(32'h0d123456, 80));
+    load_pivot(90, {8'd3, 16'h0d12}, pivot_mask(16), 5'd16, random_row(32'h0d123456, 80));
+    ring_settle();
+    lookup_kind(S_SLOT, 8'd3, 32'h0d120000);
+    commit(2'd0, 0);
+    ring_settle();
+    check_status(1'b1);
+    stream_pivots = '{2, 90};
+    stream_kind = STREAM_TABLE;
+    stream_for(100);
+    core_reset_with_requests(5);
+    core_drain();
+    check_status(1'b0);
+
+    // Root entries are gone, rows stay
+    stream_for(60);
+    core_drain();
+    load_root(2, {8'd3, 16'h0d00}, pivot_mask(8), 5'd8, 1'b1);
+    load_root(90, {8'd3, 16'h0d12}, pivot_mask(16), 5'd16, 1'b1);
+    ring_settle();
+    stream_for(100);
+    core_drain();
+
+    // Reset pulses around a commit's write and acknowledge; staging is refilled at once
+    index = 40;
+    row = random_row(32'h0d400000, 80);
+    stream_pivots = '{index};
+    for (int delay = 0; delay < 18; delay++) begin
+      stage_row_data(row);
+      if (delay % 4 == 3) begin
+        stage_root({8'd3, 16'h0d40}, pivot_mask(16), 5'd16, 1'b1);
+      end
+      ring_drain();
+      issued = commits_issued;
+      commit((delay % 4 == 3) ? 2'd3 : 2'd2, index);
+      wait_issued(issued + 1);
+      core_idle(delay);
+      core_reset_pulse(3 + delay % 3);
+      refill = random_row({16'h0d40, 16'(rnd())}, 80);
+      stage_row_data(refill);
+      stage_root({8'd3, 16'h0d40}, pivot_mask(16), 5'd16, 1'b1);
+      commit(2'd1, index);
+      stream_for(120);
+      ring_settle();
+      core_drain();
+      row = refill;
+    end
+
+    // A long reset in idle, then the first request the port takes
+    core_reset_pulse(20);
+    core_idle(6);
+    lookup(8'd3, 32'h0d400000);
+    core_drain();
+    check_status(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------ ring reset alone
+
+  task automatic test_ring_reset();
+    row_t row;
+    int kind;
+    logic [63:0] word;
+
+    load_pivot(70, {8'd8, 16'h0e00}, pivot_mask(8), 5'd8, random_row(32'h0e050000, 70));
+    load_pivot(71, {8'd8, 16'h0e05}, pivot_mask(16), 5'd16, random_row(32'h0e050000, 70));
+    ring_settle();
+    stream_pivots = '{70, 71};
+    stream_kind = STREAM_TABLE;
+    stream_on = 1'b1;
+
+    // Mid-traffic: reads and pass-through words in every cycle
+    for (int i = 0; i < 12; i++) begin
+      reg_read(REG_ROOT_VALUE + 16'(i % 3));
+      word = {rnd(), rnd()};
+      word[59:58] = OP_NONE;
+      ring_send_word(word);
+    end
+    ring_reset_pulse(3);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_STATUS);
+    end
+    reg_read(REG_ROOT_VALUE);
+    for (int i = 0; i < 7; i++) begin
+      reg_write(REG_ROOT_MASK, rnd(), 1'b1);
+    end
+    reg_write(REG_ROOT_VALUE, 32'h0008_0e05);
+    reg_read(REG_ROOT_VALUE);
+    reg_read(REG_STATUS);
+    ring_drain();
+    soft_stage_known = 1'b0;
+    ring_settle();
+
+    // Each kind of commit, with the ring reset in the cycles after its command
+    for (int pass = 0; pass < 12; pass++) begin
+      kind = pass % 4;
+      if (kind == 0) begin
+        stream_on = 1'b0;
+        core_drain();
+        lookup_kind(S_SLOT, 8'd8, 32'h0e050000);
+        commit(2'd0, 0);
+        ring_settle();
+        core_drain();
+        check_status(1'b1);
+        stream_on = 1'b1;
+      end
+      row = random_row({16'h0e05, 16'(rnd())}, 70);
+      stage_row_data(row);
+      stage_root({8'd8, 16'h0e05}, pivot_mask(16), 5'(rnd_range(9, 16)), kind == 1 ? chance(50) : 1'b1);
+      ring_settle();
+      commit(2'(kind), 70 + (pass / 4) % 2);
+      ring_idle(pass / 4);
+      ring_reset_pulse(2 + pass % 3);
+      ring_idle(4);
+      reg_read(REG_COMMAND);
+      reg_read(REG_STATUS);
+      reg_read(REG_ROOT_CONTROL);
+      reg_write(REG_ROOT_VALUE, rnd(), 1'b1);
+      ring_settle();
+      if (kind == 0) begin
+        check_status(1'b0);
+      end
+      wait_cycles(80);
+    end
+    stream_on = 1'b0;
+    core_drain();
+  endtask
+
+  // ------------------------------------------------------------------ idle gaps and single lookups
+
+  task automatic test_idle();
+    logic [31:0] addr;
+    load_pivot(21, {8'd1, 16'h1500}, pivot_mask(8), 5'd8, random_row(32'h15abcdef, 90));
+    load_pivot(22, {8'd1, 16'h15ab}, pivot_mask(16), 5'd16, random_row(32'h15abcdef, 90));
+    ring_settle();
+    stream_pivots = '{21, 22};
+    stream_kind = STREAM_TABLE;
+
+    // Single lookups with every gap up to the latency and beyond
+    for (int gap = 0; gap < 16; gap++) begin
+      stream_for(1);
+      wait_cycles(gap);
+      core_drain();
+    end
+
+    // Pairs and short bursts
+    for (int i = 0; i < 60; i++) begin
+      stream_for(rnd_range(1, 4));
+      wait_cycles(rnd_range(0, 13));
+    end
+    core_drain();
+
+    // A single lookup right behind a write slot, and a reset in idle
+    for (int k = 0; k < 4; k++) begin
+      addr = {16'h15ab, 16'(rnd())};
+      lookup_kind(S_SLOT, 8'd2, addr);
+      lookup(8'd1, addr);
+      core_idle(rnd_range(0, 3));
+      lookup(8'd1, addr ^ 32'h0000_8000);
+      load_row(22, random_row(addr, 90));
+      ring_settle();
+      core_drain();
+    end
+    commit(2'd0, 0);
+    ring_settle();
+    core_reset_pulse(8);
+    core_idle(6);
+    lookup(8'd1, 32'h15ab0000);
+    core_drain();
+    load_root(22, {8'd1, 16'h15ab}, pivot_mask(16), 5'd16, 1'b1);
+    ring_settle();
+    stream_for(1);
+    core_drain();
+  endtask
+
+  // ------------------------------------------------------------------ cases from the reference model
+
+  localparam logic [7:0] CASE_END = 8'h00;
+  localparam logic [7:0] CASE_RING = 8'h01;
+  localparam logic [7:0] CASE_COMMIT = 8'h02;
+  localparam logic [7:0] CASE_LOOKUP = 8'h03;
+  localparam logic [7:0] CASE_COLLIDE = 8'h04;
+  localparam logic [7:0] CASE_STATUS = 8'h05;
+  localparam logic [7:0] CASE_CORE_RESET = 8'h06;
+  localparam logic [7:0] CASE_IDLE = 8'h07;
+  localparam logic [7:0] CASE_RING_RESET = 8'h08;
+  localparam logic [7:0] CASE_SETTLE = 8'h09;
+
+  logic [191:0] case_records [CASE_RECORDS];
+
+  task automatic test_cases();
+    string path;
+    logic [191:0] record;
+    logic [7:0] op;
+    ring_item_t ring_item;
+    stim_t item;
+    int file_commits;
+    int count;
+
+    path = "tests/cases/model_cases.hex";
+    void'($value$plusargs("cases=%s", path));
+    for (int i = 0; i < CASE_RECORDS; i++) begin
+      case_records[i] = '0;
+    end
+    $readmemh(path, case_records);
+    file_commit_base = commits_issued;
+    file_commits = 0;
+    count = 0;
+    for (int i = 0; i < CASE_RECORDS; i++) begin
+      record = case_records[i];
+      op = record[191:184];
+      if (op == CASE_END) begin
+        break;
+      end
+      count++;
+      case (op)
+        CASE_RING, CASE_COMMIT: begin
+          if (op == CASE_COMMIT) begin
+            // The previous segment's lookups must be out before this slot
+            while ((file_commits > 0 && !commit_done.exists(file_commit_base + file_commits - 1)) ||
+                   (stim_queue.size() != 0 && stim_queue[0].kind != S_SLOT)) begin
+              @(negedge clk);
+            end
+            file_commits++;
+          end
+          ring_item = '{default: '0};
+          ring_item.kind = R_WORD;
+          ring_item.word = record[127:64];
+          ring_item.file_check = 1'b1;
+          ring_item.file_response = record[63:0];
+          ring_push(ring_item);
+        end
+        CASE_LOOKUP, CASE_COLLIDE: begin
+          item = '{default: '0};
+          item.kind = (op == CASE_COLLIDE) ? S_SLOT : S_LOOKUP;
+          item.vrf = record[127:120];
+          item.addr = record[119:88];
+          item.tag = record[87:72];
+          item.from_file = 1'b1;
+          item.file_commit = file_commits;
+          item.expect_new = record[25:13];
+          item.expect_old = record[12:0];
+          core_push(item);
+          while (stim_queue.size() > 64) begin
+            @(negedge clk);
+          end
+        end
+        CASE_STATUS: begin
+          check_status(record[1]);
+        end
+        CASE_SETTLE: begin
+          ring_settle();
+          core_drain();
+        end
+        CASE_CORE_RESET: begin
+          ring_settle();
+          core_drain();
+          core_reset_pulse(int'(record[79:64]));
+          core_idle(6);
+          core_drain();
+        end
+        CASE_RING_RESET: begin
+          ring_settle();
+          ring_reset_pulse(int'(record[79:64]));
+          ring_idle(4);
+          ring_settle();
+          soft_stage_known = 1'b0;
+        end
+        CASE_IDLE: begin
+          core_idle(int'(record[79:64]));
+        end
+        default: fail($sformatf("unknown case record %02x at line %0d", op, i));
+      endcase
+    end
+    ring_settle();
+    core_drain();
+    $display("cases: %0d records from %s, %0d commits", count, path, file_commits);
+    if (count == 0) begin
+      fail($sformatf("no cases read from %s", path));
+    end
+  endtask
