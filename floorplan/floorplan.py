@@ -31,6 +31,9 @@ PORT_DENSITY = 0.35
 # Free lane between the west band's stations and the macro field. Without it the nets
 # from the encoders crowd the corners of the first column and global routing overflows.
 LANE_UM = 8.64
+# The key copies that carry the key from the root table to the slices, and the column
+# whose channel holds each one (None for the lane)
+KEY_STAGES = {3: None, 4: "first", 5: "middle"}
 CHANNEL_ALLOWANCE = 0.15
 CHANNEL_CAP = 0.65
 
@@ -230,6 +233,7 @@ def group_rules(slices, columns):
         ("writer", "hier", rf"^u_writer{SEP}"),
         ("ring_node", "hier", rf"^u_ring_node{SEP}"),
     ]
+    rules += [(f"key_{stage}", "hier", rf"^stage{stage}_key_q") for stage in KEY_STAGES]
     return rules
 
 
@@ -472,6 +476,22 @@ def main():
         for s in members:
             slice_boxes[s] = cut_box(slice_boxes[s], column_boxes[column])
 
+    # Key stations along the middle of the die: stage 3 in the lane, stages 4 and 5 on top
+    # of the column winners of the first and the middle column
+    key_boxes = {}
+    for stage, place in KEY_STAGES.items():
+        if place is None:
+            left, right, bottom = x0 + stations_w, field_x, None
+        else:
+            column = 0 if place == "first" else columns // 2
+            left, _, right, bottom = column_boxes[column]
+        height = snap(max(2.16, group_um2[f"key_{stage}"] / ((right - left) * REGION_DENSITY)), 4 * ROW_UM, "up")
+        if bottom is None:
+            bottom = y_mid - height / 2
+        key_boxes[stage] = box(left, bottom, right, bottom + height)
+        for s in range(slices):
+            slice_boxes[s] = cut_box(slice_boxes[s], key_boxes[stage])
+
     # North strip over the macro field: the ring node
     ring_y0 = stack_y + stack_h + ROW_GAP_UM
     ring_w = snap(group_um2["ring_node"] / ((y1 - ring_y0) * REGION_DENSITY), 8 * SITE_UM, "up")
@@ -492,6 +512,8 @@ def main():
         regions[f"slice_{s}"] = slice_boxes[s]
     for column in range(columns):
         regions[f"column_{column}"] = [column_boxes[column]]
+    for stage in KEY_STAGES:
+        regions[f"key_{stage}"] = [key_boxes[stage]]
 
     # Channel density and its limit
     channel_um2 = (channels[0][2] - channels[0][0]) * macro_h

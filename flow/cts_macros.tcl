@@ -14,6 +14,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 951 "[llength $::macro_clock_pins] macro clock pins taken off the tree."
 
+# Region members
+
+# The tree builder keeps its new buffers out of every region that has members, so the
+# leaves of the root table and the slices stood in the free lane, up to 54 um from their
+# flops. The groups are emptied for the build and filled again before its legalization.
+set ::region_members {}
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    lappend ::region_members $group $inst
+    $group removeInst $inst
+  }
+}
+utl::info FLW 955 "[expr { [llength $::region_members] / 2 }] cells taken out of their regions for the tree."
+
 # Clock gates
 
 # The wrappers' ICGx1 cannot drive its station, so the tree builder hangs a buffer tree of

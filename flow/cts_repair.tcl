@@ -1,8 +1,16 @@
 # After the clock tree: macros onto it, port registers, constraints again, repair
 
-# Each macro joins the leaf net that clocks its own slice's read enable flop, which
-# launches the address and enables into it.
+# Each macro is clocked from the leaf net of its own slice's read enable flop, which
+# launches the address and enables into it. The leaf was sized for a few flops and cannot
+# also drive the macros' 25 fF clock pins (a BUFx2 gave 0.48 ns of slew at SS, and one leaf
+# can reach two slices), so every macro gets a driver of its own beside its clock pin.
+# Feeding these from the net above the leaf put ten of them on one net across two columns,
+# at 69 ps of slew at TT, so they hang on the leaf and clock the macro one buffer later.
 set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+set leaf_nets [dict create]
 foreach iterm $::macro_clock_pins {
   set macro [$iterm getInst]
   regexp {^(g_slice\[[0-9]+\][./]u_slice[./])} [string map {\\ {}} [$macro getName]] -> slice
@@ -17,10 +25,56 @@ foreach iterm $::macro_clock_pins {
   if { $leaf == "NULL" } {
     utl::error FLW 952 "No register clock net for [$macro getName]."
   }
-  $iterm connect $leaf
+
+  dict set leaf_nets [$leaf getName] $leaf
+
+  set driver [odb::dbInst_create $block $master macro_clock_driver_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $leaf
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+
+  # In the first row past the halo, on the pin's side of the macro
+  set pin [$iterm getBBox]
+  set bbox [$macro getBBox]
+  set halo [$macro getHalo]
+  if { [$pin xMin] - [$bbox xMin] < [$bbox xMax] - [$pin xMax] } {
+    set x [expr { [$bbox xMin] - [$halo xMin] - [$master getWidth] - $dbu / 10 }]
+  } else {
+    set x [expr { [$bbox xMax] + [$halo xMax] + $dbu / 10 }]
+  }
+  $driver setLocation $x [expr { [$pin yMin] - [$master getHeight] }]
+  $driver setPlacementStatus PLACED
+  incr index
 }
 
+# The drivers add up to 10 fF to a leaf, which a BUFx3 drove with 84 ps of slew at TT, so
+# the leaf's own driver is sized up too.
+set strong [dict create BUF $master INV [[ord::get_db] findMaster INVx11_ASAP7_75t_R]]
+dict for { name leaf } $leaf_nets {
+  foreach term [$leaf getITerms] {
+    if { [$term isOutputSignal] } {
+      set leaf_driver [$term getInst]
+      set kind [string range [[$leaf_driver getMaster] getName] 0 2]
+      if { ![dict exists $strong $kind] } {
+        utl::error FLW 956 "Leaf $name is driven by [[$leaf_driver getMaster] getName], not a buffer or an inverter."
+      }
+      regexp {x([0-9]+)} [[$leaf_driver getMaster] getName] -> drive
+      if { $drive < 11 } {
+        $leaf_driver swapMaster [dict get $strong $kind]
+      }
+    }
+  }
+}
+global_connect
+utl::info FLW 957 "$index macro clock pins on drivers of their own, under [dict size $leaf_nets] leaves sized up."
+
 source $::env(FLOW_DIR)/cts_ports.tcl
+
+# The long bus nets get their planned layers ahead of repair, so that its estimates and
+# the router both follow them.
+source $::env(FLOW_DIR)/bus_layers.tcl
 
 # Port budgets follow the built tree, so the constraints are read again with it.
 set ::clock_tree_built 1

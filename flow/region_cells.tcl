@@ -1,5 +1,13 @@
 # Cells added since the floorplan join the region they stand in
 
+# Members that were taken out for the clock tree come back first
+if { [info exists ::region_members] } {
+  foreach { group inst } $::region_members {
+    $group addInst $inst
+  }
+  unset ::region_members
+}
+
 # Clock, port and repair buffers join no group, and the legalizer would push them out
 # of every region, far from their loads. Each joins the region under its position.
 set block [ord::get_db_block]
