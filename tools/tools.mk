@@ -10,6 +10,10 @@ TOOL_THREADS ?= 4
 # timing unless the skew is bounded
 PNR_CTS_ARGS ?= -max_skew 20
 
+# Per-net layer ranges for the bus plan. OpenROAD has no such command, so the
+# layout scripts pick the nets and this hook applies the layers.
+export PNR_NET_LAYERS_TCL ?= $(CURDIR)/tools/net_layers.tcl
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
