@@ -627,9 +627,11 @@ it under 3%.
 RTL freeze
 ==========
 
-At RTL freeze the design is fixed at ``ENTRIES`` = 36 and a latency of 11
-cycles, with the outline above: a die of 250.128 x 127.44 um and a core of
-245.808 x 123.12 um. The outline then joins the specification's limits, and
-the floorplan generator must reproduce it. A later change to the RTL needs a
-reason from a run report, a review or a failing test, and its record names
-that reason.
+The RTL is frozen at ``ENTRIES`` = 36 and a latency of 11 cycles, with the
+outline above: a die of 250.128 x 127.44 um and a core of 245.808 x
+123.12 um, 48.0% full at the start. The core's size is kept in
+``floorplan/outline.json``, and the floorplan generator takes it from there
+rather than from the netlist. It still derives the outline from the netlist
+and fails when the netlist would fill the frozen core to more than a point
+away from 48%. A later change to the RTL needs a reason from a run report, a
+review or a failing test, and its commit names that reason.

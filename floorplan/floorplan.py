@@ -375,6 +375,7 @@ def main():
     parser.add_argument("--out", default="build/floorplan")
     parser.add_argument("--utilization", type=float, default=0.48)
     parser.add_argument("--aspect", type=float, default=2.0)
+    parser.add_argument("--outline", help="frozen outline (JSON with the core's width and height in um)")
     args = parser.parse_args()
 
     masters = {}
@@ -403,6 +404,20 @@ def main():
     core_um2 = (cell_um2 + macro_um2) / args.utilization
     core_w = snap(math.sqrt(args.aspect * core_um2), 8 * SITE_UM)
     core_h = snap(core_w / args.aspect, 8 * ROW_UM)
+
+    # After RTL freeze the outline stands as frozen. A netlist whose starting
+    # utilization strays more than a point from the target no longer fits it.
+    if args.outline:
+        with open(args.outline) as handle:
+            frozen = json.load(handle)
+        if frozen["entries"] != entries:
+            fail(f"the frozen outline is for {frozen['entries']} entries, the package has {entries}")
+        derived_w, derived_h = core_w, core_h
+        core_w, core_h = frozen["core_um"]
+        frozen_utilization = (cell_um2 + macro_um2) / (core_w * core_h)
+        if abs(frozen_utilization - args.utilization) > 0.01:
+            fail(f"the netlist fills the frozen core to {100 * frozen_utilization:.1f}%, not {100 * args.utilization:.0f}%")
+        print(f"floorplan: frozen core {core_w:.3f} x {core_h:.3f} um (the netlist alone gives {derived_w:.3f} x {derived_h:.3f})")
     x0 = y0 = DIE_MARGIN_UM
     x1, y1 = x0 + core_w, y0 + core_h
     die = box(0, 0, x1 + DIE_MARGIN_UM, y1 + DIE_MARGIN_UM)
