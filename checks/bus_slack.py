@@ -65,12 +65,7 @@ def clean(name):
 def wire_lengths(path, wanted):
     """Routed length in um on each layer, for each net named in wanted."""
     lengths = {}
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
-    if units is None:
-        raise common.CheckError("%s has no UNITS line" % path)
-    scale = float(units.group(1))
+    text, scale = common.read_def(path)
     match = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
     if match is None:
         raise common.CheckError("%s has no NETS section" % path)

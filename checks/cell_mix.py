@@ -40,12 +40,7 @@ def lef_sizes(platform):
 
 
 def def_contents(path, sites):
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
-    if units is None:
-        raise common.CheckError("%s has no UNITS line" % path)
-    scale = float(units.group(1))
+    text, scale = common.read_def(path)
     section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
     if section is None:
         raise common.CheckError("%s has no COMPONENTS section" % path)

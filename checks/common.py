@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import shlex
 import signal
 import subprocess
@@ -95,3 +96,13 @@ def run_simulator(template, files, top, workdir, seed, plusargs, log_path, timeo
     with open(log_path) as log:
         text = log.read()
     return returncode, text
+
+
+def read_def(path):
+    """The text of a DEF file and its database units per micron."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if units is None:
+        raise CheckError("%s has no UNITS line" % path)
+    return text, float(units.group(1))
