@@ -36,9 +36,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off from a clean tree
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/leveret
-	$(MAKE) own-checks
+# Whole sign-off from a clean tree, with the hand-off views. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
+signoff: final handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 .PHONY: bench function early equiv-placed ci signoff
