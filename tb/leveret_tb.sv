@@ -292,12 +292,18 @@ module leveret_tb;
     return (best < 0) ? 13'd0 : {1'b1, route_hop[best]};
   endfunction
 
-  // Pivot whose bucket holds a route: the longest one at /8 or more that contains it
+  // Bucket that holds a route as an entry: the longest pivot of /8 or more that is shorter and contains it.
+  // A route equal to a pivot is that pivot's default only.
   function automatic int route_bucket(int r);
     int best;
     best = -1;
     for (int p = 0; p < pivot_count; p++) begin
-      if (pivot_len[p] >= 8 && pivot_len[p] <= route_len[r] && covers(pivot_vrf[p], pivot_addr[p], pivot_len[p], route_vrf[r], route_addr[r])) begin
+      if (pivot_len[p] == route_len[r] && covers(pivot_vrf[p], pivot_addr[p], pivot_len[p], route_vrf[r], route_addr[r])) begin
+        return -1;
+      end
+    end
+    for (int p = 0; p < pivot_count; p++) begin
+      if (pivot_len[p] >= 8 && pivot_len[p] < route_len[r] && covers(pivot_vrf[p], pivot_addr[p], pivot_len[p], route_vrf[r], route_addr[r])) begin
         if (best < 0 || pivot_len[p] > pivot_len[best]) begin
           best = p;
         end
@@ -539,7 +545,7 @@ module leveret_tb;
       core_check_from = cycle + 3;
     end
 
-    // drop results that leave stage 11 after the reset edge
+    // Drop results that leave stage 11 after the reset edge
     foreach (expect_queue[i]) begin
       if (expect_queue[i].due < cycle + 3) begin
         kept.push_back(expect_queue[i]);
@@ -547,14 +553,11 @@ module leveret_tb;
     end
     expect_queue = kept;
 
-    // commits whose marker had not left stage 4 are done again
+    // A commit whose s+4 ends after the first reset edge is done again
     foreach (commit_inflight[i]) begin
       if (cycle + 2 < commit_inflight[i].slot + 4) begin
         replays++;
         replay.push_back(commit_inflight[i]);
-      end else if (cycle + 2 == commit_inflight[i].slot + 4) begin
-        maybe_commit = commit_inflight[i];
-        maybe_valid = 1'b1;
       end
     end
     commit_inflight.delete();
@@ -888,8 +891,6 @@ module leveret_tb;
     end else if (addr == REG_STATUS) begin
       error = 1'b1;
       read_data = data;
-      ring_expect.alternative = 1'b1;
-      ring_expect.alternative_word = {4'd0, OP_RESPONSE, 1'b1, word[56:48], addr, 32'd0};
     end else if (guarded_write(word)) begin
       busy = busy_at(ring_cycle);
       read_data = data;
@@ -1343,9 +1344,10 @@ module leveret_tb;
   // ------------------------------------------------------------------ start of every run
 
   task automatic bench_start();
+    // The core leaves reset after the ring has, so that no stale commit request reaches the writer
     ring_reset_pulse(4);
-    core_reset_pulse(10);
-    core_idle(4);
+    core_reset_pulse(40);
+    core_idle(6);
     ring_idle(14);
     stage_clear();
     ring_settle();

@@ -158,6 +158,8 @@
   endtask
 
   task automatic test_root();
+    int lengths [ROOT_ENTRIES];
+    logic [23:0] key;
     logic [15:0] high;
     logic [23:0] mask;
     int length;
@@ -228,26 +230,55 @@
       end
     end
     ring_settle();
-    root_lookups(1500);
+    root_lookups(800);
     core_drain();
 
-    // Tournaments: a few entries share a fresh key, so every entry and group gets to win and tie
-    for (int round = 0; round < 160; round++) begin
-      int players [4];
-      int lengths [4];
-      int count;
-      count = rnd_range(2, 4);
-      for (int p = 0; p < count; p++) begin
-        players[p] = rnd_range(0, ROOT_ENTRIES - 1);
-        lengths[p] = (p > 0 && chance(30)) ? lengths[p - 1] : rnd_range(0, 31);
-        length = lengths[p];
-        load_root(players[p], {8'h80 | 8'(round[15:8]), 8'(round), 8'h5a}, 24'hffffff, 5'(length), 1'b1);
+    // Exact keys: each entry hits its own key and misses when one bit differs
+    begin
+      logic [23:0] keys [ROOT_ENTRIES];
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        keys[i] = {8'h60 | 8'(rnd_range(0, 15)), 16'(rnd())};
+        load_root(i, keys[i], 24'hffffff, 5'(rnd_range(0, 31)), 1'b1);
       end
       ring_settle();
-      lookup(8'h80 | 8'(round[15:8]), {8'(round), 8'h5a, 16'(rnd())});
-      lookup(8'h80 | 8'(round[15:8]), {8'(round), 8'h5b, 16'(rnd())});
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        lookup(keys[i][23:16], {keys[i][15:0], 16'(rnd())});
+        for (int k = 0; k < 5; k++) begin
+          key = keys[i] ^ (24'd1 << rnd_range(0, 23));
+          lookup(key[23:16], {key[15:0], 16'(rnd())});
+        end
+      end
+      core_drain();
     end
-    core_drain();
+
+    // One VRF bit per group of 16 and one address bit per position: the key picks any set of entries
+    for (int setting = 0; setting < 2; setting++) begin
+      int partner;
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        lengths[i] = (setting == 0) ? rnd_range(0, 31) : 31 - lengths[i];
+        mask = {8'd1 << (i / 16), 16'd1 << (i % 16)};
+        load_root(i, mask | (24'(rnd()) & ~mask), mask, 5'(lengths[i]), 1'b1);
+      end
+      ring_settle();
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        for (int want = 0; want < 3; want++) begin
+          partner = -1;
+          for (int j = 0; j < ROOT_ENTRIES; j++) begin
+            if (j != i && lengths[j] == lengths[i] + want - 1 &&
+                (partner < 0 || (want == 0 && j < i && partner > i) || (want == 2 && j > i && partner < i))) begin
+              partner = j;
+            end
+          end
+          if (partner >= 0) begin
+            lookup((8'd1 << (i / 16)) | (8'd1 << (partner / 16)), {(16'd1 << (i % 16)) | (16'd1 << (partner % 16)), 16'(rnd())});
+          end
+        end
+      end
+      for (int k = 0; k < 400; k++) begin
+        lookup(8'(rnd()) & 8'(rnd()), {16'(rnd()) & 16'(rnd()) & 16'(rnd()), 16'(rnd())});
+      end
+      core_drain();
+    end
   endtask
 
   // ------------------------------------------------------------------ longest-length select and defaults
@@ -534,14 +565,85 @@
     return count;
   endfunction
 
+  // A result of the interface document's worked example
+  task automatic example_result(logic [31:0] addr, result_t expected);
+    result_t model;
+    model = model_lookup(8'd3, addr);
+    if (model != expected) begin
+      fail($sformatf("bench: worked example gives %b/%03x for %08x, the document %b/%03x",
+                     model[12], model[11:0], addr, expected[12], expected[11:0]));
+    end
+    lookup(8'd3, addr);
+  endtask
+
+  task automatic example_results(result_t nine, result_t five);
+    example_result(address(10, 1, 2, 3), 13'h102a);
+    example_result(address(10, 1, 9, 9), nine);
+    example_result(address(10, 0, 5, 5), five);
+    example_result(address(10, 65, 0, 1), 13'h1033);
+    example_result(address(11, 0, 0, 1), 13'h0000);
+    core_drain();
+  endtask
+
+  task automatic test_worked_example();
+    row_t row;
+    row = put_default(put_entry('0, 0, make_entry(10, 12'h033, 24'h400000)), 14'h1010);
+    load_pivot(0, 24'h030a00, 24'hffff00, 5'd8, row);
+    ring_settle();
+
+    // Insert 10.1.2.0/24
+    ring_send_word(64'h0400_0100_3340_0000);
+    ring_send_word(64'h0400_0101_0408_00a0);
+    ring_send_word(64'h0400_0102_0006_00a8);
+    ring_send_word(64'h0400_010b_4000_0000);
+    ring_send_word(64'h0400_011b_4000_0000);
+    ring_send_word(64'h0400_0001_0000_0200);
+    ring_settle();
+    example_results(13'h1010, 13'h1010);
+
+    // Split 10.1.0.0/16 into index 1, then rewrite row 0
+    ring_send_word(64'h0400_0100_2a01_0200);
+    ring_send_word(64'h0400_0101_0000_0180);
+    ring_send_word(64'h0400_0102_0000_0000);
+    ring_send_word(64'h0400_0002_0003_0a01);
+    ring_send_word(64'h0400_0003_00ff_ffff);
+    ring_send_word(64'h0400_0004_0000_0110);
+    ring_send_word(64'h0400_0001_0000_0301);
+    ring_send_word(64'h0400_0100_3340_0000);
+    ring_send_word(64'h0400_0101_0000_00a0);
+    ring_send_word(64'h0400_0001_0000_0200);
+    ring_settle();
+    example_results(13'h1010, 13'h1010);
+
+    // 10.0.0.0/12 as an entry of row 0 and as the default of row 1
+    ring_send_word(64'h0400_0102_0003_02c0);
+    ring_send_word(64'h0400_0001_0000_0200);
+    ring_send_word(64'h0400_0100_2a01_0200);
+    ring_send_word(64'h0400_0101_0000_0180);
+    ring_send_word(64'h0400_0102_0000_0000);
+    ring_send_word(64'h0400_010b_c000_0000);
+    ring_send_word(64'h0400_010f_8000_0000);
+    ring_send_word(64'h0400_0001_0000_0201);
+    ring_settle();
+    example_results(13'h10b0, 13'h10b0);
+
+    // Out of the way of the route list below
+    soft_stage_known = 1'b0;
+    load_root(0, 24'h030a00, 24'hffff00, 5'd8, 1'b0);
+    load_root(1, 24'h030a01, 24'hffffff, 5'd16, 1'b0);
+    ring_settle();
+  endtask
+
   task automatic test_updates();
     int default_route;
     int slash8;
     int slash16;
     int r;
     int k;
+    int adds;
     int holds_before;
 
+    test_worked_example();
     routes_check = 1'b1;
     stream_kind = STREAM_ROUTES;
     stream_miss_percent = 10;
@@ -562,13 +664,15 @@
     soft_add_route(8'd5, address(10, 128, 0, 0), 9, 12'h0a5, r);
     soft_add_route(8'd5, address(10, 64, 0, 0), 10, 12'h0a6, r);
     k = 10;
+    adds = 7;
     while (bucket_fill(61) < ENTRIES) begin
       soft_add_route(8'd5, address(10, (k % 2 == 0) ? 1 : 2, k, 0), 24, 12'h600 + 12'(k), r);
       k++;
+      adds++;
     end
     ring_settle();
-    if (commits_applied - holds_before != ENTRIES) begin
-      fail($sformatf("%0d commits for %0d inserts", commits_applied - holds_before, ENTRIES));
+    if (commits_applied - holds_before != adds) begin
+      fail($sformatf("%0d commits for %0d inserts", commits_applied - holds_before, adds));
     end
 
     // Split of the full bucket into a new pivot at a lower index: two commits
@@ -591,10 +695,10 @@
     soft_delete_route(default_route);
 
     // A second VRF whose short route only sets defaults
-    soft_add_pivot(8'd9, address(11, 0, 0, 0), 8, 0);
+    soft_add_pivot(8'd9, address(11, 0, 0, 0), 8, 2);
     soft_add_route(8'd9, address(11, 16, 0, 0), 12, 12'h111, r);
     soft_add_route(8'd9, address(11, 16, 5, 0), 24, 12'h112, r);
-    soft_add_pivot(8'd9, 32'd0, 4, 1);
+    soft_add_pivot(8'd9, 32'd0, 4, 3);
     soft_add_route(8'd9, 32'd0, 4, 12'h094, r);
     soft_add_route(8'd9, address(11, 0, 0, 0), 8, 12'h095, r);
     ring_settle();
@@ -839,6 +943,17 @@
     lookup(8'd3, {8'h0d, 24'(rnd())});
   endtask
 
+  function automatic int results_hit_after_reset();
+    int count;
+    count = 0;
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      if (root_valid[i]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_core_reset();
     row_t row;
     row_t refill;
@@ -892,6 +1007,25 @@
       ring_settle();
       core_drain();
       row = refill;
+    end
+
+    // Every root entry valid and matching everything; after a reset every lookup misses
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      load_pivot(i, 24'(rnd()), 24'd0, 5'(i % 32), default_row(12'h900 | 12'(i), 1'b1));
+    end
+    ring_settle();
+    for (int i = 0; i < 40; i++) begin
+      lookup(rnd(), rnd());
+    end
+    core_drain();
+    core_reset_pulse(4);
+    core_idle(6);
+    for (int i = 0; i < 200; i++) begin
+      lookup(rnd(), rnd());
+    end
+    core_drain();
+    if (results_hit_after_reset() != 0) begin
+      fail("lookups hit after a core reset");
     end
 
     // A long reset in idle, then the first request the port takes
