@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is in ps at the slow
+corner (setup) and the fast corner (hold); "flow" figures come from the
+flow's own final report, "signoff" figures from the sign-off command on
+the same database. Figures that involve the macros rest on their
+typical-only timing view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Entries
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `sizes <sizes.rst>`_
+     - 152056f
+     - 24 to 36
+     - synthesis
+     - +1 to +5 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 9,957 to 13,273 um² cells and macros
+   * - `trial30 <trial30.rst>`_
+     - f7200fc
+     - 30
+     - placement
+     - -0.49 (ideal clocks)
+     - -0.49
+     - +20.5 (ideal clocks)
+     - 9 edges (estimate)
+     - not run
+     - 13,100 um², 49.6%
+   * - `r1 <r1.rst>`_
+     - bf068ba
+     - 36
+     - GDS, whole sign-off
+     - +30.4 (signoff)
+     - 0
+     - +4.7 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,635 um² cells, 51.0%
+   * - `r2 <r2.rst>`_
+     - 32b0d9c
+     - 36
+     - GDS, whole sign-off
+     - +22.1 (signoff)
+     - 0
+     - +10.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,535 um² cells, 50.7%
+   * - `r3 <r3.rst>`_
+     - 8260f15
+     - 36
+     - GDS, whole sign-off from a clean tree
+     - +22.1 (signoff)
+     - 0
+     - +10.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,535 um² cells, 50.7%
+   * - `r4 <r4.rst>`_
+     - 3ffc1d9
+     - 36
+     - SIGNOFF PASS
+     - +22.1 (signoff)
+     - 0
+     - +10.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,535 um² cells, 50.7%
