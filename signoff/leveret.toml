@@ -18,6 +18,10 @@ sdc = ["constraints/leveret_func.sdc"]
 name = "shift"
 sdc = ["constraints/leveret_shift.sdc"]
 
+# Activity for power and IR: the sustained workload, the parser sending in every cycle that the hold allows
+[power]
+workload = "test=workload"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/sim/fakeram7_128x64.sv"]
