@@ -231,7 +231,7 @@ and the top L bits of ``addr[31:16]`` for a pivot of length L. Lengths 17 to
 Bucket row
 ----------
 
-A bucket row has ``ROW_BITS`` bits (3,072). Slice s owns row bits
+A bucket row has ``ROW_BITS`` bits (1,536). Slice s owns row bits
 ``[128s+127 : 128s]``. Its left macro holds slice bits ``[63:0]`` and its right
 macro ``[127:64]``. Entry j of slice s (j = 0 to 2) occupies slice bits
 ``[42j+41 : 42j]`` and has the global index 3s + j. Slice bits ``[127:126]``

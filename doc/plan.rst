@@ -55,7 +55,7 @@ nothing to reach a size.
      - 24
    * - ``ROW_BITS``
      - ``64 * MACROS``
-     - 3,072
+     - 1,536
    * - ``ROW_WORDS``
      - ``2 * MACROS`` (32-bit staging words)
      - 48
