@@ -140,6 +140,48 @@ def pivot_mask(length):
     return 0xFF0000 | ((0xFFFF << (16 - length)) & 0xFFFF)
 
 
+def ip(a, b, c, d):
+    return (a << 24) | (b << 16) | (c << 8) | d
+
+
+def worked_example(cases):
+    """The interface document's example: insert, split and a route that sets a default, with its results."""
+    row = lpm.put_default(lpm.put_entry(0, 0, lpm.make_entry(10, 0x033, 0x400000)), 0x1010)
+    cases.stage_row(row)
+    cases.stage_root(0x030A00, 0xFFFF00, 8, 1)
+    cases.commit(lpm.ROW_AND_ROOT, 0)
+    cases.settle()
+    steps = (
+        ((0x0400_0100_3340_0000, 0x0400_0101_0408_00A0, 0x0400_0102_0006_00A8, 0x0400_010B_4000_0000,
+          0x0400_011B_4000_0000), ((lpm.ROW, 0),), (0x02A, 0x010, 0x010)),
+        ((0x0400_0100_2A01_0200, 0x0400_0101_0000_0180, 0x0400_0102_0000_0000, 0x0400_0002_0003_0A01,
+          0x0400_0003_00FF_FFFF, 0x0400_0004_0000_0110), ((lpm.ROW_AND_ROOT, 1),), (0x02A, 0x010, 0x010)),
+        ((0x0400_0100_3340_0000, 0x0400_0101_0000_00A0), ((lpm.ROW, 0),), (0x02A, 0x010, 0x010)),
+        ((0x0400_0102_0003_02C0,), ((lpm.ROW, 0),), (0x02A, 0x010, 0x0B0)),
+        ((0x0400_0100_2A01_0200, 0x0400_0101_0000_0180, 0x0400_0102_0000_0000, 0x0400_010B_C000_0000,
+          0x0400_010F_8000_0000), ((lpm.ROW, 1),), (0x02A, 0x0B0, 0x0B0)),
+    )
+    for words, commits, (first, second, third) in steps:
+        for word in words:
+            cases.ring(word)
+        for kind, index in commits:
+            cases.commit(kind, index)
+        cases.settle()
+        expected = ((ip(10, 1, 2, 3), (1, first)), (ip(10, 1, 9, 9), (1, second)), (ip(10, 0, 5, 5), (1, third)),
+                    (ip(10, 65, 0, 1), (1, 0x033)), (ip(11, 0, 0, 1), (0, 0)))
+        for addr, result in expected:
+            got = cases.model.lookup(3, addr)
+            assert got == result, f"worked example: {addr:08x} gives {got}, the document {result}"
+            cases.lookup(3, addr)
+    assert lpm.ring_word(0, lpm.OP_WRITE, lpm.COMMAND, 0x200) == 0x0400_0001_0000_0200
+
+    # Out of the way of the random tables
+    for index, value, mask, length in ((0, 0x030A00, 0xFFFF00, 8), (1, 0x030A01, 0xFFFFFF, 16)):
+        cases.stage_root(value, mask, length, 0)
+        cases.commit(lpm.ROOT, index)
+    cases.settle()
+
+
 def generate(seed):
     cases = CaseWriter(seed)
     rnd = cases.random
@@ -148,11 +190,12 @@ def generate(seed):
     for index in range(ROW_WORDS):
         cases.write(lpm.ROW_DATA + index, 0)
     cases.stage_root(0, 0, 0, 0)
+    worked_example(cases)
 
     # Pivots with overlapping roots and random rows
     pivots = []
     for _ in range(24):
-        index = rnd.choice([i for i in range(lpm.ROOT_ENTRIES) if i not in pivots])
+        index = rnd.choice([i for i in range(2, lpm.ROOT_ENTRIES) if i not in pivots])
         vrf = rnd.choice((1, 2, 3))
         high = 0x0A00 | rnd.getrandbits(6)
         length = rnd.randint(8, 16)

@@ -107,7 +107,6 @@ module leveret_tb;
   int errors = 0;
   int cycle = 0;
   int ring_cycle = 0;
-  logic [31:0] rng_state = 32'h2545_f491;
 
   function automatic void fail(string message);
     errors++;
@@ -119,10 +118,7 @@ module leveret_tb;
   endfunction
 
   function automatic logic [31:0] rnd();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 17;
-    rng_state ^= rng_state << 5;
-    return rng_state;
+    return $urandom;
   endfunction
 
   function automatic int rnd_range(int low, int high);
@@ -359,8 +355,6 @@ module leveret_tb;
   commit_t commit_inflight [$];
   commit_t slot_commit;
   bit slot_commit_valid = 1'b0;
-  commit_t maybe_commit;
-  bit maybe_valid = 1'b0;
   int commits_issued = 0;
   int replays = 0;
   int commits_applied = 0;
@@ -418,7 +412,6 @@ module leveret_tb;
   bit window_open = 1'b0;
   int window_first = -1;
   int window_last = -1;
-  int window_sent_cycles [$];
   int window_result_sent [$];
 
   function automatic bit reset_hold_cycle(int t);
@@ -473,9 +466,6 @@ module leveret_tb;
     commit_t entry;
     if (commit_pending.size() != 0) begin
       entry = commit_pending.pop_front();
-    end else if (maybe_valid) begin
-      entry = maybe_commit;
-      maybe_valid = 1'b0;
     end else begin
       fail("req_hold high with no commit open");
       slot_commit_valid = 1'b0;
@@ -590,7 +580,6 @@ module leveret_tb;
         window_first = cycle;
       end
       window_last = cycle;
-      window_sent_cycles.push_back(cycle);
     end
     if (slot_now) begin
       expected = 13'd0;
@@ -609,7 +598,7 @@ module leveret_tb;
     if (item.from_file) begin
       other = (item.file_commit > 0 && commit_done.exists(file_commit_base + item.file_commit - 1)) ? item.expect_new : item.expect_old;
       if (other != expected) begin
-        fail($sformatf("model cases give %b/%03x, bench model %b/%03x for %02x/%08x",
+        fail($sformatf("case expects %b/%03x, bench model gives %b/%03x for %02x/%08x",
                        other[12], other[11:0], expected[12], expected[11:0], item.vrf, item.addr));
         expected = other;
       end
@@ -733,8 +722,6 @@ module leveret_tb;
     bit valid;
     logic [63:0] word;
     logic [63:0] care;
-    bit alternative;
-    logic [63:0] alternative_word;
     bit status;
     bit busy_unknown;
     bit file_check;
@@ -762,8 +749,6 @@ module leveret_tb;
   int poll_count = 0;
   int status_reads = 0;
   logic [31:0] last_status = '0;
-  int responses = 0;
-  logic [63:0] last_response = '0;
 
   function automatic logic [63:0] ring_word(logic [3:0] hop, logic [1:0] op, logic [15:0] addr, logic [31:0] data);
     return {hop, op, 1'b0, 9'd0, addr, data};
@@ -821,7 +806,6 @@ module leveret_tb;
     entry.consistent = item.consistent;
     commits_issued++;
     commit_pending.push_back(entry);
-    maybe_valid = 1'b0;
     outstanding = 1'b1;
     command_cycle = ring_cycle;
   endfunction
@@ -936,14 +920,12 @@ module leveret_tb;
       fail($sformatf("ring output missing, expected %016x", ring_expect.word));
       return;
     end
-    if (((seen ^ ring_expect.word) & ring_expect.care) != 64'd0 && !(ring_expect.alternative && seen == ring_expect.alternative_word)) begin
+    if (((seen ^ ring_expect.word) & ring_expect.care) != 64'd0) begin
       fail($sformatf("ring output %016x, expected %016x (care %016x)", seen, ring_expect.word, ring_expect.care));
     end
     if (ring_expect.file_check && seen != ring_expect.file_response) begin
       fail($sformatf("ring output %016x, model cases expect %016x", seen, ring_expect.file_response));
     end
-    responses++;
-    last_response = seen;
     if (ring_expect.status) begin
       status_reads++;
       last_status = seen[31:0];
@@ -1036,49 +1018,143 @@ module leveret_tb;
     ring_step();
   end
 
-  // ------------------------------------------------------------------ test helpers
+  // ------------------------------------------------------------------ ring requests of the tests
 
+  // Tests queue cheap requests, and one process expands them into ring words in order. This keeps a single
+  // copy of the staging and route-list code, which the simulator would otherwise inline at every call.
+  typedef int request_kind_t;
+  localparam request_kind_t Q_RING = 0;
+  localparam request_kind_t Q_STAGE_ROOT = 1;
+  localparam request_kind_t Q_STAGE_ROW = 2;
+  localparam request_kind_t Q_FORGET = 3;
+  localparam request_kind_t Q_COMMIT = 4;
+  localparam request_kind_t Q_PIVOT = 5;
+  localparam request_kind_t Q_ROUTE_ADD = 6;
+  localparam request_kind_t Q_ROUTE_DELETE = 7;
+  localparam request_kind_t Q_ROUTE_HOP = 8;
+
+  typedef struct {
+    request_kind_t kind;
+    ring_item_t item;
+    int index;
+    logic [23:0] value;
+    logic [23:0] mask;
+    logic [4:0] length;
+    logic valid;
+    logic [1:0] commit_kind;
+    logic [7:0] vrf;
+    logic [31:0] addr;
+    int route_length;
+    logic [11:0] hop;
+    int name;
+  } request_t;
+
+  request_t request_queue [$];
+  row_t request_rows [$];
   logic [31:0] soft_stage_row [ROW_WORDS];
-  bit soft_stage_known = 1'b0;
   logic [31:0] soft_stage_root [3];
+  bit soft_row_known = 1'b0;
+  bit soft_root_known = 1'b0;
+  int route_names [32];
 
-  task automatic ring_push(ring_item_t item);
+  function automatic void push_ring_item(ring_item_t item);
     ring_queue.push_back(item);
-  endtask
+  endfunction
 
-  task automatic ring_send_word(logic [63:0] word, bit ignore_busy = 1'b0);
+  function automatic void push_word(logic [63:0] word, bit ignore_busy, int route_add, int route_delete, bit consistent);
+    ring_item_t item;
+    item = '{default: '0};
+    item.kind = R_WORD;
+    item.word = word;
+    item.ignore_busy = ignore_busy;
+    item.route_add = route_add;
+    item.route_delete = route_delete;
+    item.consistent = consistent;
+    push_ring_item(item);
+  endfunction
+
+  function automatic void expand_stage_root(logic [23:0] value, logic [23:0] mask, logic [4:0] length, logic valid);
+    logic [31:0] words [3];
+    words[0] = {8'd0, value};
+    words[1] = {8'd0, mask};
+    words[2] = {23'd0, valid, 3'd0, length};
+    for (int k = 0; k < 3; k++) begin
+      if (!soft_root_known || soft_stage_root[k] != words[k]) begin
+        push_word(ring_word(4'd0, OP_WRITE, REG_ROOT_VALUE + 16'(k), words[k]), 1'b0, -1, -1, 1'b0);
+        soft_stage_root[k] = words[k];
+      end
+    end
+    soft_root_known = 1'b1;
+  endfunction
+
+  function automatic void expand_stage_row(row_t row);
+    for (int k = 0; k < ROW_WORDS; k++) begin
+      if (!soft_row_known || soft_stage_row[k] != row[32 * k +: 32]) begin
+        push_word(ring_word(4'd0, OP_WRITE, REG_ROW_DATA + 16'(k), row[32 * k +: 32]), 1'b0, -1, -1, 1'b0);
+        soft_stage_row[k] = row[32 * k +: 32];
+      end
+    end
+    soft_row_known = 1'b1;
+  endfunction
+
+  function automatic void expand_commit(logic [1:0] kind, int index, int route_add, int route_delete, bit consistent);
+    push_word(ring_word(4'd0, OP_WRITE, REG_COMMAND, {22'd0, kind, 1'b0, 7'(index)}), 1'b0, route_add, route_delete, consistent);
+  endfunction
+
+  function automatic void push_request(request_t request);
+    request_queue.push_back(request);
+  endfunction
+
+  request_t empty_request = '{default: '0};
+
+  function automatic request_t new_request(request_kind_t kind);
+    request_t request;
+    request = empty_request;
+    request.kind = kind;
+    return request;
+  endfunction
+
+  function automatic void ring_push(ring_item_t item);
+    request_t request;
+    request = new_request(Q_RING);
+    request.item = item;
+    push_request(request);
+  endfunction
+
+  function automatic void ring_send_word(logic [63:0] word, bit ignore_busy = 1'b0);
     ring_item_t item;
     item = '{default: '0};
     item.kind = R_WORD;
     item.word = word;
     item.ignore_busy = ignore_busy;
     ring_push(item);
-  endtask
+  endfunction
 
-  task automatic reg_write(logic [15:0] addr, logic [31:0] data, bit ignore_busy = 1'b0);
+  function automatic void reg_write(logic [15:0] addr, logic [31:0] data, bit ignore_busy = 1'b0);
     ring_send_word(ring_word(4'd0, OP_WRITE, addr, data), ignore_busy);
-  endtask
+  endfunction
 
-  task automatic reg_read(logic [15:0] addr);
+  function automatic void reg_read(logic [15:0] addr);
     ring_send_word(ring_word(4'd0, OP_READ, addr, rnd()));
-  endtask
+  endfunction
 
-  task automatic ring_idle(int count);
+  function automatic void ring_idle(int count);
     ring_item_t item;
     item = '{default: '0};
     item.kind = R_IDLE;
     item.count = count;
     ring_push(item);
-  endtask
+  endfunction
 
   task automatic ring_drain();
     int guard;
     guard = 0;
-    while (ring_queue.size() != 0) begin
+    while (request_queue.size() != 0 || ring_queue.size() != 0) begin
       @(negedge ring_clk);
       guard++;
       if (guard > 20000) begin
         fail("ring queue stuck");
+        request_queue.delete();
         ring_queue.delete();
       end
     end
@@ -1095,67 +1171,61 @@ module leveret_tb;
     ring_drain();
   endtask
 
-  task automatic stage_root(logic [23:0] value, logic [23:0] mask, logic [4:0] length, logic valid);
-    logic [31:0] words [3];
-    words[0] = {8'd0, value};
-    words[1] = {8'd0, mask};
-    words[2] = {23'd0, valid, 3'd0, length};
-    for (int k = 0; k < 3; k++) begin
-      if (!soft_stage_known || soft_stage_root[k] != words[k]) begin
-        reg_write(REG_ROOT_VALUE + 16'(k), words[k]);
-        soft_stage_root[k] = words[k];
-      end
-    end
-  endtask
+  function automatic void stage_root(logic [23:0] value, logic [23:0] mask, logic [4:0] length, logic valid);
+    request_t request;
+    request = new_request(Q_STAGE_ROOT);
+    request.value = value;
+    request.mask = mask;
+    request.length = length;
+    request.valid = valid;
+    push_request(request);
+  endfunction
 
-  task automatic stage_row_data(row_t row);
-    for (int k = 0; k < ROW_WORDS; k++) begin
-      if (!soft_stage_known || soft_stage_row[k] != row[32 * k +: 32]) begin
-        reg_write(REG_ROW_DATA + 16'(k), row[32 * k +: 32]);
-        soft_stage_row[k] = row[32 * k +: 32];
-      end
-    end
-  endtask
+  function automatic void stage_row_data(row_t row);
+    request_rows.push_back(row);
+    push_request(new_request(Q_STAGE_ROW));
+  endfunction
 
-  task automatic stage_clear();
-    soft_stage_known = 1'b0;
+  // Staging was written behind the helpers' back
+  function automatic void stage_forget();
+    push_request(new_request(Q_FORGET));
+  endfunction
+
+  function automatic void stage_clear();
+    stage_forget();
     stage_root('0, '0, '0, 1'b0);
     stage_row_data('0);
-    soft_stage_known = 1'b1;
-  endtask
+  endfunction
 
-  task automatic commit(logic [1:0] kind, int index, int route_add = -1, int route_delete = -1, bit consistent = 1'b0);
-    ring_item_t item;
-    item = '{default: '0};
-    item.kind = R_WORD;
-    item.word = ring_word(4'd0, OP_WRITE, REG_COMMAND, {22'd0, kind, 1'b0, 7'(index)});
-    item.route_add = route_add;
-    item.route_delete = route_delete;
-    item.consistent = consistent;
-    ring_push(item);
-  endtask
+  function automatic void commit(logic [1:0] kind, int index);
+    request_t request;
+    request = new_request(Q_COMMIT);
+    request.commit_kind = kind;
+    request.index = index;
+    push_request(request);
+  endfunction
 
-  task automatic load_root(int index, logic [23:0] value, logic [23:0] mask, logic [4:0] length, logic valid);
+  function automatic void load_root(int index, logic [23:0] value, logic [23:0] mask, logic [4:0] length, logic valid);
     stage_root(value, mask, length, valid);
     commit(2'd1, index);
-  endtask
+  endfunction
 
-  task automatic load_row(int index, row_t row);
+  function automatic void load_row(int index, row_t row);
     stage_row_data(row);
     commit(2'd2, index);
-  endtask
+  endfunction
 
-  task automatic load_pivot(int index, logic [23:0] value, logic [23:0] mask, logic [4:0] length, row_t row);
+  function automatic void load_pivot(int index, logic [23:0] value, logic [23:0] mask, logic [4:0] length, row_t row);
     stage_root(value, mask, length, 1'b1);
     stage_row_data(row);
     commit(2'd3, index);
-  endtask
+  endfunction
 
-  task automatic core_push(stim_t item);
+  function automatic void core_push(stim_t item);
     stim_queue.push_back(item);
-  endtask
+  endfunction
 
-  task automatic lookup_kind(stim_kind_t kind, logic [7:0] vrf, logic [31:0] addr);
+  function automatic void lookup_kind(stim_kind_t kind, logic [7:0] vrf, logic [31:0] addr);
     stim_t item;
     item = '{default: '0};
     item.kind = kind;
@@ -1164,19 +1234,19 @@ module leveret_tb;
     item.tag = next_tag;
     next_tag++;
     core_push(item);
-  endtask
+  endfunction
 
-  task automatic lookup(logic [7:0] vrf, logic [31:0] addr);
+  function automatic void lookup(logic [7:0] vrf, logic [31:0] addr);
     lookup_kind(S_LOOKUP, vrf, addr);
-  endtask
+  endfunction
 
-  task automatic core_idle(int count);
+  function automatic void core_idle(int count);
     stim_t item;
     item = '{default: '0};
     item.kind = S_IDLE;
     item.count = count;
     core_push(item);
-  endtask
+  endfunction
 
   task automatic core_drain();
     int guard;
@@ -1193,7 +1263,7 @@ module leveret_tb;
     @(negedge clk);
   endtask
 
-  task automatic core_reset_pulse(int low_cycles);
+  function automatic void core_reset_pulse(int low_cycles);
     stim_t item;
     item = '{default: '0};
     item.kind = S_RESET_LOW;
@@ -1201,9 +1271,9 @@ module leveret_tb;
     core_idle(low_cycles);
     item.kind = S_RESET_HIGH;
     core_push(item);
-  endtask
+  endfunction
 
-  task automatic ring_reset_pulse(int low_cycles);
+  function automatic void ring_reset_pulse(int low_cycles);
     ring_item_t item;
     item = '{default: '0};
     item.kind = R_RESET_LOW;
@@ -1211,7 +1281,7 @@ module leveret_tb;
     ring_idle(low_cycles);
     item.kind = R_RESET_HIGH;
     ring_push(item);
-  endtask
+  endfunction
 
   // ------------------------------------------------------------------ lookup streams
 
@@ -1249,7 +1319,7 @@ module leveret_tb;
     return addr;
   endfunction
 
-  task automatic stream_table_address(output logic [7:0] vrf, output logic [31:0] addr);
+  function automatic void stream_table_address(output logic [7:0] vrf, output logic [31:0] addr);
     int index;
     logic [23:0] key;
     if (stream_pivots.size() == 0 || chance(stream_miss_percent)) begin
@@ -1263,9 +1333,9 @@ module leveret_tb;
     addr = {key[15:0], 16'd0};
     addr = entry_address(row_model[index], addr);
     addr[31:16] = key[15:0];
-  endtask
+  endfunction
 
-  task automatic stream_route_address(output logic [7:0] vrf, output logic [31:0] addr);
+  function automatic void stream_route_address(output logic [7:0] vrf, output logic [31:0] addr);
     int r;
     int tries;
     tries = 0;
@@ -1290,7 +1360,7 @@ module leveret_tb;
     if (chance(20)) begin
       addr ^= 32'(1) << rnd_range(0, 31);
     end
-  endtask
+  endfunction
 
   always @(negedge clk) begin
     logic [7:0] vrf;
@@ -1389,10 +1459,145 @@ module leveret_tb;
 
   `include "leveret_tb_tests.svh"
 
+  // ------------------------------------------------------------------ request executor
+
+  function automatic void execute_requests();
+    request_t request;
+    int changed_add;
+    int changed_delete;
+    bit changed;
+    while (request_queue.size() != 0) begin
+      request = request_queue.pop_front();
+      changed = 1'b0;
+      changed_add = -1;
+      changed_delete = -1;
+      case (request.kind)
+        Q_RING: push_ring_item(request.item);
+        Q_STAGE_ROOT: expand_stage_root(request.value, request.mask, request.length, request.valid);
+        Q_STAGE_ROW: expand_stage_row(request_rows.pop_front());
+        Q_FORGET: begin
+          soft_row_known = 1'b0;
+          soft_root_known = 1'b0;
+        end
+        Q_COMMIT: expand_commit(request.commit_kind, request.index, -1, -1, 1'b0);
+        Q_PIVOT: soft_add_pivot(request.vrf, request.addr, request.route_length, request.index);
+        Q_ROUTE_ADD: begin
+          changed_add = soft_new_route(request.vrf, request.addr, request.route_length, request.hop);
+          route_names[request.name] = changed_add;
+          soft_place(changed_add);
+          changed = 1'b1;
+        end
+        Q_ROUTE_DELETE: begin
+          changed_delete = route_names[request.name];
+          route_soft[changed_delete] = 1'b0;
+          soft_unplace(changed_delete);
+          changed = 1'b1;
+        end
+        default: begin
+          changed_delete = route_names[request.name];
+          changed_add = soft_new_route(route_vrf[changed_delete], route_addr[changed_delete], route_len[changed_delete], request.hop);
+          route_names[request.name] = changed_add;
+          route_soft[changed_delete] = 1'b0;
+          soft_replace(changed_delete, changed_add);
+          changed = 1'b1;
+        end
+      endcase
+      if (changed) begin
+        soft_sync(changed_add, changed_delete);
+      end
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    execute_requests();
+  end
+
   // ------------------------------------------------------------------ run selection
 
   string test_name = "workload";
   int seed = 1;
+  bit started = 1'b0;
+
+  // Each run in a process of its own
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "root") begin
+      test_root();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "select") begin
+      test_select();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "updates") begin
+      test_updates();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slots") begin
+      test_slots();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring") begin
+      test_ring();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle") begin
+      test_idle();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cases") begin
+      test_cases();
+      bench_finish();
+    end
+  end
 
   // Watchdog
   initial begin
@@ -1418,24 +1623,14 @@ module leveret_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
-    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     bench_start();
-    case (test_name)
-      "workload": test_workload();
-      "root": test_root();
-      "select": test_select();
-      "updates": test_updates();
-      "slots": test_slots();
-      "ring": test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "idle": test_idle();
-      "cases": test_cases();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    bench_finish();
+    started = 1'b1;
+    if (!(test_name inside {"workload", "root", "select", "updates", "slots", "ring", "core_reset", "ring_reset", "idle", "cases"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      bench_finish();
+    end
   end
 
 endmodule

@@ -44,7 +44,7 @@
   endtask
 
   // Load pivots of random rows at distinct indices
-  task automatic load_random_pivots(int count, logic [7:0] first_vrf, int vrfs);
+  function automatic void load_random_pivots(int count, logic [7:0] first_vrf, int vrfs);
     int index;
     int length;
     logic [7:0] vrf;
@@ -67,7 +67,7 @@
       load_pivot(index, {vrf, base[31:16]}, pivot_mask(length), 5'(length), random_row(base, 70));
       stream_pivots.push_back(index);
     end
-  endtask
+  endfunction
 
   // ------------------------------------------------------------------ sustained workload
 
@@ -138,7 +138,7 @@
 
   // ------------------------------------------------------------------ root priority
 
-  task automatic root_lookups(int count);
+  function automatic void root_lookups(int count);
     int index;
     logic [23:0] key;
     for (int i = 0; i < count; i++) begin
@@ -155,7 +155,7 @@
         core_idle(rnd_range(1, 4));
       end
     end
-  endtask
+  endfunction
 
   task automatic test_root();
     int lengths [ROOT_ENTRIES];
@@ -421,8 +421,9 @@
     return {8'(a), 8'(b), 8'(c), 8'(d)};
   endfunction
 
-  // Commit every row that differs from what software wrote last; the route change rides on the first commit
-  task automatic soft_sync(int route_add, int route_delete);
+  // Commit every row that differs from what software wrote last. The route change rides on the first commit, and
+  // the route list agrees with the tables again after the last.
+  function automatic void soft_sync(int route_add, int route_delete);
     row_t row;
     int changed [$];
     for (int p = 0; p < pivot_count; p++) begin
@@ -437,15 +438,15 @@
     end
     foreach (changed[i]) begin
       row = build_row(changed[i]);
-      stage_row_data(row);
-      commit(2'd2, pivot_index[changed[i]], (i == 0) ? route_add : -1, (i == 0) ? route_delete : -1, i == changed.size() - 1);
+      expand_stage_row(row);
+      expand_commit(2'd2, pivot_index[changed[i]], (i == 0) ? route_add : -1, (i == 0) ? route_delete : -1, i == changed.size() - 1);
       soft_row[pivot_index[changed[i]]] = row;
       soft_row_valid[pivot_index[changed[i]]] = 1'b1;
     end
-    ring_drain();
-  endtask
+  endfunction
 
-  task automatic soft_add_pivot(logic [7:0] vrf, logic [31:0] addr, int length, int index);
+  // A new pivot takes the routes that now fall into it: its row and root first, then the old rows without them
+  function automatic void soft_add_pivot(logic [7:0] vrf, logic [31:0] addr, int length, int index);
     int p;
     int k;
     int owner;
@@ -464,13 +465,11 @@
       end
     end
     row = build_row(p);
-    stage_root({vrf, pivot_addr[p][31:16]}, pivot_mask(length), 5'(length), 1'b1);
-    stage_row_data(row);
-    commit(2'd3, index, -1, -1, 1'b1);
+    expand_stage_root({vrf, pivot_addr[p][31:16]}, pivot_mask(length), 5'(length), 1'b1);
+    expand_stage_row(row);
+    expand_commit(2'd3, index, -1, -1, 1'b1);
     soft_row[index] = row;
     soft_row_valid[index] = 1'b1;
-
-    // The old buckets give up the moved routes
     for (int q = 0; q < p; q++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         owner = slot_owner[pivot_index[q]][e];
@@ -480,15 +479,27 @@
       end
       row = build_row(q);
       if (row != soft_row[pivot_index[q]]) begin
-        stage_row_data(row);
-        commit(2'd2, pivot_index[q], -1, -1, 1'b1);
+        expand_stage_row(row);
+        expand_commit(2'd2, pivot_index[q], -1, -1, 1'b1);
         soft_row[pivot_index[q]] = row;
       end
     end
-    ring_drain();
-  endtask
+  endfunction
 
-  task automatic soft_place(int r);
+  function automatic int soft_new_route(logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop);
+    int r;
+    r = route_count;
+    route_count++;
+    route_vrf[r] = vrf;
+    route_addr[r] = (length == 0) ? 32'd0 : addr & (32'hffff_ffff << (32 - length));
+    route_len[r] = length;
+    route_hop[r] = hop;
+    route_soft[r] = 1'b1;
+    route_live[r] = 1'b0;
+    return r;
+  endfunction
+
+  function automatic void soft_place(int r);
     int bucket;
     int index;
     bucket = route_bucket(r);
@@ -503,47 +514,13 @@
       end
     end
     fail($sformatf("bench: bucket %0d full", index));
-  endtask
+  endfunction
 
-  task automatic soft_unplace(int r);
-    for (int i = 0; i < ROOT_ENTRIES; i++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (slot_owner[i][e] == r) begin
-          slot_owner[i][e] = -1;
-        end
-      end
-    end
-  endtask
+  function automatic void soft_unplace(int r);
+    soft_replace(r, -1);
+  endfunction
 
-  task automatic soft_add_route(logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop, output int r);
-    r = route_count;
-    route_count++;
-    route_vrf[r] = vrf;
-    route_addr[r] = (length == 0) ? 32'd0 : addr & (32'hffff_ffff << (32 - length));
-    route_len[r] = length;
-    route_hop[r] = hop;
-    route_soft[r] = 1'b1;
-    route_live[r] = 1'b0;
-    soft_place(r);
-    soft_sync(r, -1);
-  endtask
-
-  task automatic soft_delete_route(int r);
-    route_soft[r] = 1'b0;
-    soft_unplace(r);
-    soft_sync(-1, r);
-  endtask
-
-  task automatic soft_change_hop(int r, logic [11:0] hop, output int replacement);
-    replacement = route_count;
-    route_count++;
-    route_vrf[replacement] = route_vrf[r];
-    route_addr[replacement] = route_addr[r];
-    route_len[replacement] = route_len[r];
-    route_hop[replacement] = hop;
-    route_soft[replacement] = 1'b1;
-    route_live[replacement] = 1'b0;
-    route_soft[r] = 1'b0;
+  function automatic void soft_replace(int r, int replacement);
     for (int i = 0; i < ROOT_ENTRIES; i++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (slot_owner[i][e] == r) begin
@@ -551,30 +528,59 @@
         end
       end
     end
-    soft_sync(replacement, r);
-  endtask
-
-  function automatic int bucket_fill(int index);
-    int count;
-    count = 0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (slot_owner[index][e] >= 0) begin
-        count++;
-      end
-    end
-    return count;
   endfunction
 
-  // A result of the interface document's worked example
-  task automatic example_result(logic [31:0] addr, result_t expected);
-    result_t model;
-    model = model_lookup(8'd3, addr);
-    if (model != expected) begin
-      fail($sformatf("bench: worked example gives %b/%03x for %08x, the document %b/%03x",
-                     model[12], model[11:0], addr, expected[12], expected[11:0]));
-    end
-    lookup(8'd3, addr);
-  endtask
+  // Route-list requests of the tests
+  function automatic void route_pivot(logic [7:0] vrf, logic [31:0] addr, int length, int index);
+    request_t request;
+    request = new_request(Q_PIVOT);
+    request.vrf = vrf;
+    request.addr = addr;
+    request.route_length = length;
+    request.index = index;
+    push_request(request);
+  endfunction
+
+  function automatic void route_add(int name, logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop);
+    request_t request;
+    request = new_request(Q_ROUTE_ADD);
+    request.name = name;
+    request.vrf = vrf;
+    request.addr = addr;
+    request.route_length = length;
+    request.hop = hop;
+    push_request(request);
+  endfunction
+
+  function automatic void route_delete(int name);
+    request_t request;
+    request = new_request(Q_ROUTE_DELETE);
+    request.name = name;
+    push_request(request);
+  endfunction
+
+  function automatic void route_change_hop(int name, logic [11:0] hop);
+    request_t request;
+    request = new_request(Q_ROUTE_HOP);
+    request.name = name;
+    request.hop = hop;
+    push_request(request);
+  endfunction
+
+  // A result of the interface document's worked example, which the driver also holds against the bench model
+  function automatic void example_result(logic [31:0] addr, result_t expected);
+    stim_t item;
+    item = '{default: '0};
+    item.kind = S_LOOKUP;
+    item.vrf = 8'd3;
+    item.addr = addr;
+    item.tag = next_tag;
+    next_tag++;
+    item.from_file = 1'b1;
+    item.expect_old = expected;
+    item.expect_new = expected;
+    core_push(item);
+  endfunction
 
   task automatic example_results(result_t nine, result_t five);
     example_result(address(10, 1, 2, 3), 13'h102a);
@@ -628,20 +634,18 @@
     example_results(13'h10b0, 13'h10b0);
 
     // Out of the way of the route list below
-    soft_stage_known = 1'b0;
+    stage_forget();
     load_root(0, 24'h030a00, 24'hffff00, 5'd8, 1'b0);
     load_root(1, 24'h030a01, 24'hffffff, 5'd16, 1'b0);
     ring_settle();
   endtask
 
   task automatic test_updates();
-    int default_route;
-    int slash8;
-    int slash16;
-    int r;
-    int k;
-    int adds;
     int holds_before;
+    localparam int DEFAULT_ROUTE = 0;
+    localparam int SLASH8 = 1;
+    localparam int SLASH16 = 2;
+    localparam int OTHER = 3;
 
     test_worked_example();
     routes_check = 1'b1;
@@ -650,57 +654,56 @@
     stream_on = 1'b1;
 
     // A /0 pivot with the default route, then 10/8 split off it
-    soft_add_pivot(8'd5, 32'd0, 0, 60);
-    soft_add_route(8'd5, 32'd0, 0, 12'h001, default_route);
-    soft_add_pivot(8'd5, address(10, 0, 0, 0), 8, 61);
+    route_pivot(8'd5, 32'd0, 0, 60);
+    route_add(DEFAULT_ROUTE, 8'd5, 32'd0, 0, 12'h001);
+    route_pivot(8'd5, address(10, 0, 0, 0), 8, 61);
+    ring_drain();
 
-    // Inserts: one row commit and one hold each
+    // Inserts until the bucket of 10/8 is full: one row commit and one hold each
     holds_before = commits_applied;
-    soft_add_route(8'd5, address(10, 0, 0, 0), 8, 12'h0a0, slash8);
-    soft_add_route(8'd5, address(10, 1, 0, 0), 16, 12'h0a1, slash16);
-    soft_add_route(8'd5, address(10, 1, 2, 0), 24, 12'h0a2, r);
-    soft_add_route(8'd5, address(10, 1, 2, 128), 25, 12'h0a3, r);
-    soft_add_route(8'd5, address(10, 1, 2, 3), 32, 12'h0a4, r);
-    soft_add_route(8'd5, address(10, 128, 0, 0), 9, 12'h0a5, r);
-    soft_add_route(8'd5, address(10, 64, 0, 0), 10, 12'h0a6, r);
-    k = 10;
-    adds = 7;
-    while (bucket_fill(61) < ENTRIES) begin
-      soft_add_route(8'd5, address(10, (k % 2 == 0) ? 1 : 2, k, 0), 24, 12'h600 + 12'(k), r);
-      k++;
-      adds++;
+    route_add(SLASH8, 8'd5, address(10, 0, 0, 0), 8, 12'h0a0);
+    route_add(SLASH16, 8'd5, address(10, 1, 0, 0), 16, 12'h0a1);
+    route_add(OTHER, 8'd5, address(10, 1, 2, 0), 24, 12'h0a2);
+    route_add(OTHER, 8'd5, address(10, 1, 2, 128), 25, 12'h0a3);
+    route_add(OTHER, 8'd5, address(10, 1, 2, 3), 32, 12'h0a4);
+    route_add(OTHER, 8'd5, address(10, 128, 0, 0), 9, 12'h0a5);
+    route_add(OTHER, 8'd5, address(10, 64, 0, 0), 10, 12'h0a6);
+    for (int k = 0; k < ENTRIES - 6; k++) begin
+      route_add(OTHER, 8'd5, address(10, (k % 2 == 0) ? 1 : 2, 10 + k, 0), 24, 12'h600 + 12'(k));
     end
     ring_settle();
-    if (commits_applied - holds_before != adds) begin
-      fail($sformatf("%0d commits for %0d inserts", commits_applied - holds_before, adds));
+    if (commits_applied - holds_before != ENTRIES + 1) begin
+      fail($sformatf("%0d commits for %0d inserts", commits_applied - holds_before, ENTRIES + 1));
     end
 
     // Split of the full bucket into a new pivot at a lower index: two commits
     holds_before = commits_applied;
-    soft_add_pivot(8'd5, address(10, 1, 0, 0), 16, 7);
+    route_pivot(8'd5, address(10, 1, 0, 0), 16, 7);
     ring_settle();
     if (commits_applied - holds_before != 2) begin
       fail($sformatf("split took %0d commits", commits_applied - holds_before));
     end
-    soft_add_route(8'd5, address(10, 3, 0, 0), 16, 12'h0b3, r);
-    soft_add_route(8'd5, address(10, 2, 200, 0), 22, 12'h0b4, r);
-    soft_add_route(8'd5, address(10, 1, 77, 0), 24, 12'h0b5, r);
-    soft_add_pivot(8'd5, address(10, 2, 0, 0), 16, 62);
-    soft_add_route(8'd5, address(10, 2, 3, 4), 30, 12'h0b6, r);
+    route_add(OTHER, 8'd5, address(10, 3, 0, 0), 16, 12'h0b3);
+    route_add(OTHER, 8'd5, address(10, 2, 200, 0), 22, 12'h0b4);
+    route_add(OTHER, 8'd5, address(10, 1, 77, 0), 24, 12'h0b5);
+    route_pivot(8'd5, address(10, 2, 0, 0), 16, 62);
+    route_add(OTHER, 8'd5, address(10, 2, 3, 4), 30, 12'h0b6);
+    ring_drain();
 
     // Changes that also move the defaults of longer pivots
-    soft_change_hop(slash8, 12'h0c0, slash8);
-    soft_delete_route(slash16);
-    soft_add_route(8'd5, address(10, 1, 0, 0), 12, 12'h0c1, r);
-    soft_delete_route(default_route);
+    route_change_hop(SLASH8, 12'h0c0);
+    route_delete(SLASH16);
+    route_add(OTHER, 8'd5, address(10, 1, 0, 0), 12, 12'h0c1);
+    route_delete(DEFAULT_ROUTE);
+    ring_drain();
 
     // A second VRF whose short route only sets defaults
-    soft_add_pivot(8'd9, address(11, 0, 0, 0), 8, 2);
-    soft_add_route(8'd9, address(11, 16, 0, 0), 12, 12'h111, r);
-    soft_add_route(8'd9, address(11, 16, 5, 0), 24, 12'h112, r);
-    soft_add_pivot(8'd9, 32'd0, 4, 3);
-    soft_add_route(8'd9, 32'd0, 4, 12'h094, r);
-    soft_add_route(8'd9, address(11, 0, 0, 0), 8, 12'h095, r);
+    route_pivot(8'd9, address(11, 0, 0, 0), 8, 2);
+    route_add(OTHER, 8'd9, address(11, 16, 0, 0), 12, 12'h111);
+    route_add(OTHER, 8'd9, address(11, 16, 5, 0), 24, 12'h112);
+    route_pivot(8'd9, 32'd0, 4, 3);
+    route_add(OTHER, 8'd9, 32'd0, 4, 12'h094);
+    route_add(OTHER, 8'd9, address(11, 0, 0, 0), 8, 12'h095);
     ring_settle();
     wait_cycles(200);
     stream_on = 1'b0;
@@ -823,7 +826,7 @@
     end
     reg_read(REG_ROW_DATA + 16'(ROW_WORDS - 1));
     ring_drain();
-    soft_stage_known = 1'b0;
+    stage_forget();
 
     // Unknown addresses, and a write to STATUS
     unknown = '{16'h0005, 16'h0006, 16'h000f, 16'h0010, 16'h00ff, 16'h0101 + 16'(ROW_WORDS - 1), 16'h0200, 16'h1001, 16'h8000, 16'hffff};
@@ -894,7 +897,7 @@
       reg_read(REG_COMMAND);
       ring_settle();
     end
-    soft_stage_known = 1'b0;
+    stage_forget();
     load_root(33, {8'd2, 16'h4400}, pivot_mask(8), 5'd8, 1'b1);
     ring_settle();
     lookup(8'd2, 32'h44000000);
@@ -927,7 +930,7 @@
 
   // ------------------------------------------------------------------ core reset alone
 
-  task automatic core_reset_with_requests(int low_cycles);
+  function automatic void core_reset_with_requests(int low_cycles);
     stim_t item;
     item = '{default: '0};
     item.kind = S_RESET_LOW;
@@ -941,17 +944,6 @@
       lookup_kind(S_FORCE, 8'd3, {8'h0d, 24'(rnd())});
     end
     lookup(8'd3, {8'h0d, 24'(rnd())});
-  endtask
-
-  function automatic int results_hit_after_reset();
-    int count;
-    count = 0;
-    for (int i = 0; i < ROOT_ENTRIES; i++) begin
-      if (root_valid[i]) begin
-        count++;
-      end
-    end
-    return count;
   endfunction
 
   task automatic test_core_reset();
@@ -1024,9 +1016,6 @@
       lookup(rnd(), rnd());
     end
     core_drain();
-    if (results_hit_after_reset() != 0) begin
-      fail("lookups hit after a core reset");
-    end
 
     // A long reset in idle, then the first request the port takes
     core_reset_pulse(20);
@@ -1069,7 +1058,7 @@
     reg_read(REG_ROOT_VALUE);
     reg_read(REG_STATUS);
     ring_drain();
-    soft_stage_known = 1'b0;
+    stage_forget();
     ring_settle();
 
     // Each kind of commit, with the ring reset in the cycles after its command
@@ -1245,7 +1234,7 @@
           ring_reset_pulse(int'(record[79:64]));
           ring_idle(4);
           ring_settle();
-          soft_stage_known = 1'b0;
+          stage_forget();
         end
         CASE_IDLE: begin
           core_idle(int'(record[79:64]));
