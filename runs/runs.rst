@@ -80,3 +80,23 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,535 um² cells, 50.7%
+   * - `r5 <r5.rst>`_
+     - bed6379
+     - 36
+     - SIGNOFF PASS, figures recorded
+     - +22.1 (signoff)
+     - 0
+     - +10.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,535 um² cells, 50.7%
+   * - `r6 <r6.rst>`_
+     - 0bcdb39
+     - 36
+     - SIGNOFF PASS
+     - +22.1 (signoff)
+     - 0
+     - +10.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,535 um² cells, 50.7%

@@ -37,12 +37,12 @@ typical-only timing view and are estimates.
 | Static IR drop per rail, 2.5 mW a macro | at most 3% | 1.21% VDD, 1.22% VSS (estimate) | r3, 8260f15 |
 | Clock-pin slew at TT | at most 60 ps | 31.4 ps | r3, 8260f15 |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | r3, 8260f15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r4, 3ffc1d9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r6, 0bcdb39 |
 
 ## Status
 
 The design is signed off at the frozen outline and latency: `make signoff`
-from a clean tree gave SIGNOFF PASS (run r4) and the project's own checks
+from a clean tree gave SIGNOFF PASS (runs r4 and, with the widened bench, r6) and the project's own checks
 passed (scan shift through all eight chains, no unknown control output
 after reset, every bus-plan segment with positive routed slack at SS, SLVT
 share). The RTL and the outline are frozen at 36 entries and an 11-cycle
