@@ -1,7 +1,7 @@
 # Leveret-LPM limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000  # twice the 48,000-cell estimate
+cells = 72000  # twice the corrected estimate of 36,000 cells at 36 entries
 
 [limits]
 ir_drop_pct = 3.0
@@ -70,3 +70,9 @@ max = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline frozen at RTL freeze: die 250.128 x 127.44 um, 2:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31870.0
+max = 31880.0
