@@ -157,6 +157,49 @@
     end
   endfunction
 
+  // Encoder corners. Entry i matches every key with VRF bit i/16 and address bit i%16
+  // set, so a key picks a grid of entries. A winner of pivot length 0 ties with an
+  // empty quad in the encoder's compares, which only its hit bits resolve.
+  task automatic root_encoder_cases();
+    int length;
+    logic [23:0] mask;
+
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      mask = {8'd1 << (i / 16), 16'd1 << (i % 16)};
+      case (i)
+        40: length = 8;
+        125, 126: length = 9;
+        default: length = 0;
+      endcase
+      if (i inside {24, 40, 45, 64, 68, 72, 76, 104, 120, 124, 125, 126}) begin
+        load_pivot(i, mask, mask, 5'(length), default_row(12'ha00 | 12'(i), 1'b1));
+      end else begin
+        load_root(i, mask, mask, 5'(length), 1'b1);
+      end
+    end
+    ring_settle();
+
+    // Length 0 alone in quads 1, 2 and 3 of group 4
+    lookup(8'h10, {16'h0010, 16'(rnd())});
+    lookup(8'h10, {16'h0100, 16'(rnd())});
+    lookup(8'h10, {16'h1000, 16'(rnd())});
+    lookup(8'h10, {16'h1100, 16'(rnd())});
+
+    // Group 4 against a later and an earlier group at length 0
+    lookup(8'h50, {16'h0100, 16'(rnd())});
+    lookup(8'h12, {16'h0100, 16'(rnd())});
+
+    // No entry matches
+    lookup(8'h00, {16'h0000, 16'(rnd())});
+    lookup(8'h10, {16'h0000, 16'(rnd())});
+
+    // Odd lengths at entry 125: a tie with entry 126 and a longer pivot than entry 40
+    lookup(8'h80, {16'h2000, 16'(rnd())});
+    lookup(8'h80, {16'h6000, 16'(rnd())});
+    lookup(8'h84, {16'h2100, 16'(rnd())});
+    core_drain();
+  endtask
+
   task automatic test_root();
     int lengths [ROOT_ENTRIES];
     logic [23:0] key;
@@ -279,6 +322,8 @@
       end
       core_drain();
     end
+
+    root_encoder_cases();
   endtask
 
   // ------------------------------------------------------------------ longest-length select and defaults
