@@ -60,33 +60,40 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 # rst_n asserts asynchronously into the two release flops of u_core_reset_sync and nothing else.
 # Bound its wire to one core period and drop hold, which means nothing for an asynchronous input.
+# Each of the two covers 2 endpoints, the D pins of the release flops.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
 # Hold is not defined for the asynchronous reset input.
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
 
 # ring_rst_n likewise reaches only the release flops of u_ring_reset_sync, bounded to one ring period.
+# Each of the two covers 2 endpoints.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
 # Hold is not defined for the asynchronous reset input.
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
 
 # Commit request, ring to core. The first flop of u_request_sync samples a level that the ring holds
 # until the acknowledge returns. Bound the wire to one core period so that the second flop keeps
-# nearly a whole cycle to settle, and cut hold between the unrelated clocks.
+# nearly a whole cycle to settle, and cut hold between the unrelated clocks. Each covers 1 endpoint.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
 # Hold between unrelated clocks means nothing at a synchronizer's first flop.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
 
 # Acknowledge and collision flag, core to ring, into the first flops of their synchronizers.
-# Bound to one core period for the same reason as the commit request.
+# Bound to one core period for the same reason as the commit request. Each covers 2 endpoints.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
 # Hold between unrelated clocks means nothing at a synchronizer's first flop.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
 
-# Qualified staging, ring to core: the row words into every macro's wd_in, and the root fields, command
-# type and index into the root table, the writer and the slices' row address. The ring holds them
-# stable from before the synchronized request rises until the acknowledge has fallen, so the core
-# samples them many cycles after they change. Bound them to one core period to keep the bus short
-# and its bits together, and cut hold, which cannot fail while the fields stand still.
+# Qualified staging, ring to core. The ring holds these fields stable from before the synchronized
+# request rises until the acknowledge has fallen, so the core samples them many cycles after they
+# change. Bound them to one core period to keep the bus short and its bits together, and cut hold,
+# which cannot fail while the fields stand still. Each of the two covers 8,685 endpoints:
+#   row words to the macros' wd_in                                          1,536
+#   root value, mask and length to the root entries                         6,784
+#   root valid, command type and index to the root valid bits                 128
+#   command type and index to the root entries' write clock gates             128
+#   command type and index to the slices' row address and write enable        108
+#   command type to the writer's collision flag (type 0 clears it)              1
 set_max_delay 889 -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
 # Hold cannot fail on staging fields that stand still while the core reads them.
 set_false_path -hold -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
