@@ -11,12 +11,16 @@ RESET_NETLIST ?= build/synth/leveret.v
 BUS_DESIGN ?= build/flow/placed.def
 BUS_SPEF ?=
 CELLS_DESIGN ?= build/flow/placed.def
+EXCEPTIONS_NETLIST ?= build/flow/placed.v
 CELLS_MAX_UTILIZATION ?=
 
 # Four-state simulation, with the file list, bench top, seed and plusargs filled in by the scripts
 CHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top} --seed {seed} --threads 4 {plusargs}
 # The timer session reads OpenROAD's Tcl, which the layout tool takes as it is
 CHECK_STA = $(LAYPNR) -exit -no_init
+# The exceptions check needs OpenSTA's path queries, so it runs in the open timer
+CHECK_TIMER = sta -exit -no_init
+EXCEPTION_MODES = --mode func=constraints/leveret_func.sdc --mode shift=constraints/leveret_shift.sdc
 
 check-scan:
 	python3 -B checks/scan_shift/scan_shift.py $(SCAN_NETLIST) --seed $(CHECK_SEED) \
@@ -35,8 +39,19 @@ check-bus:
 check-cells:
 	python3 -B checks/cell_mix.py $(CELLS_DESIGN) $(if $(CELLS_MAX_UTILIZATION),--max-utilization $(CELLS_MAX_UTILIZATION))
 
+check-exceptions:
+	python3 -B checks/exceptions/exceptions.py $(EXCEPTIONS_NETLIST) $(EXCEPTION_MODES) \
+	    --sta '$(CHECK_TIMER)' --workdir $(CHECKS_WORK)/exceptions
+
+# The bench must fail on every recorded mutant of the RTL
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch))
+
+mutant-cases:
+	python3 -B checks/mutant_cases.py $(MUTANT_PATCHES) --seed $(CHECK_SEED) \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/mutant_cases
+
 # Every check runs even when an earlier one fails, and the target fails if any did
-OWN_CHECKS := check-scan check-reset check-bus check-cells
+OWN_CHECKS := check-scan check-reset check-bus check-cells check-exceptions mutant-cases
 
 checks:
 	@failed=""; \
@@ -48,7 +63,8 @@ checks:
 # After a full run, on the routed design
 own-checks:
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=build/flow/final.v RESET_NETLIST=build/flow/final.v \
-	    BUS_DESIGN=build/flow/final.def CELLS_DESIGN=build/flow/final.def
+	    BUS_DESIGN=build/flow/final.def BUS_SPEF=$(FLOW_RESULTS)/6_final.spef CELLS_DESIGN=build/flow/final.def \
+	    EXCEPTIONS_NETLIST=build/flow/final.v
 
 # Inputs that each check must refuse. Exit status 1 is a miss and 2 a check that could not run.
 check-cases:
@@ -64,5 +80,10 @@ check-cases:
 	    --sta '$(CHECK_STA)' --workdir $(CHECKS_WORK)/cases/bus; test $$? -eq 1
 	python3 -B tests/cases/check_cells_slvt.py $(CELLS_DESIGN) 30 $(CHECKS_WORK)/cases/slvt$(suffix $(CELLS_DESIGN))
 	python3 -B checks/cell_mix.py $(CHECKS_WORK)/cases/slvt$(suffix $(CELLS_DESIGN)); test $$? -eq 1
+	python3 -B tests/cases/check_exception_widen.py constraints/leveret_func.sdc $(CHECKS_WORK)/cases/widened.sdc
+	python3 -B checks/exceptions/exceptions.py $(EXCEPTIONS_NETLIST) --mode func=$(CHECKS_WORK)/cases/widened.sdc \
+	    --sta '$(CHECK_TIMER)' --workdir $(CHECKS_WORK)/cases/exceptions; test $$? -eq 1
+	python3 -B checks/mutant_cases.py tests/cases/mutants_bad/*.patch \
+	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/mutants; test $$? -eq 1
 
-.PHONY: check-scan check-reset check-bus check-cells checks own-checks check-cases
+.PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases
