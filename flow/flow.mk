@@ -7,7 +7,6 @@ FLOORPLAN_OUT := build/floorplan
 LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/leveret.v)
 FLOW_SDC := $(FLOW_WORK)/leveret_flow.sdc
 LAYOUT_SDC ?= $(FLOW_SDC)
-PNR_EXE = $(shell command -v $(LAYPNR))
 OPENROAD ?= openroad
 FLOW_CORES ?= 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -6,6 +6,9 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 TOOL_THREADS ?= 4
 
+# The flow's OPENROAD_EXE, which the flow rules take as PNR_EXE
+PNR_EXE = $(shell command -v $(LAYPNR))
+
 # Clock tree options of the place-and-route tool: its builder spends skew on
 # timing unless the skew is bounded
 PNR_CTS_ARGS ?= -max_skew 20
