@@ -67,8 +67,113 @@ proc matching {pattern} {
   return $found
 }
 
-# Worst path to each endpoint of each segment, and the nets it crosses
+# The same registers in the layout database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set instances {}
+foreach inst [$block getInsts] {
+  lappend instances [list [string map {\\ "" / .} [$inst getName]] $inst]
+}
+
+proc matching_instances {pattern} {
+  set found {}
+  foreach item $::instances {
+    if {[regexp -- $pattern [lindex $item 0]]} {
+      lappend found [lindex $item 1]
+    }
+  }
+  return $found
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+# Nets reached from the start outputs and from the end D pins, through logic only
+proc reached_nets {instances forward} {
+  set seen [dict create]
+  set work {}
+  foreach inst $instances {
+    foreach term [$inst getITerms] {
+      set seed [expr {$forward ? [$term isOutputSignal] : [[$term getMTerm] getName] eq "D"}]
+      if {$seed && [$term getNet] ne "NULL"} {
+        lappend work [$term getNet]
+      }
+    }
+  }
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![is_logic $inst]} {
+        continue
+      }
+      if {$forward ? [$term isInputSignal] : [$term isOutputSignal]} {
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend work [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+# Span of a net over the origins of the cells it connects, as the layer hook measures it
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                 + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}]
+}
+
+proc station {index side instances} {
+  if {![llength $instances]} {
+    puts "STATION $index $side 0 - - - -"
+    return
+  }
+  set xs {}
+  set ys {}
+  foreach inst $instances {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  puts [format "STATION %d %s %d %.2f %.2f %.2f %.2f" $index $side [llength $instances] \
+          [expr {[tcl::mathfunc::min {*}$xs] / double($::dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($::dbu)}] \
+          [expr {[tcl::mathfunc::max {*}$xs] / double($::dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($::dbu)}]]
+}
+
+proc sequential_names {pattern} {
+  set found {}
+  foreach inst [matching_instances $pattern] {
+    if {[[$inst getMaster] isSequential]} {
+      lappend found [string map {\\ ""} [$inst getName]]
+    }
+  }
+  return [lsort $found]
+}
+
+set layout [string match *.def $::env(BUS_DESIGN)]
+
+# Worst path to each endpoint of each segment, the stations, and the nets between them
 set index 0
+set registers {}
 foreach {start_pattern end_pattern} $::env(BUS_SEGMENTS) {
   set starts [matching $start_pattern]
   set ends [matching $end_pattern]
@@ -79,17 +184,36 @@ foreach {start_pattern end_pattern} $::env(BUS_SEGMENTS) {
     foreach path $paths {
       set to [get_full_name [get_property $path endpoint]]
       puts "PATH $index [get_property $path slack] [get_full_name [get_property $path startpoint]] $to"
-      if {[regexp {/S[IE]$} $to]} {
-        continue
-      }
-      foreach point [get_property $path points] {
-        set net [get_nets -quiet -of_objects [get_property $point pin]]
-        if {$net ne ""} {
-          puts "NET $index [get_full_name $net]"
-        }
+    }
+  }
+  lappend registers [list [sequential_names $start_pattern] [sequential_names $end_pattern]]
+
+  if {$layout} {
+    set start_instances [matching_instances $start_pattern]
+    set end_instances [matching_instances $end_pattern]
+    station $index start $start_instances
+    station $index end $end_instances
+    set backward [reached_nets $end_instances 0]
+    dict for {net _} [reached_nets $start_instances 1] {
+      if {[dict exists $backward $net]} {
+        puts [format "NET %d %s %.2f" $index [$net getName] [net_span $net]]
       }
     }
   }
   incr index
+}
+
+# Segments of the layer plan, known by the registers they run between
+set plan 0
+foreach {start_pattern end_pattern} $::env(BUS_PLAN) {
+  set pair [list [sequential_names $start_pattern] [sequential_names $end_pattern]]
+  set found {}
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    if {[llength [lindex $pair 0]] && [llength [lindex $pair 1]] && [lindex $registers $index] eq $pair} {
+      lappend found $index
+    }
+  }
+  puts "PLAN $plan [llength [lindex $pair 0]] [llength [lindex $pair 1]] [join $found ,]"
+  incr plan
 }
 puts "SESSION DONE"
