@@ -83,6 +83,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Repair adds hold buffers and stretches some short nets past the span that picks bus nets,
+# so the layers are set again on the repaired netlist.
+source $::env(FLOW_DIR)/bus_layers.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
