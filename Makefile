@@ -44,6 +44,7 @@ signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory path-groups || status=1; \
 	exit $$status
 
 .PHONY: bench function early equiv-placed ci signoff

@@ -141,6 +141,21 @@ $(FLOW_REPORTS)/final_%.rpt: $(FLOW_RESULTS)/6_final.odb flow/corner_timing.tcl
 	LAYOUT_ODB=$< LAYOUT_SDC=$(FLOW_RESULTS)/6_final.sdc LAYOUT_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    CORNER_NAME=$* REPORT=$@ $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/corner_timing.tcl > $(FLOW_REPORTS)/final_$*.log 2>&1
 
+# Worst paths by path group on sign-off's parasitics: setup at SS, hold at FF
+SIGNOFF_PARASITICS := build/signoff/leveret/parasitics
+
+$(FLOW_REPORTS)/paths_SS.rpt: PATH_CHECK = max
+$(FLOW_REPORTS)/paths_FF.rpt: PATH_CHECK = min
+$(FLOW_REPORTS)/paths_%.rpt: $(FLOW_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/%.spef constraints/leveret_func.sdc \
+    flow/path_groups.tcl
+	mkdir -p $(@D)
+	LAYOUT_ODB=$< LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/$*.spef LAYOUT_SDC=constraints/leveret_func.sdc \
+	    CORNER_NAME=$* PATH_CHECK=$(PATH_CHECK) REPORT=$@ $(LAYOUT_TCL_ENV) \
+	    $(PNR_EXE) -exit flow/path_groups.tcl > $(FLOW_REPORTS)/paths_$*.log 2>&1 || (tail -20 $(FLOW_REPORTS)/paths_$*.log; exit 1)
+
+path-groups: $(FLOW_REPORTS)/paths_SS.rpt $(FLOW_REPORTS)/paths_FF.rpt
+	cat $^
+
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -150,7 +165,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.png $(FLOW_REPORTS)/final_SS.rpt \
     $(FLOW_REPORTS)/final_FF.rpt
 
-.PHONY: floorplan place placement-check cts grt route final FORCE
+.PHONY: floorplan place placement-check path-groups cts grt route final FORCE
 
 FORCE:
 
@@ -165,12 +180,17 @@ $(HANDOFF)/leveret.v: $(FLOW_WORK)/final.def
 	mkdir -p $(@D)
 	cp $(FLOW_WORK)/final.v $@
 
-$(HANDOFF)/leveret.spef: $(FLOW_RESULTS)/6_final.odb constraints/leveret_func.sdc flow/handoff_views.tcl
+$(HANDOFF)/leveret.spef: $(FLOW_RESULTS)/6_final.odb flow/handoff_views.tcl
 	mkdir -p $(@D)
-	LAYOUT_ODB=$< LAYOUT_SDC=constraints/leveret_func.sdc HANDOFF_DIR=$(@D) $(LAYOUT_TCL_ENV) \
+	LAYOUT_ODB=$< HANDOFF_DIR=$(@D) $(LAYOUT_TCL_ENV) \
 	    $(PNR_EXE) -exit flow/handoff_views.tcl > $(@D)/views.log 2>&1 || (tail -20 $(@D)/views.log; exit 1)
 
-$(HANDOFF)/leveret.lef $(HANDOFF)/leveret.sdc: $(HANDOFF)/leveret.spef
+$(HANDOFF)/leveret.lef: $(HANDOFF)/leveret.spef
+
+# Each mode's constraints, written in a session of their own
+$(HANDOFF)/leveret_%.sdc: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/leveret.spef constraints/leveret_%.sdc flow/handoff_sdc.tcl
+	LAYOUT_ODB=$< LAYOUT_SPEF=$(HANDOFF)/leveret.spef LAYOUT_SDC=constraints/leveret_$*.sdc MODE_SDC=$@ \
+	    $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/handoff_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || (tail -20 $(@D)/sdc_$*.log; exit 1)
 
 $(HANDOFF)/model.sdc: constraints/leveret_func.sdc
 	mkdir -p $(@D)
@@ -180,6 +200,10 @@ $(HANDOFF)/leveret_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/leveret.spef $(
 	LAYOUT_ODB=$< LAYOUT_SPEF=$(HANDOFF)/leveret.spef LAYOUT_SDC=$(HANDOFF)/model.sdc CORNER_NAME=$* MODEL_LIB=$@ \
 	    $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/handoff_model.tcl > $(@D)/model_$*.log 2>&1 || (tail -20 $(@D)/model_$*.log; exit 1)
 
-handoff: $(addprefix $(HANDOFF)/leveret,.gds .lef .v .spef .sdc _SS.lib _FF.lib)
+# Clock insertion delay of each clock as the timing models give it
+$(HANDOFF)/insertion.txt: $(HANDOFF)/leveret_SS.lib $(HANDOFF)/leveret_FF.lib flow/handoff_insertion.py
+	python3 flow/handoff_insertion.py $(HANDOFF)/leveret_SS.lib $(HANDOFF)/leveret_FF.lib > $@
+
+handoff: $(addprefix $(HANDOFF)/leveret,.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _FF.lib) $(HANDOFF)/insertion.txt
 
 .PHONY: handoff

@@ -1,4 +1,4 @@
-# Abstract, parasitics and constraints of the finished block
+# Abstract and parasitics of the finished block
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_corner_libraries SS
@@ -10,9 +10,3 @@ write_abstract_lef $out/leveret.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/leveret.spef
-read_spef $out/leveret.spef
-
-# Port budgets are written against the built tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-write_sdc $out/leveret.sdc
