@@ -18,11 +18,16 @@ read_sdc $::env(EXCEPTIONS_SDC)
 # The timer passes no clock edge through a clock gate whose test enable is held at 1, which would
 # leave every gated register of the shift mode unclocked. Each gate is opened through its enable
 # input instead, so that the gated registers are reached as the sign-off timer reaches them.
+set held_open {}
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
   set test_enable [get_pins -of_objects $gate -filter "direction == input && name == SE"]
   if { [sta::pin_sim_logic_value $test_enable] eq "1" } {
-    set_case_analysis 0 $test_enable
+    lappend held_open $test_enable
   }
+}
+if { [llength $held_open] > 0 } {
+  suppress_msg 1521
+  set_case_analysis 0 $held_open
 }
 
 proc option_value { arguments name } {
