@@ -135,6 +135,11 @@ $(FLOW_WORK)/final.png: $(FLOW_WORK)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(ASAP7_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
 
+# Smaller pictures of the routed layout for the run records and the README
+$(FLOW_WORK)/final_%px.png: $(FLOW_WORK)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(ASAP7_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=$* \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl
+
 # Final timing, one session a corner, as sign-off reads it
 $(FLOW_REPORTS)/final_%.rpt: $(FLOW_RESULTS)/6_final.odb flow/corner_timing.tcl
 	mkdir -p $(@D)
