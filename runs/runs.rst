@@ -100,3 +100,23 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,535 um² cells, 50.7%
+   * - `r7 <r7.rst>`_
+     - 40308e0
+     - 36
+     - SIGNOFF PASS from a clean clone, figures recorded
+     - +65.6 (signoff)
+     - 0
+     - +10.5 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,544 um² cells, 50.7%
+   * - `r8 <r8.rst>`_
+     - 40308e0
+     - 36
+     - SIGNOFF PASS, record compared
+     - +65.6 (signoff)
+     - 0
+     - +10.5 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,544 um² cells, 50.7%
