@@ -172,7 +172,6 @@ built at 36 entries.
      - ``checks/placement_check.py``, density of each slice channel
    * - R9
      - The row index runs from the encoder strip up to about 190 um to the
-       third column, on M6 and M7 (1,160 um on M7 and 895 um on M6 on the
-       worst paths in r1). Its slack at SS was +45.6 ps after placement with
-       ideal clocks and +66.7 ps after routing in r1.
+       third column, on M6 and M7 (3,317 um on M7 and 1,781 um on M6 over all
+       its nets in run r8). Its routed slack at SS is +115.7 ps in run r8.
      - ``checks/bus_slack.py``, row index segment

@@ -142,7 +142,7 @@ There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
 hold the ``clk`` domain and chain 7 the ``ring_clk`` domain, so no chain mixes
 clocks. Chain 7 holds the ring node and the row staging of all slices, 1,753
 flops, and the core chains hold 1,395 or 1,396 each, 11,524 scan flops in all
-as stitched in run r1. Shift runs at 100 MHz with ``scan_en`` high. All clock
+in the released design (run r8). Shift runs at 100 MHz with ``scan_en`` high. All clock
 gates are then open, and the macros' chip and write enables are forced low, so
 shifting cannot write the SRAMs. The capture cycle is timed in the functional
 mode.
@@ -164,41 +164,99 @@ two add. For the analysis each macro is taken as read every cycle at 2.5 mW,
 60 mW for the 24 macros. The measured drop and power are reported with each
 sign-off run.
 
-The first routed design (run r1) drew 143.5 mW at TT on the testbench's
-workload, 135.8 mW of it in the macros. The macro figure rests on their
-typical-only view and is an estimate. The static drop was 3.84% on VDD and
-3.46% on VSS, above the 3% share, and the grid is being strengthened over the
-macros farthest from the pins. Until a sign-off run shows the drop under 3%,
-the block takes more than its share.
+The released design (run r8) draws 144.3 mW at TT on the testbench's
+workload, about 136 mW of it in the macros. The macro figure rests on their
+typical-only view and is an estimate. The static drop is 1.21% on VDD and
+1.21% on VSS, within the 3% share (also an estimate, since the macro
+currents come from the same view).
 
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the signed-off database.
+``make handoff`` builds these views in ``build/handoff/`` from the final
+database of the signed-off run. Each timing view is written in a session that
+loads only its own corner, so that no corner's delays leak into another's, and
+from the constraints without their driving cells, which the model would
+otherwise count into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 16 12 50
 
    * - View
-     - Contents
-   * - GDS
-     - the routed block with the macro layouts merged in
-   * - LEF
-     - outline, pins with their edges and layers, obstructions on M1 to M9
-   * - Liberty
-     - timing model of the ports at the slow and fast corners, with the clock
-       insertion delay
-   * - netlist
-     - final gate-level Verilog with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block at each corner
-   * - SDC
-     - the functional and shift modes, with the port budgets above and the
-       crossing constraints with their reasons
-   * - IR share
-     - 3% per rail at the M9 pins, with the figure measured at sign-off
+     - Corner
+     - Mode
+     - How it is made
+   * - ``leveret.gds``
+     - none
+     - none
+     - the routed block with the macro and cell layouts merged in
+   * - ``leveret.lef``
+     - none
+     - none
+     - abstract of the final database: outline, pins with their edges and
+       layers, obstructions on M1 to M9
+   * - ``leveret.v``
+     - none
+     - none
+     - final gate-level netlist with the scan chains stitched
+   * - ``leveret.spef``
+     - all
+     - none
+     - parasitics extracted from the final database. ASAP7 has one set of
+       extraction rules, so one file serves every corner
+   * - ``leveret_SS.lib``
+     - SS
+     - functional
+     - timing model of the ports from the final database and its parasitics
+       (estimate, since the macro paths rest on the typical-only view)
+   * - ``leveret_FF.lib``
+     - FF
+     - functional
+     - as the SS model, at the fast corner (estimate)
+   * - ``leveret_func.sdc``
+     - none
+     - functional
+     - the functional constraints with the port budgets resolved against the
+       built clock tree, and the crossing constraints with their reasons
+   * - ``leveret_shift.sdc``
+     - none
+     - scan shift
+     - the shift-mode constraints, written the same way
+   * - ``insertion.txt``
+     - SS, FF
+     - functional
+     - the clock insertion delay that the two timing models give
 
-Figures that rest on the SRAM's typical-only timing view are estimates, and
-the Liberty view inherits that.
+The models state the clock insertion delay as the minimum and maximum clock
+tree path of each clock pin. At a rising clock edge with 20 ps of input
+transition, run r8's models give these figures (estimates, as the models are):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, min
+     - SS, max
+     - FF, min
+     - FF, max
+   * - ``clk``
+     - 260.0 ps
+     - 340.4 ps
+     - 142.7 ps
+     - 189.6 ps
+   * - ``ring_clk``
+     - 279.1 ps
+     - 299.0 ps
+     - 153.0 ps
+     - 166.8 ps
+
+The minimum and maximum take in the spread of the block's clock leaves and the
+5% derates of the constraints. Since the port budgets are counted from the
+mean arrival at the port registers, the chip's tree must bring ``clk`` to the
+block's pin earlier than to the parser's and the adjacency block's flops by
+about the block's insertion delay.
+
+The block's share of the static IR drop is 3% per rail at the M9 pins, with
+the figure measured at sign-off.

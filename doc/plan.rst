@@ -38,7 +38,8 @@ All sizes follow one parameter, ``ENTRIES`` in ``lpm_pkg``, which may be 24 to
 step of three entries adds two macros and only about 850 cells, because the
 root table and its encoder dominate and do not grow with the bucket. No size
 comes near the 48,000-cell estimate, so we took the nearest one and added
-nothing to reach a size.
+nothing to reach a size. The specification's cell ceiling of 72,000 is twice
+its corrected estimate of about 36,000 cells at this size.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +120,8 @@ synchronizer flops keep their plain area.
      - a margin of 2.16 um on each side
 
 Utilization counts cells and macros together, and the long side runs west to
-east. Placement, the clock tree and repair add about 6,800 cells, and the
-routed design of run r1 holds 36,056 cells of 6,635 um\ :sup:`2` at 51.0%.
+east. Placement, the clock tree and repair add about 6,300 cells, and the
+released design (run r8) holds 35,547 cells of 6,543.5 um\ :sup:`2` at 50.7%.
 
 The core is split into three bands from west to east.
 
@@ -217,18 +218,22 @@ edge from x = 120.62 to 176.17, above the ring node. ``clk``, ``rst_n`` and
 the scan ports are on the south edge from x = 26.57 to 64.80.
 
 The key copies of stages 2 to 5, the tag and root hit stations and the slot
-marker belong to no region. In run r1 placement put the key copies in the
-lane, mostly in its southern half. The tag moved east a stage at a time, with
-stage 8 near column 0, stage 9 near column 1 and stage 10 spread between
-column 2 and the east band.
+marker belong to no region. In run r8 placement put the key copies of stages
+2 and 3 in the lane (x = 56 to 61 um), those of stage 4 at x = 86 to 98 um and
+those of stage 5 at x = 139 to 149 um, all near the middle line (y = 49 to
+67 um). The tag moves east a stage at a time, with stage 8 between x = 61 and
+95 um, stage 9 spread from x = 61 to 201 um and stage 10 from x = 194 to
+235 um.
 
 The macro's pins set the order of the cells in the channel. The 64 read data
 pins lie in the lower 9.1 um of the macro, the write data pins from 9.8 to
 18.9 um, and address, write enable, chip enable and clock in the top 2 um. Both
 macros of a slice have their pins at the same heights. Placement is free
-inside the channel, and in r1 it put the read station low in the channel, the
-row staging beside the write data pins, and the stage 4 address flops at the
-top in all slices but slice 11, where they went to the bottom.
+inside the channel, and in run r8 it put the read station in the lower 17 to
+20 um of the channel, the row staging beside and above the write data pins,
+and the stage 4 address flops at the top in the slices of the three lower rows.
+In the top row (slices 3, 7 and 11) the address flops spread over the
+channel's height.
 
 
 Clocks and resets
@@ -259,8 +264,8 @@ the macro capture on balanced edges. The ``ring_clk`` tree starts at the north
 edge and reaches the node and the staging flops in each slice channel. Port
 budgets count from the mean clock arrival at the port registers, so after the
 tree is built the registers at the request, result and ring ports are brought
-within 30 ps of that mean. In r1 the sign-off measured 19.5 ps of skew among
-them.
+within 30 ps of that mean. In run r8 the sign-off measured 9.5 ps of skew
+among them.
 
 The data stations are clock-gated through explicit ``lpm_clock_gate``
 instances beside them. The wrapper holds the kit's ICGx1, which the flow sizes
@@ -294,7 +299,7 @@ At power-up both resets must be asserted, and ``rst_n`` must stay low until
 ``ring_rst_n`` has been low for at least four rising ``ring_clk`` edges. The
 ring's commit request flop starts at a random value and is cleared only by the
 ring reset. A core that leaves reset first takes a random request as a commit,
-which gate-level simulation from a random start showed in r1. After power-up
+which gate-level simulation from a random start showed (runs/r1.rst). After power-up
 each reset may be applied alone, as doc/interface.rst describes.
 
 Signals that cross between the clocks are listed below. The staging stays
@@ -320,6 +325,15 @@ reads it in place.
    * - ``rst_n``, ``ring_rst_n``
      - in
      - reset synchronizers
+
+Each crossing is constrained by a bound on its wire and a hold cut, with the
+reason beside it in the constraints. In each mode the synchronizer and reset
+exceptions cover one or two endpoints each, and the staging exceptions cover
+8,685: the macros' write data (1,536), the root entries' value, mask, length
+and valid bits (6,912), their write clock gates (128), the slices' row address
+and write enable (108) and the collision flag (1). ``make check-exceptions``
+lists them from the timer and fails when an exception reaches a register that
+its reason does not name (runs/r8.rst).
 
 
 Pipeline
@@ -394,90 +408,144 @@ Bus plan
 Three long buses carry the block: the read bus from the macros, the key
 broadcast into the root table and the slices, and the reduction toward the
 result port. The row index crosses the macro field as well and is planned with
-them. Each segment below has its layers, its stations and the cycle it
-occupies, given as the stage that launches it and the stage that captures it.
-ASAP7 routes M3, M5 and M7 vertically and M4 and M6 horizontally. Lengths are
-Manhattan distances between the stations as placed in r1, and the slack is the
-routed setup slack at SS that checks/bus_slack.py reported for r1.
+them. Each segment runs from its start registers to its end registers, and it
+occupies the cycles from the stage that launches it to the stage that captures
+it. ASAP7 routes M3, M5 and M7 vertically and M4 and M6 horizontally.
+
+The layers are set per net by a router hook at the clock-tree stage, once the
+tree is built, before timing repair and again after it. ``flow/bus_layers.tcl`` lists five
+segments with a layer range each. For every listed segment it picks the nets on
+a logic path from the start registers to the end registers whose cells span
+20 um or more (the Manhattan span of the cell origins), and the hook gives
+those nets the segment's range. ``tools/README.rst`` names the hook. The
+shorter nets inside a station, and both segments that the file does not list,
+keep the global range of M2 to M7 from ``flow/config.mk``. Placement runs
+before the hook, so it estimates every signal net with the mean values of M4
+to M7.
+
+The table holds the routed figures of run r8, as ``make check-bus`` wrote them
+from the final DEF and its SPEF. The stations are the boxes around the start
+and the end registers as placed, in um. Routed wire is the sum over every net
+between the start and end registers, with the short nets inside a station
+included, and the longest net is the one with the most wire. The column
+"Outside the plan" gives the wire on layers that the segment's range leaves
+out, and in parentheses the part of it on nets that span 20 um or more. The
+read slack rests on the macro's typical-only view and is an estimate.
+
+.. Generated by checks/bus_slack.py from build/flow/final.def.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 17 7 19 25 13 9
 
    * - Bus
      - Segment
      - Cycle
-     - Layers
-     - Stations
-     - Length
-     - Slack (ps)
-   * - key
-     - port flops to root entries
-     - 1 to 2
-     - M4, M5
-     - stage 1 in the request port region, stage 2 in the 128 entries
-     - up to 106 um, fan-out 128 a bit
-     - +69.5
-   * - key
-     - root table to the lane
-     - 2 to 5
-     - M2 to M5, short
-     - stages 2 to 5 in the lane, x 58 to 63
-     - a few um a cycle
-     - +632.1
-   * - key
-     - into the slices
-     - 5 to 6
-     - M6 across, M7 over the macros, M5 in the channels
-     - stage 6 in each slice channel
-     - up to 238 um
-     - +316.2
-   * - row index
-     - final select to the slices
-     - 3 to 4
-     - M6 to each column, M7 over the macros into the channels
-     - stage 3 in the encoder strip, stage 4 in each slice channel
-     - about 190 um to the third column, fan-out 12
-     - +66.7
+     - Planned layers
+     - Start registers (um)
+     - End registers (um)
+     - Routed wire (um)
+     - Longest net (um)
+     - Outside the plan (um)
+     - Setup slack at SS (ps)
    * - read
      - macro pins to read station
      - 5 to 6
-     - M4 out of the macro, M3 and M5 in the channel
-     - stage 6 in each slice channel, low
-     - under 20 um
-     - +356.1 (estimate)
+     - M2 to M7
+     - 24 at (65, 17) to (232, 110)
+     - 1,525 at (84, 17) to (213, 106)
+     - M2 767, M3 2,242, M4 8,384, M5 2,156, M6 385, M7 21
+     - 25
+     - none
+     - +502.9
+   * - key
+     - port flops to root entries
+     - 1 to 2
+     - M2 to M7
+     - 40 at (3, 55) to (6, 72)
+     - 128 at (11, 7) to (48, 121)
+     - M2 2,885, M3 8,625, M4 10,480, M5 8,100, M6 8,299, M7 2,977
+     - 183
+     - none
+     - +141.2
+   * - key
+     - root table to macro field
+     - 2 to 5
+     - M6, M7
+     - 72 at (56, 49) to (100, 68)
+     - 72 at (56, 63) to (150, 68)
+     - M2 81, M3 177, M4 26, M5 28, M6 1,954, M7 253
+     - 64
+     - M2 81, M3 177, M4 26, M5 28 (long nets 15)
+     - +580.6
+   * - key
+     - into the slices
+     - 5 to 6
+     - M5 to M7
+     - 24 at (139, 65) to (150, 68)
+     - 288 at (89, 29) to (206, 107)
+     - M2 25, M3 51, M4 13, M5 2,133, M6 2,755, M7 2,829
+     - 278
+     - M2 25, M3 51, M4 13 (long nets 21)
+     - +410.8
+   * - row index
+     - final select to the slices
+     - 3 to 4
+     - M6, M7
+     - 80 at (53, 14) to (56, 112)
+     - 96 at (84, 37) to (202, 110)
+     - M2 245, M3 576, M4 123, M5 145, M6 1,781, M7 3,317
+     - 240
+     - M2 245, M3 576, M4 123, M5 145 (long nets 70)
+     - +115.7
    * - reduction
      - slices to column winner
      - 7 to 8
-     - M3 and M5 in the channel corridor
-     - stage 8 in the column regions at x = 92.5, 148.3 and 204.0,
-       y = 63.7
-     - up to 35 um
-     - +144.1
+     - M5 to M7
+     - 241 at (89, 26) to (210, 95)
+     - 70 at (91, 62) to (213, 65)
+     - M2 457, M3 886, M4 364, M5 2,548, M6 600, M7 1,435
+     - 84
+     - M2 457, M3 886, M4 364 (long nets 36)
+     - +145.1
    * - reduction
      - columns to east edge
      - 8 to 11
-     - M6
-     - stages 9 and 10 at (239, 64), stage 11 at the east edge (246, 64)
-     - up to 156 um, then under 10 um a cycle
-     - +145.8
+     - M6, M7
+     - 109 at (91, 60) to (241, 67)
+     - 52 at (235, 58) to (246, 68)
+     - M2 193, M3 214, M4 94, M5 36, M6 6,832, M7 1,224
+     - 161
+     - M2 193, M3 214, M4 94, M5 36 (long nets 38)
+     - +236.2
 
-The routed lengths in r1 follow these layers. The row index nets on the worst
-paths ran 1,160 um on M7 and 895 um on M6, the key into the slices 3,144 um on
-M5, 1,985 um on M6 and 1,199 um on M7, and the segment from the columns to the
-east edge 1,018 um on M6. The first plan spread the key copies of stages 2 to
-5 along the middle line toward column 0, but they have no region, and
-placement kept them together in the lane. The long part of the key is
-therefore its last segment, which still has 316 ps of slack. The read bus
-slack rests on the macro's typical-only view and is an estimate.
+The key copies of stages 2 to 5 have no region. In run r8 they stand along
+the middle line from the lane (x = 56 um) to column 1 (x = 150 um), so the
+last key segment starts beside column 1 and reaches the slices of all three
+columns from there. The other stations stay in the regions of the floorplan,
+and ``checks/placement_check.py`` holds the placed design to them.
 
-Placement estimates every signal net with the mean values of M4 to M7, and the
-router chooses the layers. The placement regions keep the other stations
-where the tables above put them. The placement check
-(checks/placement_check.py) holds the placed design to the floorplan, and
-checks/bus_slack.py reports each routed segment's slack at SS and its wire
-length on each layer.
+Wire outside the plan
+---------------------
 
+Every segment that the hook lists has some wire outside its range. Most of it
+lies on the short nets that the hook leaves on the global range. These nets
+join cells of one station, with a median span of 1.4 to 4.5 um, for example
+the compare logic of a column winner or the final select of the root encoder.
+In run r8 they carry 1,671 um outside the range in the segment from the slices
+to the column winners, 1,019 um in the row index, 498 um from the columns to
+the east edge, 296 um in the key copies of stages 2 to 5 and 69 um into the
+slices.
+
+The nets that the hook picked carry 15 to 70 um outside their range in each
+segment, at most 2.7 um on any one net. This is pin access, because the cell
+pins are on M1 and every net climbs through M2 to M4 (and M5 for an M6 to M7
+range) at each of its ends.
+
+In run r6 the hook ran only before repair, and two nets that repair and
+the following detailed placement stretched past 20 um kept the global range. A
+key net into the slices then ran 18.5 um outside its range and a row index
+net 22.9 um (runs/r7.rst). Nets that repair creates at the global-route stage
+still keep the global range.
 
 Timing budgets
 ==============
@@ -559,20 +627,23 @@ port registers.
      - 889 ps
      - row staging to the macros' write data, root fields to 128 entries
 
-The tight ones are the two parser-side ports and the read bus. In r1 the stage
-1 flops and the ``req_hold`` flop stood within 5.2 um of the west edge. At FF
-the macro's 50 ps hold on its inputs needs hold buffers after the stage 4
-flops. The macros' write data is not a timed path from the core's point
-of view, because the staging is held stable while a commit is open. SLVT cells
-may make up at most 25% of the cells, and r1 used 4.2%.
+The tight ones are the two parser-side ports and the read bus. In run r8 the
+stage 1 flops and the ``req_hold`` flop stand within 5.2 um of the west edge.
+At FF the macro's 50 ps hold on its inputs needs hold buffers after the stage 4
+flops. The macros' write data is bounded to one core period by the staging
+exception rather than timed as a single-cycle path, because the staging is
+held stable while a commit is open. SLVT cells may make up at most 25% of the
+cells, and run r8 used 5.9%.
 
-The sign-off of r1 measured a worst setup slack of +30.4 ps at SS and a worst
-hold slack of +4.7 ps at FF, in the functional mode with extracted parasitics
-and 5% OCV. Paths into and out of the macros are timed with the typical-only
-view, so their share of these figures is an estimate. The same run failed the
-clock slew and pulse width at the macros of slice 9, whose leaf was driven by
-a BUFx2 (0.48 ns of slew at SS). Leaf drivers that gain macro clock pins are
-being sized up (runs/r1.rst).
+The sign-off of run r8 measured a worst setup slack of +65.6 ps at SS and a
+worst hold slack of +10.5 ps at FF, with extracted parasitics and 5% OCV. The
+worst setup path is a request input, and the worst hold paths run between root
+table flops along a scan chain. Paths into and out of the macros are timed with the typical-only view,
+so their share of these figures is an estimate. Each macro's clock pin has a
+BUFx12f of its own beside it, hung on the leaf of its slice's stage 4 read
+enable flop, and that leaf's driver is sized to at least x11, because a BUFx2
+leaf driving two macros had 0.48 ns of slew at SS in the first routed run
+(runs/r1.rst). The worst paths of each path group are in runs/r8.rst.
 
 
 Channel and band density
@@ -591,8 +662,8 @@ The routing in the channel is light. Each macro's 138 signal pins sit on one M4
 track in three along its pin edge, and a read bus wire runs under 20 um to its
 station. The channel has about 500 M3 and 375 M5 vertical tracks across its
 18 um of rows. Over a macro there are about 260 M7 tracks, and the key and row
-index take 33 wires to each slice. In r1 global routing had no overflow and
-the router left no violations.
+index take 33 wires to each slice. In run r8 global routing ended with no
+overflow and the router left no violations.
 
 The west band is the densest region. The root table holds 6,912 flops (128
 entries of 54 bits) and its compares, 3,270 um\ :sup:`2` in all, and the band's
@@ -603,11 +674,12 @@ its two regions, so it is mostly empty rows.
 Power grid and IR drop
 ======================
 
-The grid has follow-pin rails on M1 and M2, straps on M5 and M6, and a mesh on
-M8 and M9 joined to the straps through via stacks on M7. M8 and M9 carry no
-signals. The macros' supplies are horizontal M4 stripes, and M6 runs the same
-way, so at least two vertical M5 straps cross each macro, with V4 down to its
-stripes.
+The grid has follow-pin rails on M1 and M2, straps on M5 and M6 at a pitch of
+5.4 um, and a mesh of M7, M8 and M9 at a pitch of 10.8 um, fed from the M9
+pins. M8 and M9 carry no signals, and M7 keeps about 85% of its tracks for
+the buses. The macros' supplies are horizontal M4 stripes, and M6 runs the
+same way, so vertical M5 straps at a pitch of 2.16 um cross each macro, with
+V4 down to its stripes.
 
 The block's share of the static IR drop is 3% of the supply on each rail (VDD
 and VSS), fed from its M9 pins. The drop in the chip's grid adds to this and is
@@ -616,12 +688,11 @@ cycle at 2.5 mW, which gives 60 mW for the 24 macros (about 86 mA at 0.7 V,
 3.6 mA a macro, so under 2 mA per strap). The logic's power comes from the
 workload run of the testbench.
 
-In r1 the sign-off measured 143.5 mW at TT on the workload, 135.8 mW of it in
-the macros. The macro figure comes from the typical-only view and is an
-estimate. The static IR drop was 3.84% on VDD and 3.46% on VSS, above the 3%
-share, and worst over the third column's macros, farthest from the M9 pins.
-The upper mesh and the straps over the macros are being made denser to bring
-it under 3%.
+In run r8 the sign-off measured 144.3 mW at TT on the workload, about 136 mW
+of it in the macros. The macro figure comes from the typical-only view and is
+an estimate. The static IR drop is 1.21% on VDD and 1.21% on VSS, within
+the 3% share. The first routed run had a grid at twice these pitches and
+dropped 3.84% on VDD (runs/r1.rst).
 
 
 RTL freeze
