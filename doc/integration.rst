@@ -167,8 +167,9 @@ sign-off run.
 The released design (run r8) draws 144.3 mW at TT on the testbench's
 workload, about 136 mW of it in the macros. The macro figure rests on their
 typical-only view and is an estimate. The static drop is 1.21% on VDD and
-1.21% on VSS, within the 3% share (also an estimate, since the macro
-currents come from the same view).
+1.21% on VSS, within the 3% share. It is an estimate too, because the
+macros' share of the current is the assumed 2.5 mW each rather than a figure
+of their own.
 
 
 Hand-off views

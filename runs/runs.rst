@@ -120,3 +120,13 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,544 um² cells, 50.7%
+   * - `r9 <r9.rst>`_
+     - a228255 (v1.0)
+     - 36
+     - SIGNOFF PASS with --release
+     - +65.6 (signoff)
+     - 0
+     - +10.5 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,544 um² cells, 50.7%

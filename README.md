@@ -17,12 +17,14 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Release 1.0
 
-Release 1.0 is the signed-off design, tagged `v1.0` on the commit that holds
-this README. Its layout is that of run r8 (built from a clean clone of commit
-40308e0, whose design files the tagged commit keeps unchanged), and run r9
-is `signoff run --release` through `make signoff` from a clean clone of the
-tagged commit. The tag's message gives r9's verdict, and its record follows
-in runs/.
+Release 1.0 is the signed-off design, tagged `v1.0` on commit a228255. Its
+layout is that of run r8 (built from a clean clone of commit 40308e0, whose
+design files the tagged commit keeps unchanged), and run r9 is `signoff run
+--release` through `make signoff` from a clean clone of the tagged commit.
+Run r9 gave SIGNOFF PASS with the release bars, nothing open, and the own
+checks passed, with every figure equal to run r8's
+([runs/r9.rst](runs/r9.rst)). Commits after the tag change documents and run
+records only, unless they say otherwise.
 
 1.0 contains the RTL at 36 entries and 11 cycles, the testbench and reference
 model, the constraints of both modes, the synthesis, floorplan, grid, scan,
