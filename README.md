@@ -70,7 +70,7 @@ typical-only timing view and are estimates.
 | Clock-pin slew at TT | at most 60 ps | 31.6 ps | r8, 40308e0 |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | r8, 40308e0 |
 | Bus-plan segments, routed slack at SS | reported | +115.7 ps worst (row index), every segment positive | r8, 40308e0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r8, 40308e0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with the release bars | r8, 40308e0; r9, a228255 (v1.0) |
 
 ## Status
 
