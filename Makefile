@@ -26,7 +26,7 @@ equiv-placed: $(FLOW_WORK)/placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$<
 
 # What every landing runs; a failed step fails the whole run
-CI_STEPS := function place placement-check equiv-placed early
+CI_STEPS := function place placement-check check-exceptions equiv-placed early
 
 ci:
 	@passed=0; failed=0; \

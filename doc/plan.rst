@@ -541,6 +541,12 @@ segment, at most 2.7 um on any one net. This is pin access, because the cell
 pins are on M1 and every net climbs through M2 to M4 (and M5 for an M6 to M7
 range) at each of its ends.
 
+The check also runs on the placed design, before the clock tree and timing
+repair. With ideal clocks and estimated wires the segment from the columns to
+the east edge reads -13.7 ps there in run r9's build, and repair after the
+tree recovers it (+236.2 ps routed), so ``make checks`` on the placed design
+fails on that segment. The routed figures are the ones that count.
+
 In run r6 the hook ran only before repair, and two nets that repair and
 the following detailed placement stretched past 20 um kept the global range. A
 key net into the slices then ran 18.5 um outside its range and a row index
