@@ -38,3 +38,9 @@ from the committed files at a fixed thread count, so the hand-off views of
 this run are those of r8's database. Macro figures rest on the typical-only
 view and are estimates, the deck sampled 68 of 338 windows and the IR
 analysis is static.
+
+``make check-cases`` in the same clone afterwards fed each own check its bad
+input (a broken scan chain, a register without reset, a clock too fast for the
+buses, an SLVT-heavy netlist, a commit request exception widened to every core
+register, a comment-only mutant patch), and every check refused it, so the
+target passed.
