@@ -172,7 +172,7 @@ described under Ordering and conflicts.
    * - request in a write slot (collision)
      - 1
      - 0
-     - 0
+     - 0xFFF
      - request tag
    * - root hit, a matching entry
      - 1
@@ -189,6 +189,11 @@ described under Ordering and conflicts.
      - 0
      - 0
      - request tag
+
+The adjacency block tells a collision from a route that does not exist by the
+next hop, 0xFFF against 0, both with ``res_hit`` 0. A hit can carry next hop
+0xFFF as well, and ``res_hit`` then reads 1, so software may still use every
+next-hop value. Releases up to 1.0 returned next hop 0 for a collision.
 
 
 Tables
@@ -541,7 +546,7 @@ Ordering and conflicts
        sees both old or both new, not one of each.
    * - request in a hold slot (``req_valid`` in cycle s)
      - The write happens as usual. The lookup returns in cycle s+11 with its
-       tag, ``res_hit`` 0 and next hop 0, and reads no macro. The sticky
+       tag, ``res_hit`` 0 and next hop 0xFFF, and reads no macro. The sticky
        collision flag is set at the end of s+1 and reaches ``STATUS[1]``
        through a two-flop synchronizer. A core reset or a type 0 commit clears
        it, and a collision in the slot of the type 0 commit leaves it set.

@@ -262,7 +262,8 @@ module leveret
   end
 
   // Stage 4: final select. A lookup that met the write slot is a collision and
-  // goes on as a root miss, because the slot belongs to the row write.
+  // goes on as a root miss, because the slot belongs to the row write. Its
+  // collision mark follows it and sets the next hop to all ones in stage 10.
   logic        root_hit;
   logic        read_next;
   logic [6:0]  address_next;
@@ -270,6 +271,7 @@ module leveret
   logic [23:0] stage4_key_q;
   logic [15:0] stage4_tag_q;
   logic        stage4_root_hit_q;
+  logic        stage4_collision_q;
 
   assign root_hit = encoder_hit & ~stage3_slot_q;
   assign read_next = stage3_valid_q & root_hit;
@@ -286,6 +288,7 @@ module leveret
     stage4_key_q <= stage3_key_q;
     stage4_tag_q <= stage3_tag_q;
     stage4_root_hit_q <= root_hit;
+    stage4_collision_q <= stage3_slot_q;
   end
 
   // Stage 5: key for the slices
@@ -293,6 +296,7 @@ module leveret
   logic [23:0] stage5_key_q;
   logic [15:0] stage5_tag_q;
   logic        stage5_root_hit_q;
+  logic        stage5_collision_q;
 
   lpm_clock_gate u_stage5_gate (
     .clk       (clk),
@@ -305,6 +309,7 @@ module leveret
     stage5_key_q <= stage4_key_q;
     stage5_tag_q <= stage4_tag_q;
     stage5_root_hit_q <= stage4_root_hit_q;
+    stage5_collision_q <= stage4_collision_q;
   end
 
   // Slices, stages 4 to 7
@@ -336,10 +341,11 @@ module leveret
     );
   end
 
-  // Stages 6 to 10: tag and root hit follow the lookup
+  // Stages 6 to 10: tag, root hit and collision mark follow the lookup
   logic        stage6_clk;
   logic [15:0] stage6_tag_q;
   logic        stage6_root_hit_q;
+  logic        stage6_collision_q;
 
   lpm_clock_gate u_stage6_gate (
     .clk       (clk),
@@ -351,11 +357,13 @@ module leveret
   always_ff @(posedge stage6_clk) begin
     stage6_tag_q <= stage5_tag_q;
     stage6_root_hit_q <= stage5_root_hit_q;
+    stage6_collision_q <= stage5_collision_q;
   end
 
   logic        stage7_clk;
   logic [15:0] stage7_tag_q;
   logic        stage7_root_hit_q;
+  logic        stage7_collision_q;
 
   lpm_clock_gate u_stage7_gate (
     .clk       (clk),
@@ -367,11 +375,13 @@ module leveret
   always_ff @(posedge stage7_clk) begin
     stage7_tag_q <= stage6_tag_q;
     stage7_root_hit_q <= stage6_root_hit_q;
+    stage7_collision_q <= stage6_collision_q;
   end
 
   logic        stage8_clk;
   logic [15:0] stage8_tag_q;
   logic        stage8_root_hit_q;
+  logic        stage8_collision_q;
 
   lpm_clock_gate u_stage8_gate (
     .clk       (clk),
@@ -383,11 +393,13 @@ module leveret
   always_ff @(posedge stage8_clk) begin
     stage8_tag_q <= stage7_tag_q;
     stage8_root_hit_q <= stage7_root_hit_q;
+    stage8_collision_q <= stage7_collision_q;
   end
 
   logic        stage9_clk;
   logic [15:0] stage9_tag_q;
   logic        stage9_root_hit_q;
+  logic        stage9_collision_q;
 
   lpm_clock_gate u_stage9_gate (
     .clk       (clk),
@@ -399,6 +411,7 @@ module leveret
   always_ff @(posedge stage9_clk) begin
     stage9_tag_q <= stage8_tag_q;
     stage9_root_hit_q <= stage8_root_hit_q;
+    stage9_collision_q <= stage8_collision_q;
   end
 
   logic        stage10_clk;
@@ -426,6 +439,7 @@ module leveret
     .stage8_valid   (stage8_valid_q),
     .stage9_valid   (stage9_valid_q),
     .root_hit       (stage9_root_hit_q),
+    .collision      (stage9_collision_q),
     .slice_hit      (slice_hit),
     .slice_length   (slice_length),
     .slice_next_hop (slice_next_hop),

@@ -12,6 +12,7 @@ module lpm_reduce
   input  logic                         stage8_valid,
   input  logic                         stage9_valid,
   input  logic                         root_hit,
+  input  logic                         collision,
   input  logic [SLICES-1:0]            slice_hit,
   input  logic [SLICES-1:0][5:0]       slice_length,
   input  logic [SLICES-1:0][11:0]      slice_next_hop,
@@ -186,9 +187,11 @@ module lpm_reduce
     .gated_clk (stage10_clk)
   );
 
+  // A collision always comes with root_hit low, so the next hop it meets here
+  // is zero and the mark alone makes it all ones.
   always_ff @(posedge stage10_clk) begin
     stage10_hit_q <= final_hit;
-    stage10_next_hop_q <= final_next_hop;
+    stage10_next_hop_q <= final_next_hop | {12{collision}};
   end
 
   assign hit = stage10_hit_q;
