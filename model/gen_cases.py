@@ -52,12 +52,14 @@ class CaseWriter:
         """Commit and take its slot; lookups that follow carry the old and the new result."""
         self.before = self.model.tables.copy()
         word = lpm.ring_word(0, lpm.OP_WRITE, lpm.COMMAND, (kind << 8) | index)
+        response = self.model.ring(word)
+        result = self.model.slot(collide=collide is not None)
         if collide is not None:
             vrf, addr = collide
-            self.record(RECORD_COLLIDE, self.lookup_fields(vrf, addr), 0)
-        response = self.model.ring(word)
+            hit, hop = result
+            packed = (hit << 12) | hop
+            self.record(RECORD_COLLIDE, self.lookup_fields(vrf, addr), (packed << 13) | packed)
         self.record(RECORD_COMMIT, word, response)
-        self.model.slot(collide=collide is not None)
 
     def lookup_fields(self, vrf, addr):
         self.tag = (self.tag + 1) & 0xFFFF

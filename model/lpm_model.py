@@ -3,6 +3,9 @@
 ROOT_ENTRIES = 128
 LATENCY = 11
 
+# A lookup in a write slot misses, and its next hop tells it from a root miss
+COLLISION_RESULT = (0, 0xFFF)
+
 # Register map
 STATUS = 0x0000
 COMMAND = 0x0001
@@ -233,7 +236,7 @@ class Leveret:
         self.open_commit = None
         if collide:
             self.collision = 1
-            return (0, 0)
+            return COLLISION_RESULT
         return None
 
     def lookup(self, vrf, addr):

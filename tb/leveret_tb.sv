@@ -21,6 +21,7 @@ module leveret_tb;
   localparam logic [1:0] OP_RESPONSE = 2'd3;
 
   localparam int LATENCY = 11;
+  localparam result_t COLLISION_RESULT = {1'b0, 12'hfff};
   localparam real RING_PERIOD_NS = 4.0;
   localparam int MAX_ERRORS = 5;
   localparam int CASE_RECORDS = 16384;
@@ -414,6 +415,15 @@ module leveret_tb;
   int window_last = -1;
   int window_result_sent [$];
 
+  // Lookups that tests check one by one
+  bit probe_on = 1'b0;
+  logic [15:0] probe_tag [int];
+  int probe_result_cycle [logic [15:0]];
+  result_t probe_result [logic [15:0]];
+
+  // Stream lookups may take the write slot
+  bit collide_in_slots = 1'b0;
+
   function automatic bit reset_hold_cycle(int t);
     return t >= reset_fall + 3 && (core_in_reset || t <= reset_rise + 4);
   endfunction
@@ -426,6 +436,10 @@ module leveret_tb;
     expect_t head;
     if (cycle < core_check_from) begin
       return;
+    end
+    if (probe_on && res_valid === 1'b1) begin
+      probe_result_cycle[res_tag] = cycle;
+      probe_result[res_tag] = {res_hit, res_next_hop};
     end
     if (expect_queue.size() != 0 && expect_queue[0].due < cycle) begin
       fail($sformatf("result of tag %04x sent in cycle %0d never came", expect_queue[0].tag, expect_queue[0].sent));
@@ -575,6 +589,9 @@ module leveret_tb;
       return;
     end
     lookups_sent++;
+    if (probe_on) begin
+      probe_tag[cycle] = item.tag;
+    end
     if (window_open) begin
       if (window_first < 0) begin
         window_first = cycle;
@@ -582,7 +599,7 @@ module leveret_tb;
       window_last = cycle;
     end
     if (slot_now) begin
-      expected = 13'd0;
+      expected = COLLISION_RESULT;
       set_collision(1'b1);
     end else begin
       expected = model_lookup(item.vrf, item.addr);
@@ -676,8 +693,8 @@ module leveret_tb;
           stim_queue[0].count = item.count - 1;
         end
       end else if (item.kind == S_LOOKUP) begin
-        if (allowed) begin
-          send_lookup(item, 1'b0);
+        if (allowed || (slot_now && collide_in_slots)) begin
+          send_lookup(item, slot_now);
           void'(stim_queue.pop_front());
         end
       end else if (item.kind == S_SLOT) begin

@@ -757,6 +757,91 @@
 
   // ------------------------------------------------------------------ lookups around each slot, collisions
 
+  function automatic void probe_expect(int sent, result_t expected, string what);
+    logic [15:0] tag;
+    if (!probe_tag.exists(sent)) begin
+      fail($sformatf("%s: no lookup sent in cycle %0d", what, sent));
+      return;
+    end
+    tag = probe_tag[sent];
+    if (!probe_result_cycle.exists(tag)) begin
+      fail($sformatf("%s: no result with tag %04x, sent in cycle %0d", what, tag, sent));
+      return;
+    end
+    if (probe_result_cycle[tag] != sent + LATENCY || probe_result[tag] != expected) begin
+      fail($sformatf("%s: tag %04x sent in cycle %0d gave hit %b next hop %03x in cycle %0d, expected hit %b next hop %03x in cycle %0d",
+                     what, tag, sent, probe_result[tag][12], probe_result[tag][11:0], probe_result_cycle[tag],
+                     expected[12], expected[11:0], sent + LATENCY));
+    end
+  endfunction
+
+  // One address in every cycle across a commit, the write slot included. The lookups next to the slot keep their
+  // own result and the one in the slot returns the collision result.
+  task automatic slot_neighbours(logic [7:0] vrf, logic [31:0] addr, result_t around, logic [1:0] kind, int index,
+                                 string what);
+    int slot;
+    core_drain();
+    probe_tag.delete();
+    probe_result_cycle.delete();
+    probe_result.delete();
+    probe_on = 1'b1;
+    collide_in_slots = 1'b1;
+    stream_kind = STREAM_FIXED;
+    stream_fixed.delete();
+    stream_fixed.push_back({vrf, addr});
+    stream_fixed_next = 0;
+    stream_on = 1'b1;
+    wait_cycles(16);
+    commit(kind, index);
+    ring_settle();
+    wait_cycles(16);
+    stream_on = 1'b0;
+    core_drain();
+    collide_in_slots = 1'b0;
+    probe_on = 1'b0;
+    slot = slot_cycles[$];
+    probe_expect(slot - 2, around, {what, ", two cycles before the slot"});
+    probe_expect(slot - 1, around, {what, ", in the hold cycle"});
+    probe_expect(slot, COLLISION_RESULT, {what, ", in the slot"});
+    probe_expect(slot + 1, around, {what, ", first after the slot"});
+    probe_expect(slot + 2, around, {what, ", two cycles after the slot"});
+  endtask
+
+  task automatic collision_results();
+    row_t hop_entry_row;
+    row_t hop_default_row;
+    row_t no_default_row;
+
+    // Next hop 0xFFF in the last entry and as a valid default; an invalid default that holds 0xFFF
+    hop_entry_row = put_entry('0, ENTRIES - 1, make_entry(24, 12'hfff, 24'h123400));
+    hop_entry_row = put_default(put_entry(hop_entry_row, 8, make_entry(16, 12'h0ab, 24'h120000)), {2'b01, 12'h0d1});
+    hop_default_row = put_default(put_entry('0, 2, make_entry(24, 12'h3c3, 24'h565600)), {2'b01, 12'hfff});
+    no_default_row = put_default(put_entry('0, 1, make_entry(24, 12'h0f0, 24'h777700)), {2'b10, 12'hfff});
+    load_pivot(20, {8'd12, 16'h2000}, pivot_mask(8), 5'd8, hop_entry_row);
+    load_pivot(21, {8'd12, 16'h2100}, pivot_mask(8), 5'd8, hop_default_row);
+    load_pivot(22, {8'd12, 16'h2200}, pivot_mask(8), 5'd8, no_default_row);
+    ring_settle();
+
+    // Each commit rewrites what is already there, so only the slot changes a result
+    stage_row_data(hop_entry_row);
+    slot_neighbours(8'd13, 32'h20123456, 13'h0000, 2'd2, 20, "root miss");
+    stage_root({8'd12, 16'h2200}, pivot_mask(8), 5'd8, 1'b1);
+    slot_neighbours(8'd12, 32'h22000001, 13'h0000, 2'd1, 22, "invalid default");
+    stage_row_data(hop_entry_row);
+    stage_root({8'd12, 16'h2000}, pivot_mask(8), 5'd8, 1'b1);
+    slot_neighbours(8'd12, 32'h20123456, 13'h1fff, 2'd3, 20, "entry with next hop fff");
+    stage_row_data(hop_default_row);
+    slot_neighbours(8'd12, 32'h21000001, 13'h1fff, 2'd2, 21, "default next hop fff");
+    check_status(1'b1);
+
+    // A collision in the clearing slot keeps the flag set
+    slot_neighbours(8'd12, 32'h20125555, 13'h10ab, 2'd0, 0, "clear");
+    check_status(1'b1);
+    commit(2'd0, 0);
+    ring_settle();
+    check_status(1'b0);
+  endtask
+
   task automatic test_slots();
     row_t row;
     logic [31:0] target;
@@ -839,6 +924,8 @@
     check_status(1'b0);
     lookup(8'd6, target);
     core_drain();
+
+    collision_results();
   endtask
 
   // ------------------------------------------------------------------ register ring
