@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/leveret.toml
 SIGNOFF_OUT := build/signoff
@@ -36,15 +38,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off from a clean tree, with the hand-off views. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv after a change that moves the main figures.
+# Whole sign-off from a clean tree: the full build of the current RTL, the release 1.1
+# ECO on the rebuilt release 1.0, and the hand-off views of the ECO's layout.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: final handoff
+signoff: final eco handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: bench function early equiv-placed ci signoff

@@ -1,13 +1,18 @@
 # Cell libraries of one corner (SS or FF) in the three Vts, and the macro's typical view
 
-proc read_corner_libraries { corner } {
+# With a timing corner given, the libraries go to that corner of several
+proc read_corner_libraries { corner { timing_corner "" } } {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set corner_option {}
+  if { $timing_corner != "" } {
+    set corner_option [list -corner $timing_corner]
+  }
   foreach vt {RVT LVT SLVT} {
     foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-      read_liberty $lib_dir/asap7sc7p5t_$name
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$name
     }
   }
-  read_liberty $lib_dir/fakeram7_128x64.lib
+  read_liberty {*}$corner_option $lib_dir/fakeram7_128x64.lib
 }

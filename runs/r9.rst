@@ -44,3 +44,9 @@ input (a broken scan chain, a register without reset, a clock too fast for the
 buses, an SLVT-heavy netlist, a commit request exception widened to every core
 register, a comment-only mutant patch), and every check refused it, so the
 target passed.
+
+The routed DEF of this run (``build/flow/final.def``) has the checksum below,
+read from the run's build folder. The release 1.1 ECO rebuilds release 1.0
+from its commit and starts only from a database that gives the same DEF::
+
+    routed DEF sha256 6b662045d3d95c92a2c2db671ca68a74056e8f8ae8084425a0867298675fd861
