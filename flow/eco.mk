@@ -112,3 +112,17 @@ eco-signoff: eco
 	exit $$status
 
 .PHONY: eco eco-patch eco-signoff
+
+# Worst paths of the ECO's layout by path group, on its sign-off's parasitics
+$(ECO_DIR)/paths_SS.rpt: PATH_CHECK = max
+$(ECO_DIR)/paths_FF.rpt: PATH_CHECK = min
+$(ECO_DIR)/paths_%.rpt: $(ECO_RESULTS)/6_final.odb $(ECO_SIGNOFF_OUT)/parasitics/%.spef constraints/leveret_func.sdc \
+    flow/path_groups.tcl
+	LAYOUT_ODB=$< LAYOUT_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$*.spef LAYOUT_SDC=constraints/leveret_func.sdc \
+	    CORNER_NAME=$* PATH_CHECK=$(PATH_CHECK) REPORT=$@ $(LAYOUT_TCL_ENV) \
+	    $(PNR_EXE) -exit flow/path_groups.tcl > $(ECO_DIR)/paths_$*.log 2>&1 || (tail -20 $(ECO_DIR)/paths_$*.log; exit 1)
+
+eco-path-groups: $(ECO_DIR)/paths_SS.rpt $(ECO_DIR)/paths_FF.rpt
+	cat $^
+
+.PHONY: eco-path-groups
