@@ -36,6 +36,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffer_groups.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_place.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
