@@ -5,7 +5,7 @@ Leveret-LPM design review
 The plan was reviewed against the requirements before design work started,
 and each fault was shown on a concrete case. A second review of the fixed plan
 found three more (S1 to S3). One more case (P1) came from gate-level
-simulation from a random start in run r1. Each finding below was fixed in the
+simulation from a random start in run r1, and C1 is the change of release 1.1. Each finding below was fixed in the
 plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -152,6 +152,17 @@ sign-off check that covers it.
        edges.
      - signoff ``gatesim``, the testbench runs on the netlists from random
        start states
+   * - C1
+     - Up to release 1.0 a lookup in a write slot returned ``res_hit`` 0 and
+       next hop 0, exactly as a root miss does, so the adjacency block could
+       not tell a lookup that was never made from an address with no route.
+     - serious
+     - From release 1.1 a collision returns next hop 0xFFF with ``res_hit``
+       0. A collision mark follows the lookup from stage 4 and sets the next
+       hop in stage 10. It was made as an ECO on the routed database of
+       release 1.0 (the plan, "Changes after the freeze").
+     - ``+test=slots`` checks each result around and in a write slot, and
+       ``make mutant-cases`` shows it failing on the 1.0 behaviour
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

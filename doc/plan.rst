@@ -712,3 +712,40 @@ rather than from the netlist. It still derives the outline from the netlist
 and fails when the netlist would fill the frozen core to more than a point
 away from 48%. A later change to the RTL needs a reason from a run report, a
 review or a failing test, and its commit names that reason.
+
+
+Changes after the freeze
+========================
+
+A change after the RTL freeze keeps the released layout. It is made as an ECO
+on the routed database of the release before it, and every cell of that
+release stays where it was. The next full build from the RTL then carries the
+change as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 30 25
+
+   * - Release
+     - Change
+     - Reason
+     - Made as
+   * - 1.1
+     - A lookup in a write slot returns next hop 0xFFF with ``res_hit`` 0.
+       Root misses and invalid defaults keep next hop 0, and hits are
+       unchanged.
+     - A collision came back exactly like a root miss, so the adjacency
+       block could not tell a lookup that was never made from an address
+       with no route.
+     - ECO on the routed database of release 1.0 (``make eco``)
+
+For release 1.1 a collision mark follows the lookup from stage 4 to stage 9,
+next to the root hit, which a collision has already cleared. In stage 10 the
+mark is ORed into all twelve next-hop bits, and since a collision always meets
+a next hop of zero there, it gives 0xFFF. In the layout each mark flop stands
+beside the root hit flop of its stage, on the same clock leaf and scan enable,
+and is threaded into the scan chain just ahead of it. The kit's scan flop has
+only an inverted output, so an inverter in front of each mark flop keeps the
+register's polarity, and one INVx3 drives the mark from stage 9 to the twelve
+OR gates by the stage 10 flops at the east edge. That is 25 cells in all, six
+of them flops.
