@@ -542,10 +542,17 @@ pins are on M1 and every net climbs through M2 to M4 (and M5 for an M6 to M7
 range) at each of its ends.
 
 The check also runs on the placed design, before the clock tree and timing
-repair. With ideal clocks and estimated wires the segment from the columns to
-the east edge reads -13.7 ps there in run r9's build, and repair after the
-tree recovers it (+236.2 ps routed), so ``make checks`` on the placed design
-fails on that segment. The routed figures are the ones that count.
+repair, with ideal clocks. It estimates the wires with the platform's mean
+values, which carry about twice the resistance of M4 to M7, so it reads the
+placed design somewhat more harshly than the placer does. In run r9's build
+the segment from the columns to the east edge read -13.7 ps there. Timing-driven
+global placement had buffered two nets of the block select inside the east
+band but put both buffers in the group of column 0, so the region held them
+134 um from every pin they serve and the path crossed the macro field three
+times. After global placement, ``flow/buffer_groups.tcl`` now takes a buffer
+out of a group that holds none of the cells on its nets and moves it among
+those cells. The segment then reads +212.7 ps placed, and every segment passes
+on the placed design as well as on the routed one.
 
 In run r6 the hook ran only before repair, and two nets that repair and
 the following detailed placement stretched past 20 um kept the global range. A
