@@ -48,7 +48,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup repair after the tree and at global route runs only while some end misses this
+# margin. At 0 it ran or stopped on a near miss, and two placements that differed in two
+# buffers routed at +77 and +19 ps of setup slack.
+export SETUP_SLACK_MARGIN = 60
 
 # Routing: signals on M2 to M7, M8 and M9 carry power alone
 export MIN_ROUTING_LAYER = M2
