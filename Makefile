@@ -28,7 +28,7 @@ equiv-placed: $(FLOW_WORK)/placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$<
 
 # What every landing runs; a failed step fails the whole run
-CI_STEPS := function place placement-check check-exceptions equiv-placed early
+CI_STEPS := function place placement-check check-bus check-exceptions equiv-placed early
 
 ci:
 	@passed=0; failed=0; \

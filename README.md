@@ -94,7 +94,7 @@ names with their versions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench, coverage and mutants, the flow through placement with its checks, the exceptions check on the placed netlist, equivalence of the placed netlist, the early sign-off |
+| `make ci` | the landing checks: bench, coverage and mutants, the flow through placement with its checks, the bus plan's check on the placed design, the exceptions check on the placed netlist, equivalence of the placed netlist, the early sign-off |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | the routed design and its GDS |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delay in build/handoff/ |
