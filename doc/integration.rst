@@ -117,6 +117,12 @@ result, so the adjacency block should take ``res_valid`` as the mark of a
 result rather than count requests. It has 400 ps of the cycle from our pins to
 its flops.
 
+From release 1.1 a request that the parser sent in a write slot, against the
+hold, returns ``res_hit`` 0 with next hop 0xFFF, while an address with no
+route returns ``res_hit`` 0 with next hop 0. A result with ``res_hit`` 1 is a
+route whatever its next hop, 0xFFF included. The adjacency block can count the
+first kind as lookups that were never made.
+
 
 Register ring
 =============
