@@ -34,15 +34,18 @@ $(ECO_DIR)/release_1.0.checked: $(ECO_BASE)/build/flow/final.def $(ECO_RELEASE_R
 	touch $@
 
 # The ECO's RTL and bench: the patch applied to a copy of release 1.0, which must give
-# this tree's RTL and bench
-$(ECO_PATCHED)/Makefile: $(ECO_PATCH)
-	rm -rf $(ECO_PATCHED)
-	mkdir -p $(ECO_PATCHED)
-	git archive $(ECO_RELEASE_COMMIT) | tar -x -C $(ECO_PATCHED)
-	patch -d $(ECO_PATCHED) -p1 --quiet < $(ECO_PATCH)
+# this tree's RTL and bench. The copy is made again only when the patch's content changes,
+# since the archive gives its files the commit's dates.
+$(ECO_PATCHED)/applied.patch: $(ECO_PATCH) FORCE
+	if ! cmp -s $(ECO_PATCH) $@; then \
+	  rm -rf $(ECO_PATCHED) && mkdir -p $(ECO_PATCHED) && \
+	  git archive $(ECO_RELEASE_COMMIT) | tar -x -C $(ECO_PATCHED) && \
+	  patch -d $(ECO_PATCHED) -p1 --quiet < $(ECO_PATCH) && \
+	  cp $(ECO_PATCH) $@; \
+	fi
 	for path in rtl tb model tests/cases/model_cases.hex; do diff -r -x __pycache__ $$path $(ECO_PATCHED)/$$path; done
 
-$(ECO_PATCHED)/build/synth/leveret.v: $(ECO_PATCHED)/Makefile
+$(ECO_PATCHED)/build/synth/leveret.v: $(ECO_PATCHED)/applied.patch
 	$(SUB_MAKE) -C $(ECO_PATCHED) build/synth/leveret.v
 
 # The patch is generated from the tree: the RTL, bench and model changes since release 1.0
