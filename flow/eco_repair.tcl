@@ -22,6 +22,17 @@ if { [file exists [lindex $signoff_spefs 0]] && [file exists [lindex $signoff_sp
   set parasitics "the flow's extraction"
 }
 
+# Fill masters of the start database, for the refill at the end
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] == "CORE_SPACER" || [string match DECAP* [$master getName]] } {
+    if { [lsearch -exact $fill_masters [$master getName]] < 0 } {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+
 proc slack_line { } {
   return [format "setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -37,6 +48,10 @@ if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+
+  # Repair needs free sites, so all fill makes way and the gaps are filled again below
+  set die [$block getDieArea]
+  set fill_removed [eco_clear_fill [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]]
 
   global_route -start_incremental
   repair_timing -setup -hold -hold_margin 2 -setup_margin 0 -skip_gate_cloning -verbose
@@ -92,19 +107,11 @@ if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
   write_spef $::env(ECO_OUT_DIR)/eco_repair_out.spef
   read_spef $::env(ECO_OUT_DIR)/eco_repair_out.spef
   puts $changes "repair: run ($before before, on $parasitics; [slack_line] after, on the flow's\
-    extraction), [llength $added] cells added, [llength $resized] resized, [llength $touched] nets rerouted"
+    extraction), [llength $added] cells added, [llength $resized] resized, [llength $touched] nets rerouted,\
+    $fill_removed fill cells removed"
 }
 
 # Fill the gaps again with the fill masters that the start database used
-set fill_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] == "CORE_SPACER" || [string match DECAP* [$master getName]] } {
-    if { [lsearch -exact $fill_masters [$master getName]] < 0 } {
-      lappend fill_masters [$master getName]
-    }
-  }
-}
 set cells_before [llength [$block getInsts]]
 filler_placement $fill_masters
 global_connect
