@@ -4,17 +4,36 @@ leveret,bench_latency_cycles,11
 leveret,bench_throughput_pct,100
 leveret,bench_workload_end_ns,14836.4
 leveret,bench_workload_start_ns,9715.4
-leveret,cell_area_um2,6543.52
+leveret,cell_area_um2,6506.67
 leveret,core_area_um2,30263.9
 leveret,die_area_um2,31876.3
 leveret,excepted_endpoints,34768
 leveret,exceptions,22
-leveret,hold_slack_ns,0.010543
+leveret,hold_slack_ns,0.008263
 leveret,latency_spread_cycles,0
 leveret,max_delays_ns,4.889
 leveret,period_ns,0.889
-leveret,power_mw,144.28
-leveret,setup_slack_ns,0.065565
-leveret,synth_cells,29215
-leveret,timed_endpoints,50250
-leveret,wire_length_um,322704
+leveret,power_mw,144.309
+leveret,setup_slack_ns,0.07584
+leveret,synth_cells,29199
+leveret,timed_endpoints,50274
+leveret,wire_length_um,321857
+leveret-eco,bench_cycles,5760
+leveret-eco,bench_latency_cycles,11
+leveret-eco,bench_throughput_pct,100
+leveret-eco,bench_workload_end_ns,14836.4
+leveret-eco,bench_workload_start_ns,9715.4
+leveret-eco,cell_area_um2,6547.09
+leveret-eco,core_area_um2,30263.9
+leveret-eco,die_area_um2,31876.3
+leveret-eco,excepted_endpoints,34768
+leveret-eco,exceptions,22
+leveret-eco,hold_slack_ns,0.009965
+leveret-eco,latency_spread_cycles,0
+leveret-eco,max_delays_ns,4.889
+leveret-eco,period_ns,0.889
+leveret-eco,power_mw,144.285
+leveret-eco,setup_slack_ns,0.066825
+leveret-eco,synth_cells,29199
+leveret-eco,timed_endpoints,50274
+leveret-eco,wire_length_um,323036
