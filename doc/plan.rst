@@ -424,7 +424,10 @@ before the hook, so it estimates every signal net with the mean values of M4
 to M7.
 
 The table holds the routed figures of run r8, as ``make check-bus`` wrote them
-from the final DEF and its SPEF. The stations are the boxes around the start
+from the final DEF and its SPEF. Release 1.1 keeps that layout, and the check
+on its ECO's database (run r10) gave the same slack for every segment, since
+the ECO touched no bus net. The full build of the same RTL in run r10 has a
+layout of its own, with the row index as its worst segment too (+111.7 ps). The stations are the boxes around the start
 and the end registers as placed, in um. Routed wire is the sum over every net
 between the start and end registers, with the short nets inside a station
 included, and the longest net is the one with the most wire. The column

@@ -130,3 +130,33 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,544 um² cells, 50.7%
+   * - `r10 <r10.rst>`_, full build
+     - bdad823
+     - 36
+     - SIGNOFF PASS from a clean clone, figures recorded
+     - +75.8 (signoff)
+     - 0
+     - +8.3 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,507 um² cells, 50.6%
+   * - `r10 <r10.rst>`_, ECO
+     - bdad823
+     - 36
+     - SIGNOFF FAIL: the ECO's reference netlist was removed by its own rule
+     - +66.8 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,547 um² cells, 50.7%
+   * - `r10b <r10.rst>`_, ECO
+     - 2b0bf0d
+     - 36
+     - SIGNOFF PASS, figures recorded
+     - +66.8 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,547 um² cells, 50.7%

@@ -1,0 +1,39 @@
+=====================
+Leveret-LPM releases
+=====================
+
+Release 1.1
+===========
+
+A lookup that the parser sends in a write slot, against the hold, now returns
+``res_hit`` 0 with next hop 0xFFF. Before, it came back exactly like a root
+miss (next hop 0), so the adjacency block could not tell a lookup that was
+never made from an address with no route. Root misses and lookups that end on
+an invalid default keep next hop 0, and a hit is unchanged, also when its next
+hop is 0xFFF. The write, the sticky collision flag and the latency of 11
+cycles are as before (doc/interface.rst, sections "Lookups" and "Ordering and
+conflicts").
+
+The change was made as an ECO on the routed database of release 1.0, which
+``make eco`` rebuilds from commit a228255 and checks against the routed DEF's
+checksum in runs/r9.rst. Every cell of release 1.0 keeps its place. The ECO
+added 25 cells (six scan flops of the collision mark in stages 4 to 9, seven
+inverters and twelve OR gates in front of the stage 10 next-hop flops), moved,
+removed and resized none, and rerouted 54 nets. Scan chains 2, 3 and 4 grew by
+two, three and one flops. The routed timing met at both corners, so the
+repair step did not run.
+
+The pins, their order, the outline, the placement of every earlier cell and
+the clock tree are those of release 1.0, which the ECO's sign-off holds
+unchanged. The hand-off views are rebuilt from the ECO's database, and the
+clock insertion delays in them are the same as in release 1.0.
+
+The RTL, bench and model in this tree carry the change, and
+``eco/collision_next_hop.patch`` holds it against release 1.0. A full build
+from the RTL (the next base) passes sign-off as well, with a layout of its own.
+
+Release 1.0
+===========
+
+The first signed-off release, at 36 entries and a latency of 11 cycles, on
+commit a228255. Run r9 is its release run (runs/r9.rst).

@@ -15,26 +15,30 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/integration.rst](doc/integration.rst), and the review findings with
 their tests in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the signed-off design, tagged `v1.0` on commit a228255. Its
-layout is that of run r8 (built from a clean clone of commit 40308e0, whose
-design files the tagged commit keeps unchanged), and run r9 is `signoff run
---release` through `make signoff` from a clean clone of the tagged commit.
-Run r9 gave SIGNOFF PASS with the release bars, nothing open, and the own
-checks passed, with every figure equal to run r8's
-([runs/r9.rst](runs/r9.rst)). Commits after the tag change documents and run
-records only, unless they say otherwise.
+Release 1.1 is the current one. It changes one result: a lookup that the
+parser sends in a write slot, against the hold, returns `res_hit` 0 with next
+hop 0xFFF, where release 1.0 returned next hop 0 as for a root miss
+([doc/releases.rst](doc/releases.rst)). It was made as an ECO on the routed
+database of release 1.0: `make eco` rebuilds release 1.0 from commit a228255
+with its own scripts, checks the routed DEF's checksum that
+[runs/r9.rst](runs/r9.rst) names, adds 25 cells next to their drivers and
+loads while every other cell stays locked, and reroutes only the 54 nets
+whose pins changed. The ECO has its own sign-off configuration,
+`signoff/leveret_eco.toml`, with the specification's limits and a `[frozen]`
+table that holds ports, pins, pin order, outline, placement and clock tree to
+release 1.0. `make handoff` builds the views from the ECO's database.
 
-1.0 contains the RTL at 36 entries and 11 cycles, the testbench and reference
-model, the constraints of both modes, the synthesis, floorplan, grid, scan,
-clock-tree, bus-layer, routing and hand-off scripts, the sign-off
-configuration, and the bus plan with the routed figures of run r8
-([doc/plan.rst](doc/plan.rst), section "Bus plan"). `make handoff` writes
-GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the SDC of both modes
-([doc/integration.rst](doc/integration.rst), section "Hand-off views").
+Release 1.0 is tagged `v1.0` on commit a228255, and its release run is r9
+([runs/r9.rst](runs/r9.rst)).
 
-What is known about it:
+The RTL, bench and model of this tree carry the 1.1 change, and
+`eco/collision_next_hop.patch` holds it against release 1.0. The full build
+from this RTL (the next base) is signed off as well, with a layout of its
+own.
+
+What is known about both:
 
 - The SRAM macro has a typical-only timing view, so every figure that
   involves the macros (their paths, power and the IR drop they cause, and the
@@ -42,47 +46,58 @@ What is known about it:
 - The DRC deck runs on 68 of the die's 338 windows each time, as it draws
   them.
 - The IR analysis is static only.
-- The design has 29,205 cells after synthesis and 35,547 after layout,
-  against the first estimate of about 48,000. The specification's ceiling
-  is now 72,000, twice its corrected estimate of about 36,000, and no
-  allowed bucket size comes near 48,000 ([runs/sizes.rst](runs/sizes.rst)).
+- The design has 29,199 cells after synthesis and about 35,200 to 35,600
+  after layout, against the first estimate of about 48,000. The
+  specification's ceiling is 72,000, twice its corrected estimate of about
+  36,000, and no allowed bucket size comes near 48,000
+  ([runs/sizes.rst](runs/sizes.rst)).
+- The ECO's worst hold path is one of its own, from the stage 5 to the stage
+  6 collision mark, at +10.0 ps at FF.
+- The ECO stage needs the project's git history, since it rebuilds release
+  1.0 from its commit.
 
 ## Targets and results
 
 Each figure names the run (see [runs/runs.rst](runs/runs.rst)) and the
 commit that made it. Figures that involve the macros rest on their
-typical-only timing view and are estimates.
+typical-only timing view and are estimates. The release column is the ECO's
+layout (release 1.1), the last column the full build of the same RTL.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.1 (ECO) | Full build |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps | setup slack +65.6 ps | r8, 40308e0 |
-| Hold at FF, 8 ps | met | hold slack +10.5 ps | r8, 40308e0 |
-| Ring clock, scan shift | 4 ns, 10 ns | met in both modes | r8, 40308e0 |
-| Request and hold budgets, west | 578 ps | met (worst path of the block is a request input) | r8, 40308e0 |
-| Result budget, east | 400 ps | met | r8, 40308e0 |
-| Ring budgets, north | 2 ns | met | r8, 40308e0 |
-| Latency | at most 11, identical | 11 in every run | r8, 40308e0 |
-| Throughput | one lookup per cycle less write slots | 100% | r8, 40308e0 |
-| Outline | 2:1 at 48% starting utilization, die 31,870 to 31,880 um² | 250.128 x 127.44 um die (31,876 um²), 48.0% at the floorplan, 50.7% routed | r8, 40308e0 |
-| Cells | about 48,000 (estimate), at most 72,000 | 29,205 synthesized, 35,547 placed | r8, 40308e0 |
-| SLVT share | at most 25% | 5.9% | r8, 40308e0 |
-| Static IR drop per rail, 2.5 mW a macro | at most 3% | 1.21% VDD, 1.21% VSS (estimate) | r8, 40308e0 |
-| Clock-pin slew at TT | at most 60 ps | 31.6 ps | r8, 40308e0 |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | r8, 40308e0 |
-| Bus-plan segments, routed slack at SS | reported | +115.7 ps worst (row index), every segment positive | r8, 40308e0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with the release bars | r8, 40308e0; r9, a228255 (v1.0) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps | setup slack +66.8 ps | +75.8 ps |
+| Hold at FF, 8 ps | met | hold slack +10.0 ps | +8.3 ps |
+| Ring clock, scan shift | 4 ns, 10 ns | met in both modes | met in both modes |
+| Request and hold budgets, west | 578 ps | met | met |
+| Result budget, east | 400 ps | met | met |
+| Ring budgets, north | 2 ns | met | met |
+| Latency | at most 11, identical | 11 in every run | 11 in every run |
+| Throughput | one lookup per cycle less write slots | 100% | 100% |
+| Outline | 2:1 at 48% starting utilization, die 31,870 to 31,880 um² | 250.128 x 127.44 um (31,876 um²), 50.7% routed | same die, 50.6% routed |
+| Cells | about 48,000 (estimate), at most 72,000 | 35,572 placed (release 1.0 and 25) | 29,199 synthesized, 35,192 placed |
+| SLVT share | at most 25% | 5.8% | 4.1% |
+| Static IR drop per rail, 2.5 mW a macro | at most 3% | 1.21% (estimate) | 1.11% (estimate) |
+| Power at TT, workload | reported | 144.29 mW (estimate) | 144.31 mW (estimate) |
+| Clock-pin slew at TT | at most 60 ps | 31.6 ps | 29.5 ps |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 |
+| Bus-plan segments, routed slack at SS | reported | +115.7 ps worst (row index) | +111.7 ps worst (row index) |
+| Bus plan at placement (CI) | every segment positive | not applicable | +33.5 ps worst (port flops to root), +182.7 ps columns to east edge |
+| ECO: cells added, moved, removed, resized; nets rerouted | no earlier cell moved | 25, 0, 0, 0; 54 | not applicable |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+Runs: release 1.1 in r10 (commit 2b0bf0d), full build in r10 (commit
+bdad823). 
 
 ## Status
 
-The design is signed off at the frozen outline and latency, at the
-specification's updated limits: `make signoff SIGNOFF_ARGS=--record` from a
-clean clone (run r7) and `make signoff` after it (run r8) gave SIGNOFF PASS,
-and the project's own checks passed (scan shift through all eight chains, no
-unknown control output after reset, every bus-plan segment with positive
-routed slack at SS, SLVT share, each timing exception reaching only the
-registers its reason names, and the bench failing on each recorded mutant).
-The RTL and the outline are frozen at 36 entries and an 11-cycle latency (see
-the plan's RTL freeze), and nothing stands in a pending list.
+Release 1.1 and the full build of its RTL are signed off at the frozen
+outline and latency: the ECO's configuration and the full build's gave SIGNOFF
+PASS, and the project's own checks passed on both databases (scan shift
+through all eight chains, no unknown control output after reset, every
+bus-plan segment with positive routed slack at SS, SLVT share, each timing
+exception reaching only the registers its reason names, and the bench failing
+on each recorded mutant). CI holds each landing to the bus plan at placement.
+Nothing stands in a pending list.
 
 ## Building
 
@@ -97,7 +112,9 @@ names with their versions.
 | `make ci` | the landing checks: bench, coverage and mutants, the flow through placement with its checks, the bus plan's check on the placed design, the exceptions check on the placed netlist, equivalence of the placed netlist, the early sign-off |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | the routed design and its GDS |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delay in build/handoff/ |
-| `make signoff` | every level from a clean tree to GDS, then the whole sign-off run, the project's own checks and the worst paths by group (`SIGNOFF_ARGS=--record` renews the record, `--release` applies the release bars) |
+| `make handoff` | from the ECO's database: GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delay in build/handoff/ |
+| `make eco` | release 1.0 rebuilt from its commit and checked, the patched copy and its synthesis, the ECO's netlist edit, placement, incremental routing, repair step and final views in build/eco/ |
+| `make eco-signoff` | the ECO's sign-off run and the project's own checks on its database |
+| `make signoff` | every level from a clean tree to GDS, the ECO included, then both sign-off runs, the project's own checks and the worst paths by group (`SIGNOFF_ARGS=--record` renews the record, `--release` applies the release bars) |
 
 The test command is `make ci`.
