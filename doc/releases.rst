@@ -5,6 +5,12 @@ Leveret-LPM releases
 Release 1.1
 ===========
 
+Tagged ``v1.1`` on commit 6edae93. Its release run is r11 (runs/r11.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for the ECO (``leveret-eco``) and for the full build, and the project's own
+checks passed on both databases. The ECO has +66.8 ps of setup slack at SS and
++10.0 ps of hold slack at FF.
+
 A lookup that the parser sends in a write slot, against the hold, now returns
 ``res_hit`` 0 with next hop 0xFFF. Before, it came back exactly like a root
 miss (next hop 0), so the adjacency block could not tell a lookup that was
@@ -35,5 +41,5 @@ from the RTL (the next base) passes sign-off as well, with a layout of its own.
 Release 1.0
 ===========
 
-The first signed-off release, at 36 entries and a latency of 11 cycles, on
-commit a228255. Run r9 is its release run (runs/r9.rst).
+The first signed-off release, at 36 entries and a latency of 11 cycles,
+tagged ``v1.0`` on commit a228255. Run r9 is its release run (runs/r9.rst).

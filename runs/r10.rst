@@ -47,6 +47,15 @@ The own checks passed on the ECO's database as well: scan shift through the
 three lengthened chains and the other five, reset, bus plan, cell mix,
 exceptions and the mutant cases, among them the 1.0 behaviour.
 
+The bench of this tree was run once on the RTL of release 1.0 (the RTL change
+taken back through ``checks/mutant_cases.py``) and stopped at its first
+collision::
+
+    BENCH FAIL: result tag 05c0 hit 0 next hop 000, expected tag 05c0 hit 0 next hop fff (1594.722 ns, core cycle 1794, ring cycle 398)
+
+On the 1.1 RTL both sign-offs read 100% of lines and branches covered and
+caught 30 of 30 and 20 of 20 mutants of their draws.
+
 What the ECO changed
 --------------------
 

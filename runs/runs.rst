@@ -160,3 +160,23 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,547 um² cells, 50.7%
+   * - `r11 <r11.rst>`_, full build
+     - 6edae93 (v1.1)
+     - 36
+     - SIGNOFF PASS with --release
+     - +75.8 (signoff)
+     - 0
+     - +8.3 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,507 um² cells, 50.6%
+   * - `r11 <r11.rst>`_, ECO (release 1.1)
+     - 6edae93 (v1.1)
+     - 36
+     - SIGNOFF PASS with --release
+     - +66.8 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,547 um² cells, 50.7%

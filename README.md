@@ -8,7 +8,7 @@ once and returns the longest match exactly 11 cycles later. Table writes
 arrive over a register ring on their own clock and take one lookup slot
 each. The block is flat, in ASAP7, at 1.125 GHz.
 
-![Routed layout](runs/layout_small.png)
+![Routed layout of release 1.1](runs/layout_small.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -17,10 +17,14 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Releases
 
-Release 1.1 is the current one. It changes one result: a lookup that the
-parser sends in a write slot, against the hold, returns `res_hit` 0 with next
-hop 0xFFF, where release 1.0 returned next hop 0 as for a root miss
-([doc/releases.rst](doc/releases.rst)). It was made as an ECO on the routed
+Release 1.1 is the current one, tagged `v1.1` on commit 6edae93, and its
+release run is r11 ([runs/r11.rst](runs/r11.rst)): `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of that commit gave SIGNOFF PASS
+for the ECO and for the full build, and the own checks passed on both.
+Commits after the tag change documents and run records only. Release 1.1
+changes one result: a lookup that the parser sends in a write slot, against
+the hold, returns `res_hit` 0 with next hop 0xFFF, where release 1.0 returned
+next hop 0 as for a root miss ([doc/releases.rst](doc/releases.rst)). It was made as an ECO on the routed
 database of release 1.0: `make eco` rebuilds release 1.0 from commit a228255
 with its own scripts, checks the routed DEF's checksum that
 [runs/r9.rst](runs/r9.rst) names, adds 25 cells next to their drivers and
@@ -85,14 +89,15 @@ layout (release 1.1), the last column the full build of the same RTL.
 | ECO: cells added, moved, removed, resized; nets rerouted | no earlier cell moved | 25, 0, 0, 0; 54 | not applicable |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Runs: release 1.1 in r10 (commit 2b0bf0d), full build in r10 (commit
-bdad823). 
+Every figure of both columns comes from run r11 on commit 6edae93 (`v1.1`)
+and equals run r10's (commits bdad823 and 2b0bf0d). The placed bus figures
+are from the CI run on commit bdad823.
 
 ## Status
 
 Release 1.1 and the full build of its RTL are signed off at the frozen
 outline and latency: the ECO's configuration and the full build's gave SIGNOFF
-PASS, and the project's own checks passed on both databases (scan shift
+PASS with the release bars (run r11), and the project's own checks passed on both databases (scan shift
 through all eight chains, no unknown control output after reset, every
 bus-plan segment with positive routed slack at SS, SLVT share, each timing
 exception reaching only the registers its reason names, and the bench failing
