@@ -182,7 +182,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds these views in ``build/handoff/`` from the final
-database of the signed-off run. Each timing view is written in a session that
+database of the released layout, which for release 1.1 is the ECO's. Each timing view is written in a session that
 loads only its own corner, so that no corner's delays leak into another's, and
 from the constraints without their driving cells, which the model would
 otherwise count into every arc.
@@ -238,7 +238,8 @@ otherwise count into every arc.
 
 The models state the clock insertion delay as the minimum and maximum clock
 tree path of each clock pin. At a rising clock edge with 20 ps of input
-transition, run r8's models give these figures (estimates, as the models are):
+transition, the models of release 1.1 (run r11) give these figures, the same
+as release 1.0's (estimates, as the models are):
 
 .. list-table::
    :header-rows: 1
