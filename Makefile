@@ -3,14 +3,29 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
+# Speed grade: 1125 (the base, 889 ps, in build/) or 1333 (750 ps, in build/g1333/).
+# The constraints, the flow's grade settings and the checks read CORE_PERIOD in ps.
+GRADE ?= 1125
+CORE_PERIOD_1125 := 889
+CORE_PERIOD_1333 := 750
+export CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error unknown speed grade $(GRADE))
+endif
+export LEVERET_GRADE := $(GRADE)
+BUILD := build$(if $(filter-out 1125,$(GRADE)),/g$(GRADE))
+export LEVERET_BUILD := $(CURDIR)/$(BUILD)
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/handoff.mk
 
-SIGNOFF_CONFIG := signoff/leveret.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG_1125 := signoff/leveret.toml
+SIGNOFF_CONFIG_1333 := signoff/leveret_1333.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
+SIGNOFF_OUT := $(BUILD)/signoff
 
 # Bench, coverage and mutants on the RTL
 bench:
@@ -27,8 +42,10 @@ early: $(FLOW_WORK)/placed.def
 equiv-placed: $(FLOW_WORK)/placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$<
 
-# What every landing runs; a failed step fails the whole run
-CI_STEPS := function place placement-check check-bus check-exceptions equiv-placed early
+# What every landing runs; a failed step fails the whole run. Steps named g1333-TARGET
+# make TARGET for the 1.333 GHz grade in its own build folder.
+CI_STEPS := function place placement-check check-bus check-exceptions equiv-placed early \
+    g1333-bench g1333-place g1333-placement-check g1333-check-bus g1333-equiv-placed g1333-early
 
 ci:
 	@passed=0; failed=0; \
@@ -38,17 +55,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off from a clean tree: the full build of the current RTL, the release 1.1
-# ECO on the rebuilt release 1.0, and the hand-off views of the ECO's layout.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+g1333-%:
+	$(MAKE) --no-print-directory GRADE=1333 $*
+
+# Whole sign-off from a clean tree: the release 1.1 ECO on the rebuilt release 1.0, the
+# full build of each grade with its sign-off, own checks and worst paths, and the
+# hand-off views of both grades. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: final eco handoff
+signoff-grade: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-.PHONY: bench function early equiv-placed ci signoff
+signoff: eco
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=1125 signoff-grade || status=1; \
+	$(MAKE) --no-print-directory GRADE=1333 signoff-grade || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1125 handoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1333 handoff || status=1; \
+	exit $$status
+
+.PHONY: bench function early equiv-placed ci signoff signoff-grade

@@ -1,5 +1,9 @@
 # Leveret-LPM scan shift mode, in ps and fF
 
+# Functional core period in ps, given for each speed grade (889 or 750). The crossing and
+# reset bounds below keep it in this mode.
+set core_period $::env(CORE_PERIOD)
+
 # Clocks, both at the shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -55,9 +59,9 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 # rst_n asserts asynchronously into the two release flops of u_core_reset_sync and nothing else.
-# Its wire keeps the functional bound of one core period (889 ps), and hold is dropped.
+# Its wire keeps the functional bound of one core period, and hold is dropped.
 # Each of the two covers 2 endpoints.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
 # Hold is not defined for the asynchronous reset input.
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset_sync.release_stage*]
 
@@ -68,22 +72,22 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_c
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.release_stage*]
 
 # Commit request, ring to core. The clocks stay unrelated in this mode, and the crossing keeps the
-# functional bound of one core period (889 ps) on its wire into the first flop of u_request_sync.
+# functional bound of one core period on its wire into the first flop of u_request_sync.
 # Each covers 1 endpoint.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
 # Hold between unrelated clocks means nothing at a synchronizer's first flop.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_writer.u_request_sync.stage1_q*]
 
 # Acknowledge and collision flag, core to ring, with the same bound into their first flops.
 # Each covers 2 endpoints.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
 # Hold between unrelated clocks means nothing at a synchronizer's first flop.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknowledge_sync.stage1_q* u_ring_node.u_collision_sync.stage1_q*}]
 
 # Qualified staging, ring to core, as in the functional mode: row words into the macros' wd_in and
 # the root and command fields into the root table, the writer and the slices. They keep the bound
-# of one core period (889 ps), and hold is cut because the fields stand still while the core reads them.
+# of one core period, and hold is cut because the fields stand still while the core reads them.
 # Each of the two covers the same 8,685 endpoints as in the functional mode.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
 # Hold cannot fail on staging fields that stand still while the core reads them.
 set_false_path -hold -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]

@@ -2,14 +2,15 @@
 
 export LEVERET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(LEVERET_ROOT)/flow
-export FLOORPLAN_DIR = $(LEVERET_ROOT)/build/floorplan
+LEVERET_BUILD ?= $(LEVERET_ROOT)/build
+export FLOORPLAN_DIR = $(LEVERET_BUILD)/floorplan
 
 # Design
 export DESIGN_NAME = leveret
 export DESIGN_NICKNAME = leveret
 export PLATFORM = asap7
-export SYNTH_NETLIST_FILES = $(LEVERET_ROOT)/build/synth/leveret.v
-export SDC_FILE = $(LEVERET_ROOT)/build/flow/leveret_flow.sdc
+export SYNTH_NETLIST_FILES = $(LEVERET_BUILD)/synth/leveret.v
+export SDC_FILE = $(LEVERET_BUILD)/flow/leveret_flow.sdc
 export LEVERET_SDC = $(SDC_FILE)
 
 # Libraries: the netlist mixes three Vts, RVT first for flops, taps and fill

@@ -1,10 +1,10 @@
 # Layout rules, included by the top Makefile after tools/tools.mk
 
-FLOW_WORK := $(CURDIR)/build/flow
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/leveret/base
 FLOW_REPORTS := $(FLOW_WORK)/reports
-FLOORPLAN_OUT := build/floorplan
-LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/leveret.v)
+FLOORPLAN_OUT := $(BUILD)/floorplan
+LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/leveret.v)
 FLOW_SDC := $(FLOW_WORK)/leveret_flow.sdc
 LAYOUT_SDC ?= $(FLOW_SDC)
 OPENROAD ?= openroad
@@ -147,7 +147,7 @@ $(FLOW_REPORTS)/final_%.rpt: $(FLOW_RESULTS)/6_final.odb flow/corner_timing.tcl
 	    CORNER_NAME=$* REPORT=$@ $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/corner_timing.tcl > $(FLOW_REPORTS)/final_$*.log 2>&1
 
 # Worst paths by path group on sign-off's parasitics: setup at SS, hold at FF
-SIGNOFF_PARASITICS := build/signoff/leveret/parasitics
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/leveret/parasitics
 
 $(FLOW_REPORTS)/paths_SS.rpt: PATH_CHECK = max
 $(FLOW_REPORTS)/paths_FF.rpt: PATH_CHECK = min

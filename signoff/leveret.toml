@@ -9,3 +9,21 @@ layout = "build/flow"
 synth = "$synth/leveret.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# Modes at the grade's core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/leveret_func.sdc"]
+vars = { CORE_PERIOD = "889" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/leveret_shift.sdc"]
+vars = { CORE_PERIOD = "889" }
+
+# Drop-in proof: the ports, their pins, their order and the outline of release 1.0's
+# routed layout, which the ECO stage rebuilds from its commit and checks by checksum
+[frozen]
+start = "build/eco/release_1.0/build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "every grade and release of the block drops into the slot of release 1.0"

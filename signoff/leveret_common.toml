@@ -1,12 +1,5 @@
-# Modes, ports, crossings and power, shared by the full build and the ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/leveret_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/leveret_shift.sdc"]
+# Ports, crossings and power, shared by both speed grades and the ECO. The modes read
+# the grade's core period, so each configuration names its own.
 
 # Activity for power and IR: the sustained workload, the parser sending in every cycle that the hold allows
 [power]
@@ -32,8 +25,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["*"]

@@ -12,6 +12,17 @@ synth = "$synth/leveret.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Modes at the grade's core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/leveret_func.sdc"]
+vars = { CORE_PERIOD = "889" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/leveret_shift.sdc"]
+vars = { CORE_PERIOD = "889" }
+
 [frozen]
 start = "build/eco/release_1.0/build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

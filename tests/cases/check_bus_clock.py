@@ -11,7 +11,7 @@ def main():
     source, period, output = sys.argv[1:]
     with open(source) as handle:
         text = handle.read()
-    text, count = re.subn(r"(create_clock -name clk -period )\d+(\.\d+)?", r"\g<1>" + period, text)
+    text, count = re.subn(r"(create_clock -name clk -period )\S+", r"\g<1>" + period, text)
     if count != 1:
         raise SystemExit("no create_clock line for clk in %s" % source)
     with open(output, "w") as handle:
