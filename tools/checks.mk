@@ -2,16 +2,16 @@
 
 POPPY ?= poppy
 LAYPNR ?= laypnr
-CHECKS_WORK := build/checks
+CHECKS_WORK ?= $(BUILD)/checks
 CHECK_SEED ?= 1
 
 # Designs under check: the placed and stitched layout now, the final one once it is routed
-SCAN_NETLIST ?= build/flow/placed.v
-RESET_NETLIST ?= build/synth/leveret.v
-BUS_DESIGN ?= build/flow/placed.def
+SCAN_NETLIST ?= $(BUILD)/flow/placed.v
+RESET_NETLIST ?= $(BUILD)/synth/leveret.v
+BUS_DESIGN ?= $(BUILD)/flow/placed.def
 BUS_SPEF ?=
-CELLS_DESIGN ?= build/flow/placed.def
-EXCEPTIONS_NETLIST ?= build/flow/placed.v
+CELLS_DESIGN ?= $(BUILD)/flow/placed.def
+EXCEPTIONS_NETLIST ?= $(BUILD)/flow/placed.v
 CELLS_MAX_UTILIZATION ?=
 
 # Four-state simulation, with the file list, bench top, seed and plusargs filled in by the scripts
@@ -62,26 +62,30 @@ checks:
 
 # After a full run, on the routed design
 own-checks:
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=build/flow/final.v RESET_NETLIST=build/flow/final.v \
-	    BUS_DESIGN=build/flow/final.def BUS_SPEF=$(FLOW_RESULTS)/6_final.spef CELLS_DESIGN=build/flow/final.def \
-	    EXCEPTIONS_NETLIST=build/flow/final.v
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(BUILD)/flow/final.v RESET_NETLIST=$(BUILD)/flow/final.v \
+	    BUS_DESIGN=$(BUILD)/flow/final.def BUS_SPEF=$(FLOW_RESULTS)/6_final.spef CELLS_DESIGN=$(BUILD)/flow/final.def \
+	    EXCEPTIONS_NETLIST=$(BUILD)/flow/final.v
 
-# Inputs that each check must refuse. Exit status 1 is a miss and 2 a check that could not run.
+# Inputs that each check must refuse, made from the routed design that make signoff leaves.
+# Exit status 1 is a miss and 2 a check that could not run.
+CASES_NETLIST ?= $(BUILD)/flow/final.v
+CASES_DESIGN ?= $(BUILD)/flow/final.def
+
 check-cases:
 	mkdir -p $(CHECKS_WORK)/cases
-	python3 -B tests/cases/check_scan_break.py $(SCAN_NETLIST) $(CHECKS_WORK)/cases/scan_broken.v
+	python3 -B tests/cases/check_scan_break.py $(CASES_NETLIST) $(CHECKS_WORK)/cases/scan_broken.v
 	python3 -B checks/scan_shift/scan_shift.py $(CHECKS_WORK)/cases/scan_broken.v \
 	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/scan; test $$? -eq 1
 	python3 -B tests/cases/check_reset_drop.py rtl/lpm_writer.sv collision_q $(CHECKS_WORK)/cases/lpm_writer.sv
 	python3 -B checks/reset_xcheck/reset_xcheck.py --rtl --replace rtl/lpm_writer.sv=$(CHECKS_WORK)/cases/lpm_writer.sv \
 	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/reset; test $$? -eq 1
 	python3 -B tests/cases/check_bus_clock.py constraints/leveret_func.sdc 600 $(CHECKS_WORK)/cases/fast_clock.sdc
-	python3 -B checks/bus_slack.py $(BUS_DESIGN) --sdc $(CHECKS_WORK)/cases/fast_clock.sdc \
+	python3 -B checks/bus_slack.py $(CASES_DESIGN) --sdc $(CHECKS_WORK)/cases/fast_clock.sdc \
 	    --sta '$(CHECK_STA)' --workdir $(CHECKS_WORK)/cases/bus; test $$? -eq 1
-	python3 -B tests/cases/check_cells_slvt.py $(CELLS_DESIGN) 30 $(CHECKS_WORK)/cases/slvt$(suffix $(CELLS_DESIGN))
-	python3 -B checks/cell_mix.py $(CHECKS_WORK)/cases/slvt$(suffix $(CELLS_DESIGN)); test $$? -eq 1
+	python3 -B tests/cases/check_cells_slvt.py $(CASES_DESIGN) 30 $(CHECKS_WORK)/cases/slvt$(suffix $(CASES_DESIGN))
+	python3 -B checks/cell_mix.py $(CHECKS_WORK)/cases/slvt$(suffix $(CASES_DESIGN)); test $$? -eq 1
 	python3 -B tests/cases/check_exception_widen.py constraints/leveret_func.sdc $(CHECKS_WORK)/cases/widened.sdc
-	python3 -B checks/exceptions/exceptions.py $(EXCEPTIONS_NETLIST) --mode func=$(CHECKS_WORK)/cases/widened.sdc \
+	python3 -B checks/exceptions/exceptions.py $(CASES_NETLIST) --mode func=$(CHECKS_WORK)/cases/widened.sdc \
 	    --sta '$(CHECK_TIMER)' --workdir $(CHECKS_WORK)/cases/exceptions; test $$? -eq 1
 	python3 -B checks/mutant_cases.py tests/cases/mutants_bad/*.patch \
 	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/mutants; test $$? -eq 1

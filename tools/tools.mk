@@ -24,7 +24,7 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard 
              $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # Synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/leveret.v
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/leveret_func.sdc $(RTL_FILES)
@@ -32,7 +32,7 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/leveret_func.sdc $(RTL_FILES)
 	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
 
-# Trial sizes: build/synth/sizes/N/leveret.v synthesizes a copy of the package with ENTRIES = N
+# Trial sizes: BUILD/synth/sizes/N/leveret.v synthesizes a copy of the package with ENTRIES = N
 $(SYNTH_DIR)/sizes/%/leveret.v: tools/synth.tcl constraints/leveret_func.sdc $(RTL_FILES)
 	mkdir -p $(@D)
 	sed -E 's/(localparam int ENTRIES = )[0-9]+;/\1$*;/' rtl/lpm_pkg.sv > $(@D)/lpm_pkg.sv
@@ -44,7 +44,7 @@ $(SYNTH_DIR)/sizes/%/leveret.v: tools/synth.tcl constraints/leveret_func.sdc $(R
 # and paths through links, so it runs in the real folder with its inputs one level below.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 
 equiv: $(EQUIV_NETLIST)
