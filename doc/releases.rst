@@ -5,7 +5,7 @@ Leveret-LPM releases
 Release 1.1
 ===========
 
-Tagged ``v1.1`` on commit 6edae93. Its release run is r11 (runs/r11.rst):
+Release 1.1 is commit 6edae93, and its release run is r11 (runs/r11.rst):
 ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
 for the ECO (``leveret-eco``) and for the full build, and the project's own
 checks passed on both databases. The ECO has +66.8 ps of setup slack at SS and
@@ -42,4 +42,4 @@ Release 1.0
 ===========
 
 The first signed-off release, at 36 entries and a latency of 11 cycles,
-tagged ``v1.0`` on commit a228255. Run r9 is its release run (runs/r9.rst).
+commit a228255. Run r9 is its release run (runs/r9.rst).

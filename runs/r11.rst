@@ -2,7 +2,7 @@ Release run of 1.1
 ==================
 
 ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 6edae93,
-tagged ``v1.1``, with an empty build folder, 28 minutes on four threads. The
+release 1.1, with an empty build folder, 28 minutes on four threads. The
 run built the full build of the 1.1 RTL, rebuilt release 1.0 from its commit,
 ran the ECO on it, wrote the hand-off views from the ECO's database, and ran
 both sign-offs with the release bars against the record of run r10.

@@ -2,7 +2,7 @@ Release run of 1.0
 ==================
 
 ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit a228255,
-tagged ``v1.0``, with an empty build folder, 16 minutes on the flow's default
+release 1.0, with an empty build folder, 16 minutes on the flow's default
 of four threads. The run rebuilt every step from synthesis to GDS and the
 hand-off views, applied the release bars and compared the record of run r7.
 

@@ -121,7 +121,7 @@ typical-only timing view and are estimates.
      - 0 router, 0 deck
      - 6,544 um² cells, 50.7%
    * - `r9 <r9.rst>`_
-     - a228255 (v1.0)
+     - a228255 (release 1.0)
      - 36
      - SIGNOFF PASS with --release
      - +65.6 (signoff)
@@ -161,7 +161,7 @@ typical-only timing view and are estimates.
      - 0 router, 0 deck
      - 6,547 um² cells, 50.7%
    * - `r11 <r11.rst>`_, full build
-     - 6edae93 (v1.1)
+     - 6edae93 (release 1.1)
      - 36
      - SIGNOFF PASS with --release
      - +75.8 (signoff)
@@ -171,7 +171,7 @@ typical-only timing view and are estimates.
      - 0 router, 0 deck
      - 6,507 um² cells, 50.6%
    * - `r11 <r11.rst>`_, ECO (release 1.1)
-     - 6edae93 (v1.1)
+     - 6edae93 (release 1.1)
      - 36
      - SIGNOFF PASS with --release
      - +66.8 (signoff)

@@ -17,7 +17,7 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Releases
 
-Release 1.1 is the current one, tagged `v1.1` on commit 6edae93, and its
+Release 1.1 is the current one, commit 6edae93, and its
 release run is r11 ([runs/r11.rst](runs/r11.rst)): `make signoff
 SIGNOFF_ARGS=--release` from a fresh clone of that commit gave SIGNOFF PASS
 for the ECO and for the full build, and the own checks passed on both.
@@ -34,7 +34,7 @@ whose pins changed. The ECO has its own sign-off configuration,
 table that holds ports, pins, pin order, outline, placement and clock tree to
 release 1.0. `make handoff` builds the views from the ECO's database.
 
-Release 1.0 is tagged `v1.0` on commit a228255, and its release run is r9
+Release 1.0 is commit a228255, and its release run is r9
 ([runs/r9.rst](runs/r9.rst)).
 
 The RTL, bench and model of this tree carry the 1.1 change, and
@@ -89,7 +89,7 @@ layout (release 1.1), the last column the full build of the same RTL.
 | ECO: cells added, moved, removed, resized; nets rerouted | no earlier cell moved | 25, 0, 0, 0; 54 | not applicable |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure of both columns comes from run r11 on commit 6edae93 (`v1.1`)
+Every figure of both columns comes from run r11 on commit 6edae93 (release 1.1)
 and equals run r10's (commits bdad823 and 2b0bf0d). The placed bus figures
 are from the CI run on commit bdad823.
 
