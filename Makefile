@@ -60,11 +60,12 @@ g1333-%:
 
 # Whole sign-off from a clean tree: the release 1.1 ECO on the rebuilt release 1.0, the
 # full build of each grade with its sign-off, own checks and worst paths, and the
-# hand-off views of both grades. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# hand-off views of both grades. Each grade's [frozen] table compares its pins with the
+# rebuilt release 1.0. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
 # change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff-grade: final
+signoff-grade: final $(ECO_DIR)/release_1.0.checked
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

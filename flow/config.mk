@@ -42,6 +42,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_place.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_cells.tcl
 
 # Clock tree
@@ -51,8 +52,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 # Setup repair after the tree and at global route runs only while some end misses this
 # margin. At 0 it ran or stopped on a near miss, and two placements that differed in two
-# buffers routed at +77 and +19 ps of setup slack.
+# buffers routed at +77 and +19 ps of setup slack. Hold repair also gives back any buffer
+# that takes an end below it. At 750 ps the request inputs have about 78 ps of setup slack
+# and need about 40 ps of hold buffering, which a margin of 60 refused, so that grade
+# keeps 25.
+ifeq ($(LEVERET_GRADE),1333)
+export SETUP_SLACK_MARGIN = 25
+else
 export SETUP_SLACK_MARGIN = 60
+endif
 
 # Routing: signals on M2 to M7, M8 and M9 carry power alone
 export MIN_ROUTING_LAYER = M2

@@ -30,7 +30,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow/scan_enable_tree.tcl flow/region_cells.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow/scan_enable_tree.tcl flow/region_cells.tcl \
+    flow/place_repair.tcl $(PNR_PLACE_REPAIR_TCL)
 CTS_HOOKS = flow/cts_macros.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/bus_layers.tcl flow/region_wrap.tcl flow/region_cells.tcl \
     $(PNR_NET_LAYERS_TCL)
 ROUTE_HOOKS = flow/region_wrap.tcl
@@ -43,9 +44,14 @@ $(FLOW_SDC): constraints/leveret_func.sdc
 	grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
 
-# Floorplan from the netlist
+# Floorplan from the netlist. At 750 ps the block winner moves from the east band to the
+# middle column.
+FLOORPLAN_ARGS_1125 :=
+FLOORPLAN_ARGS_1333 := --block-winner middle
+
 $(FLOORPLAN_OUT)/floorplan.mk: floorplan/floorplan.py floorplan/outline.json $(LAYOUT_NETLIST) rtl/lpm_pkg.sv
-	python3 floorplan/floorplan.py --netlist $(LAYOUT_NETLIST) --package rtl/lpm_pkg.sv --outline floorplan/outline.json --out $(FLOORPLAN_OUT)
+	python3 floorplan/floorplan.py --netlist $(LAYOUT_NETLIST) --package rtl/lpm_pkg.sv --outline floorplan/outline.json \
+	    --out $(FLOORPLAN_OUT) $(FLOORPLAN_ARGS_$(GRADE))
 
 # The netlist is usually passed with -o, which also hides a newer one from make, so the
 # copy is compared rather than dated.
