@@ -33,6 +33,15 @@ $(ECO_DIR)/release_1.0.checked: $(ECO_BASE)/build/flow/final.def $(ECO_RELEASE_R
 	test -n "$$expected" && test "$$expected" = "$$actual"
 	touch $@
 
+# Every grade's pins stand where release 1.0 has them. The generated file is committed,
+# so the flow needs no rebuild of release 1.0, and this rule writes it again.
+release-pins: $(ECO_DIR)/release_1.0.checked
+	python3 floorplan/release_pins.py $(ECO_BASE)/build/flow/final.def \
+	    --source "the routed DEF of release 1.0 (commit $(ECO_RELEASE_COMMIT)), as make eco rebuilds it" \
+	    --out floorplan/release_pins.tcl
+
+.PHONY: release-pins
+
 # The ECO's RTL and bench: the patch applied to a copy of release 1.0, which must give
 # this tree's RTL and bench. The copy is made again only when the patch's content changes,
 # since the archive gives its files the commit's dates.
