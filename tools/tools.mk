@@ -17,9 +17,6 @@ PNR_CTS_ARGS ?= -max_skew 20
 # layout scripts pick the nets and this hook applies the layers.
 export PNR_NET_LAYERS_TCL ?= $(CURDIR)/tools/net_layers.tcl
 
-# Setup repair at placement that changes only the cells of the failing paths
-export PNR_PLACE_REPAIR_TCL ?= $(CURDIR)/tools/place_repair.tcl
-
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
