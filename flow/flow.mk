@@ -121,9 +121,17 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+# The router's result is kept as 5_route_flow.odb, and the last misses are repaired on it
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_repair.tcl flow/eco_common.tcl
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_route_flow.odb $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) route
+	mv $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_flow.odb
+	mkdir -p $(FLOW_REPORTS)
+	ROUTE_IN_ODB=$(FLOW_RESULTS)/5_route_flow.odb ROUTE_OUT_ODB=$@ ROUTE_SDC=$(FLOW_SDC) ROUTE_DONT_USE='$(FLOW_DONT_USE)' \
+	    ROUTE_OUT_DIR=$(FLOW_REPORTS) ROUTE_CHANGES=$(FLOW_REPORTS)/route_repair.txt ROUTE_THREADS=$(FLOW_CORES) \
+	    $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/route_repair.tcl > $(FLOW_REPORTS)/route_repair.log 2>&1 || \
+	    (tail -30 $(FLOW_REPORTS)/route_repair.log; exit 1)
+	tail -1 $(FLOW_REPORTS)/route_repair.txt
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_*
