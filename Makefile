@@ -15,6 +15,7 @@ endif
 export LEVERET_GRADE := $(GRADE)
 BUILD := build$(if $(filter-out 1125,$(GRADE)),/g$(GRADE))
 export LEVERET_BUILD := $(CURDIR)/$(BUILD)
+SIGNOFF_OUT := $(BUILD)/signoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -25,7 +26,6 @@ include flow/handoff.mk
 SIGNOFF_CONFIG_1125 := signoff/leveret.toml
 SIGNOFF_CONFIG_1333 := signoff/leveret_1333.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
-SIGNOFF_OUT := $(BUILD)/signoff
 
 # Bench, coverage and mutants on the RTL
 bench:
