@@ -222,12 +222,11 @@ class Netlist:
 
 # Groups of cells that belong to one place
 
-def group_rules(slices, columns, block_winner):
+def group_rules(slices, columns):
     rules = [("west_ports", "ports", r"^req_"), ("east_ports", "ports", r"^res_")]
     rules += [(f"slice_{s}", "hier", rf"^g_slice\[{s}\]{SEP}u_slice{SEP}") for s in range(slices)]
     rules += [(f"column_{c}", "hier", rf"^u_reduce{SEP}g_column\[{c}\]{SEP}") for c in range(columns)]
-    if block_winner == "middle":
-        rules += [("block_winner", "hier", rf"^u_reduce{SEP}(stage9_|u_stage9_gate{SEP})")]
+    rules += [("block_winner", "hier", rf"^u_reduce{SEP}(stage9_|u_stage9_gate{SEP})")]
     rules += [
         ("reduce", "hier", rf"^u_reduce{SEP}"),
         ("root_table", "hier", rf"^u_root_table{SEP}"),
@@ -378,8 +377,6 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.48)
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--outline", help="frozen outline (JSON with the core's width and height in um)")
-    parser.add_argument("--block-winner", choices=("east", "middle"), default="east",
-                        help="stage 9 in the east band with stage 10, or below the middle column's winner")
     args = parser.parse_args()
 
     masters = {}
@@ -429,7 +426,7 @@ def main():
     utilization = (cell_um2 + macro_um2) / (core_w * core_h)
 
     # Areas of the groups
-    rules = group_rules(slices, columns, args.block_winner)
+    rules = group_rules(slices, columns)
     group = assign_groups(netlist, rules)
     group_um2 = defaultdict(float)
     group_cells = defaultdict(int)
@@ -511,15 +508,14 @@ def main():
         for s in range(slices):
             slice_boxes[s] = cut_box(slice_boxes[s], key_boxes[stage])
 
-    # At 750 ps the block winner's select does not reach the east band from the first
-    # column in one cycle, so it can stand below the middle column's winner instead,
-    # about as far from each of the three columns, and stage 10 takes the way east.
-    if args.block_winner == "middle":
-        left, bottom, right, _ = column_boxes[columns // 2]
-        height = snap(max(2.16, group_um2["block_winner"] / ((right - left) * REGION_DENSITY)), 4 * ROW_UM, "up")
-        block_box = box(left, bottom - height, right, bottom)
-        for s in range(slices):
-            slice_boxes[s] = cut_box(slice_boxes[s], block_box)
+    # The block winner stands below the middle column's winner, about as far from each
+    # of the three columns, and stage 10 takes the way east. From the east band the
+    # first column's winner and the select after it took the whole cycle.
+    left, bottom, right, _ = column_boxes[columns // 2]
+    height = snap(max(2.16, group_um2["block_winner"] / ((right - left) * REGION_DENSITY)), 4 * ROW_UM, "up")
+    block_box = box(left, bottom - height, right, bottom)
+    for s in range(slices):
+        slice_boxes[s] = cut_box(slice_boxes[s], block_box)
 
     # North strip over the macro field: the ring node
     ring_y0 = stack_y + stack_h + ROW_GAP_UM
@@ -528,7 +524,7 @@ def main():
     field_mid = field_x + field_w / 2
     ring_box = box(field_mid - ring_w / 2, ring_y0, field_mid + ring_w / 2, y1)
 
-    # East band: stages 9 and 10, then the result flops at the edge
+    # East band: stage 10, then the result flops at the edge
     result_h = snap(max(16.0, group_um2["east_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
     result_box = box(x1 - port_w, y_mid - result_h / 2, x1, y_mid + result_h / 2)
     reduce_h = snap(max(8.0, group_um2["reduce"] / (reduce_w * REGION_DENSITY)), 8 * ROW_UM, "up")
@@ -543,8 +539,7 @@ def main():
         regions[f"column_{column}"] = [column_boxes[column]]
     for stage in KEY_STAGES:
         regions[f"key_{stage}"] = [key_boxes[stage]]
-    if args.block_winner == "middle":
-        regions["block_winner"] = [block_box]
+    regions["block_winner"] = [block_box]
 
     # Channel density and its limit
     channel_um2 = (channels[0][2] - channels[0][0]) * macro_h

@@ -44,14 +44,10 @@ $(FLOW_SDC): constraints/leveret_func.sdc
 	grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
 
-# Floorplan from the netlist. At 750 ps the block winner moves from the east band to the
-# middle column.
-FLOORPLAN_ARGS_1125 :=
-FLOORPLAN_ARGS_1333 := --block-winner middle
-
+# Floorplan from the netlist
 $(FLOORPLAN_OUT)/floorplan.mk: floorplan/floorplan.py floorplan/outline.json $(LAYOUT_NETLIST) rtl/lpm_pkg.sv
 	python3 floorplan/floorplan.py --netlist $(LAYOUT_NETLIST) --package rtl/lpm_pkg.sv --outline floorplan/outline.json \
-	    --out $(FLOORPLAN_OUT) $(FLOORPLAN_ARGS_$(GRADE))
+	    --out $(FLOORPLAN_OUT)
 
 # The netlist is usually passed with -o, which also hides a newer one from make, so the
 # copy is compared rather than dated.
