@@ -5,7 +5,8 @@ Leveret-LPM design review
 The plan was reviewed against the requirements before design work started,
 and each fault was shown on a concrete case. A second review of the fixed plan
 found three more (S1 to S3). One more case (P1) came from gate-level
-simulation from a random start in run r1, and C1 is the change of release 1.1. Each finding below was fixed in the
+simulation from a random start in run r1, and C1 is the change of release 1.1.
+G1 to G10 come from the review of the plan for the 1.333 GHz grade. Each finding below was fixed in the
 plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -163,6 +164,62 @@ sign-off check that covers it.
        release 1.0 (the plan, "Changes after the freeze").
      - ``+test=slots`` checks each result around and in a write slot, and
        ``make mutant-cases`` shows it failing on the 1.0 behaviour
+   * - G1
+     - A configuration of the 750 ps grade that included the 1.125 GHz limits
+       was held to 578 ps on the parser ports and 2.5 mW a macro, and included
+       files cannot override each other. One with only a limits file of its own
+       failed the lock.
+     - serious
+     - The grade has its own limits, ``signoff/leveret_1333.limits.toml``,
+       beside the 1.125 GHz file.
+     - ``signoff lock``, and the sign-off run of ``leveret-1333``
+   * - G2
+     - Sign-off runs the bench, gate simulation and power at the design file's
+       clock, 0.889 ns, so power at 889 ps would have been 18.5% off the
+       grade's constraints.
+     - serious
+     - ``designs/leveret_1333.json`` holds the same sources, bench and tests
+       with ``clk`` at 0.75 ns, named by the grade's configuration.
+     - ``bench``, ``gatesim`` and ``power`` of ``leveret-1333``, run with
+       ``+period_ns=0.75``
+   * - G3
+     - Scaling the result budget with the period (45% of 750 ps, 337.5 ps)
+       would have given the block 62.5 ps that no one granted, since the
+       requirements state 400 ps with no share of the cycle.
+     - serious
+     - The result budget stays 400 ps in both grades.
+     - the grade's limits (``sdc``) and its output slack
+   * - G4
+     - A ``[frozen]`` table against the full build of the same tree proves
+       nothing about the released slot, since the full build's pins move
+       with the pin and floorplan scripts.
+     - serious
+     - Both grades' ``[frozen]`` tables start from release 1.0's routed DEF,
+       which ``make eco`` rebuilds and checks by checksum, and keep ports,
+       pins, pin order and outline.
+     - ``frozen`` of ``leveret`` and ``leveret-1333``
+   * - G5
+     - Every one-cycle path loses 139 ps at 750 ps. Taken from release 1.1's
+       figures, the slice compare came to about -24 ps, the row index -23 ps
+       routed and the key into the root table -105 ps placed.
+     - serious
+     - The grade's plan opens with the budget table as measured, and the key,
+       the row index and the compares were read first at placement.
+     - the plan's table ("The 1.333 GHz grade"), from ``make check-bus`` and
+       ``make path-groups`` at placement and routed in runs r12 and r16
+   * - G6 to G10
+     - The crossing and reset bounds were written as 889 ps in both modes
+       (G6). 0.65 x 889 ps is 577.85 ps, under the 578 ps limit (G7). 2.5 mW x
+       889 / 750 is 2.963 mW (G8). The abstracts of two layouts differ in
+       their obstructions (G9). Sign-off modes whose variables differ by grade
+       cannot sit in a file that both grades include (G10).
+     - minor
+     - Both modes take the core period from ``CORE_PERIOD``, and every budget
+       in core periods is rounded up to whole ps. The grade's limit is 2.97 mW
+       a macro. The integration notes say what the grades share and what
+       differs. Each configuration names its own modes.
+     - ``sdc``, ``exceptions`` and ``ir`` of both grades, and
+       doc/integration.rst
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

@@ -10,6 +10,59 @@ holds 36 bucket entries in 24 SRAM macros. The outline is fixed at RTL freeze,
 and the LEF gives the final figure. The behaviour at the ports is specified in
 doc/interface.rst, and the block's floorplan and budgets in doc/plan.rst.
 
+The block comes in two speed grades that drop into the same slot, at 1.125
+GHz (889 ps) and at 1.333 GHz (750 ps). What follows holds for both unless a
+grade is named.
+
+
+Speed grades
+============
+
+Both grades are laid out from the same RTL by the same scripts, and they share
+everything that the chip sees outside the timing:
+
+- the die and core (250.128 x 127.44 um), with every pin at the same place, on
+  the same layer, with the same size and in the same order as in release 1.0,
+  so the same LEF pin shapes and the same chip wiring serve either,
+- the function, the register map and the 11-cycle latency,
+- the supply pins on M9 and the 3% share of static IR drop per rail.
+
+They differ in the core period and the budgets written in it, in the layout
+inside the outline, and so in the hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz
+     - 1.333 GHz
+   * - ``clk`` period
+     - 889 ps
+     - 750 ps
+   * - Request input and ``req_hold`` output budgets (65%)
+     - 578 ps
+     - 488 ps
+   * - Scan ports in the functional mode (half period)
+     - 445 ps
+     - 375 ps
+   * - Result outputs, ring, ``ring_clk``, shift clock
+     - 400 ps, 2 ns, 4 ns, 10 ns
+     - the same
+   * - Power at TT on the workload (estimate)
+     - 144.3 mW, release 1.1
+     - 170.7 mW, runs r16 and r17
+   * - Macro power taken for IR analysis
+     - 2.5 mW a macro
+     - 2.97 mW a macro
+   * - Layout, LEF obstructions, Liberty, SPEF, netlist
+     - release 1.1's (the ECO's database)
+     - the grade's own full build
+
+The two LEFs have the same size and pins but different obstructions, since
+the routing inside differs. The Liberty views give each grade's own clock
+insertion delay and port arcs, and the chip must take the view of the grade it
+places.
+
 
 Pins
 ====
@@ -71,7 +124,8 @@ chip wiring can pass over it.
 Clocks and resets
 =================
 
-``clk`` runs at 889 ps (1.125 GHz) and ``ring_clk`` at 4 ns (250 MHz). The two
+``clk`` runs at 889 ps (1.125 GHz), or at 750 ps (1.333 GHz) in the faster
+grade, and ``ring_clk`` at 4 ns (250 MHz). The two
 are asynchronous, and all crossings between them are inside the block. In shift
 mode both run at 10 ns. No clock leaves the block, and there is no divided
 clock.
@@ -97,6 +151,8 @@ The parser sits across the die, behind top-level repeaters without flops.
 The request path from the parser's flops through those repeaters to our pins
 gets 578 ps of the 889 ps cycle at SS with OCV, and so does the path from
 ``req_hold`` back to the parser's flops. The block keeps the remaining 311 ps.
+In the 1.333 GHz grade the chip gets 488 ps of the 750 ps cycle, and the
+block keeps 262 ps.
 Its request flops and the ``req_hold`` flop stand within about 5 um of the
 west edge. The repeater chains must be sized and placed for these budgets, and
 the clocks of the parser and the block balanced, since any skew between them
@@ -167,13 +223,15 @@ The block is fed through its M9 pins. Its share of the static IR drop is 3% of
 the supply on each of VDD and VSS, measured from those pins, and the chip's
 grid must keep its drop to the pins within the chip's share, because the
 two add. For the analysis each macro is taken as read every cycle at 2.5 mW,
-60 mW for the 24 macros. The measured drop and power are reported with each
-sign-off run.
+60 mW for the 24 macros, and at 2.97 mW (71.3 mW) in the 1.333 GHz grade. The
+measured drop and power are reported with each sign-off run.
 
-The released design (run r8) draws 144.3 mW at TT on the testbench's
-workload, about 136 mW of it in the macros. The macro figure rests on their
-typical-only view and is an estimate. The static drop is 1.21% on VDD and
-1.21% on VSS, within the 3% share. It is an estimate too, because the
+The released 1.125 GHz design (run r8) draws 144.3 mW at TT on the
+testbench's workload, about 136 mW of it in the macros. The macro figure
+rests on their typical-only view and is an estimate. The static drop is 1.21%
+on VDD and 1.21% on VSS, within the 3% share. The 1.333 GHz grade (runs r16 and r17)
+draws 170.7 mW, 160.6 mW of it in the macros, and drops 1.31% on VDD and
+1.30% on VSS. It is an estimate too, because the
 macros' share of the current is the assumed 2.5 mW each rather than a figure
 of their own.
 
@@ -182,7 +240,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds these views in ``build/handoff/`` from the final
-database of the released layout, which for release 1.1 is the ECO's. Each timing view is written in a session that
+database of the released 1.125 GHz layout, which is release 1.1's ECO, and
+``make GRADE=1333 handoff`` builds the 1.333 GHz grade's in
+``build/g1333/handoff/`` from its full build. Each timing view is written in a session that
 loads only its own corner, so that no corner's delays leak into another's, and
 from the constraints without their driving cells, which the model would
 otherwise count into every arc.
@@ -259,6 +319,28 @@ as release 1.0's (estimates, as the models are):
      - 299.0 ps
      - 153.0 ps
      - 166.8 ps
+
+The views of the 1.333 GHz grade (run r17, ``build/g1333/handoff/``) give
+these, also estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, min
+     - SS, max
+     - FF, min
+     - FF, max
+   * - ``clk``
+     - 262.9 ps
+     - 351.8 ps
+     - 143.6 ps
+     - 203.8 ps
+   * - ``ring_clk``
+     - 250.6 ps
+     - 271.7 ps
+     - 141.9 ps
+     - 155.6 ps
 
 The minimum and maximum take in the spread of the block's clock leaves and the
 5% derates of the constraints. Since the port budgets are counted from the

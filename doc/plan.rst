@@ -8,7 +8,8 @@ cycle. A root table of 128 ternary entries in flops matches the VRF and the top
 the same address, its entries are compared with the low 24 address bits, and
 the longest match, or the bucket's default, gives the next hop. The block is
 flat, in ASAP7, runs at 1.125 GHz (889 ps) and returns each result exactly 11
-cycles after its request. Table writes arrive over a register ring on a separate
+cycles after its request. A second grade of the same block runs at 1.333 GHz (750
+ps), and the last section describes what differs. Table writes arrive over a register ring on a separate
 clock and take one lookup slot each.
 
 What is seen at the ports and registers is specified in doc/interface.rst,
@@ -142,7 +143,7 @@ The core is split into three bands from west to east.
   slices take 92.88 um, and the stack is centred with 15.12 um of rows to its
   south and north.
 - The east band takes the rest, 245.808 - 62.64 - 167.184 = 15.984 um, for
-  stages 9 to 11.
+  stages 10 and 11. Stage 9 stands in the middle column (below).
 
 The trial at 30 entries (runs/trial30.rst) showed why the west band is sized
 from the netlist. The root table alone holds 6,912 flops and needed 67 um at
@@ -204,9 +205,12 @@ take the flops at a port or one gate from it.
    * - ring node
      - 140.62, 112.16 to 156.17, 125.28
      - ring node, north of column 1
+   * - block winner
+     - 139.25, 59.94 to 157.30, 62.10
+     - stage 9 block winner and default field, below column 1's winner
    * - reduction
      - 235.01, 59.40 to 243.65, 68.04
-     - stages 9 and 10
+     - stage 10
    * - result port
      - 243.65, 55.08 to 247.97, 72.36
      - stage 11 result flops
@@ -384,7 +388,7 @@ and the result leaves the stage 11 flops in cycle t+11.
      - 4-way select over the column's slices
    * - 9
      - block winner, default field
-     - east band
+     - middle column, below its winner
      - 3-way select between columns
    * - 10
      - final next hop and hit
@@ -617,7 +621,7 @@ port registers.
    * - 8 to 9
      - flop to flop
      - 669 ps
-     - up to 156 um of M6, 3-way select
+     - up to 65 um of M6 to the middle column, 3-way select
    * - 9 to 10, 10 to 11
      - flop to flop
      - 669 ps
@@ -759,3 +763,249 @@ only an inverted output, so an inverter in front of each mark flop keeps the
 register's polarity, and one INVx3 drives the mark from stage 9 to the twelve
 OR gates by the stage 10 flops at the east edge. That is 25 cells in all, six
 of them flops.
+
+
+The 1.333 GHz grade
+===================
+
+A second grade of the block runs the core clock at 750 ps (1.333 GHz) for the
+switch's faster model. It is built from the same RTL and drops into the same
+slot: the same outline, the same pins at the same places and in the same
+order, the same function and the same 11-cycle latency. ``make GRADE=1333``
+builds it in ``build/g1333/`` with the same scripts, and its sign-off
+configuration is ``signoff/leveret_1333.toml`` (``leveret-1333``) with the
+specification's limits for this grade.
+
+Budgets
+-------
+
+Every one-cycle path has 139 ps less at 750 ps. The table compares what the
+released 1.125 GHz figures predicted with what we measured. Placed figures
+come from ``make check-bus`` on the placed design (the platform's mean wire
+values, ideal clocks), routed ones from the same check on the routed design,
+and the register and port rows from sign-off at SS. Run r12 used the 1.125
+GHz scripts unchanged, and run r16 carries the changes below. Slack in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Predicted from 1.1
+     - r12 placed
+     - r12 routed
+     - r16 placed
+     - r16 routed
+   * - Key, port flops to root entries
+     - -105 placed, +2 routed
+     - +21.5
+     - +122.7
+     - +92.0
+     - +106.1
+   * - Row index, final select to the slices
+     - -23 routed
+     - +3.0
+     - +93.5
+     - +86.9
+     - +87.1
+   * - Register to register, worst
+     - -24 (slice compare)
+     - +13.5 (flow's estimate)
+     - +83.8
+     - +38.2 (flow's estimate)
+     - +59.0 (root table to encoder)
+   * - Request inputs, setup and hold
+     - +17
+     - not timed
+     - +77.8, hold -27.8
+     - not timed
+     - +27.8, hold +4.0
+   * - ``req_hold``
+     - +62
+     - not timed
+     - over +88
+     - not timed
+     - +95.8
+   * - Slices to column winner
+     - not given
+     - +75.6
+     - +145.4
+     - +180.9
+     - +100.4
+   * - Columns to the east edge
+     - not given
+     - -18.0
+     - +158.8
+     - +183.4
+     - +101.3
+
+The prediction was far too dark, because synthesis and repair at 750 ps build
+faster logic than the 1.125 GHz netlist holds. Synthesis maps the compares
+with more LVT and SLVT cells, and the block's registers and stations did not
+have to move. What did not hold at 750 ps were the estimates and margins
+around them, and each change below came from a failing report.
+
+Changes for the grade
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Change
+     - Reason
+   * - Block winner (stage 9)
+     - Its own region below the middle column's winner, in both grades,
+       and stage 10 takes the way east
+     - From the east band the first column's winner and the select after
+       it read -18.0 ps placed (run r12)
+   * - Placement repair
+     - After repair_design, setup repair on the platform's mean wire values
+       that the bus check uses, sizing and buffering with no change of
+       threshold voltage, in both grades
+     - Placement's own buffering built the key and row index trees of
+       INVx1 to BUFx5, which missed the check by up to 35 ps (run r14)
+   * - Pins
+     - Each pin at release 1.0's place, layer and size
+       (``floorplan/release_pins.tcl``), in both grades
+     - The pin placer chose 216 of 239 pins afresh (run r13)
+   * - Setup margin of repair
+     - 25 ps at 750 ps, 60 ps at 889 ps
+     - Hold buffering at the request inputs was given back at 60 ps (run
+       r12)
+   * - Hold margin of repair
+     - 20 ps at 750 ps, 10 ps at 889 ps
+     - Request inputs that met 10 ps at global route missed after routing
+       (runs r13 and r14)
+   * - Repair on the routed database
+     - Extraction, the constraints read again after it, and repair only
+       where an end misses, in both grades
+     - The port budgets' reference register is chosen again on the routed
+       tree, and the inputs' hold moved by up to 19 ps (run r15)
+
+The request inputs are the tightest ends of the grade. Their budget counts
+from the register nearest the mean clock arrival, so a hold check at the
+port flop compares its late clock with that register's early clock, and the
+5% derate on the whole clock latency (about 190 ps at FF and 330 ps at SS)
+falls on both sides with no common path to credit. The window between setup
+and hold at the port flops is therefore about 30 ps wide at 750 ps, and
+repair on the routed design places the hold buffers once the reference
+register is known.
+
+SLVT
+----
+
+Repair after the clock tree swaps cells to SLVT only on the paths that miss
+its setup margin, and the repairs at placement and on the routed design swap
+no threshold voltage. In run r16, 7.5% of the cells are SLVT. By placement
+region, 64% of them sit in the root encoder's strip (the 16-way
+longest-pivot select and the final select of the row index), 19% in the
+slice channels (the masked compares), 10% among the root table's compares in
+the west band and the rest near the request flops. At the 60 ps margin of
+run r12 repair had swapped 14,156 cells and reached 23.4%.
+
+Bus plan
+--------
+
+Layers and cycles are those of the 1.125 GHz grade, and both grades share the
+stations. The block winner stands below the middle column's winner at
+x = 139 to 157 um, near the middle line. The routed figures of run r16:
+
+.. Generated by checks/bus_slack.py from build/g1333/flow/final.def of run r16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Segment
+     - Cycle
+     - Planned layers
+     - Start registers (um)
+     - End registers (um)
+     - Routed wire (um)
+     - Longest net (um)
+     - Outside the plan (um)
+     - Setup slack at SS (ps)
+   * - read
+     - macro pins to read station
+     - 5 to 6
+     - M2 to M7
+     - 24 at (65, 17) to (232, 110)
+     - 1,525 at (84, 17) to (213, 109)
+     - M2 650, M3 2,265, M4 7,957, M5 2,076, M6 360, M7 35
+     - 26
+     - none
+     - +343.1
+   * - key
+     - port flops to root entries
+     - 1 to 2
+     - M2 to M7
+     - 40 at (3, 55) to (6, 72)
+     - 128 at (14, 10) to (48, 119)
+     - M2 2,886, M3 8,532, M4 11,552, M5 7,720, M6 8,539, M7 4,145
+     - 221
+     - none
+     - +106.1
+   * - key
+     - root table to macro field
+     - 2 to 5
+     - M6, M7
+     - 72 at (56, 42) to (101, 67)
+     - 72 at (56, 63) to (154, 68)
+     - M2 137, M3 203, M4 133, M5 17, M6 1,875, M7 438
+     - 74
+     - M2 137, M3 203, M4 133, M5 17 (long nets 16)
+     - +441.0
+   * - key
+     - into the slices
+     - 5 to 6
+     - M5 to M7
+     - 24 at (140, 66) to (154, 68)
+     - 288 at (88, 19) to (207, 109)
+     - M2 19, M3 53, M4 11, M5 2,573, M6 2,779, M7 2,300
+     - 322
+     - M2 19, M3 53, M4 11 (long nets 20)
+     - +210.2
+   * - row index
+     - final select to the slices
+     - 3 to 4
+     - M6, M7
+     - 80 at (54, 14) to (56, 114)
+     - 96 at (84, 37) to (203, 109)
+     - M2 256, M3 654, M4 122, M5 246, M6 2,071, M7 4,195
+     - 208
+     - M2 256, M3 654, M4 122, M5 246 (long nets 117)
+     - +87.1
+   * - reduction
+     - slices to column winner
+     - 7 to 8
+     - M5 to M7
+     - 241 at (90, 26) to (212, 96)
+     - 70 at (85, 62) to (203, 65)
+     - M2 487, M3 846, M4 307, M5 2,477, M6 454, M7 1,174
+     - 131
+     - M2 487, M3 846, M4 307 (long nets 34)
+     - +100.4
+   * - reduction
+     - columns to east edge
+     - 8 to 11
+     - M6, M7
+     - 109 at (85, 60) to (244, 65)
+     - 52 at (140, 56) to (246, 71)
+     - M2 268, M3 198, M4 137, M5 17, M6 4,473, M7 894
+     - 103
+     - M2 268, M3 198, M4 137, M5 17 (long nets 41)
+     - +101.3
+
+Every segment keeps positive slack placed and routed at 750 ps. The read
+slack rests on the macro's typical-only view and is an estimate.
+
+Power and IR drop
+-----------------
+
+For the grade's IR analysis each macro is taken as read every cycle at 2.97
+mW, the 2.22 pJ a read that 2.5 mW gives at 1.125 GHz, scaled to 1.333 GHz
+and rounded up. Run r16 drew 170.7 mW at TT on the workload (160.6 mW of it
+in the macros) against 144.1 mW at 889 ps, and the static drop was 1.31% on
+VDD and 1.30% on VSS against the 3% share. Both figures rest on the assumed macro power
+and are estimates.

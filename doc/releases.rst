@@ -2,6 +2,28 @@
 Leveret-LPM releases
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 adds a second speed grade, with the core clock at 750 ps
+(1.333 GHz), for the switch's faster model. It is laid out from the RTL of
+release 1.1 and drops into the same slot: release 1.0's outline, pins, pin
+layers and pin order, the same function and the same 11-cycle latency. Its
+own limits (``signoff/leveret_1333.limits.toml``) scale the parser's budgets
+to 65% of 750 ps (488 ps) and take 2.97 mW a macro for the IR analysis; the
+result, ring and shift budgets are unchanged. The 1.125 GHz grade of release
+1.2 is release 1.1's layout, and its hand-off views are those of release
+1.1.
+
+The 1.333 GHz grade signs off with +27.8 ps of setup slack at SS and +4.0 ps
+of hold slack at FF, both at the request inputs, with 7.5% SLVT cells, 170.7
+mW at TT and 1.31% of static IR drop (estimates), runs r16 and r17. Its flow
+differs from the 1.125 GHz grade's only in the core period and two margins
+of repair. The scripts gained, for both grades, a region for the block winner
+in the middle column, setup repair of the placement on the bus check's wire
+values, the pins placed at release 1.0's places, and a repair of the last
+misses on the routed database (doc/plan.rst, "The 1.333 GHz grade").
+
 Release 1.1
 ===========
 

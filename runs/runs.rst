@@ -180,3 +180,83 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,547 um² cells, 50.7%
+   * - `r12 <r12.rst>`_, 1.333 GHz trial
+     - 06bc4a2, 750 ps written in
+     - 36
+     - GDS, timing and clock checks
+     - +77.8 (signoff)
+     - 0
+     - -27.8 (signoff)
+     - 0
+     - 0 router, deck not run
+     - 6,553 um² cells, 23.4% SLVT
+   * - `r13 <r13.rst>`_, 1.333 GHz
+     - 74e1446 with changes
+     - 36
+     - SIGNOFF FAIL (frozen pins, hold, no record)
+     - +26.3 (signoff)
+     - 0
+     - -3.1 (signoff)
+     - not read
+     - 0 deck
+     - 6,553 um² cells, 50.7%
+   * - `r14 <r14.rst>`_, 1.333 GHz
+     - 02ed89e
+     - 36
+     - GDS; placed bus check failed
+     - +30.7 (flow)
+     - 0
+     - -2.9 (flow)
+     - not read
+     - not run
+     - not read
+   * - `r15 <r16.rst>`_, both grades
+     - 2af1742
+     - 36
+     - GDS
+     - +36.7 (flow, 1.333 GHz)
+     - 0
+     - +1.1 (flow), -0.8 on the routed reading
+     - 0
+     - 0 router
+     - not read
+   * - `r16 <r16.rst>`_, 1.333 GHz
+     - c5b98ef
+     - 36
+     - SIGNOFF PASS, figures recorded
+     - +27.8 (signoff)
+     - 0
+     - +4.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,721 um² cells, 51.3%
+   * - `r16 <r16.rst>`_, 1.125 GHz full build
+     - c5b98ef
+     - 36
+     - SIGNOFF PASS, figures recorded
+     - +71.0 (signoff)
+     - 0
+     - +10.1 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,474 um² cells, 50.5%
+   * - `r17 <r17.rst>`_, 1.333 GHz
+     - b292d02
+     - 36
+     - SIGNOFF PASS, record compared
+     - +27.8 (signoff)
+     - 0
+     - +4.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,721 um² cells, 51.3%
+   * - `r17 <r17.rst>`_, 1.125 GHz full build
+     - b292d02
+     - 36
+     - SIGNOFF PASS, figures recorded
+     - +74.3 (signoff)
+     - 0
+     - +4.1 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,481 um² cells, 50.5%
