@@ -81,6 +81,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/eco_routed.odb flow/eco_repair.tcl
 	mkdir -p $(@D)
 	rm -f $(ECO_RESULTS)/6_*
 	ECO_IN_ODB=$< ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc ECO_OUT_DIR=$(ECO_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	    ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	    ECO_CHANGES=$(ECO_DIR)/changes_repair.txt $(ECO_TCL_ENV) \
 	    $(PNR_EXE) -exit flow/eco_repair.tcl > $(ECO_DIR)/eco_repair.log 2>&1 || (tail -30 $(ECO_DIR)/eco_repair.log; exit 1)
 	cat $(ECO_DIR)/changes_repair.txt

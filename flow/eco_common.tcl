@@ -117,3 +117,49 @@ proc eco_clear_fill { windows } {
 proc eco_detailed_route { drc_report } {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
 }
+
+# New and resized cells legalized with every other cell locked, then only the nets on
+# their pins routed again. Gives the added and resized cells and the rerouted nets.
+proc eco_legalize_and_route { masters drc_report } {
+  set block [ord::get_db_block]
+  set added {}
+  set resized {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] } {
+      lappend added $inst
+    } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
+      lappend resized $inst
+    } elseif { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  eco_join_regions $added
+  detailed_placement -max_displacement {20 4}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [eco_unique_nets $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  eco_detailed_route $drc_report
+  return [list $added $resized $touched]
+}

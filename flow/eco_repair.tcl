@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/eco_common.tcl
 
 eco_load $::env(ECO_IN_ODB) $::env(ECO_SDC)
+set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 set changes [open $::env(ECO_CHANGES) a]
 
@@ -57,45 +58,7 @@ if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
   repair_timing -setup -hold -hold_margin 2 -setup_margin 0 -skip_gate_cloning -verbose
 
   # Only new and resized cells may move while they are legalized
-  set added {}
-  set resized {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $masters $name] } {
-      lappend added $inst
-    } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
-      lappend resized $inst
-    } elseif { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  eco_join_regions $added
-  detailed_placement -max_displacement {20 4}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set touched {}
-  foreach inst [concat $added $resized] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        lappend touched $net
-      }
-    }
-  }
-  set touched [eco_unique_nets $touched]
-  foreach net $touched {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  eco_detailed_route $::env(ECO_OUT_DIR)/eco_repair_drc.rpt
+  lassign [eco_legalize_and_route $masters $::env(ECO_OUT_DIR)/eco_repair_drc.rpt] added resized touched
 
   foreach inst $added {
     puts $changes "repair: cell added [$inst getName] [[$inst getMaster] getName]"

@@ -71,45 +71,7 @@ global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning -verbose
 
 # Only new and resized cells may move while they are legalized
-set added {}
-set resized {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    lappend added $inst
-  } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
-    lappend resized $inst
-  } elseif { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-eco_join_regions $added
-detailed_placement -max_displacement {20 4}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set touched {}
-foreach inst [concat $added $resized] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      lappend touched $net
-    }
-  }
-}
-set touched [eco_unique_nets $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-eco_detailed_route $::env(ROUTE_OUT_DIR)/route_repair_drc.rpt
+lassign [eco_legalize_and_route $masters $::env(ROUTE_OUT_DIR)/route_repair_drc.rpt] added resized touched
 
 foreach inst $added {
   puts $changes "route repair: cell added [$inst getName] [[$inst getMaster] getName]"
