@@ -118,6 +118,20 @@ proc eco_detailed_route { drc_report } {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
 }
 
+# Fill and decap masters that the database holds, for a refill after repair
+proc eco_fill_masters { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] == "CORE_SPACER" || [string match DECAP* [$master getName]] } {
+      if { [lsearch -exact $names [$master getName]] < 0 } {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 # New and resized cells legalized with every other cell locked, then only the nets on
 # their pins routed again. Gives the added and resized cells and the rerouted nets.
 proc eco_legalize_and_route { masters drc_report } {

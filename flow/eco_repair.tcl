@@ -24,15 +24,7 @@ if { [file exists [lindex $signoff_spefs 0]] && [file exists [lindex $signoff_sp
 }
 
 # Fill masters of the start database, for the refill at the end
-set fill_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] == "CORE_SPACER" || [string match DECAP* [$master getName]] } {
-    if { [lsearch -exact $fill_masters [$master getName]] < 0 } {
-      lappend fill_masters [$master getName]
-    }
-  }
-}
+set fill_masters [eco_fill_masters]
 
 proc slack_line { } {
   return [format "setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -53,15 +53,7 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set fill_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] == "CORE_SPACER" || [string match DECAP* [$master getName]] } {
-    if { [lsearch -exact $fill_masters [$master getName]] < 0 } {
-      lappend fill_masters [$master getName]
-    }
-  }
-}
+set fill_masters [eco_fill_masters]
 
 # Repair needs free sites, so all fill makes way and the gaps are filled again below
 set die [$block getDieArea]
