@@ -5,6 +5,12 @@ Leveret-LPM releases
 Release 1.2
 ===========
 
+Release 1.2 is commit d773cd0, and its release run is r18 (runs/r18.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for the 1.333 GHz grade (``leveret-1333``), for the 1.125 GHz full build
+(``leveret``) and for release 1.1's ECO (``leveret-eco``), and the project's
+own checks passed on all three databases.
+
 Release 1.2 adds a second speed grade, with the core clock at 750 ps
 (1.333 GHz), for the switch's faster model. It is laid out from the RTL of
 release 1.1 and drops into the same slot: release 1.0's outline, pins, pin

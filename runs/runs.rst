@@ -260,3 +260,33 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,481 um² cells, 50.5%
+   * - `r18 <r18.rst>`_, 1.333 GHz
+     - d773cd0 (release 1.2)
+     - 36
+     - SIGNOFF PASS with --release
+     - +27.8 (signoff)
+     - 0
+     - +4.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,721 um² cells, 51.3%
+   * - `r18 <r18.rst>`_, 1.125 GHz full build
+     - d773cd0 (release 1.2)
+     - 36
+     - SIGNOFF PASS with --release
+     - +74.3 (signoff)
+     - 0
+     - +4.1 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,481 um² cells, 50.5%
+   * - `r18 <r18.rst>`_, ECO (release 1.1)
+     - d773cd0 (release 1.2)
+     - 36
+     - SIGNOFF PASS with --release
+     - +66.8 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,547 um² cells, 50.7%

@@ -18,6 +18,13 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Releases
 
+Release 1.2 is the current one, commit d773cd0, and its release run is r18
+([runs/r18.rst](runs/r18.rst)): `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone of that commit with an empty build folder gave SIGNOFF PASS for
+the 1.333 GHz grade, for the 1.125 GHz full build and for release 1.1's ECO,
+and the project's own checks passed on all three databases. Commits after it
+change documents and run records only.
+
 Release 1.2 adds the 1.333 GHz grade. It is built from the same RTL as
 release 1.1, by the same scripts with `make GRADE=1333`, and keeps release
 1.0's outline, pins, pin order, function and 11-cycle latency, which its
@@ -102,22 +109,25 @@ target of its own, the specification column gives it after the semicolon.
 | ECO: cells added, moved, removed, resized; nets rerouted | no earlier cell moved | 25, 0, 0, 0; 54 | not applicable | not applicable |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The release 1.1 column comes from run r11 on commit 6edae93 and was signed
-off again by this tree's configuration. The two full-build columns come from
-run r17 on commit b292d02, at four threads, including the placed bus
-figures ([runs/r17.rst](runs/r17.rst)).
+The release 1.1 column comes from run r11 on commit 6edae93, and the release
+run r18 of release 1.2 (commit d773cd0) signed that layout off again with
+this tree's configuration. The two full-build columns come from run r17 on
+commit b292d02 at four threads ([runs/r17.rst](runs/r17.rst)), which run r18
+reproduced with the same routed DEFs; the placed bus figures are those of r17
+and of the CI run on d773cd0.
 
 ## Status
 
-Both grades are signed off at the frozen outline, pins and latency: in run
-r17 `leveret-1333` (750 ps), `leveret` (the 1.125 GHz full build) and
-`leveret-eco` (release 1.1) each gave SIGNOFF PASS, and the project's own
+Both grades are signed off at the frozen outline, pins and latency: in the
+release run r18 `leveret-1333` (750 ps), `leveret` (the 1.125 GHz full
+build) and `leveret-eco` (release 1.1) each gave SIGNOFF PASS with the
+release bars, and the project's own
 checks passed on all three databases (scan shift through all eight chains,
 no unknown control output after reset, every bus-plan segment with positive
 routed slack at SS, SLVT share, each timing exception reaching only the
 registers its reason names, and the bench failing on each recorded mutant).
-CI holds each landing to the bus plan at placement in both grades. Nothing
-stands in a pending list.
+CI holds each landing to the bus plan at placement in both grades (13 steps
+passed on d773cd0 in 10 minutes). Nothing stands in a pending list.
 
 ## Building
 
