@@ -115,7 +115,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 889 ps
+     - core clock, 889 ps (750 ps in the 1.333 GHz grade)
    * - ``rst_n``
      - in
      - 1
