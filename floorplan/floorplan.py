@@ -37,6 +37,24 @@ KEY_STAGES = {3: None, 4: "first", 5: "middle"}
 CHANNEL_ALLOWANCE = 0.15
 CHANNEL_CAP = 0.65
 
+# Spare clusters: the mix of one cluster, the reach that every logic cell must be within
+# and the reach that the generator designs for, which leaves room for legalization
+SPARE_MIX = (
+    ("flop_0", "SDFHx1"), ("flop_1", "SDFHx1"),
+    ("inv_0", "INVx1"), ("inv_1", "INVx1"), ("inv_2", "INVx1"), ("inv_3", "INVx1"),
+    ("buf", "BUFx4"), ("nand", "NAND2x1"), ("nor", "NOR2x1"), ("and", "AND2x2"),
+    ("aoi", "AOI21x1"), ("oai", "OAI21x1"), ("xor", "XOR2x2"), ("ao", "AO32x1"),
+    ("tiehi", "TIEHIx1"), ("tielo", "TIELOx1"),
+)
+SPARE_REACH_UM = 30.0
+SPARE_DESIGN_REACH_UM = 28.0
+SPARE_AREA_SHARE = (0.01, 0.02)
+# Rows that the stations of the bus plan take, grown by this margin, hold no cluster
+STATION_MARGIN_UM = 0.54
+# In a channel the read station lines up with the macros' read data pins and the row index
+# registers with the address pins, each with this margin
+PIN_ROWS_MARGIN_UM = 1.0
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
 SCAN_TWIN = re.compile(r"^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$")
 UNSCANNED = re.compile(r"^u_(core|ring)_reset_sync[./]")
@@ -78,6 +96,10 @@ def read_lef(path, masters):
                 masters[name]["pins"][pin]["dir"] = words[1]
             elif words[0] == "USE" and pin:
                 masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "RECT" and pin and words[1] != "MASK":
+                low, high = float(words[2]), float(words[4])
+                span = masters[name]["pins"][pin].get("y", (low, high))
+                masters[name]["pins"][pin]["y"] = (min(span[0], low), max(span[1], high))
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -361,6 +383,49 @@ def cut_box(boxes, hole):
     return [b for b in result if b[2] - b[0] > 0.01 and b[3] - b[1] > 0.01]
 
 
+def grow(area, margin):
+    return box(area[0] - margin, area[1] - margin, area[2] + margin, area[3] + margin)
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def inside(point, area):
+    return area[0] <= point[0] <= area[2] and area[1] <= point[1] <= area[3]
+
+
+def reach(point, targets):
+    return min(abs(point[0] - t[0]) + abs(point[1] - t[1]) for t in targets)
+
+
+def samples(area, step=0.5):
+    count_x = max(1, int((area[2] - area[0]) / step))
+    count_y = max(1, int((area[3] - area[1]) / step))
+    for i in range(count_x + 1):
+        for j in range(count_y + 1):
+            yield (area[0] + (area[2] - area[0]) * i / count_x, area[1] + (area[3] - area[1]) * j / count_y)
+
+
+def fill_band(band, targets, along_x):
+    """Clusters along a band of rows, each placed so that the band up to it stays in reach."""
+    added = []
+    if along_x:
+        start, end, across = band[0], band[2], (band[1] + band[3]) / 2
+        half = (band[3] - band[1]) / 2
+    else:
+        start, end, across = band[1], band[3], (band[0] + band[2]) / 2
+        half = (band[2] - band[0]) / 2
+    position = start
+    while position <= end:
+        edge = [(position, band[1]), (position, band[3])] if along_x else [(band[0], position), (band[2], position)]
+        if max(reach(point, targets + added) for point in edge) > SPARE_DESIGN_REACH_UM:
+            centre = min(position + SPARE_DESIGN_REACH_UM - half - 0.5, end - 1.0)
+            added.append((centre, across) if along_x else (across, centre))
+        position += 0.5
+    return added
+
+
 def package_entries(path):
     match = re.search(r"localparam\s+int\s+ENTRIES\s*=\s*(\d+)\s*;", open(path).read())
     if not match:
@@ -541,6 +606,78 @@ def main():
         regions[f"key_{stage}"] = [key_boxes[stage]]
     regions["block_winner"] = [block_box]
 
+    # Spare clusters. Stations of the bus plan keep their rows: the station regions and, in
+    # each channel, the rows beside the macros' read data and address pins.
+    macro_pins = masters[MACRO]["pins"]
+    read_top = max(p["y"][1] for n, p in macro_pins.items() if n.startswith("rd_out"))
+    address_bottom = min(p["y"][0] for n, p in macro_pins.items() if n.startswith(("addr_in", "we_in", "ce_in")))
+    keep_out = [grow(regions[label][0], STATION_MARGIN_UM)
+                for label in ["west_ports", "east_ports", "reduce", "block_winner"]
+                + [f"column_{c}" for c in range(columns)] + [f"key_{stage}" for stage in KEY_STAGES]]
+    for s in range(slices):
+        channel = channels[s]
+        keep_out.append(box(channel[0], channel[1], channel[2], channel[1] + read_top + PIN_ROWS_MARGIN_UM))
+        keep_out.append(box(channel[0], channel[1] + address_bottom - PIN_ROWS_MARGIN_UM, channel[2], channel[3]))
+
+    clusters = []
+
+    def add_cluster(region, serves, point, domain="clk"):
+        clusters.append({"name": f"c{len(clusters):02d}", "region": region, "serves": serves,
+                         "domain": domain, "target": [round(point[0], 3), round(point[1], 3)]})
+
+    # Below a station, clear of its margin, with room for a cluster four rows high
+    def below(label):
+        b = regions[label][0]
+        return ((b[0] + b[2]) / 2, b[1] - STATION_MARGIN_UM - 2 * ROW_UM)
+
+    # Root table and encoder strip: a lattice over the band, four rows high and two columns
+    # wide in the table, one column in the strip that also reaches across the lane
+    lattice_y = [y0 + core_h * (2 * k + 1) / 8 for k in range(4)]
+    for x in (x0 + root_w / 4, x0 + 3 * root_w / 4):
+        for y in lattice_y:
+            add_cluster("root_table", "root table", (x, y))
+    for y in lattice_y:
+        add_cluster("root_encoder", "root encoder and lane", (x0 + root_w + encoder_w / 2, y))
+    add_cluster("root_table", "request port", below("west_ports"))
+    add_cluster("root_table", "writer", ((writer_box[0] + writer_box[2]) / 2, writer_box[1] - 2 * ROW_UM))
+
+    # Slices: the free rows between the read station and the row index registers
+    free_middle = (read_top + address_bottom) / 2
+    for s in range(slices):
+        channel = channels[s]
+        add_cluster(f"slice_{s}", f"slice {s}", ((channel[0] + channel[2]) / 2, channel[1] + free_middle))
+    # A column winner lies between the address rows of the slice below it and the read rows
+    # of the slice above, so the clusters of those two slices serve it. The block winner
+    # keeps a cluster of its own below it.
+    add_cluster("block_winner", "block winner", below("block_winner"))
+    add_cluster("reduce", "reduction", below("reduce"))
+    add_cluster("east_ports", "result port", below("east_ports"))
+
+    # Rows outside the stations: the field's rows south and north of the stacks carry the
+    # repeaters of long nets and port buffers, the east band's rows the reduction's way east
+    field_end = field_x + field_w
+    bands = [("field_south", "rows south of the stacks", box(field_x, y0, field_end, stack_y - ROW_GAP_UM), True),
+             ("field_north", "rows north of the stacks", box(field_x, stack_y + stack_h + ROW_GAP_UM, field_end, y1), True),
+             ("east_band", "east band rows", box(field_end, y0, x1, y1), False)]
+    for label, serves, band, along_x in bands:
+        for point in fill_band(band, [c["target"] for c in clusters], along_x):
+            add_cluster(label, serves, point)
+    add_cluster("ring_node", "ring node", ((ring_box[0] + ring_box[2]) / 2, (ring_box[1] + ring_box[3]) / 2), "ring_clk")
+
+    # Every row of the core must lie within the designed reach of a core cluster
+    core_targets = [c["target"] for c in clusters if c["domain"] == "clk"]
+    row_areas = [box(x0, y0, field_x, y1), box(field_end, y0, x1, y1)] + [b for _, _, b, _ in bands]
+    row_areas += [box(channels[s][0], y0, channels[s][2], y1) for s in range(slices)]
+    far = max((reach(point, core_targets), point) for area in row_areas for point in samples(area))
+    if far[0] > SPARE_DESIGN_REACH_UM:
+        fail(f"no spare cluster within {SPARE_DESIGN_REACH_UM} um of ({far[1][0]:.1f}, {far[1][1]:.1f})")
+    for c in clusters:
+        footprint = box(c["target"][0] - 1.5, c["target"][1] - 2 * ROW_UM, c["target"][0] + 1.5, c["target"][1] + 2 * ROW_UM)
+        if any(overlap(footprint, b) for b in keep_out):
+            fail(f"spare cluster {c['name']} ({c['serves']}) stands in a station's rows")
+    spare_um2 = len(clusters) * sum(masters[f"{m}_ASAP7_75t_R"]["size"][0] * masters[f"{m}_ASAP7_75t_R"]["size"][1]
+                                    for _, m in SPARE_MIX)
+
     # Channel density and its limit
     channel_um2 = (channels[0][2] - channels[0][0]) * macro_h
     slice_density = max(group_um2[f"slice_{s}"] for s in range(slices)) / channel_um2
@@ -592,6 +729,22 @@ def main():
             text = " ".join("{" + " ".join(f"{v:.3f}" for v in b) + "}" for b in boxes)
             tcl.write(f"make_region {label} {{{text}}}\n")
 
+    with open(os.path.join(args.out, "spares.tcl"), "w") as tcl:
+        tcl.write(f"# Written by floorplan/floorplan.py from {source}\n\n")
+        tcl.write("# Cells of a cluster: name and master\n")
+        tcl.write("set spare_mix {\n")
+        for kind, master in SPARE_MIX:
+            tcl.write(f"  {kind} {master}_ASAP7_75t_R\n")
+        tcl.write("}\n\n# Clusters: name, clock, target centre in um\n")
+        tcl.write("set spare_clusters {\n")
+        for c in clusters:
+            tcl.write(f"  {{{c['name']} {c['domain']} {c['target'][0]:.3f} {c['target'][1]:.3f}}}\n")
+        tcl.write("}\n\n# Rows of the bus plan's stations\n")
+        tcl.write("set spare_keep_out {\n")
+        for b in keep_out:
+            tcl.write("  {" + " ".join(f"{v:.3f}" for v in b) + "}\n")
+        tcl.write("}\n")
+
     with open(os.path.join(args.out, "pins.tcl"), "w") as tcl:
         tcl.write(f"# Written by floorplan/floorplan.py from {source}\n")
         for pin in pins:
@@ -629,6 +782,16 @@ def main():
         "group_cells": dict(sorted(group_cells.items())),
         "free_um2": round(free_um2, 1),
         "pins": pins,
+        "spares": {
+            "prefix": "spare_",
+            "reach_um": SPARE_REACH_UM,
+            "design_reach_um": SPARE_DESIGN_REACH_UM,
+            "area_share": list(SPARE_AREA_SHARE),
+            "cells": [{"kind": kind, "master": f"{master}_ASAP7_75t_R"} for kind, master in SPARE_MIX],
+            "clusters": clusters,
+            "keep_out": keep_out,
+            "area_um2": round(spare_um2, 2),
+        },
     }
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(figures, out, indent=1)
@@ -640,6 +803,8 @@ def main():
     print(f"floorplan: west band {west_um2:.0f} um2 at {100 * WEST_DENSITY:.0f}% over {core_h:.2f} um "
           f"and a lane of {LANE_UM} um, rows {south_h:.2f} um south and {north_h:.2f} um north of the slices")
     print(f"floorplan: channel density {100 * slice_density:.0f}%, limit {100 * channel_limit:.0f}%")
+    print(f"floorplan: {len(clusters)} spare clusters of {len(SPARE_MIX)} cells, {spare_um2:.1f} um2 "
+          f"({100 * spare_um2 / cell_um2:.2f}% of the netlist's cells), farthest row {far[0]:.1f} um from a core cluster")
     for label in sorted(group_um2):
         area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in regions[label])
         print(f"floorplan:   {label:14s} {group_cells[label]:6d} cells {group_um2[label]:8.1f} um2 "
