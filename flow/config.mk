@@ -30,6 +30,7 @@ export FLOORPLAN_PINS = $(FLOORPLAN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spare_cells.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement

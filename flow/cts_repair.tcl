@@ -76,6 +76,16 @@ source $::env(FLOW_DIR)/cts_ports.tcl
 # the router both follow them.
 source $::env(FLOW_DIR)/bus_layers.tcl
 
+# The spare flops sit on leaves of their domain now, and are held like the other spares
+set held 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 958 "$held spare flops held."
+
 # Port budgets follow the built tree, so the constraints are read again with it.
 set ::clock_tree_built 1
 read_sdc $::env(LEVERET_SDC)
