@@ -44,8 +44,8 @@ equiv-placed: $(FLOW_WORK)/placed.v
 
 # What every landing runs; a failed step fails the whole run. Steps named g1333-TARGET
 # make TARGET for the 1.333 GHz grade in its own build folder.
-CI_STEPS := function place placement-check check-bus check-exceptions equiv-placed early \
-    g1333-bench g1333-place g1333-placement-check g1333-check-bus g1333-equiv-placed g1333-early
+CI_STEPS := function place placement-check check-spares check-bus check-exceptions equiv-placed early \
+    g1333-bench g1333-place g1333-placement-check g1333-check-spares g1333-check-bus g1333-equiv-placed g1333-early
 
 ci:
 	@passed=0; failed=0; \
@@ -59,7 +59,7 @@ g1333-%:
 	$(MAKE) --no-print-directory GRADE=1333 $*
 
 # Whole sign-off from a clean tree: the release 1.1 ECO on the rebuilt release 1.0, the
-# full build of each grade with its sign-off, own checks and worst paths, and the
+# full build of each grade with its sign-off, own checks, spare check and worst paths, and the
 # hand-off views of both grades. Each grade's [frozen] table compares its pins with the
 # rebuilt release 1.0. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
 # change that moves the main figures.
@@ -69,6 +69,7 @@ signoff-grade: final $(ECO_DIR)/release_1.0.checked
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(FLOW_WORK)/final.def SPARES_STAGE=routed || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
 	exit $$status
 

@@ -108,6 +108,16 @@ place: $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.v $(FLOW_WORK)/placed.png $(F
 placement-check: $(FLOW_WORK)/placed.def
 	python3 checks/placement_check.py --def $< --floorplan $(FLOORPLAN_OUT)/floorplan.json --config flow/config.mk
 
+# Spare clusters against the floorplan's plan and the insertion record: the placed design
+# in CI, the routed one after a full run (SPARES_STAGE=routed)
+SPARES_DESIGN ?= $(FLOW_WORK)/placed.def
+SPARES_STAGE ?= placed
+SPARES_TABLE ?= $(FLOW_REPORTS)/spares.rst
+
+check-spares: $(SPARES_DESIGN)
+	python3 -B checks/spare_check.py $(SPARES_DESIGN) --floorplan $(FLOORPLAN_OUT)/floorplan.json --stage $(SPARES_STAGE) \
+	    --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt --table $(SPARES_TABLE)
+
 # Later stages: each starts from the saved database of the one before
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.log $(CTS_HOOKS)
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
@@ -180,6 +190,6 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.png $(FLOW_REPORTS)/final_SS.rpt \
     $(FLOW_REPORTS)/final_FF.rpt
 
-.PHONY: floorplan place placement-check path-groups cts grt route final FORCE
+.PHONY: floorplan place placement-check check-spares path-groups cts grt route final FORCE
 
 FORCE:
