@@ -89,5 +89,11 @@ check-cases:
 	    --sta '$(CHECK_TIMER)' --workdir $(CHECKS_WORK)/cases/exceptions; test $$? -eq 1
 	python3 -B checks/mutant_cases.py tests/cases/mutants_bad/*.patch \
 	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/mutants; test $$? -eq 1
+	for case in short loaded reach rail chain; do \
+	  python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json $$case \
+	      $(CHECKS_WORK)/cases/spare_$$case.def || exit 2; \
+	  python3 -B checks/spare_check.py $(CHECKS_WORK)/cases/spare_$$case.def --floorplan $(FLOORPLAN_OUT)/floorplan.json \
+	      --stage routed --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt; test $$? -eq 1 || exit 1; \
+	done
 
 .PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases
