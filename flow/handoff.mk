@@ -1,17 +1,10 @@
-# Hand-off views of each grade's released layout, in the grade's build folder: the
-# release 1.1 ECO's at 1.125 GHz, the full build's at 1.333 GHz. Included after
-# flow/eco.mk.
+# Hand-off views of each grade's full build, in the grade's build folder. Release 1.1's
+# ECO database carries no spare cells and no longer feeds the hand-off.
 
 HANDOFF := $(BUILD)/handoff
-ifeq ($(GRADE),1125)
-HANDOFF_ODB := $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS := $(ECO_RESULTS)/6_final.gds
-HANDOFF_VERILOG := $(ECO_FINAL).v
-else
 HANDOFF_ODB := $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS := $(FLOW_RESULTS)/6_final.gds
 HANDOFF_VERILOG := $(FLOW_WORK)/final.v
-endif
 
 $(HANDOFF)/leveret.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
