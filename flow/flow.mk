@@ -160,6 +160,12 @@ $(FLOW_WORK)/final_%px.png: $(FLOW_WORK)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(ASAP7_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=$* \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
 
+# The routed placement with the spare clusters marked, drawn by the KLayout module
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_WORK)/spares.png: $(FLOW_WORK)/final.def flow/spare_picture.py
+	$(LAYOUT_PYTHON) flow/spare_picture.py $< $@
+
 # Final timing, one session a corner, as sign-off reads it
 $(FLOW_REPORTS)/final_%.rpt: $(FLOW_RESULTS)/6_final.odb flow/corner_timing.tcl
 	mkdir -p $(@D)
