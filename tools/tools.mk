@@ -11,7 +11,7 @@ PNR_EXE = $(shell command -v $(LAYPNR))
 
 # Clock tree options of the place-and-route tool: its builder spends skew on
 # timing unless the skew is bounded
-PNR_CTS_ARGS ?= -max_skew 20
+PNR_CTS_ARGS ?= -max_skew 20 -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Per-net layer ranges for the bus plan. OpenROAD has no such command, so the
 # layout scripts pick the nets and this hook applies the layers.
