@@ -33,7 +33,7 @@ utl::info FLW 955 "[expr { [llength $::region_members] / 2 }] cells taken out of
 # The wrappers' ICGx1 cannot drive its station, so the tree builder hangs a buffer tree of
 # three levels under each gate and clocks the gate itself up to 300 ps ahead of the other
 # registers. Behind ICGx4 the gated branches are one level shorter.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {

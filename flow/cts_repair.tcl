@@ -7,7 +7,7 @@
 # Feeding these from the net above the leaf put ten of them on one net across two columns,
 # at 69 ps of slew at TT, so they hang on the leaf and clock the macro one buffer later.
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 set leaf_nets [dict create]
@@ -51,7 +51,7 @@ foreach iterm $::macro_clock_pins {
 
 # The drivers add up to 10 fF to a leaf, which a BUFx3 drove with 84 ps of slew at TT, so
 # the leaf's own driver is sized up too.
-set strong [dict create BUF $master INV [[ord::get_db] findMaster INVx11_ASAP7_75t_R]]
+set strong [dict create BUF $master INV [[ord::get_db] findMaster INVx11_ASAP7_75t_L]]
 dict for { name leaf } $leaf_nets {
   foreach term [$leaf getITerms] {
     if { [$term isOutputSignal] } {
