@@ -50,14 +50,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_cells.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# Hold repair aims this far past each end. At 750 ps two request inputs that met it at
-# global route missed by up to 3.1 ps once routed (runs r13 and r14), so that grade aims
-# 20 ps past.
-ifeq ($(LEVERET_GRADE),1333)
+# Hold repair aims this far past each end. At 750 ps two request inputs that met a
+# 10 ps margin at global route missed by up to 3.1 ps once routed (runs r13 and r14).
+# With the LVT clock tree the 1.125 GHz grade's request inputs have over 100 ps of setup
+# slack, so both grades aim 20 ps past.
 export HOLD_SLACK_MARGIN = 20
-else
-export HOLD_SLACK_MARGIN = 10
-endif
 # Setup repair after the tree and at global route runs only while some end misses this
 # margin. At 0 it ran or stopped on a near miss, and two placements that differed in two
 # buffers routed at +77 and +19 ps of setup slack. Hold repair also gives back any buffer
