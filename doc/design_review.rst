@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work started,
 and each fault was shown on a concrete case. A second review of the fixed plan
 found three more (S1 to S3). One more case (P1) came from gate-level
 simulation from a random start in run r1, and C1 is the change of release 1.1.
-G1 to G10 come from the review of the plan for the 1.333 GHz grade. Each finding below was fixed in the
-plan, and the last column names the testbench run (``+test=NAME`` of
+G1 to G10 come from the review of the plan for the 1.333 GHz grade, and SP1 to
+SP5 from the review of the spare cell plan of release 1.3. Each finding below
+was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
 
@@ -220,6 +221,50 @@ sign-off check that covers it.
        differs. Each configuration names its own modes.
      - ``sdc``, ``exceptions`` and ``ir`` of both grades, and
        doc/integration.rst
+   * - SP1
+     - Spare flops off the scan chains fail the placement check, the
+       scan-enable tree and the scan-shift check, which take every scan flop
+       to be on a chain with its enable on ``scan_en``. Spare flops on the
+       chains with their scan enable tied would capture a constant in shift.
+     - serious
+     - The spare flops are ordinary scan flops with only D tied, inserted
+       before global placement, so that the stitch threads them and the
+       scan-enable tree reaches them.
+     - ``make check-scan`` through every chain with the spares in, and the
+       chain item of ``checks/spare_check.py``
+   * - SP2
+     - The bus plan's station boxes cover every slice channel and the
+       reduction and result regions. Clusters kept out of them would stand
+       no nearer than about 48 um to the column winners, in the rows north or
+       south of the macros.
+     - serious
+     - The keep-out is the rows that the stations take: the station regions
+       grown by two rows, and the read and address pin rows in each channel.
+     - the reach item of ``checks/spare_check.py`` and the channel density of
+       ``checks/placement_check.py`` at placement
+   * - SP3
+     - A spare flop marked dont-touch before the tree stops the tree builder,
+       and flops added after the tree miss the stitch and the placement check.
+     - serious
+     - The flops are inserted with the gates before global placement and
+       marked only once the tree is built.
+     - ``checks/spare_check.py`` at placement (clock on its domain's net) and
+       on the routed database (on a leaf), and ``make check-scan``
+   * - SP4
+     - A spare check in the list of own checks that the release 1.1 ECO
+       shares fails on release 1.1's database, which has no spares.
+     - serious
+     - The spare check runs on its own, for each grade with that grade's
+       files, and not among the ECO's checks.
+     - ``make signoff``'s ECO leg (``make eco-signoff``) passing, and
+       ``make check-spares`` for each grade
+   * - SP5
+     - The 1.125 GHz hand-off views came from release 1.1's ECO database,
+       which has no spares.
+     - serious
+     - Both grades' views come from their own full build.
+     - the hand-off netlist holding the 640 spare cells of each grade, and
+       the insertion delays in doc/integration.rst from the full builds
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

@@ -25,7 +25,8 @@ everything that the chip sees outside the timing:
   the same layer, with the same size and in the same order as in release 1.0,
   so the same LEF pin shapes and the same chip wiring serve either,
 - the function, the register map and the 11-cycle latency,
-- the supply pins on M9 and the 3% share of static IR drop per rail.
+- the supply pins on M9 and the 3% share of static IR drop per rail,
+- the 40 spare clusters at the same planned places (section "Spare cells").
 
 They differ in the core period and the budgets written in it, in the layout
 inside the outline, and so in the hand-off views:
@@ -49,13 +50,13 @@ inside the outline, and so in the hand-off views:
      - 400 ps, 2 ns, 4 ns, 10 ns
      - the same
    * - Power at TT on the workload (estimate)
-     - 144.3 mW, release 1.1
-     - 170.7 mW, runs r16 and r17
+     - 144.4 mW, run r20
+     - 170.2 mW, run r20
    * - Macro power taken for IR analysis
      - 2.5 mW a macro
      - 2.97 mW a macro
    * - Layout, LEF obstructions, Liberty, SPEF, netlist
-     - release 1.1's (the ECO's database)
+     - the grade's own full build
      - the grade's own full build
 
 The two LEFs have the same size and pins but different obstructions, since
@@ -202,9 +203,10 @@ Scan
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
 hold the ``clk`` domain and chain 7 the ``ring_clk`` domain, so no chain mixes
-clocks. Chain 7 holds the ring node and the row staging of all slices, 1,753
-flops, and the core chains hold 1,395 or 1,396 each, 11,524 scan flops in all
-in the released design (run r8). Shift runs at 100 MHz with ``scan_en`` high. All clock
+clocks. From release 1.3 the spare flops are on the chains as well. Chain 7
+holds the ring node, the row staging of all slices and the ring node's two
+spare flops, 1,755 flops, and the core chains hold 1,407 or 1,408 each, 11,610
+scan flops in all (run r20). Shift runs at 100 MHz with ``scan_en`` high. All clock
 gates are then open, and the macros' chip and write enables are forced low, so
 shifting cannot write the SRAMs. The capture cycle is timed in the functional
 mode.
@@ -214,6 +216,63 @@ Keep ``rst_n`` and ``ring_rst_n`` high during test, so that the internal resets
 are inactive and known. Capture cycles can load any state, and with
 ``scan_en`` low they can write the macros. After testing, both domains are
 reset in the power-up order above and software loads the tables again.
+
+
+Spare cells
+===========
+
+From release 1.3 both grades carry 40 clusters of spare cells, so that a logic
+fix after tape-out changes only metal and via masks. Each cluster holds two
+scan flops (SDFHx1), four INVx1, a BUFx4, NAND2x1, NOR2x1, AND2x2, AOI21x1,
+OAI21x1, XOR2x2 and AO32x1, all RVT, with a TIEHIx1 and a TIELOx1 of its own.
+Every spare is named ``spare_<cluster>_<cell>``, for example
+``spare_c14_nand``, and the tie nets are ``spare_<cluster>_high`` and
+``spare_<cluster>_low``. The cells are fixed in place and marked dont-touch in
+the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Where
+     - Clusters
+     - Names and centres
+   * - root table
+     - 10
+     - ``c00`` to ``c07`` at x = 14.4 and 38.8 um, y = 17.6, 48.3, 79.1 and
+       109.9 um; ``c12`` below the request port (4.3, 54.0); ``c13`` below
+       the writer (46.7, 122.6)
+   * - root encoder strip
+     - 4
+     - ``c08`` to ``c11`` at x = 53.6 um, the same heights
+   * - slice channels
+     - 12
+     - ``c14`` to ``c25``, slice 0 to 11, in the middle of each channel, at
+       y = 31.6, 55.4, 79.1 and 102.9 um in each column
+   * - block winner, reduction, result port
+     - 3
+     - ``c26`` (148.3, 58.9), ``c27`` (239.3, 58.3), ``c28`` (245.8, 54.0)
+   * - field rows south and north of the macros
+     - 8
+     - ``c29`` to ``c32`` at y = 8.7 um, ``c33`` to ``c36`` at y = 118.7 um
+   * - east band
+     - 2
+     - ``c37`` (240.0, 21.7), ``c38`` (240.0, 98.7)
+   * - ring node
+     - 1
+     - ``c39`` (148.4, 118.7), flops on ``ring_clk``
+
+These are the planned centres. The routed positions of every spare are in the
+DEF and in the spare table of run r20. Every logic cell of the core domain
+lies within 30 um of a core cluster.
+
+An ECO reaches a spare as follows. To use a gate input, cut it from its tie
+net and connect the new signal. Leave the tie cells in place, since the other
+spares still hang on them. A gate output needs only a new wire. A spare flop
+already sits on a clock leaf of its domain and on a scan chain, so an ECO that
+uses it connects D and takes its QN output, which also drives the next scan
+input. It needs no change to the clock tree. Before the ECO, the dont-touch
+marks on the cells that it uses must be cleared in the database.
 
 
 Power
@@ -226,23 +285,23 @@ two add. For the analysis each macro is taken as read every cycle at 2.5 mW,
 60 mW for the 24 macros, and at 2.97 mW (71.3 mW) in the 1.333 GHz grade. The
 measured drop and power are reported with each sign-off run.
 
-The released 1.125 GHz design (run r8) draws 144.3 mW at TT on the
-testbench's workload, about 136 mW of it in the macros. The macro figure
-rests on their typical-only view and is an estimate. The static drop is 1.21%
-on VDD and 1.21% on VSS, within the 3% share. The 1.333 GHz grade (runs r16 and r17)
-draws 170.7 mW, 160.6 mW of it in the macros, and drops 1.31% on VDD and
-1.30% on VSS. It is an estimate too, because the
-macros' share of the current is the assumed 2.5 mW each rather than a figure
-of their own.
+Release 1.3's 1.125 GHz grade (run r20) draws 144.4 mW at TT on the
+testbench's workload, most of it in the macros. The macro figure rests on
+their typical-only view and is an estimate. The static drop is 1.11% on VDD
+and 1.10% on VSS, within the 3% share. The 1.333 GHz grade draws 170.2 mW,
+about 160 mW of it in the macros, and drops 1.31% on VDD and 1.30% on VSS.
+These are estimates too, because the macros' share of the current is the
+assumed figure per macro rather than one of their own.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` builds these views in ``build/handoff/`` from the final
-database of the released 1.125 GHz layout, which is release 1.1's ECO, and
-``make GRADE=1333 handoff`` builds the 1.333 GHz grade's in
-``build/g1333/handoff/`` from its full build. Each timing view is written in a session that
+database of the 1.125 GHz grade's full build, and ``make GRADE=1333 handoff``
+builds the 1.333 GHz grade's in ``build/g1333/handoff/`` from its own.
+Release 1.1's ECO database carries no spare cells and no longer feeds the
+hand-off. Each timing view is written in a session that
 loads only its own corner, so that no corner's delays leak into another's, and
 from the constraints without their driving cells, which the model would
 otherwise count into every arc.
@@ -298,49 +357,41 @@ otherwise count into every arc.
 
 The models state the clock insertion delay as the minimum and maximum clock
 tree path of each clock pin. At a rising clock edge with 20 ps of input
-transition, the models of release 1.1 (run r11) give these figures, the same
-as release 1.0's (estimates, as the models are):
+transition, the models of release 1.3 (run r20) give these figures, which
+are estimates, as the models are. With the LVT clock tree of release 1.3 the
+1.125 GHz grade's ``clk`` insertion fell by 73 to 85 ps at SS from release
+1.1's, while the 1.333 GHz grade's maximum fell by 20 ps at SS and its minimum
+rose by 6 ps at SS and 13 ps at FF from release 1.2's. The chip's tree must be
+balanced to the view of the grade it places.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Grade and clock
      - SS, min
      - SS, max
      - FF, min
      - FF, max
-   * - ``clk``
-     - 260.0 ps
-     - 340.4 ps
-     - 142.7 ps
-     - 189.6 ps
-   * - ``ring_clk``
-     - 279.1 ps
-     - 299.0 ps
-     - 153.0 ps
-     - 166.8 ps
-
-The views of the 1.333 GHz grade (run r17, ``build/g1333/handoff/``) give
-these, also estimates:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS, min
-     - SS, max
-     - FF, min
-     - FF, max
-   * - ``clk``
-     - 262.9 ps
-     - 351.8 ps
-     - 143.6 ps
-     - 203.8 ps
-   * - ``ring_clk``
-     - 250.6 ps
-     - 271.7 ps
-     - 141.9 ps
-     - 155.6 ps
+   * - 1.125 GHz, ``clk``
+     - 187.2 ps
+     - 255.5 ps
+     - 114.3 ps
+     - 158.2 ps
+   * - 1.125 GHz, ``ring_clk``
+     - 144.8 ps
+     - 159.8 ps
+     - 92.1 ps
+     - 104.1 ps
+   * - 1.333 GHz, ``clk``
+     - 268.4 ps
+     - 331.9 ps
+     - 156.2 ps
+     - 204.4 ps
+   * - 1.333 GHz, ``ring_clk``
+     - 168.0 ps
+     - 183.0 ps
+     - 101.8 ps
+     - 114.1 ps
 
 The minimum and maximum take in the spread of the block's clock leaves and the
 5% derates of the constraints. Since the port budgets are counted from the

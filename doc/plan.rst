@@ -340,6 +340,105 @@ lists them from the timer and fails when an exception reaches a register that
 its reason does not name (runs/r8.rst).
 
 
+Insertion delay
+---------------
+
+The request inputs are the tightest ends of both grades, because their budget
+counts from the mean clock arrival at the port registers, and the 5% derate
+falls on the whole clock latency on both sides of a check. At one register
+the early and late arrivals of release 1.2's 1.333 GHz grade lay 49 ps apart at
+SS and 25.5 ps at FF, which left the request inputs about 30 ps between setup
+and hold. Only a latency shared by all port registers and the budget's
+reference register widens that window, by about 0.16 ps per ps removed at SS.
+An early branch for the request registers alone would break the rule that
+port registers sit within 30 ps of the mean arrival.
+
+We read release 1.2's routed 1.333 GHz database with sign-off's parasitics
+and the derate set to one. The request registers and the reference register
+share the tree down to the second level, and the request registers' branch has
+no clock gate. Times are cell delay plus wire delay, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Level
+     - Cells on the way to ``stage1_addr_q[29]``
+     - SS
+     - FF
+   * - pin
+     - the SDC's driving cell, 80 um of wire to the root
+     - 19.0 + 6.6
+     - 7.5 + 6.3
+   * - 1
+     - BUFx12f at (87.5, 56.6), 129 um of wire, fanout 2
+     - 42.6 + 6.1
+     - 19.6 + 6.0
+   * - 2
+     - BUFx24 at (42.1, 66.8), 192 um, fanout 8
+     - 49.9 + 6.3
+     - 25.7 + 6.4
+   * - 3
+     - BUFx24, 78 um, fanout 16
+     - 53.1 + 2.6
+     - 28.4 + 2.9
+   * - 4
+     - BUFx12f with fanout 1, padding that balances the gated branches
+     - 30.2 + 0.2
+     - 15.7 + 0.2
+   * - 5 to 7
+     - two BUFx12f and the leaf
+     - 87.4 + 3.1
+     - 44.5 + 3.4
+   * - total
+     -
+     - 282 + 25
+     - 141.5 + 25
+
+The tree already runs along the core's middle line: its root stands 7 um
+below y = 63.72 um and both second-level buffers within 7 um of it. Wire is
+25 ps of the 307 ps at SS, a third of it on the pin's own net, so a designed
+spine along the middle line could save at most the trunk's wire, about 15 to
+25 ps with a wide M7 spine driven from its middle, and a spine fed from the
+pin at x = 64 um would be no faster than today's two levels. It would also
+leave the gated branches unbalanced, because the tree builder does not
+balance gated branches below its own taps. We therefore built no spine.
+
+The time is in the cells, so from release 1.3 the tree's buffers, the clock
+gates, the macros' clock drivers and the sized-up leaf drivers are LVT. In
+the 1.333 GHz grade with the spare base, sign-off gave the request inputs
+these figures (runs r19 and r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RVT tree, r19
+     - LVT tree, r20
+   * - Mean ``clk`` arrival at SS, FF
+     - 302.6, 165.2 ps
+     - 288.8, 172.3 ps
+   * - Request inputs, setup at SS
+     - +22.2 ps
+     - +29.5 ps
+   * - Request inputs, hold at FF
+     - +9.0 ps
+     - +13.6 ps
+   * - Clock skew, port register skew
+     - 20.6, 5.7 ps
+     - 22.5, 4.7 ps
+   * - Power at TT (estimate)
+     - 170.3 mW
+     - 170.2 mW
+
+The window grew from 31.2 to 43.1 ps, although the mean arrival at FF rose
+by 7 ps. The 1.125 GHz grade gained setup (+74.2 to +104.7 ps at the
+request inputs) and lost 1.4 ps of hold at first. Its hold repair then took
+the 1.333 GHz grade's margin of 20 ps, and it signed off with +82.6 ps of
+setup and +15.2 ps of hold, both at the request inputs (run r20). Leakage
+rose by less than 0.01 mW in either grade.
+
+
 Pipeline
 ========
 
@@ -713,6 +812,170 @@ of it in the macros. The macro figure comes from the typical-only view and is
 an estimate. The static IR drop is 1.21% on VDD and 1.21% on VSS, within
 the 3% share. The first routed run had a grid at twice these pitches and
 dropped 3.84% on VDD (runs/r1.rst).
+
+
+Spare cells
+===========
+
+From release 1.3 the base of both grades carries spare cells that the
+function does not use today. A logic fix after tape-out can then be made by
+connecting spares with new metal and vias, and the base masks stay as they
+are. The spares cost about 75 um\ :sup:`2` of cell area (1.1 to 1.2% of the
+standard cells), under 0.1 uW of leakage at TT and 80 flop clock pins
+(38 fF) on the two trees.
+
+What a cluster holds
+--------------------
+
+A cluster is a fixed set of 16 cells, all RVT and in sizes that the flow's
+dont-use list allows. We chose the mix from the cells that synthesis used for
+the control and datapath logic, counted by ``floorplan/spare_mix.py`` over
+the registers of the valid chain, the slot marker, the writer, the ring node,
+the reduction and the result stage and the logic in their fan-in cones.
+
+.. include:: spare_mix.rst
+
+Flops and inverters make up over half of these cells. The kit's scan flop has
+only an inverted output, which is why nearly every flop has an inverter, so a
+cluster carries four inverters for two flops. AND2 is the most frequent
+two-input gate and AO32 the most frequent complex gate, so each gets a place
+beside the NAND2, NOR2, AOI21, OAI21 and XOR2 that any fix may need. The
+buffer (BUFx4) drives about 30 um of M4 to M7 at SS within the slew limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Cells
+     - Master
+     - Connection in the base
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1
+     - D on the low tie, on a scan chain, clock on a leaf of its domain
+   * - ``inv_0`` to ``inv_3``
+     - INVx1
+     - input on the low tie
+   * - ``buf``
+     - BUFx4
+     - input on the low tie
+   * - ``nand``, ``and``, ``aoi``
+     - NAND2x1, AND2x2, AOI21x1
+     - inputs on the high tie
+   * - ``nor``, ``oai``, ``xor``, ``ao``
+     - NOR2x1, OAI21x1, XOR2x2, AO32x1
+     - inputs on the low tie
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - drive the cluster's own ``high`` and ``low`` nets
+
+Every gate output is left open. Each cluster has its own two tie cells, and
+no spare input is tied straight to a rail, so an ECO frees an input by cutting
+one via or wire and connects it on the same layers.
+
+How much and where
+------------------
+
+Every logic cell of the core domain must lie within 30 um (Manhattan, from the
+cell's origin to the centre of the cluster) of a complete core cluster. Logic
+cells are the synthesized netlist's cells and the scan and repair cells added
+to it. Clock-tree cells, fill, taps, tie cells and the spares themselves are
+left out. The floorplan generator places 40 clusters by the data flow and
+checks that every row of the core lies within 28 um of a core cluster's
+target, which leaves 2 um for legalization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Place
+     - Clusters
+     - Position
+   * - root table
+     - 8
+     - two columns at a quarter and three quarters of its width, four rows at
+       the odd eighths of the core height
+   * - root encoder strip
+     - 4
+     - the middle of the strip at the same heights, reaching across the lane
+   * - request port, writer
+     - 2
+     - below the port region and below the writer
+   * - slice channels
+     - 12
+     - the channel's middle, between the read station and the row index
+       registers
+   * - block winner, reduction, result port
+     - 3
+     - below each region
+   * - field rows south and north of the stacks
+     - 8
+     - where the clusters above leave rows out of reach, walked west to east
+   * - east band rows
+     - 2
+     - the same, walked south to north
+   * - ring node
+     - 1
+     - the middle of its region, flops on ``ring_clk``
+
+The rows south and north of the stacks and in the east band carry the
+repeaters of long nets and the buffers of the ring and scan ports, so they
+get clusters of their own. A column winner lies between the address rows of
+the slice below it and the read rows of the slice above, so the clusters of
+those two slices, 7 and 16 um away, serve it.
+
+A cluster stays clear of the rows that the bus plan's stations take. These
+are the port, reduction, column, key and block winner regions grown by two
+rows, and in each channel the rows beside the macros' read data pins (9.1 um
+from the slice's base) and address pins (from 19.5 um), each with 1 um more.
+The station boxes of the bus plan cover the whole of every channel, so they
+cannot serve as the keep-out. Inside the keep-out lines each cluster stands
+in the free rows of the region that it serves and counts in that region's
+density.
+
+The ring node has the only ring-domain cluster. The row staging flops in the
+slice channels are ring-domain registers too, and the farthest of them, a
+staging flop of slice 0, lies 158 to 159 um from it (run r20). A fix to the
+row staging far from the ring node would use spare gates of the core clusters
+nearby and a spare flop of the ring node's cluster.
+
+Scan and clocks
+---------------
+
+Every scan flop of this flow is on a chain with its scan enable on
+``scan_en``, and the placement check, the scan-enable tree and the scan-shift
+check all count on it. The spare flops are therefore ordinary scan flops:
+only their D input is tied. They are inserted before global placement with
+their scan enable on ``scan_en`` and their clock pin on ``clk`` or
+``ring_clk``, so the stitch threads them into the chains of their domain
+(core spares on chains 0 to 6, the ring spares on chain 7), the scan-enable
+tree reaches them, and the tree builder puts them on a leaf of their domain.
+An ECO that uses a spare flop needs no change to the clock tree.
+
+Protection
+----------
+
+``flow/spare_cells.tcl`` inserts the clusters once the taps stand
+(``POST_TAPCELL_TCL``), legalizes them on free sites outside the keep-out,
+and places them as fixed. Every spare is found by its name prefix,
+``spare_``. The gates, the tie cells and the two tie nets of each cluster are
+marked dont-touch at once, so no repair, resizing, buffering, Vt swap or fill
+step can move, remove or change them. The flops are marked only after the
+clock tree is built (``flow/cts_repair.tcl``), since the scan stitch, the
+scan-enable tree and the tree builder all connect them before then. The
+constraints carry no spare marking, because release 1.1's configuration reads
+them as well. The insertion writes a record of every spare's master, position
+and orientation.
+
+``checks/spare_check.py`` holds both grades to this plan, in CI on the placed
+design and in ``make signoff`` on the routed one. It checks that every
+cluster is complete and that every spare gate input is on a tie of its own
+cluster. Every spare flop must have D on a tie, lie on a chain with its scan
+enable from ``scan_en``, and have its clock traced to its domain's port,
+through a leaf once the tree is built. No spare gate output may have a load,
+and no spare flop output a load beyond the next scan input. The check also
+holds the reach rule for every core-domain logic cell, the area share of 1 to
+2%, and the insertion record against the layout, so that any step that moved
+or resized a spare fails it.
 
 
 RTL freeze

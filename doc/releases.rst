@@ -2,6 +2,35 @@
 Leveret-LPM releases
 =====================
 
+Release 1.3
+===========
+
+Release 1.3 lays out both grades again from the RTL of releases 1.1 and 1.2,
+with spare cells in the base, and keeps release 1.0's outline, pins, pin
+layers and pin order, the function and the 11-cycle latency. The bench and
+the limits are unchanged.
+
+Each grade carries 40 clusters of 16 spare cells (two scan flops, four
+inverters, a buffer, NAND2, NOR2, AND2, AOI21, OAI21, XOR2, AO32 and a TIEHI
+and TIELO of their own), 640 cells and 74.65 um\ :sup:`2`, 1.1% of the
+standard-cell area. Every logic cell of the core domain lies within 30 um of
+a cluster (27.4 um at the farthest in both grades). The spare flops are on
+the scan chains and on clock leaves of their domain, so a fix after tape-out
+that uses spares changes only metal and via masks (doc/plan.rst and
+doc/integration.rst, sections "Spare cells"). The clock tree, its gates and
+the macros' clock drivers are LVT, and hold repair aims 20 ps past each end
+in both grades, which widened the request inputs' window between setup and
+hold from 31.2 to 43.1 ps at 750 ps (doc/plan.rst, "Insertion delay").
+
+Both grades are full builds, and both grades' hand-off views come from their
+own full build. Release 1.1's ECO and the rebuild of release 1.0 stay in
+``make signoff`` and reproduce release 1.1, but no longer feed the hand-off.
+
+In run r20 the 1.125 GHz grade signed off with +82.6 ps of setup slack at SS
+and +15.2 ps of hold slack at FF, 2.5% SLVT, 144.4 mW and 1.11% of static IR
+drop, and the 1.333 GHz grade with +29.5 ps and +12.9 ps, 6.1% SLVT, 170.2 mW
+and 1.31% (power and IR drop are estimates).
+
 Release 1.2
 ===========
 
