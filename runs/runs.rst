@@ -290,3 +290,43 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,547 um² cells, 50.7%
+   * - `r19 <r19.rst>`_, 1.125 GHz, spares, RVT tree
+     - 1a1b0a7
+     - 36
+     - SIGNOFF PASS
+     - +74.2 (signoff)
+     - 0
+     - +9.3 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,645 um² cells, 51.0%
+   * - `r19 <r19.rst>`_, 1.333 GHz, spares, RVT tree
+     - 1a1b0a7
+     - 36
+     - SIGNOFF PASS
+     - +22.2 (signoff)
+     - 0
+     - +6.3 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,726 um² cells, 51.3%
+   * - `r20 <r20.rst>`_, 1.125 GHz, LVT tree
+     - c9d270f
+     - 36
+     - SIGNOFF PASS
+     - +82.6 (signoff)
+     - 0
+     - +15.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,603 um² cells, 50.9%
+   * - `r20 <r20.rst>`_, 1.333 GHz, LVT tree
+     - 4e2fcc0 (same DEF at c9d270f)
+     - 36
+     - SIGNOFF PASS
+     - +29.5 (signoff)
+     - 0
+     - +12.9 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,636 um² cells, 51.0%

@@ -4,39 +4,39 @@ leveret,bench_latency_cycles,11
 leveret,bench_throughput_pct,100
 leveret,bench_workload_end_ns,14836.4
 leveret,bench_workload_start_ns,9715.4
-leveret,cell_area_um2,6480.69
+leveret,cell_area_um2,6602.87
 leveret,core_area_um2,30263.9
 leveret,die_area_um2,31876.3
 leveret,excepted_endpoints,34768
 leveret,exceptions,22
-leveret,hold_slack_ns,0.004136
+leveret,hold_slack_ns,0.015208
 leveret,latency_spread_cycles,0
 leveret,max_delays_ns,4.889
 leveret,period_ns,0.889
-leveret,power_mw,143.902
-leveret,setup_slack_ns,0.074333
+leveret,power_mw,144.368
+leveret,setup_slack_ns,0.082642
 leveret,synth_cells,29199
-leveret,timed_endpoints,50274
-leveret,wire_length_um,270868
+leveret,timed_endpoints,50434
+leveret,wire_length_um,309467
 leveret-1333,bench_cycles,6679
 leveret-1333,bench_latency_cycles,11
 leveret-1333,bench_throughput_pct,100
 leveret-1333,bench_workload_end_ns,14717.2
 leveret-1333,bench_workload_start_ns,9707.4
-leveret-1333,cell_area_um2,6721.34
+leveret-1333,cell_area_um2,6636.5
 leveret-1333,core_area_um2,30263.9
 leveret-1333,die_area_um2,31876.3
 leveret-1333,excepted_endpoints,34768
 leveret-1333,exceptions,22
-leveret-1333,hold_slack_ns,0.004017
+leveret-1333,hold_slack_ns,0.012901
 leveret-1333,latency_spread_cycles,0
 leveret-1333,max_delays_ns,4.75
 leveret-1333,period_ns,0.75
-leveret-1333,power_mw,170.673
-leveret-1333,setup_slack_ns,0.027843
+leveret-1333,power_mw,170.194
+leveret-1333,setup_slack_ns,0.02951
 leveret-1333,synth_cells,29193
-leveret-1333,timed_endpoints,50274
-leveret-1333,wire_length_um,313057
+leveret-1333,timed_endpoints,50434
+leveret-1333,wire_length_um,272527
 leveret-eco,bench_cycles,5760
 leveret-eco,bench_latency_cycles,11
 leveret-eco,bench_throughput_pct,100
