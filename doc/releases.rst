@@ -5,6 +5,13 @@ Leveret-LPM releases
 Release 1.3
 ===========
 
+Release 1.3 is commit 069059e, and its release run is r21 (runs/r21.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for the 1.125 GHz grade (``leveret``), for the 1.333 GHz grade
+(``leveret-1333``) and for release 1.1's ECO (``leveret-eco``), and the
+project's own checks passed on all three databases and the spare check on
+both grades.
+
 Release 1.3 lays out both grades again from the RTL of releases 1.1 and 1.2,
 with spare cells in the base, and keeps release 1.0's outline, pins, pin
 layers and pin order, the function and the 11-cycle latency. The bench and

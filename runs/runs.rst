@@ -330,3 +330,33 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,636 um² cells, 51.0%
+   * - `r21 <r21.rst>`_, 1.125 GHz
+     - 069059e (release 1.3)
+     - 36
+     - SIGNOFF PASS with --release
+     - +82.6 (signoff)
+     - 0
+     - +15.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,603 um² cells, 50.9%
+   * - `r21 <r21.rst>`_, 1.333 GHz
+     - 069059e (release 1.3)
+     - 36
+     - SIGNOFF PASS with --release
+     - +29.5 (signoff)
+     - 0
+     - +12.9 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,636 um² cells, 51.0%
+   * - `r21 <r21.rst>`_, ECO (release 1.1)
+     - 069059e (release 1.3)
+     - 36
+     - SIGNOFF PASS with --release
+     - +66.8 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,547 um² cells, 50.7%

@@ -29,9 +29,14 @@ and hold from 31 to 43 ps at 750 ps (doc/plan.rst, "Insertion delay"). It is
 laid out from the same RTL as releases 1.1 and 1.2 and keeps release 1.0's
 outline, pins, pin order, function and 11-cycle latency in both grades. Both
 grades are full builds, and `make handoff` builds each grade's views from its
-own. Runs r19 and r20 ([runs/r19.rst](runs/r19.rst),
-[runs/r20.rst](runs/r20.rst)) signed both grades off with the spares in; the
-release run of 1.3 follows on the release commit.
+own. Release 1.3 is commit 069059e, and its release run is r21
+([runs/r21.rst](runs/r21.rst)): `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone of that commit with an empty build folder gave SIGNOFF PASS for
+both grades and for release 1.1's ECO, and the project's own checks and the
+spare check passed on every database. Runs r19 and r20
+([runs/r19.rst](runs/r19.rst), [runs/r20.rst](runs/r20.rst)) judged the
+spare base and the clock tree. Commits after 069059e change run records and
+documents only.
 
 Release 1.2 is commit d773cd0, and its release run is r18
 ([runs/r18.rst](runs/r18.rst)). It added the 1.333 GHz grade, built from the
@@ -120,7 +125,9 @@ target of its own, the specification column gives it after the semicolon.
 
 The release 1.3 columns come from run r20 at commits c9d270f (1.125 GHz) and
 4e2fcc0 (1.333 GHz, whose routed DEF c9d270f rebuilds byte for byte)
-([runs/r20.rst](runs/r20.rst)); each routed segment's slack is listed there.
+([runs/r20.rst](runs/r20.rst)), and the release run r21 on 069059e gave the
+same routed DEFs and the same sign-off figures; each routed segment's slack
+is listed in runs/r20.rst.
 The placed bus figures are those of run r19, since the clock tree does not
 change the placement. The release 1.1 column comes from run r11 on commit
 6edae93, and the release 1.2 column from run r17 on commit b292d02, which the
@@ -129,17 +136,18 @@ release run r18 reproduced.
 ## Status
 
 Both grades of release 1.3 are signed off at the frozen outline, pins and
-latency with their spare clusters in: in run r20 `leveret` (889 ps) and
-`leveret-1333` (750 ps) each gave SIGNOFF PASS with the record renewed, and
-the project's own checks passed on both routed databases (scan shift through
+latency with their spare clusters in: in the release run r21 `leveret` (889
+ps), `leveret-1333` (750 ps) and `leveret-eco` (release 1.1) each gave
+SIGNOFF PASS with the release bars and the record compared, and the
+project's own checks passed on all three routed databases (scan shift through
 all eight chains, no unknown control output after reset, every bus-plan
 segment with positive routed slack at SS, SLVT share, each timing exception
 reaching only the registers its reason names, the bench failing on each
-recorded mutant, and the spare check). `make check-cases` saw each check,
-the spare check's five cases among them, refuse its bad inputs. The release
-run of 1.3 from a clean clone is still to come. CI holds each landing to the
-bus plan and the spare plan at placement in both grades. Nothing stands in a
-pending list.
+recorded mutant, and on both grades the spare check). `make check-cases`
+saw each check, the spare check's five cases among them, refuse its bad
+inputs in both grades (run r20). CI holds each landing to the bus plan and
+the spare plan at placement in both grades (15 steps passed on 069059e in 12
+minutes). Nothing stands in a pending list.
 
 ## Building
 
