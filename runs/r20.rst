@@ -177,5 +177,19 @@ cluster.
 .. image:: r20_spares_1125.png
    :alt: Routed placement of the 1.125 GHz grade with the spare clusters in red
 
+Route repair with the spares in
+-------------------------------
+
+Neither grade's route repair ran, since both met timing once routed. To see
+that the repair leaves the spares alone, we ran flow/route_repair.tcl by hand
+on the 1.333 GHz grade's routed database with the core period cut to 690 ps,
+so that it had misses to mend, and wrote the result to a scratch folder::
+
+    route repair: run (setup -13.0 ps, hold 12.5 ps before; setup 9.2 ps, hold 12.2 ps after), 0 cells added, 139 resized, 471 nets routed again, 69633 fill cells removed, 69632 added
+
+No spare appears among its changes. The spare check with the insertion record
+passed on the repaired DEF, and each of the 1,440 spare pins was on the same
+net as before.
+
 Not run here: the ECO's sign-off and the release run, which follow on the
 release commit.
