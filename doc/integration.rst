@@ -180,6 +180,15 @@ route returns ``res_hit`` 0 with next hop 0. A result with ``res_hit`` 1 is a
 route whatever its next hop, 0xFFF included. The adjacency block can count the
 first kind as lookups that were never made.
 
+From release 1.4 a bucket default with bit ``D[13]`` set is a discard route.
+A lookup that falls to it returns ``res_hit`` 0 with the default's next hop,
+which software keeps off 0 and 0xFFF, so the adjacency block can drop the
+packet and count it under that next hop. Up to release 1.3 the block ignored
+``D[13]``, and software was never told to write it 0. Before a chip moves to
+release 1.4, software must therefore clear ``D[13]`` in every row it writes,
+and rewrite any row whose ``D[13]`` may be set. Otherwise a default with a
+stale ``D[13]`` turns into a discard.
+
 
 Register ring
 =============

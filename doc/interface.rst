@@ -179,9 +179,14 @@ described under Ordering and conflicts.
      - 1
      - the winning entry's next hop
      - request tag
-   * - root hit, no matching entry, ``D[12]`` = 1
+   * - root hit, no matching entry, ``D[12]`` = 1, ``D[13]`` = 0
      - 1
      - 1
+     - ``D[11:0]``
+     - request tag
+   * - root hit, no matching entry, ``D[12]`` = 1, ``D[13]`` = 1 (discard)
+     - 1
+     - 0
      - ``D[11:0]``
      - request tag
    * - root hit, no matching entry, ``D[12]`` = 0
@@ -194,6 +199,16 @@ The adjacency block tells a collision from a route that does not exist by the
 next hop, 0xFFF against 0, both with ``res_hit`` 0. A hit can carry next hop
 0xFFF as well, and ``res_hit`` then reads 1, so software may still use every
 next-hop value. Releases up to 1.0 returned next hop 0 for a collision.
+
+A discard route drops the packet on purpose. It is returned with ``res_hit``
+0 like a miss, but with the default's next hop, which software keeps off 0
+and 0xFFF for a discard default. A result with ``res_hit`` 0 therefore means
+a missing route with next hop 0, a collision with 0xFFF and a discard with
+any other value, and for a discard the next hop selects the adjacency entry
+that counts the dropped packets. ``D[13]`` changes nothing else: with a
+matching entry, with ``D[12]`` = 0, on a root miss and on a collision the
+result is the one above. Releases up to 1.3 ignored ``D[13]`` and returned a
+discard default as a hit.
 
 
 Tables
@@ -283,8 +298,9 @@ tie.
 
 The 14-bit default field D is made of the spare bits of slices 0 to 6, with
 ``D[2i+1:2i]`` = bits ``[127:126]`` of slice i. ``D[11:0]`` is the default next
-hop, ``D[12]`` the default valid bit, and ``D[13]`` is reserved and ignored.
-The spare bits of slices 7 and up are reserved and ignored.
+hop, ``D[12]`` the default valid bit, and ``D[13]`` marks the default as a
+discard route. ``D[13]`` acts only together with ``D[12]`` = 1. The spare bits
+of slices 7 and up are reserved and ignored.
 
 Row staging words
 -----------------
@@ -339,7 +355,10 @@ route list:
   the pivot.
 - The default of a bucket is the next hop of the longest route that covers the
   whole pivot and is as long as the pivot or shorter. With no such route,
-  ``D[12]`` is 0.
+  ``D[12]`` is 0. When that route is a discard route, ``D[13]`` is 1 and
+  ``D[11:0]`` is its next hop, which is neither 0 nor 0xFFF.
+- Only a bucket default can be a discard. Entries have no discard bit and
+  pivots end at /16, so a discard route of /17 to /32 cannot be stored.
 - Adding, changing or deleting a route takes one row commit for the bucket
   that holds it and one row commit for each longer pivot whose default that
   route determines, before or after the change.
@@ -540,7 +559,9 @@ Ordering and conflicts
        cycle s+1 or later the new one.
    * - lookup and a write to the row it reads
      - The same, cycle s-1 old and s+1 new. The write takes the macros in
-       cycle s+4, which no lookup needs because the slot has none.
+       cycle s+4, which no lookup needs because the slot has none. A write
+       that sets or clears ``D[13]`` is no different: a lookup in cycle s-1
+       gets the old result and one in cycle s+1 the new.
    * - row-and-root commit
      - Root entry and row change between the same two lookups, so a lookup
        sees both old or both new, not one of each.

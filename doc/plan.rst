@@ -1015,6 +1015,13 @@ change as well.
        block could not tell a lookup that was never made from an address
        with no route.
      - ECO on the routed database of release 1.0 (``make eco``)
+   * - 1.4
+     - A bucket default with ``D[13]`` = 1 is a discard route: the lookup
+       returns ``res_hit`` 0 with the default's next hop.
+     - The adjacency block had no way to drop and count packets of a
+       discard route, which had to be stored as a hit to a drop entry.
+     - Metal-only ECO with spare cells on the routed database of release
+       1.3, in both grades (``make metal-eco``)
 
 For release 1.1 a collision mark follows the lookup from stage 4 to stage 9,
 next to the root hit, which a collision has already cleared. In stage 10 the
@@ -1026,6 +1033,38 @@ only an inverted output, so an inverter in front of each mark flop keeps the
 register's polarity, and one INVx3 drives the mark from stage 9 to the twelve
 OR gates by the stage 10 flops at the east edge. That is 25 cells in all, six
 of them flops.
+
+Release 1.4 lets bit ``D[13]`` of the default field mark a discard route
+(doc/interface.rst, Result). A lookup that falls to a discard default returns
+``res_hit`` 0 with the default's next hop. ``D[13]`` is row bit 127, bit 63 of
+slice 6's right macro. Every lookup with a root hit already reads it, but
+nothing registers it today. Four registers carry it from stage 6 to stage 9,
+two in slice 6's channel and two between column 1's winner and the block
+winner, and in stage 10 the hit takes ``D[12] & ~D[13]`` in place of
+``D[12]``. The next hop path still reads ``D[12]`` alone, so a discard
+returns ``D[11:0]`` unchanged.
+
+The four registers are clocked in every cycle. The gated default bits load
+only when a lookup arrives and hold otherwise, while these load whatever the
+macro shows in every cycle. Both move one stage a cycle, so in the cycle in
+which a lookup's default bits reach stage 9, the fourth register holds the
+``D[13]`` that the same lookup read. Only a lookup with a root hit uses it,
+and such a lookup always reads the macro. The registers have no reset, since
+a lookup in flight across a core reset is dropped and the first one after it
+fills them again.
+
+The change fits a metal-only ECO because it needs no new macro, port, pin or
+pipeline stage, and the bit is already on a macro pin beside the slice's
+channel. All it needs are flops on free leaves of the core clock and a few
+gates near the stage 10 hit register, which the spare clusters hold. The
+kit's scan flop has only an inverted output, so an inverter after each of the
+first three flops keeps every register's polarity. In stage 10 an inverter
+gives ``D[12]`` from its register's inverted output, and a NAND2 of it with
+the fourth flop's output replaces ``~D[12]`` at the hit gate. That is 4 flops,
+4 inverters and one NAND2, 9 of the 640 spares (2 of the 80 spare flops).
+The script on the routed database takes each from the nearest cluster that
+still has one (``make metal-eco``, section "Metal-only change of release
+1.4").
 
 
 The 1.333 GHz grade
