@@ -131,7 +131,8 @@ class Tables:
             return (1, (get_entry(row, best) >> 24) & 0xFFF)
         default_bits = get_default(row)
         if default_bits & 0x1000:
-            return (1, default_bits & 0xFFF)
+            discard = (default_bits >> 13) & 1
+            return (1 - discard, default_bits & 0xFFF)
         return (0, 0)
 
 
