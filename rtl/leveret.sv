@@ -318,11 +318,13 @@ module leveret
   logic [SLICES-1:0][11:0]  slice_next_hop;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2*SLICES-1:0]      slice_spare;
+  logic [SLICES-1:0]        slice_discard;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     lpm_slice #(
-      .SPARE_BITS (spare_bits(s))
+      .SPARE_BITS  (spare_bits(s)),
+      .DISCARD_BIT (s == DISCARD_SLICE)
     ) u_slice (
       .clk             (clk),
       .core_reset      (core_reset),
@@ -337,7 +339,8 @@ module leveret
       .winner_hit      (slice_hit[s]),
       .winner_length   (slice_length[s]),
       .winner_next_hop (slice_next_hop[s]),
-      .spare           (slice_spare[2*s +: 2])
+      .spare           (slice_spare[2*s +: 2]),
+      .discard         (slice_discard[s])
     );
   end
 
@@ -444,6 +447,7 @@ module leveret
     .slice_length   (slice_length),
     .slice_next_hop (slice_next_hop),
     .default_field  (slice_spare[DEFAULT_BITS-1:0]),
+    .discard        (slice_discard[DISCARD_SLICE]),
     .hit            (final_hit),
     .next_hop       (final_next_hop)
   );

@@ -22,6 +22,9 @@ package lpm_pkg;
   // Default next hop and its valid bit, in the spare bits of the low slices
   localparam int DEFAULT_BITS = 13;
 
+  // The discard mark D[13] is bit 127 of this slice's row, read from its right macro
+  localparam int DISCARD_SLICE = 6;
+
   // Number of default bits held by a slice
   function automatic int spare_bits(int slice);
     int remaining;

@@ -2,7 +2,8 @@
 // Stage 8 registers the longest match of each column at its middle, stage 9 the
 // longest over the columns, and stage 10 substitutes the bucket default when no
 // entry matched and clears the result on a root miss. The default bits ride with
-// the winners, registered in stage 8 by the column that read them.
+// the winners, registered in stage 8 by the column that read them. A default
+// marked as a discard route keeps its next hop but gives no hit.
 module lpm_reduce
   import lpm_pkg::*;
 (
@@ -17,6 +18,7 @@ module lpm_reduce
   input  logic [SLICES-1:0][5:0]       slice_length,
   input  logic [SLICES-1:0][11:0]      slice_next_hop,
   input  logic [DEFAULT_BITS-1:0]      default_field,
+  input  logic                         discard,
   output logic                         hit,
   output logic [11:0]                  next_hop
 );
@@ -153,6 +155,15 @@ module lpm_reduce
     stage9_default_q <= stage8_default;
   end
 
+  // Discard mark, clocked in every cycle as in the slice
+  logic stage8_discard_q;
+  logic stage9_discard_q;
+
+  always_ff @(posedge clk) begin
+    stage8_discard_q <= discard;
+    stage9_discard_q <= stage8_discard_q;
+  end
+
   // Default and root-miss substitution
   logic        default_valid;
   logic [11:0] default_next_hop;
@@ -161,7 +172,7 @@ module lpm_reduce
 
   assign default_next_hop = stage9_default_q[11:0];
   assign default_valid = stage9_default_q[12];
-  assign final_hit = root_hit & (stage9_hit_q | default_valid);
+  assign final_hit = root_hit & (stage9_hit_q | (default_valid & ~stage9_discard_q));
 
   always_comb begin
     if (!root_hit) begin

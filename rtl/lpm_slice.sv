@@ -6,7 +6,9 @@
 // which the ring clock loads.
 module lpm_slice #(
   // Row bits 126 and up that carry default bits
-  parameter int SPARE_BITS = 2
+  parameter int SPARE_BITS = 2,
+  // Registers row bit 127 as the default's discard mark
+  parameter bit DISCARD_BIT = 1'b0
 ) (
   input  logic        clk,
   input  logic        core_reset,
@@ -21,7 +23,8 @@ module lpm_slice #(
   output logic        winner_hit,
   output logic [5:0]  winner_length,
   output logic [11:0] winner_next_hop,
-  output logic [1:0]  spare
+  output logic [1:0]  spare,
+  output logic        discard
 );
 
   localparam int ENTRY_BITS = 42;
@@ -209,6 +212,23 @@ module lpm_slice #(
     assign spare = 2'(stage7_spare_q);
   end else begin : g_no_spare
     assign spare = 2'b00;
+  end
+
+  // The discard mark is clocked in every cycle, unlike the gated default bits.
+  // Each lookup with a root hit reads the macro, and the mark moves one stage a
+  // cycle beside it, so it stays with the lookup that uses it.
+  if (DISCARD_BIT) begin : g_discard
+    logic stage6_discard_q;
+    logic stage7_discard_q;
+
+    always_ff @(posedge clk) begin
+      stage6_discard_q <= row_right[63];
+      stage7_discard_q <= stage6_discard_q;
+    end
+
+    assign discard = stage7_discard_q;
+  end else begin : g_no_discard
+    assign discard = 1'b0;
   end
 
 endmodule
