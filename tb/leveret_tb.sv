@@ -228,7 +228,10 @@ module leveret_tb;
       return {1'b1, entry[35:24]};
     end
     default_bits = get_default(row);
-    return default_bits[12] ? {1'b1, default_bits[11:0]} : 13'd0;
+    if (!default_bits[12]) begin
+      return 13'd0;
+    end
+    return {!default_bits[13], default_bits[11:0]};
   endfunction
 
   function automatic result_t model_lookup(logic [7:0] vrf, logic [31:0] addr);
@@ -253,6 +256,7 @@ module leveret_tb;
   logic [31:0] route_addr [MAX_ROUTES];
   int route_len [MAX_ROUTES];
   logic [11:0] route_hop [MAX_ROUTES];
+  bit route_discard [MAX_ROUTES];
   bit route_soft [MAX_ROUTES];
   bit route_live [MAX_ROUTES];
   int route_count = 0;
@@ -286,7 +290,7 @@ module leveret_tb;
         end
       end
     end
-    return (best < 0) ? 13'd0 : {1'b1, route_hop[best]};
+    return (best < 0) ? 13'd0 : {!route_discard[best], route_hop[best]};
   endfunction
 
   // Bucket that holds a route as an entry: the longest pivot of /8 or more that is shorter and contains it.
@@ -319,7 +323,7 @@ module leveret_tb;
         end
       end
     end
-    return (best < 0) ? 14'd0 : {2'b01, route_hop[best]};
+    return (best < 0) ? 14'd0 : {route_discard[best], 1'b1, route_hop[best]};
   endfunction
 
   function automatic row_t build_row(int p);
@@ -406,6 +410,7 @@ module leveret_tb;
   int lookups_sent = 0;
   int results_seen = 0;
   int results_hit = 0;
+  int results_discard = 0;
   bit hops_seen [int];
   int latency_min = 1 << 30;
   int latency_max = -1;
@@ -418,6 +423,7 @@ module leveret_tb;
   // Lookups that tests check one by one
   bit probe_on = 1'b0;
   logic [15:0] probe_tag [int];
+  logic [39:0] probe_key [int];
   int probe_result_cycle [logic [15:0]];
   result_t probe_result [logic [15:0]];
 
@@ -459,6 +465,8 @@ module leveret_tb;
       if (head.result[12]) begin
         results_hit++;
         hops_seen[head.result[11:0]] = 1'b1;
+      end else if (head.result[11:0] != 12'h000 && head.result[11:0] != 12'hfff) begin
+        results_discard++;
       end
       if (cycle - head.sent < latency_min) begin
         latency_min = cycle - head.sent;
@@ -591,6 +599,7 @@ module leveret_tb;
     lookups_sent++;
     if (probe_on) begin
       probe_tag[cycle] = item.tag;
+      probe_key[cycle] = {item.vrf, item.addr};
     end
     if (window_open) begin
       if (window_first < 0) begin
@@ -1063,6 +1072,7 @@ module leveret_tb;
     logic [31:0] addr;
     int route_length;
     logic [11:0] hop;
+    bit discard;
     int name;
   } request_t;
 
@@ -1464,8 +1474,8 @@ module leveret_tb;
         fail($sformatf("latency between %0d and %0d cycles", latency_min, latency_max));
       end
     end
-    $display("lookups %0d, results %0d (%0d hits, %0d next hops), commits %0d (%0d replayed), core cycles %0d, ring cycles %0d",
-             lookups_sent, results_seen, results_hit, hops_seen.size(), commits_applied, replays, cycle, ring_cycle);
+    $display("lookups %0d, results %0d (%0d hits, %0d next hops, %0d discards), commits %0d (%0d replayed), core cycles %0d, ring cycles %0d",
+             lookups_sent, results_seen, results_hit, hops_seen.size(), results_discard, commits_applied, replays, cycle, ring_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1499,7 +1509,7 @@ module leveret_tb;
         Q_COMMIT: expand_commit(request.commit_kind, request.index, -1, -1, 1'b0);
         Q_PIVOT: soft_add_pivot(request.vrf, request.addr, request.route_length, request.index);
         Q_ROUTE_ADD: begin
-          changed_add = soft_new_route(request.vrf, request.addr, request.route_length, request.hop);
+          changed_add = soft_new_route(request.vrf, request.addr, request.route_length, request.hop, request.discard);
           route_names[request.name] = changed_add;
           soft_place(changed_add);
           changed = 1'b1;
@@ -1512,7 +1522,8 @@ module leveret_tb;
         end
         default: begin
           changed_delete = route_names[request.name];
-          changed_add = soft_new_route(route_vrf[changed_delete], route_addr[changed_delete], route_len[changed_delete], request.hop);
+          changed_add = soft_new_route(route_vrf[changed_delete], route_addr[changed_delete], route_len[changed_delete], request.hop,
+                                       route_discard[changed_delete]);
           route_names[request.name] = changed_add;
           route_soft[changed_delete] = 1'b0;
           soft_replace(changed_delete, changed_add);

@@ -43,6 +43,27 @@
     stream_on = 1'b0;
   endtask
 
+  // A random row with a discard default. Entries of length 8 would hide the default, so they are made longer.
+  function automatic row_t discard_row(logic [31:0] base, logic [11:0] hop);
+    row_t row;
+    logic [41:0] entry;
+    row = random_row(base, 100);
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry = get_entry(row, e);
+      if (entry[41:36] == 6'd8) begin
+        entry[41:36] = 6'd20;
+        row = put_entry(row, e, entry);
+      end
+    end
+    return put_default(row, {2'b11, hop});
+  endfunction
+
+  function automatic void expect_discards(int earlier, string what);
+    if (results_discard == earlier) begin
+      fail($sformatf("bench: no discard default was taken %s", what));
+    end
+  endfunction
+
   // Load pivots of random rows at distinct indices
   function automatic void load_random_pivots(int count, logic [7:0] first_vrf, int vrfs);
     int index;
@@ -335,6 +356,7 @@
     int order [ENTRIES];
     int swap;
     int other;
+    int discards;
 
     // One entry per prefix: every entry position wins once
     row = '0;
@@ -442,6 +464,52 @@
       core_drain();
     end
 
+    // Discard defaults: taken without a matching entry, ignored with one, and ignored without D[12]
+    row = put_entry('0, 20, make_entry(24, 12'h5e5, 24'h565600));
+    row = put_entry(row, 33, make_entry(32, 12'hfff, 24'h565601));
+    load_pivot(65, {8'd4, 16'h2500}, pivot_mask(8), 5'd8, put_default(row, {2'b11, 12'h3d5}));
+    load_pivot(66, {8'd4, 16'h2600}, pivot_mask(8), 5'd8, put_default(row, {2'b01, 12'h3d6}));
+    load_pivot(67, {8'd4, 16'h2700}, pivot_mask(8), 5'd8, put_default(row, {2'b10, 12'h3d7}));
+    ring_settle();
+    discards = results_discard;
+    lookup(8'd4, 32'h25000000);
+    lookup(8'd4, 32'h25565612);
+    lookup(8'd4, 32'h25565601);
+    lookup(8'd4, 32'h25565700);
+    lookup(8'd4, 32'h27565612);
+    lookup(8'd4, 32'h27123456);
+    lookup(8'd4, 32'h26123456);
+    core_drain();
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      load_row(65, put_default(row, {2'b11, ~(12'd1 << bit_index)}));
+      ring_settle();
+      lookup(8'd4, {8'h25, 24'(rnd()) & 24'h3fffff});
+      lookup(8'd4, 32'h25565655);
+      core_drain();
+    end
+    load_row(65, put_default(row, {2'b11, 12'h3d5}));
+    ring_settle();
+
+    // Back to back between the discard row and one with a valid default, so that a mark a stage early or late
+    // lands on the wrong lookup. Entries of both rows and root misses are mixed in after the strict alternation.
+    for (int i = 0; i < 32; i++) begin
+      lookup(8'd4, {(i % 2 == 0) ? 8'h25 : 8'h26, 8'h10 + 8'(i), 16'(rnd())});
+    end
+    for (int i = 0; i < 160; i++) begin
+      case (rnd_range(0, 7))
+        0, 1, 2: lookup(8'd4, {8'h25, 8'h11, 16'(rnd())});
+        3, 4: lookup(8'd4, {8'h26, 8'h12, 16'(rnd())});
+        5: lookup(8'd4, {chance(50) ? 8'h25 : 8'h26, 24'h565612});
+        6: lookup(8'd4, {chance(50) ? 8'h27 : 8'h28, 24'(rnd())});
+        default: lookup(8'd9, {8'h25, 24'(rnd())});
+      endcase
+      if (i >= 120 && chance(30)) begin
+        core_idle(rnd_range(1, 2));
+      end
+    end
+    core_drain();
+    expect_discards(discards, "in the select run");
+
     // Random rows, with single lookups and idle gaps
     for (int i = 0; i < 6; i++) begin
       other = (i < 3) ? i : 122 + i;
@@ -531,7 +599,7 @@
     end
   endfunction
 
-  function automatic int soft_new_route(logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop);
+  function automatic int soft_new_route(logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop, bit discard);
     int r;
     r = route_count;
     route_count++;
@@ -539,6 +607,7 @@
     route_addr[r] = (length == 0) ? 32'd0 : addr & (32'hffff_ffff << (32 - length));
     route_len[r] = length;
     route_hop[r] = hop;
+    route_discard[r] = discard;
     route_soft[r] = 1'b1;
     route_live[r] = 1'b0;
     return r;
@@ -549,6 +618,10 @@
     int index;
     bucket = route_bucket(r);
     if (bucket < 0) begin
+      return;
+    end
+    if (route_discard[r]) begin
+      fail($sformatf("bench: discard route %0d is not a pivot and cannot be an entry", r));
       return;
     end
     index = pivot_index[bucket];
@@ -586,7 +659,8 @@
     push_request(request);
   endfunction
 
-  function automatic void route_add(int name, logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop);
+  function automatic void route_add(int name, logic [7:0] vrf, logic [31:0] addr, int length, logic [11:0] hop,
+                                   bit discard = 1'b0);
     request_t request;
     request = new_request(Q_ROUTE_ADD);
     request.name = name;
@@ -594,6 +668,7 @@
     request.addr = addr;
     request.route_length = length;
     request.hop = hop;
+    request.discard = discard;
     push_request(request);
   endfunction
 
@@ -691,8 +766,11 @@
     localparam int SLASH8 = 1;
     localparam int SLASH16 = 2;
     localparam int OTHER = 3;
+    localparam int DISCARD = 4;
+    int discards;
 
     test_worked_example();
+    discards = results_discard;
     routes_check = 1'b1;
     stream_kind = STREAM_ROUTES;
     stream_miss_percent = 10;
@@ -749,6 +827,22 @@
     route_pivot(8'd9, 32'd0, 4, 3);
     route_add(OTHER, 8'd9, 32'd0, 4, 12'h094);
     route_add(OTHER, 8'd9, address(11, 0, 0, 0), 8, 12'h095);
+    ring_drain();
+
+    // A discard route is a pivot of its own. It is the default of its bucket and of a longer pivot inside it,
+    // and entries under it still hit.
+    route_pivot(8'd9, address(11, 32, 0, 0), 12, 4);
+    route_add(DISCARD, 8'd9, address(11, 32, 0, 0), 12, 12'h3d0, 1'b1);
+    route_add(OTHER, 8'd9, address(11, 32, 7, 0), 24, 12'h113);
+    route_pivot(8'd9, address(11, 33, 0, 0), 16, 5);
+    route_add(OTHER, 8'd9, address(11, 33, 1, 0), 24, 12'h114);
+    ring_settle();
+    wait_cycles(300);
+    route_change_hop(DISCARD, 12'h3d1);
+    ring_settle();
+    wait_cycles(300);
+    expect_discards(discards, "from the route list");
+    route_delete(DISCARD);
     ring_settle();
     wait_cycles(200);
     stream_on = 1'b0;
@@ -775,20 +869,41 @@
     end
   endfunction
 
-  // One address in every cycle across a commit, the write slot included. The lookups next to the slot keep their
-  // own result and the one in the slot returns the collision result.
-  task automatic slot_neighbours(logic [7:0] vrf, logic [31:0] addr, result_t around, logic [1:0] kind, int index,
-                                 string what);
+  // Result of each fixed stream key before and after the slot
+  result_t mix_old [$];
+  result_t mix_new [$];
+
+  function automatic void probe_mix(int sent, int slot, string what);
+    int key_index;
+    key_index = -1;
+    if (probe_key.exists(sent)) begin
+      foreach (stream_fixed[i]) begin
+        if (key_index < 0 && stream_fixed[i] == probe_key[sent]) begin
+          key_index = i;
+        end
+      end
+    end
+    if (key_index < 0) begin
+      fail($sformatf("%s: no lookup of the stream sent in cycle %0d", what, sent));
+    end else if (sent == slot) begin
+      probe_expect(sent, COLLISION_RESULT, what);
+    end else begin
+      probe_expect(sent, (sent > slot) ? mix_new[key_index] : mix_old[key_index], what);
+    end
+  endfunction
+
+  // The fixed stream in every cycle across a commit, the write slot included. A lookup in cycle s-1 or earlier
+  // gets its key's old result, one in s+1 or later the new, and the one in the slot the collision result.
+  task automatic slot_mix(logic [1:0] kind, int index, string what);
     int slot;
     core_drain();
     probe_tag.delete();
+    probe_key.delete();
     probe_result_cycle.delete();
     probe_result.delete();
     probe_on = 1'b1;
     collide_in_slots = 1'b1;
     stream_kind = STREAM_FIXED;
-    stream_fixed.delete();
-    stream_fixed.push_back({vrf, addr});
     stream_fixed_next = 0;
     stream_on = 1'b1;
     wait_cycles(16);
@@ -800,17 +915,27 @@
     collide_in_slots = 1'b0;
     probe_on = 1'b0;
     slot = slot_cycles[$];
-    probe_expect(slot - 2, around, {what, ", two cycles before the slot"});
-    probe_expect(slot - 1, around, {what, ", in the hold cycle"});
-    probe_expect(slot, COLLISION_RESULT, {what, ", in the slot"});
-    probe_expect(slot + 1, around, {what, ", first after the slot"});
-    probe_expect(slot + 2, around, {what, ", two cycles after the slot"});
+    probe_mix(slot - 2, slot, {what, ", two cycles before the slot"});
+    probe_mix(slot - 1, slot, {what, ", in the hold cycle"});
+    probe_mix(slot, slot, {what, ", in the slot"});
+    probe_mix(slot + 1, slot, {what, ", first after the slot"});
+    probe_mix(slot + 2, slot, {what, ", two cycles after the slot"});
+  endtask
+
+  // One address whose result the commit leaves as it was
+  task automatic slot_neighbours(logic [7:0] vrf, logic [31:0] addr, result_t around, logic [1:0] kind, int index,
+                                 string what);
+    stream_fixed = '{{vrf, addr}};
+    mix_old = '{around};
+    mix_new = '{around};
+    slot_mix(kind, index, what);
   endtask
 
   task automatic collision_results();
     row_t hop_entry_row;
     row_t hop_default_row;
     row_t no_default_row;
+    row_t discard_entry_row;
 
     // Next hop 0xFFF in the last entry and as a valid default; an invalid default that holds 0xFFF
     hop_entry_row = put_entry('0, ENTRIES - 1, make_entry(24, 12'hfff, 24'h123400));
@@ -820,6 +945,9 @@
     load_pivot(20, {8'd12, 16'h2000}, pivot_mask(8), 5'd8, hop_entry_row);
     load_pivot(21, {8'd12, 16'h2100}, pivot_mask(8), 5'd8, hop_default_row);
     load_pivot(22, {8'd12, 16'h2200}, pivot_mask(8), 5'd8, no_default_row);
+    discard_entry_row = put_default(put_entry('0, 3, make_entry(24, 12'h3a3, 24'h454500)), {2'b11, 12'h5d5});
+    load_pivot(23, {8'd12, 16'h2300}, pivot_mask(8), 5'd8, discard_entry_row);
+    load_pivot(24, {8'd12, 16'h2400}, pivot_mask(8), 5'd8, put_default(discard_entry_row, {2'b01, 12'h6c6}));
     ring_settle();
 
     // Each commit rewrites what is already there, so only the slot changes a result
@@ -832,6 +960,35 @@
     slot_neighbours(8'd12, 32'h20123456, 13'h1fff, 2'd3, 20, "entry with next hop fff");
     stage_row_data(hop_default_row);
     slot_neighbours(8'd12, 32'h21000001, 13'h1fff, 2'd2, 21, "default next hop fff");
+
+    // A discard row beside a collision, a root miss and a hit with next hop fff
+    stage_row_data(discard_entry_row);
+    slot_neighbours(8'd12, 32'h23000001, 13'h05d5, 2'd2, 23, "discard default");
+    stream_fixed = '{{8'd12, 32'h23000001}, {8'd13, 32'h23000001}};
+    mix_old = '{13'h05d5, 13'h0000};
+    mix_new = mix_old;
+    slot_mix(2'd2, 23, "discard default and root miss");
+    stream_fixed = '{{8'd12, 32'h23454501}, {8'd12, 32'h23000002}, {8'd12, 32'h21000002}};
+    mix_old = '{13'h13a3, 13'h05d5, 13'h1fff};
+    mix_new = mix_old;
+    slot_mix(2'd2, 23, "discard row with a matching entry and the default");
+    check_status(1'b1);
+
+    // Row writes that set and clear D[13]
+    stream_fixed = '{{8'd12, 32'h24000001}};
+    stage_row_data(put_default(discard_entry_row, {2'b11, 12'h6c6}));
+    mix_old = '{13'h16c6};
+    mix_new = '{13'h06c6};
+    slot_mix(2'd2, 24, "row write that sets D[13]");
+    stage_row_data(put_default(discard_entry_row, {2'b01, 12'h6c6}));
+    mix_old = '{13'h06c6};
+    mix_new = '{13'h16c6};
+    slot_mix(2'd2, 24, "row write that clears D[13]");
+    stage_row_data(put_default(discard_entry_row, {2'b11, 12'h6c7}));
+    stage_root({8'd12, 16'h2400}, pivot_mask(8), 5'd8, 1'b1);
+    mix_old = '{13'h16c6};
+    mix_new = '{13'h06c7};
+    slot_mix(2'd3, 24, "row and root write that sets D[13]");
     check_status(1'b1);
 
     // A collision in the clearing slot keeps the flag set
@@ -1083,10 +1240,11 @@
     row_t refill;
     int issued;
     int index;
+    int discards;
 
-    // Tables, then a reset in mid-traffic with a collision flag set
-    load_pivot(2, {8'd3, 16'h0d00}, pivot_mask(8), 5'd8, random_row(32'h0d123456, 80));
-    load_pivot(90, {8'd3, 16'h0d12}, pivot_mask(16), 5'd16, random_row(32'h0d123456, 80));
+    // Tables with a discard row, then a reset in mid-traffic with a collision flag set
+    load_pivot(2, {8'd3, 16'h0d00}, pivot_mask(8), 5'd8, discard_row(32'h0d123456, 12'h2d2));
+    load_pivot(90, {8'd3, 16'h0d12}, pivot_mask(16), 5'd16, put_default(random_row(32'h0d123456, 80), {2'b01, 12'h2da}));
     ring_settle();
     lookup_kind(S_SLOT, 8'd3, 32'h0d120000);
     commit(2'd0, 0);
@@ -1094,10 +1252,12 @@
     check_status(1'b1);
     stream_pivots = '{2, 90};
     stream_kind = STREAM_TABLE;
+    discards = results_discard;
     stream_for(100);
     core_reset_with_requests(5);
     core_drain();
     check_status(1'b0);
+    expect_discards(discards, "before the core reset");
 
     // Root entries are gone, rows stay
     stream_for(60);
@@ -1105,8 +1265,10 @@
     load_root(2, {8'd3, 16'h0d00}, pivot_mask(8), 5'd8, 1'b1);
     load_root(90, {8'd3, 16'h0d12}, pivot_mask(16), 5'd16, 1'b1);
     ring_settle();
+    discards = results_discard;
     stream_for(100);
     core_drain();
+    expect_discards(discards, "after the core reset");
 
     // Reset pulses around a commit's write and acknowledge; staging is refilled at once
     index = 40;
@@ -1163,12 +1325,14 @@
     row_t row;
     int kind;
     logic [63:0] word;
+    int discards;
 
-    load_pivot(70, {8'd8, 16'h0e00}, pivot_mask(8), 5'd8, random_row(32'h0e050000, 70));
-    load_pivot(71, {8'd8, 16'h0e05}, pivot_mask(16), 5'd16, random_row(32'h0e050000, 70));
+    load_pivot(70, {8'd8, 16'h0e00}, pivot_mask(8), 5'd8, discard_row(32'h0e050000, 12'h2e2));
+    load_pivot(71, {8'd8, 16'h0e05}, pivot_mask(16), 5'd16, put_default(random_row(32'h0e050000, 70), {2'b01, 12'h2ea}));
     ring_settle();
     stream_pivots = '{70, 71};
     stream_kind = STREAM_TABLE;
+    discards = results_discard;
     stream_on = 1'b1;
 
     // Mid-traffic: reads and pass-through words in every cycle
@@ -1192,6 +1356,8 @@
     ring_drain();
     stage_forget();
     ring_settle();
+    wait_cycles(100);
+    expect_discards(discards, "across the ring reset");
 
     // Each kind of commit, with the ring reset in the cycles after its command
     for (int pass = 0; pass < 12; pass++) begin
@@ -1206,7 +1372,7 @@
         check_status(1'b1);
         stream_on = 1'b1;
       end
-      row = random_row({16'h0e05, 16'(rnd())}, 70);
+      row = (pass % 2 == 0) ? discard_row({16'h0e05, 16'(rnd())}, 12'h2f0 + 12'(pass)) : random_row({16'h0e05, 16'(rnd())}, 70);
       stage_row_data(row);
       stage_root({8'd8, 16'h0e05}, pivot_mask(16), 5'(rnd_range(9, 16)), kind == 1 ? chance(50) : 1'b1);
       ring_settle();
