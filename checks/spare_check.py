@@ -246,15 +246,21 @@ def is_port(end):
 # Checks
 
 class Check:
-    def __init__(self, layout, plan, stage):
+    def __init__(self, layout, plan, stage, eco=None):
         self.layout = layout
         self.plan = plan
         self.stage = stage
+        self.eco = eco
+        self.used = eco["spares"] if eco else {}
         self.misses = []
+        self.notes = []
         self.kinds = {name: kind_of(name, view) for name, view in layout.masters.items()}
 
     def miss(self, item, message):
         self.misses.append((item, message))
+
+    def reach_miss(self, message):
+        (self.notes if self.eco else self.misses).append((5, message))
 
     def kind(self, instance):
         return self.kinds[self.layout.master(instance)]
@@ -320,7 +326,10 @@ class Check:
                 elif self.layout.master(name) != master:
                     self.miss(1, "%s is %s, the floorplan lists %s" % (name, self.layout.master(name), master))
                     good = False
-            self.complete[cluster["name"]] = good
+            used = sorted(name for name in self.used if self.used[name][0] == cluster["name"])
+            if used:
+                self.notes.append((1, "cluster %s is incomplete, it uses %s" % (cluster["name"], ", ".join(used))))
+            self.complete[cluster["name"]] = good and not used
         for name in sorted(self.spares - set(self.expected)):
             self.miss(1, "%s is no cell of any listed cluster" % name)
 
@@ -328,6 +337,9 @@ class Check:
         for name, (cluster, kind, master) in self.expected.items():
             if name in self.layout.components and (role is None or self.roles[kind] == role):
                 yield name, cluster, kind
+
+    def unused(self, role):
+        return [member for member in self.members(role) if member[0] not in self.used]
 
     def tie_cluster(self, net):
         """The cluster whose tie cell drives a net, or None."""
@@ -356,7 +368,7 @@ class Check:
                 self.miss(item, "%s/%s is on net %s, a tie of cluster %s" % (name, pin, net, owner))
 
     def item_gate_inputs(self):
-        for name, cluster, kind in self.members("gate"):
+        for name, cluster, kind in self.unused("gate"):
             for pin in self.layout.pins(name, "INPUT"):
                 self.tied_input(2, name, cluster, pin)
 
@@ -421,10 +433,10 @@ class Check:
     def item_flops(self):
         self.trace_chains()
         for name, cluster, kind in self.members("flop"):
-            if "D" in self.layout.pins(name, "INPUT"):
-                self.tied_input(3, name, cluster, "D")
-            else:
+            if "D" not in self.layout.pins(name, "INPUT"):
                 self.miss(3, "%s has no D pin" % name)
+            elif name not in self.used:
+                self.tied_input(3, name, cluster, "D")
 
             # Repair puts inverter pairs on the scan-enable tree, so an even count passes
             path, root = self.clock_path(self.layout.net_of.get((name, "SE")), through_icg=False)
@@ -449,14 +461,14 @@ class Check:
                 self.miss(3, "%s/%s is driven by port %s, not by a clock-tree leaf" % (name, pin, root))
 
     def item_loads(self):
-        for name, cluster, kind in self.members("gate"):
+        for name, cluster, kind in self.unused("gate"):
             for pin in self.layout.pins(name, "OUTPUT"):
                 net = self.layout.net_of.get((name, pin))
                 if net is not None and self.layout.loads[net]:
                     load = self.layout.loads[net][0]
                     self.miss(4, "%s/%s drives %d loads on net %s, such as %s/%s" % (
                         name, pin, len(self.layout.loads[net]), net, load[0], load[1]))
-        for name, cluster, kind in self.members("flop"):
+        for name, cluster, kind in self.unused("flop"):
             for pin in self.layout.pins(name, "OUTPUT"):
                 net = self.layout.net_of.get((name, pin))
                 loads = self.layout.loads.get(net, []) if net else []
@@ -469,6 +481,70 @@ class Check:
                                           or self.kind(instance) in ("buffer", "inverter")))
                 if not link or len(self.next_links(net)) != 1:
                     self.miss(4, "%s/%s drives %s/%s, which is not the next chain link" % (name, pin, instance, load_pin))
+
+    # Tie nets and the ECO record
+
+    def item_ties(self):
+        for name, cluster, kind in self.members("tie"):
+            for pin in self.layout.pins(name, "OUTPUT"):
+                net = self.layout.net_of.get((name, pin))
+                for instance, load_pin in self.layout.loads.get(net, []) if net else []:
+                    entry = self.expected.get(instance)
+                    if instance == PORT:
+                        self.miss(9, "tie net %s of cluster %s feeds port %s" % (net, cluster["name"], load_pin))
+                    elif entry is None:
+                        self.miss(9, "tie net %s of cluster %s feeds %s/%s, which is no spare" % (
+                            net, cluster["name"], instance, load_pin))
+                    elif entry[0]["name"] != cluster["name"]:
+                        self.miss(9, "tie net %s of cluster %s feeds %s/%s of cluster %s" % (
+                            net, cluster["name"], instance, load_pin, entry[0]["name"]))
+                    elif instance in self.used:
+                        self.miss(9, "tie net %s of cluster %s feeds %s/%s, which the ECO uses" % (
+                            net, cluster["name"], instance, load_pin))
+
+    def signal_pins(self, instance):
+        view = self.layout.masters[self.layout.master(instance)]["pins"]
+        return [pin for pin, (direction, use) in view.items() if use not in ("POWER", "GROUND")]
+
+    def placed_net(self, instance, pin):
+        return self.layout.net_of.get((instance, pin)) or self.layout.special.get((instance, pin)) or "no net"
+
+    def item_eco(self):
+        for name, (cluster, function, pins, line) in sorted(self.used.items()):
+            entry = self.expected.get(name)
+            if name not in self.layout.components:
+                self.miss(10, "%s (record line %d) is not in the layout" % (name, line))
+                continue
+            if entry is None:
+                self.miss(10, "%s (record line %d) is no spare of any cluster" % (name, line))
+                continue
+            if entry[0]["name"] != cluster:
+                self.miss(10, "%s is a spare of cluster %s, the record says %s" % (name, entry[0]["name"], cluster))
+            if self.roles[entry[1]] == "tie":
+                self.miss(10, "%s is a tie cell, which no ECO may use" % name)
+            view = self.signal_pins(name)
+            for pin in sorted(set(pins) - set(view)):
+                self.miss(10, "the record names pin %s, which %s lacks" % (pin, name))
+            for pin in view:
+                if pin not in pins:
+                    self.miss(10, "the record gives no net for %s/%s" % (name, pin))
+                elif self.placed_net(name, pin) != pins[pin]:
+                    self.miss(10, "%s/%s is on %s, the record says %s" % (name, pin, self.placed_net(name, pin), pins[pin]))
+        for instance, pin, old, new, line in self.eco["cuts"]:
+            if instance not in self.layout.components:
+                self.miss(10, "cut on line %d names %s, which is not in the layout" % (line, instance))
+            elif instance.startswith(self.prefix):
+                self.miss(10, "cut on line %d names spare %s, whose pins belong on a spare line" % (line, instance))
+            elif pin not in self.signal_pins(instance):
+                self.miss(10, "cut on line %d names pin %s, which %s lacks" % (line, pin, instance))
+            elif self.placed_net(instance, pin) != new:
+                self.miss(10, "%s/%s is on %s, the record moves it from %s to %s" % (
+                    instance, pin, self.placed_net(instance, pin), old, new))
+        for net, line in self.eco["nets"]:
+            if net not in self.layout.drivers:
+                self.miss(10, "net %s (record line %d) is not in the layout" % (net, line))
+            elif self.layout.drivers[net] is None:
+                self.miss(10, "net %s (record line %d) has no driver" % (net, line))
 
     # Reach
 
@@ -597,14 +673,14 @@ class Check:
             if self.complete[cluster["name"]]:
                 centre = self.centre(cluster)
                 if centre is None:
-                    self.miss(5, "cluster %s has unplaced cells" % cluster["name"])
+                    self.reach_miss("cluster %s has unplaced cells" % cluster["name"])
                 else:
                     self.centres[cluster["name"]] = centre
         domain, unknown = self.domains()
         for name in unknown[:LISTED]:
-            self.miss(5, "the clock of %s traces to neither clk nor ring_clk" % name)
+            self.reach_miss("the clock of %s traces to neither clk nor ring_clk" % name)
         if len(unknown) > LISTED:
-            self.miss(5, "%d more registers with an unknown clock" % (len(unknown) - LISTED))
+            self.reach_miss("%d more registers with an unknown clock" % (len(unknown) - LISTED))
 
         cells = {"clk": [], "ring_clk": []}
         for name in self.layout.components:
@@ -625,11 +701,11 @@ class Check:
 
         unplaced = [name for name in cells["clk"] if self.layout.components[name][1] is None]
         for name in unplaced[:LISTED]:
-            self.miss(5, "logic cell %s is not placed" % name)
+            self.reach_miss("logic cell %s is not placed" % name)
         core = [name for name in cells["clk"] if self.layout.components[name][1] is not None]
         distance, centres = nearest(core, "clk")
         if centres is None:
-            self.miss(5, "no complete cluster of domain clk")
+            self.reach_miss("no complete cluster of domain clk")
         elif distance is not None:
             worst = max(range(len(distance)), key=distance.__getitem__)
             self.figures["worst core reach"] = "%.2f um at %s (limit %g um)" % (distance[worst], core[worst], reach)
@@ -637,10 +713,10 @@ class Check:
             far.sort(reverse=True)
             for value, name in far[:LISTED]:
                 x, y = self.layout.components[name][1:3]
-                self.miss(5, "logic cell %s at (%.3f, %.3f) is %.2f um from the nearest clk cluster, over %g um" % (
+                self.reach_miss("logic cell %s at (%.3f, %.3f) is %.2f um from the nearest clk cluster, over %g um" % (
                     name, x, y, value, reach))
             if len(far) > LISTED:
-                self.miss(5, "%d more core logic cells out of reach" % (len(far) - LISTED))
+                self.reach_miss("%d more core logic cells out of reach" % (len(far) - LISTED))
             self.figures["core logic cells out of reach"] = len(far)
         ring = [name for name in cells["ring_clk"] if self.kind(name) == "register"
                 and self.layout.components[name][1] is not None]
@@ -709,11 +785,46 @@ class Check:
         self.item_gate_inputs()
         self.item_flops()
         self.item_loads()
+        self.item_ties()
+        if self.eco:
+            self.item_eco()
         self.item_reach()
         self.item_area()
         if record:
             self.item_record(record)
         self.item_fixed()
+
+
+# ECO record
+
+def read_eco_record(path):
+    if not os.path.exists(path):
+        raise InputError("no ECO record %s" % path)
+    record = {"spares": {}, "cuts": [], "nets": []}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = [unescape(word) for word in line.split("#", 1)[0].split()]
+            if not words:
+                continue
+            if words[0] == "spare" and len(words) >= 5:
+                pins = {}
+                for word in words[4:]:
+                    pin, equals, net = word.partition("=")
+                    if not (pin and equals and net) or pin in pins:
+                        raise InputError("%s line %d: cannot read pin %r" % (path, number, word))
+                    pins[pin] = net
+                if words[1] in record["spares"]:
+                    raise InputError("%s line %d: %s is named twice" % (path, number, words[1]))
+                record["spares"][words[1]] = (words[2], words[3], pins, number)
+            elif words[0] == "cut" and len(words) == 5:
+                record["cuts"].append(tuple(words[1:]) + (number,))
+            elif words[0] == "net" and len(words) == 2:
+                record["nets"].append((words[1], number))
+            else:
+                raise InputError("%s line %d: cannot read %r" % (path, number, line.strip()[:80]))
+    if not any(record.values()):
+        raise InputError("ECO record %s has no items" % path)
+    return record
 
 
 # Table
@@ -764,6 +875,7 @@ def main():
     parser.add_argument("--stage", required=True, choices=("placed", "routed"))
     parser.add_argument("--inserted")
     parser.add_argument("--table")
+    parser.add_argument("--eco-record")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -778,7 +890,8 @@ def main():
         masters = read_kit(os.path.join(flow_home, "platforms", "asap7", "lef"))
         layout = Layout(arguments.def_path, masters)
         read_seconds = time.time() - started
-        check = Check(layout, plan, arguments.stage)
+        eco = read_eco_record(arguments.eco_record) if arguments.eco_record else None
+        check = Check(layout, plan, arguments.stage, eco)
         check.run(arguments.inserted)
         if arguments.table:
             write_table(check, arguments.def_path, arguments.table)
@@ -789,7 +902,12 @@ def main():
 
     for item, message in check.misses:
         print("MISS %d %s" % (item, message))
+    for item, message in check.notes:
+        print("NOTE %d %s" % (item, message))
     print("spare check on %s (%s)" % (arguments.def_path, arguments.stage))
+    if eco:
+        print("  ECO record %s: %d used spares, %d cuts, %d nets; reach reported only" % (
+            arguments.eco_record, len(eco["spares"]), len(eco["cuts"]), len(eco["nets"])))
     print("  clusters: %d listed, %d complete, %d spare cells" % (
         len(check.clusters), sum(check.complete.values()), len(check.spares)))
     print("  scan chains: %s flops" % ", ".join(str(check.chain_sizes[index]) for index in sorted(check.chain_sizes)))

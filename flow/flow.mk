@@ -113,10 +113,22 @@ placement-check: $(FLOW_WORK)/placed.def
 SPARES_DESIGN ?= $(FLOW_WORK)/placed.def
 SPARES_STAGE ?= placed
 SPARES_TABLE ?= $(FLOW_REPORTS)/spares.rst
+SPARES_ECO_RECORD ?=
 
 check-spares: $(SPARES_DESIGN)
 	python3 -B checks/spare_check.py $(SPARES_DESIGN) --floorplan $(FLOORPLAN_OUT)/floorplan.json --stage $(SPARES_STAGE) \
-	    --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt --table $(SPARES_TABLE)
+	    --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt --table $(SPARES_TABLE) \
+	    $(if $(SPARES_ECO_RECORD),--eco-record $(SPARES_ECO_RECORD))
+
+# Per-layer compare of two layouts, such as a routed base and its metal ECO
+LAYERS_START ?=
+LAYERS_FINAL ?= $(FLOW_WORK)/final.gds
+LAYERS_ALLOW ?=
+LAYERS_REPORT ?= $(FLOW_REPORTS)/layers.txt
+
+check-layers:
+	$(LAYOUT_PYTHON) -B checks/layer_compare.py $(LAYERS_START) $(LAYERS_FINAL) \
+	    $(if $(LAYERS_ALLOW),--allow $(LAYERS_ALLOW)) --report $(LAYERS_REPORT)
 
 # Later stages: each starts from the saved database of the one before
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.log $(CTS_HOOKS)
@@ -196,6 +208,6 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.png $(FLOW_REPORTS)/final_SS.rpt \
     $(FLOW_REPORTS)/final_FF.rpt
 
-.PHONY: floorplan place placement-check check-spares path-groups cts grt route final FORCE
+.PHONY: floorplan place placement-check check-spares check-layers path-groups cts grt route final FORCE
 
 FORCE:

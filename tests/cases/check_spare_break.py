@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
 import spare_check  # noqa: E402
 
-CASES = ("short", "loaded", "reach", "rail", "chain")
+CASES = ("short", "loaded", "reach", "rail", "chain", "tie", "eco")
 
 
 def name_pattern(name):
@@ -76,13 +76,30 @@ class DefText:
         self.text = self.text[:begin] + body + self.text[end:]
 
 
+def nearest_inputs(layout, check, gate):
+    """First input pins of the logic gates around a spare, nearest first."""
+    x, y = layout.components[gate][1:3]
+    candidates = []
+    for name, (master, cell_x, cell_y, _, _) in layout.components.items():
+        if name.startswith(check.prefix) or cell_x is None or check.kind(name) != "gate":
+            continue
+        pin = layout.pins(name, "INPUT")[0]
+        if (name, pin) in layout.net_of:
+            candidates.append((abs(cell_x - x) + abs(cell_y - y), name, pin))
+    return sorted(candidates)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("floorplan")
     parser.add_argument("case", choices=CASES)
     parser.add_argument("output")
+    parser.add_argument("--record", help="ECO record of the eco case, with one pin on the wrong net")
+    parser.add_argument("--good-record", help="the eco case's record as the DEF has it")
     arguments = parser.parse_args()
+    if arguments.case == "eco" and not arguments.record:
+        parser.error("the eco case needs --record")
 
     with open(arguments.floorplan) as handle:
         plan = json.load(handle)
@@ -116,15 +133,7 @@ def main():
 
     elif arguments.case == "loaded":
         output = layout.pins(gate, "OUTPUT")[0]
-        x, y = layout.components[gate][1:3]
-        candidates = []
-        for name, (master, cell_x, cell_y, _, _) in layout.components.items():
-            if name.startswith(check.prefix) or cell_x is None or check.kind(name) != "gate":
-                continue
-            pin = layout.pins(name, "INPUT")[0]
-            if (name, pin) in layout.net_of:
-                candidates.append((abs(cell_x - x) + abs(cell_y - y), name, pin))
-        _, victim, pin = min(candidates)
+        _, victim, pin = nearest_inputs(layout, check, gate)[0]
         old_net = layout.net_of[(victim, pin)]
         text.edit_net("NETS", old_net, remove=[(victim, pin)])
         own_net = layout.net_of.get((gate, output))
@@ -183,6 +192,64 @@ def main():
         text.edit_net("NETS", tie, add=[(flop, "SI")])
         print("chain: %s taken out of its chain, %s now on net %s, its SI on tie %s" % (
             flop, " ".join("%s/%s" % item for item in successors), incoming, tie))
+
+    elif arguments.case == "tie":
+        low = next(prefix + kind for kind, master in check.mix if master.startswith("TIELO"))
+        tie = layout.net_of[(low, layout.pins(low, "OUTPUT")[0])]
+        _, victim, pin = nearest_inputs(layout, check, gate)[0]
+        old_net = layout.net_of[(victim, pin)]
+        text.edit_net("NETS", old_net, remove=[(victim, pin)])
+        text.edit_net("NETS", tie, add=[(victim, pin)])
+        print("tie: %s/%s moved from net %s onto tie net %s" % (victim, pin, old_net, tie))
+
+    elif arguments.case == "eco":
+        # The spare gate takes two nearby logic nets and drives the nearest logic input and the
+        # D pin of a spare flop, which is how a metal ECO uses a cluster.
+        flop = flops[0]
+        inputs = layout.pins(gate, "INPUT")
+        output = layout.pins(gate, "OUTPUT")[0]
+        nearby = nearest_inputs(layout, check, gate)
+        _, victim, victim_pin = nearby[0]
+        sources = []
+        for _, name, _ in nearby[1:]:
+            for net in check.output_nets(name):
+                if len(sources) < len(inputs) and net not in sources and layout.use.get(net) == "SIGNAL":
+                    sources.append(net)
+        if len(sources) < len(inputs):
+            raise SystemExit("too few logic nets near %s" % gate)
+        new_net = "eco_case_%s" % cluster["name"]
+        old_net = layout.net_of[(victim, victim_pin)]
+        for pin, net in zip(inputs, sources):
+            text.edit_net("NETS", layout.net_of[(gate, pin)], remove=[(gate, pin)])
+            text.edit_net("NETS", net, add=[(gate, pin)])
+        text.edit_net("NETS", old_net, remove=[(victim, victim_pin)])
+        text.edit_net("NETS", layout.net_of[(flop, "D")], remove=[(flop, "D")])
+        if (gate, output) in layout.net_of:
+            raise SystemExit("%s/%s is already on net %s" % (gate, output, layout.net_of[(gate, output)]))
+        text.add_net(new_net, [(gate, output), (victim, victim_pin), (flop, "D")])
+
+        wiring = {gate: dict(zip(inputs, sources)), flop: {}}
+        wiring[gate][output] = new_net
+        for pin in layout.pins(flop, "INPUT") + layout.pins(flop, "OUTPUT"):
+            wiring[flop][pin] = new_net if pin == "D" else layout.net_of[(flop, pin)]
+        lines = ["# Generated by tests/cases/check_spare_break.py (case eco) from %s" % arguments.def_path]
+        for name, function in ((gate, "case_gate"), (flop, "case_flop")):
+            lines.append("spare %s %s %s %s" % (name, cluster["name"], function, " ".join(
+                "%s=%s" % item for item in sorted(wiring[name].items()))))
+        lines.append("cut %s %s %s %s" % (victim, victim_pin, old_net, new_net))
+        lines.extend("net %s" % net for net in [new_net] + sources)
+        if arguments.good_record:
+            with open(arguments.good_record, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+
+        # The bad record puts the gate's last input on the net of its first
+        wrong = "%s=%s" % (inputs[-1], sources[-1])
+        lines[1] = lines[1].replace(wrong, "%s=%s" % (inputs[-1], sources[0]))
+        with open(arguments.record, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("eco: %s takes %s, drives %s/%s (cut from %s) and %s/D on net %s; the record puts %s/%s on %s" % (
+            gate, ", ".join("%s/%s=%s" % (gate, pin, net) for pin, net in zip(inputs, sources)), victim, victim_pin,
+            old_net, flop, new_net, gate, inputs[-1], sources[0]))
 
     with open(arguments.output, "w") as handle:
         handle.write(text.text)
