@@ -70,6 +70,9 @@ own-checks:
 # Exit status 1 is a miss and 2 a check that could not run.
 CASES_NETLIST ?= $(BUILD)/flow/final.v
 CASES_DESIGN ?= $(BUILD)/flow/final.def
+CASES_GDS ?= $(BUILD)/flow/final.gds
+SPARE_CASE_CHECK = python3 -B checks/spare_check.py --floorplan $(FLOORPLAN_OUT)/floorplan.json --stage routed \
+    --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt
 
 check-cases:
 	mkdir -p $(CHECKS_WORK)/cases
@@ -89,11 +92,16 @@ check-cases:
 	    --sta '$(CHECK_TIMER)' --workdir $(CHECKS_WORK)/cases/exceptions; test $$? -eq 1
 	python3 -B checks/mutant_cases.py tests/cases/mutants_bad/*.patch \
 	    --simulator '$(CHECK_SIMULATOR)' --workdir $(CHECKS_WORK)/cases/mutants; test $$? -eq 1
-	for case in short loaded reach rail chain; do \
+	for case in short loaded reach rail chain tie; do \
 	  python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json $$case \
 	      $(CHECKS_WORK)/cases/spare_$$case.def || exit 2; \
-	  python3 -B checks/spare_check.py $(CHECKS_WORK)/cases/spare_$$case.def --floorplan $(FLOORPLAN_OUT)/floorplan.json \
-	      --stage routed --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt; test $$? -eq 1 || exit 1; \
+	  $(SPARE_CASE_CHECK) $(CHECKS_WORK)/cases/spare_$$case.def; test $$? -eq 1 || exit 1; \
 	done
+	python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json eco \
+	    $(CHECKS_WORK)/cases/spare_eco.def --record $(CHECKS_WORK)/cases/spare_eco_bad.txt \
+	    --good-record $(CHECKS_WORK)/cases/spare_eco_good.txt
+	$(SPARE_CASE_CHECK) $(CHECKS_WORK)/cases/spare_eco.def --eco-record $(CHECKS_WORK)/cases/spare_eco_good.txt
+	$(SPARE_CASE_CHECK) $(CHECKS_WORK)/cases/spare_eco.def --eco-record $(CHECKS_WORK)/cases/spare_eco_bad.txt; test $$? -eq 1
+	$(LAYOUT_PYTHON) -B tests/cases/check_layer_moved.py $(CASES_GDS) $(CHECKS_WORK)/cases/layers
 
 .PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases
