@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/eco.mk
+include flow/metal_eco.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG_1125 := signoff/leveret.toml
@@ -42,9 +43,11 @@ early: $(FLOW_WORK)/placed.def
 equiv-placed: $(FLOW_WORK)/placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$<
 
-# What every landing runs; a failed step fails the whole run. Steps named g1333-TARGET
-# make TARGET for the 1.333 GHz grade in its own build folder.
-CI_STEPS := function place placement-check check-spares check-bus check-exceptions equiv-placed early \
+# What every landing runs; a failed step fails the whole run. mutant-cases holds the bench
+# to every recorded mutant, the discard change's among them, since the drawn mutants may
+# miss its few lines. Steps named g1333-TARGET make TARGET for the 1.333 GHz grade in its
+# own build folder.
+CI_STEPS := function mutant-cases place placement-check check-spares check-bus check-exceptions equiv-placed early \
     g1333-bench g1333-place g1333-placement-check g1333-check-spares g1333-check-bus g1333-equiv-placed g1333-early
 
 ci:
@@ -58,14 +61,15 @@ ci:
 g1333-%:
 	$(MAKE) --no-print-directory GRADE=1333 $*
 
-# Whole sign-off from a clean tree: the release 1.1 ECO on the rebuilt release 1.0, the
-# full build of each grade with its sign-off, own checks, spare check and worst paths, and the
-# hand-off views of both grades. Each grade's [frozen] table compares its pins with the
-# rebuilt release 1.0. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
-# change that moves the main figures.
+# Whole sign-off from a clean tree, grade by grade: release 1.3 rebuilt and checked, the
+# release 1.4 metal-only change on it with its sign-off, own checks, spare check and mask
+# list, the full build of the 1.4 RTL with the same, and the hand-off views from the
+# metal-only change. Each [frozen] table starts from the grade's checked release 1.3 DEF,
+# whose pins release 1.3 held to release 1.0's. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff-grade: final $(ECO_DIR)/release_1.0.checked
+signoff-grade: final $(METAL_DIR)/base.checked
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -73,13 +77,27 @@ signoff-grade: final $(ECO_DIR)/release_1.0.checked
 	$(MAKE) --no-print-directory path-groups || status=1; \
 	exit $$status
 
-signoff: eco
+# The metal-only change: sign-off, the own checks on its database, the spare check with
+# the change's record, and the timing of every changed net
+metal-signoff: metal-eco
 	status=0; \
-	$(MAKE) --no-print-directory GRADE=1125 signoff-grade || status=1; \
-	$(MAKE) --no-print-directory GRADE=1333 signoff-grade || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory GRADE=1125 handoff || status=1; \
-	$(MAKE) --no-print-directory GRADE=1333 handoff || status=1; \
+	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(METAL_DIR)/final.v RESET_NETLIST=$(METAL_DIR)/final.v \
+	    BUS_DESIGN=$(METAL_DIR)/final.def BUS_SPEF=$(METAL_RESULTS)/6_final.spef CELLS_DESIGN=$(METAL_DIR)/final.def \
+	    EXCEPTIONS_NETLIST=$(METAL_DIR)/final.v CHECKS_WORK=$(METAL_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(CURDIR)/$(METAL_DIR)/final.def SPARES_STAGE=routed \
+	    SPARES_ECO_RECORD=$(METAL_DIR)/record.txt SPARES_TABLE=$(METAL_DIR)/spares.rst \
+	    FLOORPLAN_OUT=$(METAL_BASE_BUILD)/floorplan FLOW_REPORTS=$(CURDIR)/$(METAL_BASE_BUILD)/flow/reports || status=1; \
+	$(MAKE) --no-print-directory metal-nets || status=1; \
 	exit $$status
 
-.PHONY: bench function early equiv-placed ci signoff signoff-grade
+signoff:
+	status=0; \
+	for grade in 1125 1333; do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade metal-signoff || status=1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: bench function early equiv-placed ci signoff signoff-grade metal-signoff

@@ -1,10 +1,10 @@
-# Hand-off views of each grade's full build, in the grade's build folder. Release 1.1's
-# ECO database carries no spare cells and no longer feeds the hand-off.
+# Hand-off views of each grade, in the grade's build folder, from the database of the
+# release 1.4 metal-only change: the masks that chip integration receives
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_ODB := $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS := $(FLOW_RESULTS)/6_final.gds
-HANDOFF_VERILOG := $(FLOW_WORK)/final.v
+HANDOFF_ODB := $(METAL_RESULTS)/6_final.odb
+HANDOFF_GDS := $(METAL_RESULTS)/6_final.gds
+HANDOFF_VERILOG := $(METAL_DIR)/final.v
 
 $(HANDOFF)/leveret.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)

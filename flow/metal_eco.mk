@@ -113,7 +113,7 @@ $(METAL_DIR)/final.gds: $(METAL_RESULTS)/6_final.odb
 METAL_MASKS := M1,M2,M3,M4,M5,V1,V2,V3,V4
 
 $(METAL_DIR)/masks.txt: $(METAL_DIR)/final.gds checks/layer_compare.py
-	python3 -B checks/layer_compare.py $(METAL_BASE_GDS) $< --allow $(METAL_MASKS) --report $@
+	$(LAYOUT_PYTHON) -B checks/layer_compare.py $(METAL_BASE_GDS) $< --allow $(METAL_MASKS) --report $@
 
 $(METAL_DIR)/final_%px.png: $(METAL_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(ASAP7_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=$* \
@@ -136,3 +136,7 @@ metal-nets: $(METAL_DIR)/nets_SS.rpt $(METAL_DIR)/nets_FF.rpt
 	cat $^
 
 .PHONY: metal-nets
+
+# Placement picture with the clusters, the spares used and the changed nets' wires marked
+$(METAL_DIR)/spares.png: $(METAL_DIR)/final.def $(METAL_DIR)/record.txt flow/spare_picture.py
+	$(LAYOUT_PYTHON) flow/spare_picture.py $< $@ --record $(METAL_DIR)/record.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Placement picture of a DEF with the spare clusters marked."""
+"""Placement picture of a DEF with the spare clusters marked, and with the spares and nets
+that a metal-only change used when its record is given."""
 
 import argparse
 import glob
@@ -14,6 +15,8 @@ LAYERS = {
     "cells": (2, 0x7f8c99, 0x7f8c99, 0),
     "macros": (3, 0x1f3050, 0x5070a0, 1),
     "spares": (4, 0xff2020, 0xff2020, 2),
+    "used": (5, 0xffe000, 0xffe000, 2),
+    "wires": (6, 0x20e0ff, 0x20e0ff, 1),
 }
 SKIPPED = re.compile(r"^(FILLER|DECAP|TAPCELL|FILL)")
 
@@ -32,11 +35,28 @@ def lef_sizes(lef_dir):
     return sizes
 
 
+def net_wires(nets_text, names, units):
+    """Wire segments of the named nets, from the routing of the DEF's NETS section."""
+    segments = []
+    for entry in re.split(r"\n\s*- ", nets_text):
+        words = entry.split()
+        if not words or words[0] not in names:
+            continue
+        for path in re.split(r"\+ ROUTED|NEW", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            segments.extend(zip(points, points[1:]))
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--record", help="record of a metal-only change: its spares and nets are drawn")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
@@ -70,6 +90,29 @@ def main():
             clusters[cluster.group(1)] = clusters.get(cluster.group(1), db.DBox()) + box
     for box in clusters.values():
         top.shapes(index["spares"]).insert(box.enlarged(1.5, 1.5))
+
+    # Spares that the change used, and the wires of the nets that it routed
+    used = set()
+    changed = set()
+    if args.record:
+        for line in open(args.record):
+            words = line.split()
+            if words[:1] == ["spare"]:
+                used.add(words[1])
+            elif words[:1] == ["net"]:
+                changed.add(words[1])
+        if not used or not changed:
+            raise SystemExit(f"{args.record} names no spare or no net")
+        for name, master, x, y, orient in placed.findall(components):
+            if name in used:
+                width, height = sizes[master]
+                x0, y0 = int(x) / units, int(y) / units
+                top.shapes(index["used"]).insert(db.DBox(x0, y0, x0 + width, y0 + height).enlarged(0.8, 0.8))
+        nets_text = text[text.index("\nNETS"):text.index("END NETS")]
+        segments = net_wires(nets_text, changed, units)
+        for (x0, y0), (x1, y1) in segments:
+            top.shapes(index["wires"]).insert(db.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(0.25, 0.25))
+        print(f"spare_picture: {len(used)} used spares and {len(segments)} wire segments of {len(changed)} nets drawn")
 
     view = lay.LayoutView()
     view.show_layout(layout, False)

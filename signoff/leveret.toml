@@ -21,9 +21,10 @@ name = "shift"
 sdc = ["constraints/leveret_shift.sdc"]
 vars = { CORE_PERIOD = "889" }
 
-# Drop-in proof: the ports, their pins, their order and the outline of release 1.0's
-# routed layout, which the ECO stage rebuilds from its commit and checks by checksum
+# Drop-in proof: the ports, their pins, their order and the outline of the grade's release
+# 1.3 routed layout, which make rebuilds from its commit and checks by checksum. Release
+# 1.3 held them to release 1.0's.
 [frozen]
-start = "build/eco/release_1.0/build/flow/final.def"
+start = "build/base13/g1125/build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "every grade and release of the block drops into the slot of release 1.0"
