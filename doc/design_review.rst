@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work started,
 and each fault was shown on a concrete case. A second review of the fixed plan
 found three more (S1 to S3). One more case (P1) came from gate-level
 simulation from a random start in run r1, and C1 is the change of release 1.1.
-G1 to G10 come from the review of the plan for the 1.333 GHz grade, and SP1 to
-SP5 from the review of the spare cell plan of release 1.3. Each finding below
+G1 to G10 come from the review of the plan for the 1.333 GHz grade, SP1 to
+SP5 from the review of the spare cell plan of release 1.3, and E1 to E6 from
+the review of the metal-only change of release 1.4. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -265,6 +266,66 @@ sign-off check that covers it.
      - Both grades' views come from their own full build.
      - the hand-off netlist holding the 640 spare cells of each grade, and
        the insertion delays in doc/integration.rst from the full builds
+   * - E1
+     - ``make signoff`` ran release 1.1's ECO, whose patch check compares the
+       tree with release 1.0 plus the collision patch and whose configuration
+       runs the tree's bench on the 1.1 netlist. With the discard change in
+       the tree both fail, and the release run stops.
+     - serious
+     - Release 1.1 left ``make signoff``. It is reproduced from a clean clone
+       of its own commit, 6edae93.
+     - the release run of 1.4 from a clean clone (run r23)
+   * - E2
+     - The full builds' ``[frozen]`` start was release 1.0's rebuilt DEF.
+       Without that rebuild the start file is missing, and the frozen check
+       fails.
+     - serious
+     - The full builds start from their grade's checked release 1.3 DEF,
+       whose pins release 1.3 held to release 1.0's.
+     - ``frozen`` of ``leveret`` and ``leveret-1333`` in the release run
+   * - E3
+     - No record held a checksum of a release 1.3 routed DEF. One taken from
+       a fresh rebuild would pass against itself even if the rebuild differed
+       from the layout released.
+     - serious
+     - The reference checksums were read from run r21's build, the release
+       run of 1.3, which still existed. runs/r22.rst says so.
+     - the base check of each grade in ``make signoff``
+       (``build/metal/gGRADE/base.checked``)
+   * - E4
+     - runs/signoff.csv held release 1.3's figures for ``leveret`` and
+       ``leveret-1333``. The changed RTL moves slack and wire length by more
+       than the record's bars, so ``--release`` would fail.
+     - serious
+     - The record of all four configurations is renewed before the release
+       run.
+     - the record check of the release run
+   * - E5
+     - The RTL change was not a patch in eco/, so nothing showed that release
+       1.4 differs from 1.3 by this change alone, and the equivalence
+       reference would have come from the tree's scripts.
+     - serious
+     - eco/discard_default.patch against 069059e, applied to a copy of
+       release 1.3 that must equal the tree's RTL, bench, model and test
+       cases. That copy, synthesized by its own scripts, is the ECO's
+       ``files.synth``.
+     - the patch check in ``make signoff`` and ``equiv`` of
+       ``leveret-metal`` and ``leveret-1333-metal``
+   * - E6
+     - The design file already held 10 of the 12 bench runs allowed. Both
+       grades share one RTL, so the ECOs must make the same clock choice for
+       the new registers. The frozen check compares only the layers it lists,
+       and the stock incremental route moves neighbouring wires. Software was
+       never told to write ``D[13]`` as 0. The new nets match no bus-plan
+       pattern. The edit takes the nearest cluster with the cells left.
+     - minor
+     - The new cases join existing runs. Both grades use free leaves of
+       ``clk``. The mask list comes from the project's own per-layer compare,
+       and the change is routed with every other net held. The integration
+       notes tell software to clear ``D[13]``. The new nets' slack is reported
+       by name.
+     - ``equiv`` of both ECOs, ``frozen`` with its ``layers``,
+       ``checks/layer_compare.py``, ``make metal-nets``
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

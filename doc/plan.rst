@@ -1041,7 +1041,7 @@ slice 6's right macro. Every lookup with a root hit already reads it, but
 nothing registers it today. Four registers carry it from stage 6 to stage 9,
 two in slice 6's channel and two between column 1's winner and the block
 winner, and in stage 10 the hit takes ``D[12] & ~D[13]`` in place of
-``D[12]``. The next hop path still reads ``D[12]`` alone, so a discard
+``D[12]``. The next-hop path still reads ``D[12]`` alone, so a discard
 returns ``D[11:0]`` unchanged.
 
 The four registers are clocked in every cycle. The gated default bits load
@@ -1056,16 +1056,108 @@ fills them again.
 The change fits a metal-only ECO because it needs no new macro, port, pin or
 pipeline stage, and the bit is already on a macro pin beside the slice's
 channel. All it needs are flops on free leaves of the core clock and a few
-gates near the stage 10 hit register, which the spare clusters hold. The
-kit's scan flop has only an inverted output, so an inverter after each of the
-first three flops keeps every register's polarity. In stage 10 an inverter
-gives ``D[12]`` from its register's inverted output, and a NAND2 of it with
-the fourth flop's output replaces ``~D[12]`` at the hit gate. That is 4 flops,
-4 inverters and one NAND2, 9 of the 640 spares (2 of the 80 spare flops).
-The script on the routed database takes each from the nearest cluster that
-still has one (``make metal-eco``, section "Metal-only change of release
-1.4").
+gates, which the spare clusters hold. The kit's scan flop has only an
+inverted output, so an inverter after each of the first three flops keeps
+every register's polarity. The hit gate in stage 10 reads ``D[12]`` from a
+net that crosses the macro field on M6 and M7 and also feeds the next-hop
+select beside it, so cutting that net would move wires on those layers. We
+therefore form the discard condition beside the stage 9 registers from their
+own outputs (a NOR2 of ``~D[13]`` and ``~D[12]``, then a NAND2 with the
+inverted hit of the entries) and apply it with an AND2 at the stage 10 hit
+register's D. The next-hop path is not touched. That is 4 flops, 3
+inverters, a NOR2, a NAND2 and an AND2, 10 of the 640 spares (4 of the 80
+spare flops). The script on the routed database takes each from the nearest
+cluster that still has one (section "Metal-only change of release 1.4").
 
+
+Metal-only change of release 1.4
+================================
+
+Release 1.4 is made on each grade's routed release 1.3 database in metal and
+vias alone, with spare cells of that base, so that the base masks of both
+grades stand. ``make metal-eco`` builds it for a grade in
+``build/metal/gGRADE/``, and both grades take the same spares, make the same
+clock choice and change the same nets.
+
+The start is release 1.3 rebuilt from its commit (069059e) by its own scripts
+at four threads. Its routed DEF must match the checksum that runs/r22.rst took
+from the build of run r21, the release run of 1.3, so the change starts from
+the masks that were released and not merely from a layout of the same
+scripts.
+
+``flow/metal_eco_edit.tcl`` finds the registers that the new ones stand beside
+by name, and the spares by query. A cluster serves the change only if its
+flops hang on a free leaf of ``clk``, traced back to the port with no clock
+gate on the way. Each function takes the nearest cluster that still has a
+cell of its kind, counting what each cluster has left, and a pair of stages
+takes two flops of one cluster where one has them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 10 40
+
+   * - Function
+     - Spare
+     - Cluster
+     - Joins
+   * - ``D[13]`` at stage 6 and 7
+     - ``flop_0``, ``flop_1``
+     - ``c20``
+     - slice 6's right macro pin ``rd_out[63]`` and slice 6's stage 7
+       default register
+   * - ``D[13]`` at stage 8 and 9
+     - ``flop_0``, ``flop_1``
+     - ``c26``
+     - column 1's stage 8 and the stage 9 default registers
+   * - polarity before stages 7, 8 and 9
+     - ``inv_0`` of ``c20``, ``inv_0`` and ``inv_1`` of ``c26``
+     - ``c20``, ``c26``
+     - each flop's QN to the next one's D
+   * - ``D[13] & D[12]``
+     - ``nor``
+     - ``c26``
+     - ``~D[13]`` of the stage 9 spare flop, ``~D[12]`` of the stage 9 default
+       register
+   * - ``~(D[13] & D[12] & ~hit)``
+     - ``nand``
+     - ``c26``
+     - the NOR2, ``~hit`` of the stage 9 hit register
+   * - hit mask
+     - ``and``
+     - ``c27``
+     - the old D of the stage 10 hit register and the NAND2, driving that D
+
+The edit cuts each used input from its cluster's tie net and connects it, and
+moves the stage 10 hit register's D to the AND2. A used spare flop keeps its
+clock leaf, its scan enable on ``scan_en`` and its place on its chain, and
+its QN drives the next scan input as before. No cell is added, removed,
+moved, resized or swapped. The edit writes a record of every spare it used
+(name, cluster, function and the net on each pin), the one cut pin and the 18
+nets whose pins changed, and ``checks/spare_check.py`` reads that record on
+the changed database.
+
+The stock incremental detailed route rips up and reroutes neighbouring wires
+and clock trunks as well, and a fixed wire type does not stop it. The changed
+nets are therefore routed in a scratch session read from the edited DEF, in
+which every other net is made special and its wire copied box for box into
+special wires (``flow/metal_eco_route.tcl``). The router then sees those nets
+as obstructions and routes only the changed nets, on M2 to M5.
+``flow/metal_eco_splice.py`` copies their wiring into the edited DEF and
+leaves every other line as it was, once it has checked that each changed net
+has the same pins in both. The final report and the GDS merge of release
+1.3's own flow settings follow, as a variant of its layout. The route takes
+about 5 s and the whole change about 30 s a grade.
+
+The mask list comes from ``checks/layer_compare.py``, which compares release
+1.3's GDS with the changed one layer by layer (the top cell's shapes and its
+cell instances), and from the ``[frozen]`` check of the sign-off
+configurations ``leveret-metal`` and ``leveret-1333-metal``, which holds
+ports, pins, pin order, outline, every base cell in its place
+(``base_layers``), the clock tree and the shapes on M6 to M9 and V5 to V9.
+Their goals hold cells added, removed, moved and resized at 0, and their
+``files.synth`` is the copy of release 1.3 with ``eco/discard_default.patch``
+applied, synthesized by release 1.3's own scripts, so ``equiv`` proves the
+changed netlist against the resynthesized RTL. Run r22 gives the figures.
 
 The 1.333 GHz grade
 ===================
