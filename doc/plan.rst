@@ -1136,9 +1136,9 @@ moved, resized or swapped. The edit writes a record of every spare it used
 nets whose pins changed, and ``checks/spare_check.py`` reads that record on
 the changed database.
 
-The stock incremental detailed route rips up and reroutes neighbouring wires
-and clock trunks as well, and a fixed wire type does not stop it. The changed
-nets are therefore routed in a scratch session read from the edited DEF, in
+The stock incremental detailed route may move wires of nets that it was not
+asked to route, clock trunks included, to make way for the new ones. The
+changed nets are therefore routed in a scratch session read from the edited DEF, in
 which every other net is made special and its wire copied box for box into
 special wires (``flow/metal_eco_route.tcl``). The router then sees those nets
 as obstructions and routes only the changed nets, on M2 to M5.

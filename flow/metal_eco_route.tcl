@@ -20,9 +20,9 @@ foreach name [split [string trim [read $net_list]] "\n"] {
 }
 close $net_list
 
-# The router moves wires of nets that it was not asked to route, and a fixed wire type
-# does not stop it. Every other net is made special in this scratch session, with its
-# shapes copied box for box, so that it stands as an obstruction.
+# The router may move wires of nets that it was not asked to route to make way. Every
+# other net is made special in this scratch session, with its shapes copied box for box,
+# so that it stands as an obstruction.
 set held 0
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
