@@ -4,39 +4,58 @@ leveret,bench_latency_cycles,11
 leveret,bench_throughput_pct,100
 leveret,bench_workload_end_ns,14836.4
 leveret,bench_workload_start_ns,9715.4
-leveret,cell_area_um2,6602.87
+leveret,cell_area_um2,6583.38
 leveret,core_area_um2,30263.9
 leveret,die_area_um2,31876.3
 leveret,excepted_endpoints,34768
 leveret,exceptions,22
-leveret,hold_slack_ns,0.015208
+leveret,hold_slack_ns,0.016912
 leveret,latency_spread_cycles,0
 leveret,max_delays_ns,4.889
 leveret,period_ns,0.889
-leveret,power_mw,144.368
-leveret,setup_slack_ns,0.082642
-leveret,synth_cells,29199
-leveret,timed_endpoints,50434
-leveret,wire_length_um,309467
+leveret,power_mw,143.934
+leveret,setup_slack_ns,0.07253
+leveret,synth_cells,29226
+leveret,timed_endpoints,50450
+leveret,wire_length_um,278180
 leveret-1333,bench_cycles,6679
 leveret-1333,bench_latency_cycles,11
 leveret-1333,bench_throughput_pct,100
 leveret-1333,bench_workload_end_ns,14717.2
 leveret-1333,bench_workload_start_ns,9707.4
-leveret-1333,cell_area_um2,6636.5
+leveret-1333,cell_area_um2,6672.09
 leveret-1333,core_area_um2,30263.9
 leveret-1333,die_area_um2,31876.3
 leveret-1333,excepted_endpoints,34768
 leveret-1333,exceptions,22
-leveret-1333,hold_slack_ns,0.012901
+leveret-1333,hold_slack_ns,0.011839
 leveret-1333,latency_spread_cycles,0
 leveret-1333,max_delays_ns,4.75
 leveret-1333,period_ns,0.75
-leveret-1333,power_mw,170.194
-leveret-1333,setup_slack_ns,0.02951
-leveret-1333,synth_cells,29193
-leveret-1333,timed_endpoints,50434
-leveret-1333,wire_length_um,272527
+leveret-1333,power_mw,170.661
+leveret-1333,setup_slack_ns,0.034341
+leveret-1333,synth_cells,29346
+leveret-1333,timed_endpoints,50450
+leveret-1333,wire_length_um,312825
+leveret-1333-metal,bench_cycles,6679
+leveret-1333-metal,bench_latency_cycles,11
+leveret-1333-metal,bench_throughput_pct,100
+leveret-1333-metal,bench_workload_end_ns,14717.2
+leveret-1333-metal,bench_workload_start_ns,9707.4
+leveret-1333-metal,cell_area_um2,6636.5
+leveret-1333-metal,core_area_um2,30263.9
+leveret-1333-metal,die_area_um2,31876.3
+leveret-1333-metal,excepted_endpoints,34768
+leveret-1333-metal,exceptions,22
+leveret-1333-metal,hold_slack_ns,0.012961
+leveret-1333-metal,latency_spread_cycles,0
+leveret-1333-metal,max_delays_ns,4.75
+leveret-1333-metal,period_ns,0.75
+leveret-1333-metal,power_mw,170.197
+leveret-1333-metal,setup_slack_ns,0.030272
+leveret-1333-metal,synth_cells,29346
+leveret-1333-metal,timed_endpoints,50442
+leveret-1333-metal,wire_length_um,272702
 leveret-eco,bench_cycles,5760
 leveret-eco,bench_latency_cycles,11
 leveret-eco,bench_throughput_pct,100
@@ -56,3 +75,22 @@ leveret-eco,setup_slack_ns,0.066825
 leveret-eco,synth_cells,29199
 leveret-eco,timed_endpoints,50274
 leveret-eco,wire_length_um,323036
+leveret-metal,bench_cycles,5760
+leveret-metal,bench_latency_cycles,11
+leveret-metal,bench_throughput_pct,100
+leveret-metal,bench_workload_end_ns,14836.4
+leveret-metal,bench_workload_start_ns,9715.4
+leveret-metal,cell_area_um2,6602.87
+leveret-metal,core_area_um2,30263.9
+leveret-metal,die_area_um2,31876.3
+leveret-metal,excepted_endpoints,34768
+leveret-metal,exceptions,22
+leveret-metal,hold_slack_ns,0.015208
+leveret-metal,latency_spread_cycles,0
+leveret-metal,max_delays_ns,4.889
+leveret-metal,period_ns,0.889
+leveret-metal,power_mw,144.371
+leveret-metal,setup_slack_ns,0.082515
+leveret-metal,synth_cells,29226
+leveret-metal,timed_endpoints,50442
+leveret-metal,wire_length_um,309649
