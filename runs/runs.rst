@@ -360,3 +360,43 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,547 um² cells, 50.7%
+   * - `r22 <r22.rst>`_, 1.125 GHz, metal-only change
+     - 2d50dde to f29e1ab
+     - 36
+     - SIGNOFF PASS, record renewed
+     - +82.5 (signoff)
+     - 0
+     - +15.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,603 um² cells, 50.9%, 18 nets rerouted
+   * - `r22 <r22.rst>`_, 1.333 GHz, metal-only change
+     - 2d50dde to f29e1ab
+     - 36
+     - SIGNOFF PASS, record renewed
+     - +30.3 (signoff)
+     - 0
+     - +13.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,637 um² cells, 51.0%, 18 nets rerouted
+   * - `r22 <r22.rst>`_, 1.125 GHz, full build of 1.4
+     - 2d50dde to f29e1ab
+     - 36
+     - SIGNOFF PASS, record renewed
+     - +72.5 (signoff)
+     - 0
+     - +16.9 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,583 um² cells, 50.8%
+   * - `r22 <r22.rst>`_, 1.333 GHz, full build of 1.4
+     - 2d50dde to f29e1ab
+     - 36
+     - SIGNOFF PASS, record renewed
+     - +34.3 (signoff)
+     - 0
+     - +11.8 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,672 um² cells, 51.1%
