@@ -15,6 +15,25 @@ GHz (889 ps) and at 1.333 GHz (750 ps). What follows holds for both unless a
 grade is named.
 
 
+Changes in release 1.4
+======================
+
+Release 1.4 changes one result: a lookup that falls to a bucket default
+marked as a discard route (``D[13]`` = 1) returns ``res_hit`` 0 with the
+default's next hop (section "Adjacency side"). Software must clear ``D[13]``
+in every row it writes before the chip moves to this release.
+
+In both grades the change is made on release 1.3's routed layout in metal and
+vias alone. The chip therefore needs new masks of M1 to M5 and V1 to V4 only,
+and every other mask of release 1.3 stands. The outline, the pins with their
+shapes, layers and order, the supply pins, the clock tree and its insertion
+delays (within 0.1 ps) and the port budgets are those of release 1.3. The
+netlist, the GDS and the SPEF change in the 18 rerouted nets and the 10 spare
+cells that they reach, and the LEF's obstructions take in the changed metal.
+The Liberty views and the resolved constraints are written again from the
+changed layout. In the constraints only the budgets' reference register
+changed, to another clock pin of nearly the same arrival.
+
 Speed grades
 ============
 
@@ -275,6 +294,12 @@ These are the planned centres. The routed positions of every spare are in the
 DEF and in the spare table of run r20. Every logic cell of the core domain
 lies within 30 um of a core cluster.
 
+Release 1.4 used 10 spares in each grade, the same in both: both flops and
+``inv_0`` of ``c20``, both flops, ``inv_0``, ``inv_1``, ``nor`` and ``nand`` of
+``c26``, and ``and`` of ``c27`` (doc/plan.rst, "Metal-only change of release
+1.4"). Those three clusters are no longer complete, and the other 37 are as
+release 1.3 left them.
+
 An ECO reaches a spare as follows. To use a gate input, cut it from its tie
 net and connect the new signal. Leave the tie cells in place, since the other
 spares still hang on them. A gate output needs only a new wire. A spare flop
@@ -294,8 +319,8 @@ two add. For the analysis each macro is taken as read every cycle at 2.5 mW,
 60 mW for the 24 macros, and at 2.97 mW (71.3 mW) in the 1.333 GHz grade. The
 measured drop and power are reported with each sign-off run.
 
-Release 1.3's 1.125 GHz grade (run r20) draws 144.4 mW at TT on the
-testbench's workload, most of it in the macros. The macro figure rests on
+Release 1.4's 1.125 GHz grade (run r22) draws 144.4 mW at TT on the
+testbench's workload, most of it in the macros, as release 1.3's did. The macro figure rests on
 their typical-only view and is an estimate. The static drop is 1.11% on VDD
 and 1.10% on VSS, within the 3% share. The 1.333 GHz grade draws 170.2 mW,
 about 160 mW of it in the macros, and drops 1.31% on VDD and 1.30% on VSS.
@@ -306,11 +331,10 @@ assumed figure per macro rather than one of their own.
 Hand-off views
 ==============
 
-``make handoff`` builds these views in ``build/handoff/`` from the final
-database of the 1.125 GHz grade's full build, and ``make GRADE=1333 handoff``
-builds the 1.333 GHz grade's in ``build/g1333/handoff/`` from its own.
-Release 1.1's ECO database carries no spare cells and no longer feeds the
-hand-off. Each timing view is written in a session that
+``make handoff`` builds these views in ``build/handoff/`` from the database
+of the 1.125 GHz grade's release 1.4 metal-only change, and ``make GRADE=1333
+handoff`` builds the 1.333 GHz grade's in ``build/g1333/handoff/`` from its
+own. These are the masks that the chip receives. Each timing view is written in a session that
 loads only its own corner, so that no corner's delays leak into another's, and
 from the constraints without their driving cells, which the model would
 otherwise count into every arc.
@@ -367,7 +391,8 @@ otherwise count into every arc.
 The models state the clock insertion delay as the minimum and maximum clock
 tree path of each clock pin. At a rising clock edge with 20 ps of input
 transition, the models of release 1.3 (run r20) give these figures, which
-are estimates, as the models are. With the LVT clock tree of release 1.3 the
+are estimates, as the models are. Release 1.4's models (run r22) give the
+same figures within 0.1 ps. With the LVT clock tree of release 1.3 the
 1.125 GHz grade's ``clk`` insertion fell by 73 to 85 ps at SS from release
 1.1's, while the 1.333 GHz grade's maximum fell by 20 ps at SS and its minimum
 rose by 6 ps at SS and 13 ps at FF from release 1.2's. The chip's tree must be

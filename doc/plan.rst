@@ -975,7 +975,11 @@ through a leaf once the tree is built. No spare gate output may have a load,
 and no spare flop output a load beyond the next scan input. The check also
 holds the reach rule for every core-domain logic cell, the area share of 1 to
 2%, and the insertion record against the layout, so that any step that moved
-or resized a spare fails it.
+or resized a spare fails it. From release 1.4 it also holds each cluster's tie
+nets to that cluster's unused spare inputs. On a database that a metal-only
+change used, it reads the change's record: the used spares must be wired as
+the record says, every other spare keeps the rules above, and the reach to the
+clusters that are still complete is reported but not required.
 
 
 RTL freeze

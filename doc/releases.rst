@@ -2,6 +2,39 @@
 Leveret-LPM releases
 =====================
 
+Release 1.4
+===========
+
+Release 1.4 lets bit ``D[13]`` of a bucket's default field mark the default as
+a discard route: a lookup that falls to it returns ``res_hit`` 0 with the
+default's next hop, so the adjacency block can drop and count the packet
+(doc/interface.rst, "Lookups"). Nothing else changes at the ports, in the
+register map or in the latency. Software must clear ``D[13]`` in every row it
+writes before a chip moves to this release (doc/integration.rst, "Adjacency
+side").
+
+In both grades the change is made on release 1.3's routed database in metal
+and vias alone, with 10 of its 640 spare cells and 18 rerouted nets, so the
+base masks stand and the change needs new masks of M1 to M5 and V1 to V4 only
+(doc/plan.rst, "Metal-only change of release 1.4"). These databases are
+signed off as ``leveret-metal`` and ``leveret-1333-metal`` and feed the
+hand-off views. The RTL, bench, model and test cases differ from release 1.3
+by ``eco/discard_default.patch``. The same RTL is also laid out afresh in both
+grades as the next base, with its own spare clusters, signed off as
+``leveret`` and ``leveret-1333``.
+
+In run r22 the changed 1.125 GHz database signed off with +82.5 ps of setup
+slack at SS and +15.2 ps of hold slack at FF, 144.4 mW and 1.11% of static IR
+drop, and the 1.333 GHz one with +30.3 ps and +13.0 ps, 170.2 mW and 1.31%,
+all within 1 ps of release 1.3's (power and IR drop are estimates). The worst
+new path has +27.1 ps of hold. The full builds gave +72.5 and +16.9 ps at
+1.125 GHz and +34.3 and +11.8 ps at 1.333 GHz.
+
+Release 1.1's ECO left ``make signoff``, and the full builds' pin reference is
+now their grade's checked release 1.3 DEF instead of a rebuilt release 1.0.
+Releases 1.0 to 1.3 are reproduced from clean clones of their commits
+(a228255, 6edae93, d773cd0 and 069059e).
+
 Release 1.3
 ===========
 
