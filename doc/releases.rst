@@ -5,6 +5,13 @@ Leveret-LPM releases
 Release 1.4
 ===========
 
+Release 1.4 is commit 0594764, and its release run is r23 (runs/r23.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for both grades' metal-only changes (``leveret-metal``,
+``leveret-1333-metal``) and both full builds (``leveret``, ``leveret-1333``),
+and the project's own checks, the spare check and the layer compare passed on
+every database.
+
 Release 1.4 lets bit ``D[13]`` of a bucket's default field mark the default as
 a discard route: a lookup that falls to it returns ``res_hit`` 0 with the
 default's next hop, so the adjacency block can drop and count the packet

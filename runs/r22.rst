@@ -237,6 +237,70 @@ row index +80.8 ps worst). The reduction's last segment now counts
 M7 of the plan, which keeps the M6 and M7 masks as they were. The clock
 insertion delays of the hand-off views equal release 1.3's within 0.1 ps.
 
+Routed slack of every bus-plan segment at SS (``make check-bus`` in the own
+checks, ps). The read segment's figures rest on the macro's typical-only view
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - 1.125 GHz, 1.3 (r20)
+     - 1.125 GHz, 1.4 change
+     - 1.125 GHz, 1.4 full
+     - 1.333 GHz, 1.3 (r20)
+     - 1.333 GHz, 1.4 change
+     - 1.333 GHz, 1.4 full
+   * - read, macro pins to read station
+     - +514.3
+     - +514.2
+     - +523.0
+     - +381.3
+     - +381.2
+     - +378.5
+   * - key, port flops to root entries
+     - +132.8
+     - +132.8
+     - +152.0
+     - +107.3
+     - +107.3
+     - +115.1
+   * - key, root table to macro field
+     - +584.7
+     - +584.7
+     - +596.2
+     - +455.2
+     - +455.2
+     - +451.9
+   * - key, into the slices
+     - +420.3
+     - +420.3
+     - +374.5
+     - +196.5
+     - +196.5
+     - +233.2
+   * - row index, final select to the slices
+     - +114.7
+     - +114.7
+     - +146.8
+     - +80.8
+     - +80.8
+     - +80.6
+   * - reduction, slices to column winner
+     - +153.9
+     - +153.9
+     - +195.5
+     - +104.8
+     - +104.8
+     - +100.2
+   * - reduction, columns to east edge
+     - +170.4
+     - +170.4
+     - +178.9
+     - +93.0
+     - +93.0
+     - +119.8
+
 The spare check on the changed databases read the record and passed. With
 three clusters incomplete, 30 core logic cells of the 1.125 GHz grade (32 at
 1.333 GHz) lie beyond 30 um of a complete core cluster, at most 32.4 um; the

@@ -400,3 +400,43 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,672 um² cells, 51.1%
+   * - `r23 <r23.rst>`_, 1.125 GHz, metal-only change
+     - 0594764 (release 1.4)
+     - 36
+     - SIGNOFF PASS with --release
+     - +82.5 (signoff)
+     - 0
+     - +15.2 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,603 um² cells, 50.9%, 18 nets rerouted
+   * - `r23 <r23.rst>`_, 1.333 GHz, metal-only change
+     - 0594764 (release 1.4)
+     - 36
+     - SIGNOFF PASS with --release
+     - +30.3 (signoff)
+     - 0
+     - +13.0 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,637 um² cells, 51.0%, 18 nets rerouted
+   * - `r23 <r23.rst>`_, 1.125 GHz, full build of 1.4
+     - 0594764 (release 1.4)
+     - 36
+     - SIGNOFF PASS with --release
+     - +72.5 (signoff)
+     - 0
+     - +16.9 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,583 um² cells, 50.8%
+   * - `r23 <r23.rst>`_, 1.333 GHz, full build of 1.4
+     - 0594764 (release 1.4)
+     - 36
+     - SIGNOFF PASS with --release
+     - +34.3 (signoff)
+     - 0
+     - +11.8 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,672 um² cells, 51.1%

@@ -31,9 +31,16 @@ from commit 069059e with its own scripts, checks each grade's routed DEF
 against the checksum that [runs/r22.rst](runs/r22.rst) took from release
 1.3's release run, and makes the change. The RTL, bench, model and test cases
 differ from release 1.3 by `eco/discard_default.patch`. The same RTL is also
-laid out afresh in both grades as the next base. Run r22
-([runs/r22.rst](runs/r22.rst)) signed off all four: `leveret-metal`,
-`leveret-1333-metal`, `leveret` and `leveret-1333`.
+laid out afresh in both grades as the next base, whose `[frozen]` table holds
+ports, pins, pin order and outline to the grade's checked release 1.3 DEF
+(release 1.3 held them to release 1.0's), so release 1.0 is no longer rebuilt. Release 1.4 is commit 0594764, and its release run is r23
+([runs/r23.rst](runs/r23.rst)): `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone of that commit with an empty build folder gave SIGNOFF PASS for
+`leveret-metal`, `leveret-1333-metal`, `leveret` and `leveret-1333`, and the
+project's own checks, the spare check and the layer compare passed on every
+database. Its routed DEFs equal those of run r22
+([runs/r22.rst](runs/r22.rst)), which made the change and renewed the record.
+Commits after 0594764 change run records and documents only.
 
 Release 1.3 is commit 069059e, and its release run is r21
 ([runs/r21.rst](runs/r21.rst)). It put 40 clusters of 16 spare cells into the
@@ -125,16 +132,19 @@ placement, which CI checks, are those of the full builds' placement.
 
 ## Status
 
-Release 1.4 is signed off in both grades: in run r22 `leveret-metal`,
-`leveret-1333-metal`, `leveret` and `leveret-1333` each gave SIGNOFF PASS with
-the record renewed, and the project's own checks passed on all four routed
+Release 1.4 is signed off in both grades: in the release run r23
+`leveret-metal`, `leveret-1333-metal`, `leveret` and `leveret-1333` each gave
+SIGNOFF PASS with the release bars and the record compared, and the project's
+own checks passed on all four routed
 databases (scan shift through all eight chains, no unknown control output
 after reset, every bus-plan segment with positive routed slack at SS, SLVT
 share, each timing exception reaching only the registers its reason names,
 and the bench failing on each of the 12 recorded mutants), as did the spare
 check on all four and the layer compare on both changed grades. The bench
 proves the discard default on the RTL and, through gate simulation in
-sign-off, on both changed netlists. Nothing stands in a pending list.
+sign-off, on both changed netlists. `make check-cases` saw each check refuse
+its bad inputs on run r22's full builds of both grades, and CI passed 16 steps on 0594764 in
+12 minutes. Nothing stands in a pending list.
 
 ## Building
 
