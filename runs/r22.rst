@@ -75,7 +75,7 @@ complete, and 37 clusters are as release 1.3 left them.
 Every changed net with its routed wire by layer and the worst slack through
 it, setup at SS and hold at FF, on sign-off's parasitics (``make
 metal-nets``). The bus-plan scripts do not name these nets, so they are
-listed here by name. Tie nets carry no timed path. The three scan links lead
+listed here by name. Tie nets carry no timed path. The scan links lead
 from a used spare flop to the next scan input, so their setup figure is the
 scan path's.
 
