@@ -13,7 +13,23 @@ ifeq ($(CORE_PERIOD),)
 $(error unknown speed grade $(GRADE))
 endif
 export LEVERET_GRADE := $(GRADE)
+
+# Variant: base, in release 1.0's outline, or compact, the area-reduced derivative of the
+# 1.125 GHz grade in build/compact/. The outline file holds the variant's floorplan settings.
+VARIANT ?= base
+ifeq ($(VARIANT),compact)
+ifneq ($(GRADE),1125)
+$(error the compact variant is made at 1.125 GHz only)
+endif
+BUILD := build/compact
+OUTLINE := floorplan/compact.json
+else ifeq ($(VARIANT),base)
 BUILD := build$(if $(filter-out 1125,$(GRADE)),/g$(GRADE))
+OUTLINE := floorplan/outline.json
+else
+$(error unknown variant $(VARIANT))
+endif
+export LEVERET_VARIANT := $(VARIANT)
 export LEVERET_BUILD := $(CURDIR)/$(BUILD)
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -26,7 +42,7 @@ include flow/handoff.mk
 
 SIGNOFF_CONFIG_1125 := signoff/leveret.toml
 SIGNOFF_CONFIG_1333 := signoff/leveret_1333.toml
-SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
+SIGNOFF_CONFIG := $(if $(filter compact,$(VARIANT)),signoff/leveret_compact.toml,$(SIGNOFF_CONFIG_$(GRADE)))
 
 # Bench, coverage and mutants on the RTL
 bench:

@@ -27,14 +27,15 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
 export FLOORPLAN_PINS = $(FLOORPLAN_DIR)/pins.tcl
+export LEVERET_PIN_PLACES ?= $(LEVERET_ROOT)/floorplan/release_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/spare_cells.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.60
+# Placement. An outline file may set its own density, which the floorplan passes on.
+export PLACE_DENSITY = $(or $(LEVERET_PLACE_DENSITY),0.60)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

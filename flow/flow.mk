@@ -45,8 +45,8 @@ $(FLOW_SDC): constraints/leveret_func.sdc
 	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1
 
 # Floorplan from the netlist
-$(FLOORPLAN_OUT)/floorplan.mk: floorplan/floorplan.py floorplan/outline.json $(LAYOUT_NETLIST) rtl/lpm_pkg.sv
-	python3 floorplan/floorplan.py --netlist $(LAYOUT_NETLIST) --package rtl/lpm_pkg.sv --outline floorplan/outline.json \
+$(FLOORPLAN_OUT)/floorplan.mk: floorplan/floorplan.py $(OUTLINE) $(LAYOUT_NETLIST) rtl/lpm_pkg.sv floorplan/release_pins.tcl
+	python3 floorplan/floorplan.py --netlist $(LAYOUT_NETLIST) --package rtl/lpm_pkg.sv --outline $(OUTLINE) \
 	    --out $(FLOORPLAN_OUT)
 
 # The netlist is usually passed with -o, which also hides a newer one from make, so the

@@ -13,6 +13,8 @@ proc ports_with_prefix { prefix } {
 source $::env(FLOORPLAN_PINS)
 
 # Every grade drops into release 1.0's slot, so each pin takes the place, layer and size
-# that it had there. Pins placed this way stay where they are, and only a port that
-# release 1.0 lacked would be placed on its edge by the constraints above.
-source $::env(LEVERET_ROOT)/floorplan/release_pins.tcl
+# that it had there. The area-reduced derivative keeps release 1.0's order and spacing
+# along each edge, moved to its own floorplan. Pins placed this way stay where they are,
+# and only a port that release 1.0 lacked would be placed on its edge by the constraints
+# above.
+source $::env(LEVERET_PIN_PLACES)
