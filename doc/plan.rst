@@ -1407,3 +1407,220 @@ and rounded up. Run r16 drew 170.7 mW at TT on the workload (160.6 mW of it
 in the macros) against 144.1 mW at 889 ps, and the static drop was 1.31% on
 VDD and 1.30% on VSS against the 3% share. Both figures rest on the assumed macro power
 and are estimates.
+
+
+Area-reduced derivative
+=======================
+
+The derivative is the 1.125 GHz grade of release 1.4, with the same RTL,
+function, ports, pin edges and pin order, limits and 11-cycle latency, in a
+2:1 outline of at most 25,500 um\ :sup:`2`, which is 80% of release 1.0's die.
+``make VARIANT=compact`` builds it in ``build/compact/`` with the same scripts,
+and its sign-off configuration is ``signoff/leveret_compact.toml``
+(``leveret-compact``). The 1.333 GHz grade keeps release 1.0's outline. The
+outline file ``floorplan/compact.json`` holds every setting that differs from
+release 1.0's floorplan, and the floorplan generator reads it in place of
+``floorplan/outline.json``. Release 1.0's values stay in the generator and in
+``flow/config.mk``, so release 1.4 is rebuilt unchanged (``make signoff``
+compares its four routed DEFs with the checksums in runs/r24.rst).
+
+Outline
+-------
+
+The core is 2:1 and stands 2.16 um in from each die edge. The largest such
+core under the target is 4,060 sites by 406 rows, 219.24 x 109.62 um, and the
+die is then 223.56 x 113.94 um (25,472 um\ :sup:`2`). One row more (109.89 um)
+with its width would give 25,559 um\ :sup:`2`. The cells after the scan swap
+(5,857 um\ :sup:`2`) and the macros (8,668 um\ :sup:`2`) fill the core to
+60.4%, the derivative's starting utilization, against 48% in release 1.0.
+
+Release 1.0's arrangement does not fit. Its west band holds 3,638 um\ :sup:`2`
+of stations at 55%, which over 109.62 um of height takes 60.3 um, and with the
+8.64 um lane, the 167.18 um macro field and the 15.98 um east band it needs
+252.1 um of width, 32.9 um more than the core has. We take the width from four
+places, each chosen by its own figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Band
+     - Release 1.0 (um)
+     - Derivative (um)
+     - Basis
+   * - West band stations
+     - 54.00
+     - 53.57
+     - 3,638 um\ :sup:`2` at 62% over 109.62 um (48.38 um of root table and
+       a 5.18 um encoder strip)
+   * - Lane
+     - 8.64
+     - 4.32
+     - its stage 3 key station is sized from the 2.32 um of rows that stop
+       2 um short of the first column
+   * - Macro field
+     - 167.18
+     - 155.03
+     - three columns on a 51.678 um pitch, each channel 18.0 um
+   * - East band
+     - 15.98
+     - 6.32
+     - the result flops in a 4.32 um strip at the edge and stage 10 north of
+       them in the same strip
+   * - Core
+     - 245.81
+     - 219.24
+     -
+
+The root band is the densest region in both outlines. Its root table holds
+6,912 flops and their compares, regular and without long nets of their own
+apart from the key, so it takes 62% where release 1.0 placed 55%. The
+placement density of the derivative is 0.68 against 0.60, set in its outline
+file, because the global placer spreads every region to that density and a
+band at 62% needs room above it for the tree and repair.
+
+A channel between two macros is 18.0 um, so its rows are 14.0 um wide, 302
+um\ :sup:`2` over the macro's height. A slice has 155 um\ :sup:`2` after
+synthesis, so the generator estimates 51.3% before repair for the fullest
+channel (39.7% in release 1.0, where the placed channels read 42 to 49%). The
+placement check's channel limit stays 15 points above the estimate, capped at
+65%. Below 18 um the estimate passes 55% at 17 um and 60% at 16 um, which
+the first review of the plan (R7) found too full for the stations.
+
+The lane carries the encoders' nets into the first column. In release 1.0 it
+was 8.64 um, because without it global routing overflowed at the corners of
+the first column. The derivative's lane is 4.32 um and the placed run is
+judged on the overflow there first.
+
+The east band in release 1.0 held stages 10 and 11 side by side in 12.96 um
+and was otherwise empty rows. In the derivative stage 10 (8.1 um\ :sup:`2`)
+stands in a box of 4.32 x 8.64 um north of the result flops, and the band's
+rows are 4.53 um wide.
+
+Heights
+-------
+
+Four slices take 92.88 um, which leaves 16.74 um of core height. The stacks
+stand 8.64 um above the south edge of the core and 8.10 um below the north
+edge, each a whole number of 2.16 um steps from the core edge as the M4
+tracks of the macros' pins require. With the 2 um that rows keep from the
+macros, 6.64 um of rows run south of the stacks and 6.10 um north, against
+13.12 um on both sides in release 1.0. The north rows hold the ring node
+(112 um\ :sup:`2` in a box of 33.7 x 6.1 um at 54%, above column 1), and both
+hold the repeaters of the long nets, the buffers of the south edge's ports
+and spare clusters.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Region
+     - Box (x0, y0 to x1, y1)
+     - Contents and density
+   * - request port
+     - 2.16, 48.33 to 6.48, 65.61
+     - 21.5 um\ :sup:`2`, 29%
+   * - root table
+     - x 2.16 to 50.54, full height, less the port and writer boxes
+     - 3,270 um\ :sup:`2`, 63%
+   * - writer
+     - 41.90, 109.62 to 50.54, 111.78
+     - 3.3 um\ :sup:`2`
+   * - root encoder
+     - x 50.54 to 55.73, full height
+     - 343 um\ :sup:`2`, 60%
+   * - key stage 3
+     - 55.73, 52.65 to 60.05, 61.29 (rows to 58.05)
+     - 9.8 um\ :sup:`2`, 49% of its rows
+   * - slice ``s``
+     - the channel of slice ``s``, less the column stations
+     - 153 to 155 um\ :sup:`2`, 51 to 59%
+   * - column ``c``
+     - the channel of column ``c`` at y 55.62 to 58.86
+     - 19 to 23 um\ :sup:`2`, 43 to 50%
+   * - key stages 4 and 5
+     - above the winners of columns 0 and 1, y 58.86 to 61.02
+     - 9.8 um\ :sup:`2` each
+   * - block winner
+     - below column 1's winner, y 53.46 to 55.62
+     - 16.6 um\ :sup:`2`, 55%
+   * - ring node
+     - 120.72, 105.68 to 154.41, 111.78
+     - 112 um\ :sup:`2`, 54%
+   * - stage 10
+     - 217.08, 65.61 to 221.40, 74.25
+     - 8.1 um\ :sup:`2`
+   * - result port
+     - 217.08, 48.33 to 221.40, 65.61
+     - 13.6 um\ :sup:`2`
+
+The left macro of slice ``s`` (column ``c = s / 4``, row ``r = s % 4``) has its
+lower-left corner at x = 60.048 + 51.678c, y = 10.80 + 23.76r, mirrored, and
+the right one is at x + 34.722 in R0, so both pin edges face the channel. The
+channels are centred at x = 85.8, 137.4 and 189.1 um, and the middle of each
+stack lies at y = 57.24 um, 0.27 um above the core's middle line.
+
+Tracks
+------
+
+A channel's 14.0 um of rows carry about 388 vertical M3 tracks and 291 M5
+tracks, less about 24 M5 tracks for the three strap pairs that cross it. The
+read bus leaves each macro on M4, one pin on every third track of the
+21.6 um pin edge, and runs under 14 um to its station, so it needs no
+vertical track at all. The key (24 bits) and the row index with its enables
+(9 bits) enter each slice over the macros on M7, which has about 260 tracks
+across a macro less about 17 for a power strap pair. The reduction leaves each
+slice with 32 bits (the winner and the default) on M5 and M7. These figures
+are release 1.0's per channel, since the wires per slice do not change, and
+the channel loses a fifth of its M3 and M5 tracks.
+
+Pins
+----
+
+Each edge keeps release 1.0's pins in the same order and with the same
+spacing, and the whole group moves along its edge by a whole number of
+0.096 um pin tracks to the middle of its window in the new floorplan. The
+floorplan generator reads ``floorplan/release_pins.tcl`` and writes the
+derivative's ``pin_places.tcl``. The request pins lie on the west edge and the
+result pins on the east edge between y = 48.35 and 65.63, the ring pins on the
+north edge from x = 127.26 to 147.90, and ``clk``, ``rst_n`` and the scan
+ports on the south edge from x = 24.06 to 62.27. The placement check compares
+each edge's order with that file.
+
+Spare cells
+-----------
+
+The core clusters follow release 1.3's rules over the new floorplan: a
+lattice over the root band, one cluster in each channel's free rows, one at
+each station, and as many in the rows south and north of the stacks and in the
+east band as the 28 um design reach needs. That gives 37 core clusters, whose
+farthest row lies 27.7 um from one. The derivative adds ring-domain clusters,
+because its ring-domain cells must lie within 60 um of one: two in each
+column, in slices 1 and 2, eight rows above the slice's own cluster, and the
+ring node's own. The farthest channel row then lies under 56 um from a ring
+cluster. The 44 clusters take 82.1 um\ :sup:`2`, 1.40% of the cell area.
+
+Power grid
+----------
+
+The grid script is release 1.0's, since it places every strap by pitch from
+the core's edge and finds the macros by query, so each macro keeps at least
+two M5 straps and M7 keeps about 85% of its tracks for the buses. The power is
+about the same (144 mW at TT, 60 mW of it in the macros for IR), and the core
+is 20% smaller, so the current per strap and the drop rise by about a fourth.
+Release 1.4 dropped 1.11% on VDD, so the derivative is expected near 1.4%
+against the 3% share.
+
+Bus plan
+--------
+
+The cycles are release 1.4's, since the RTL is the same, and so are the
+layers. The stations move with the floorplan: the key copies of stages 3 to 5
+stand in the lane and above the winners of columns 0 and 1, the column winners
+at the middle of each channel at y = 57.24 um, the block winner below column
+1's, and stage 10 north of the result flops at the east edge. The longest
+planned segment, the reduction from the block winner to stage 10, is about 80
+um from x = 137 to 217 um, against about 95 um in release 1.0.
