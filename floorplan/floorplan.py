@@ -55,6 +55,27 @@ STATION_MARGIN_UM = 0.54
 # registers with the address pins, each with this margin
 PIN_ROWS_MARGIN_UM = 1.0
 
+# Settings that an outline file may change for its own floorplan. These defaults are
+# release 1.0's floorplan, which every release at its outline keeps.
+DEFAULTS = {
+    "utilization": 0.48,
+    "channel_um": CHANNEL_UM,
+    "lane_um": LANE_UM,
+    "west_density": WEST_DENSITY,
+    "region_density": REGION_DENSITY,
+    "port_density": PORT_DENSITY,
+    "channel_allowance": CHANNEL_ALLOWANCE,
+    "channel_cap": CHANNEL_CAP,
+    "stack_align": "down",
+    "stage10": "east_band",
+    "lane_rows_only": False,
+    "place_density": None,
+    "ring_clusters_per_column": 0,
+    "ring_reach_um": None,
+    "ring_design_reach_um": None,
+    "pin_order": None,
+}
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
 SCAN_TWIN = re.compile(r"^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$")
 UNSCANNED = re.compile(r"^u_(core|ring)_reset_sync[./]")
@@ -426,6 +447,58 @@ def fill_band(band, targets, along_x):
     return added
 
 
+PLACE_PIN = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$")
+# Pins stand on the tracks of their layer, whose pitch is the same on M4 and M5
+PIN_TRACK_UM = 0.096
+
+
+def place_pins_in_order(path, windows, die):
+    """The pins of a placement file, each edge's group moved along its edge to the middle
+    of the window that the floorplan gives its prefixes."""
+    found = []
+    for line in open(path):
+        match = PLACE_PIN.match(line.strip())
+        if match:
+            name, layer, x, y, w, h = match.groups()
+            found.append({"name": name, "layer": layer, "location": [float(x), float(y)], "size": [float(w), float(h)]})
+        elif line.strip() and not line.startswith("#"):
+            fail(f"unread line in {path}: {line.strip()}")
+    if not found:
+        fail(f"no pins in {path}")
+    low_x = min(p["location"][0] for p in found)
+    high_x = max(p["location"][0] for p in found)
+    low_y = min(p["location"][1] for p in found)
+    high_y = max(p["location"][1] for p in found)
+    for p in found:
+        x, y = p["location"]
+        edges = [e for e, on in (("left", x == low_x), ("right", x == high_x), ("bottom", y == low_y), ("top", y == high_y)) if on]
+        if len(edges) != 1:
+            fail(f"pin {p['name']} in {path} is on {len(edges)} edges")
+        p["edge"] = edges[0]
+    for edge in ("left", "right", "bottom", "top"):
+        group = [p for p in found if p["edge"] == edge]
+        rules = [w for w in windows if w["edge"] == edge and any(p["name"].startswith(w["prefix"]) for p in group)]
+        if not group:
+            continue
+        if not rules:
+            fail(f"no window on the {edge} edge for the pins of {path}")
+        axis = 1 if edge in ("left", "right") else 0
+        limit = die[3] if axis == 1 else die[2]
+        middle = (min(w["begin"] for w in rules) + max(w["end"] for w in rules)) / 2
+        along = [p["location"][axis] for p in group]
+        shift = round((middle - (min(along) + max(along)) / 2) / PIN_TRACK_UM) * PIN_TRACK_UM
+        if min(along) + shift < DIE_MARGIN_UM or max(along) + shift > limit - DIE_MARGIN_UM:
+            fail(f"the {edge} edge's pins of {path} do not fit along the die")
+        for p in group:
+            p["location"][axis] = round(p["location"][axis] + shift, 3)
+            half = p["size"][1 - axis] / 2
+            if edge == "right":
+                p["location"][0] = round(die[2] - half, 3)
+            elif edge == "top":
+                p["location"][1] = round(die[3] - half, 3)
+    return found
+
+
 def package_entries(path):
     match = re.search(r"localparam\s+int\s+ENTRIES\s*=\s*(\d+)\s*;", open(path).read())
     if not match:
@@ -443,6 +516,19 @@ def main():
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--outline", help="frozen outline (JSON with the core's width and height in um)")
     args = parser.parse_args()
+
+    # An outline file may carry its own starting utilization and settings
+    frozen = {}
+    if args.outline:
+        with open(args.outline) as handle:
+            frozen = json.load(handle)
+    unknown = set(frozen.get("settings", {})) - set(DEFAULTS)
+    if unknown:
+        fail(f"unknown settings in {args.outline}: {', '.join(sorted(unknown))}")
+    setting = dict(DEFAULTS, utilization=args.utilization)
+    setting.update(frozen.get("settings", {}))
+    target = setting["utilization"]
+    region_density = setting["region_density"]
 
     masters = {}
     lef_dir = os.path.join(args.platform, "lef")
@@ -467,22 +553,20 @@ def main():
     scan_flops = sum(1 for n, (m, _) in netlist.instances.items() if SCAN_TWIN.match(m) and not UNSCANNED.match(n))
 
     # Outline
-    core_um2 = (cell_um2 + macro_um2) / args.utilization
+    core_um2 = (cell_um2 + macro_um2) / target
     core_w = snap(math.sqrt(args.aspect * core_um2), 8 * SITE_UM)
     core_h = snap(core_w / args.aspect, 8 * ROW_UM)
 
     # After RTL freeze the outline stands as frozen. A netlist whose starting
     # utilization strays more than a point from the target no longer fits it.
     if args.outline:
-        with open(args.outline) as handle:
-            frozen = json.load(handle)
         if frozen["entries"] != entries:
             fail(f"the frozen outline is for {frozen['entries']} entries, the package has {entries}")
         derived_w, derived_h = core_w, core_h
         core_w, core_h = frozen["core_um"]
         frozen_utilization = (cell_um2 + macro_um2) / (core_w * core_h)
-        if abs(frozen_utilization - args.utilization) > 0.01:
-            fail(f"the netlist fills the frozen core to {100 * frozen_utilization:.1f}%, not {100 * args.utilization:.0f}%")
+        if abs(frozen_utilization - target) > 0.01:
+            fail(f"the netlist fills the frozen core to {100 * frozen_utilization:.1f}%, not {100 * target:.0f}%")
         print(f"floorplan: frozen core {core_w:.3f} x {core_h:.3f} um (the netlist alone gives {derived_w:.3f} x {derived_h:.3f})")
     x0 = y0 = DIE_MARGIN_UM
     x1, y1 = x0 + core_w, y0 + core_h
@@ -502,15 +586,17 @@ def main():
 
     # West band: its stations at a stated density over the full core height
     west_um2 = sum(group_um2[label] for label in WEST_GROUPS)
-    stations_w = snap(west_um2 / (WEST_DENSITY * core_h), 8 * SITE_UM, "up")
-    encoder_w = snap(group_um2["root_encoder"] / (WEST_DENSITY * core_h), 8 * SITE_UM, "up")
+    west_density = setting["west_density"]
+    stations_w = snap(west_um2 / (west_density * core_h), 8 * SITE_UM, "up")
+    encoder_w = snap(group_um2["root_encoder"] / (west_density * core_h), 8 * SITE_UM, "up")
     root_w = stations_w - encoder_w
-    west_w = stations_w + LANE_UM
+    lane_w = setting["lane_um"]
+    west_w = stations_w + lane_w
     port_w = 4.32
-    port_h = snap(max(16.0, group_um2["west_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
+    port_h = snap(max(16.0, group_um2["west_ports"] / (port_w * setting["port_density"])), 8 * ROW_UM, "up")
     y_mid = y0 + core_h / 2
     writer_w = 8.64
-    writer_h = snap(max(2.16, group_um2["writer"] / (writer_w * REGION_DENSITY)), 8 * ROW_UM, "up")
+    writer_h = snap(max(2.16, group_um2["writer"] / (writer_w * region_density)), 8 * ROW_UM, "up")
     port_box = box(x0, y_mid - port_h / 2, x0 + port_w, y_mid + port_h / 2)
     writer_box = box(x0 + root_w - writer_w, y1 - writer_h, x0 + root_w, y1)
     root_boxes = cut_box(cut_box([box(x0, y0, x0 + root_w, y1)], port_box), writer_box)
@@ -518,13 +604,13 @@ def main():
 
     # Macro field, each column's stack centred between rows to its north and south.
     # Offsets are rounded up to whole sites, so neighbouring columns never overlap.
-    right_offset = snap(macro_w + CHANNEL_UM, SITE_UM, "up")
+    right_offset = snap(macro_w + setting["channel_um"], SITE_UM, "up")
     column_w = snap(right_offset + macro_w + MACRO_GAP_UM, SITE_UM, "up")
     field_w = columns * column_w
     field_x = x0 + west_w
     slice_pitch = macro_h + STACK_GRID_UM
     stack_h = column_slices * slice_pitch - STACK_GRID_UM
-    stack_y = y0 + snap((core_h - stack_h) / 2, STACK_GRID_UM, "down")
+    stack_y = y0 + snap((core_h - stack_h) / 2, STACK_GRID_UM, setting["stack_align"])
     south_h = stack_y - y0
     north_h = y1 - stack_y - stack_h
     if min(south_h, north_h) < ROW_GAP_UM + 4 * ROW_UM:
@@ -532,8 +618,11 @@ def main():
 
     # East band: the rest, for stages 9 to 11
     east_w = core_w - west_w - field_w
-    reduce_w = 8.64
-    if east_w < port_w + reduce_w:
+    # Stage 10 stands in the east band beside the result flops, or north of them in the
+    # result flops' own width where the band is only that wide
+    reduce_w = 8.64 if setting["stage10"] == "east_band" else port_w
+    east_need = port_w + reduce_w if setting["stage10"] == "east_band" else port_w + ROW_GAP_UM - MACRO_GAP_UM
+    if east_w < east_need:
         fail(f"east band of {east_w:.1f} um is too narrow (west {west_w:.1f} um, macros {field_w:.1f} um)")
 
     slots = {}
@@ -552,7 +641,7 @@ def main():
         middle = stack_y + (len(members) * slice_pitch - STACK_GRID_UM) / 2
         channel = channels[members[0]]
         width = channel[2] - channel[0]
-        height = snap(max(2.16, group_um2[f"column_{column}"] / (width * REGION_DENSITY)), 4 * ROW_UM, "up")
+        height = snap(max(2.16, group_um2[f"column_{column}"] / (width * region_density)), 4 * ROW_UM, "up")
         column_boxes[column] = box(channel[0], middle - height / 2, channel[2], middle + height / 2)
         for s in members:
             slice_boxes[s] = cut_box(slice_boxes[s], column_boxes[column])
@@ -566,7 +655,12 @@ def main():
         else:
             column = 0 if place == "first" else columns // 2
             left, _, right, bottom = column_boxes[column]
-        height = snap(max(2.16, group_um2[f"key_{stage}"] / ((right - left) * REGION_DENSITY)), 4 * ROW_UM, "up")
+        # Rows stop short of the first column, so a narrow lane has rows over only part of
+        # its width, and the outline may ask for the box to be sized from those rows
+        rows_w = right - left
+        if place is None and setting["lane_rows_only"]:
+            rows_w -= ROW_GAP_UM
+        height = snap(max(2.16, group_um2[f"key_{stage}"] / (rows_w * region_density)), 4 * ROW_UM, "up")
         if bottom is None:
             bottom = y_mid - height / 2
         key_boxes[stage] = box(left, bottom, right, bottom + height)
@@ -577,23 +671,26 @@ def main():
     # of the three columns, and stage 10 takes the way east. From the east band the
     # first column's winner and the select after it took the whole cycle.
     left, bottom, right, _ = column_boxes[columns // 2]
-    height = snap(max(2.16, group_um2["block_winner"] / ((right - left) * REGION_DENSITY)), 4 * ROW_UM, "up")
+    height = snap(max(2.16, group_um2["block_winner"] / ((right - left) * region_density)), 4 * ROW_UM, "up")
     block_box = box(left, bottom - height, right, bottom)
     for s in range(slices):
         slice_boxes[s] = cut_box(slice_boxes[s], block_box)
 
     # North strip over the macro field: the ring node
     ring_y0 = stack_y + stack_h + ROW_GAP_UM
-    ring_w = snap(group_um2["ring_node"] / ((y1 - ring_y0) * REGION_DENSITY), 8 * SITE_UM, "up")
+    ring_w = snap(group_um2["ring_node"] / ((y1 - ring_y0) * region_density), 8 * SITE_UM, "up")
     ring_w = min(ring_w, field_w)
     field_mid = field_x + field_w / 2
     ring_box = box(field_mid - ring_w / 2, ring_y0, field_mid + ring_w / 2, y1)
 
     # East band: stage 10, then the result flops at the edge
-    result_h = snap(max(16.0, group_um2["east_ports"] / (port_w * PORT_DENSITY)), 8 * ROW_UM, "up")
+    result_h = snap(max(16.0, group_um2["east_ports"] / (port_w * setting["port_density"])), 8 * ROW_UM, "up")
     result_box = box(x1 - port_w, y_mid - result_h / 2, x1, y_mid + result_h / 2)
-    reduce_h = snap(max(8.0, group_um2["reduce"] / (reduce_w * REGION_DENSITY)), 8 * ROW_UM, "up")
-    reduce_box = box(x1 - port_w - reduce_w, y_mid - reduce_h / 2, x1 - port_w, y_mid + reduce_h / 2)
+    reduce_h = snap(max(8.0, group_um2["reduce"] / (reduce_w * region_density)), 8 * ROW_UM, "up")
+    if setting["stage10"] == "east_band":
+        reduce_box = box(x1 - port_w - reduce_w, y_mid - reduce_h / 2, x1 - port_w, y_mid + reduce_h / 2)
+    else:
+        reduce_box = box(x1 - port_w, result_box[3], x1, result_box[3] + reduce_h)
 
     regions = {"west_ports": [port_box], "east_ports": [result_box], "root_table": root_boxes,
                "root_encoder": [encoder_box], "writer": [writer_box], "ring_node": [ring_box],
@@ -650,7 +747,10 @@ def main():
     # of the slice above, so the clusters of those two slices serve it. The block winner
     # keeps a cluster of its own below it.
     add_cluster("block_winner", "block winner", below("block_winner"))
-    add_cluster("reduce", "reduction", below("reduce"))
+    if setting["stage10"] == "east_band":
+        add_cluster("reduce", "reduction", below("reduce"))
+    else:
+        add_cluster("reduce", "reduction", ((reduce_box[0] + reduce_box[2]) / 2, reduce_box[3] + STATION_MARGIN_UM + 2 * ROW_UM))
     add_cluster("east_ports", "result port", below("east_ports"))
 
     # Rows outside the stations: the field's rows south and north of the stacks carry the
@@ -664,6 +764,17 @@ def main():
             add_cluster(label, serves, point)
     add_cluster("ring_node", "ring node", ((ring_box[0] + ring_box[2]) / 2, (ring_box[1] + ring_box[3]) / 2), "ring_clk")
 
+    # Ring-domain clusters for the row staging: in the slices at the middle of each column,
+    # eight rows above the slice's own cluster in the free rows
+    per_column = setting["ring_clusters_per_column"]
+    for column in range(columns if per_column else 0):
+        members = [s for s in range(slices) if slots[s]["column"] == column]
+        first = len(members) // 2 - per_column // 2
+        for s in members[first:first + per_column]:
+            channel = channels[s]
+            add_cluster(f"slice_{s}", f"ring staging of column {column}",
+                        ((channel[0] + channel[2]) / 2, channel[1] + free_middle + 8 * ROW_UM), "ring_clk")
+
     # Every row of the core must lie within the designed reach of a core cluster
     core_targets = [c["target"] for c in clusters if c["domain"] == "clk"]
     row_areas = [box(x0, y0, field_x, y1), box(field_end, y0, x1, y1)] + [b for _, _, b, _ in bands]
@@ -671,6 +782,17 @@ def main():
     far = max((reach(point, core_targets), point) for area in row_areas for point in samples(area))
     if far[0] > SPARE_DESIGN_REACH_UM:
         fail(f"no spare cluster within {SPARE_DESIGN_REACH_UM} um of ({far[1][0]:.1f}, {far[1][1]:.1f})")
+
+    # Where the outline asks for a ring reach, every channel row and the ring node's rows
+    # must lie within its designed reach of a ring-domain cluster
+    ring_far = None
+    if setting["ring_reach_um"]:
+        ring_targets = [c["target"] for c in clusters if c["domain"] == "ring_clk"]
+        ring_areas = [ring_box] + [channels[s] for s in range(slices)]
+        ring_far = max((reach(point, ring_targets), point) for area in ring_areas for point in samples(area))
+        if ring_far[0] > setting["ring_design_reach_um"]:
+            fail(f"no ring-domain cluster within {setting['ring_design_reach_um']} um of "
+                 f"({ring_far[1][0]:.1f}, {ring_far[1][1]:.1f})")
     for c in clusters:
         footprint = box(c["target"][0] - 1.5, c["target"][1] - 2 * ROW_UM, c["target"][0] + 1.5, c["target"][1] + 2 * ROW_UM)
         if any(overlap(footprint, b) for b in keep_out):
@@ -681,7 +803,7 @@ def main():
     # Channel density and its limit
     channel_um2 = (channels[0][2] - channels[0][0]) * macro_h
     slice_density = max(group_um2[f"slice_{s}"] for s in range(slices)) / channel_um2
-    channel_limit = round(min(CHANNEL_CAP, slice_density + CHANNEL_ALLOWANCE), 3)
+    channel_limit = round(min(setting["channel_cap"], slice_density + setting["channel_allowance"]), 3)
 
     # Pin edges
     south_x0, south_x1 = x0 + root_w / 2, field_x
@@ -693,6 +815,16 @@ def main():
         {"prefix": "rst_n", "edge": "bottom", "begin": south_x0, "end": south_x1},
         {"prefix": "scan_", "edge": "bottom", "begin": south_x0, "end": south_x1},
     ]
+
+    # Where the outline names a pin order, each edge keeps that order and spacing, moved
+    # along the edge to the middle of its window here
+    pin_places = []
+    if setting["pin_order"]:
+        pin_places = place_pins_in_order(setting["pin_order"], pins, die)
+        for pin in pins:
+            along = [p["location"][1] if pin["edge"] in ("left", "right") else p["location"][0]
+                     for p in pin_places if p["edge"] == pin["edge"]]
+            pin["begin"], pin["end"] = round(min(along) - 0.05, 3), round(max(along) + 0.05, 3)
     named = [b for b, _ in netlist.port_bits()]
     for bit in named:
         if not any(bit.startswith(p["prefix"]) for p in pins):
@@ -708,6 +840,10 @@ def main():
         mk.write(f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
         mk.write(f"export MACRO_ROWS_HALO_X = {ROW_GAP_UM}\n")
         mk.write(f"export MACRO_ROWS_HALO_Y = {ROW_GAP_UM}\n")
+        if setting["place_density"] is not None:
+            mk.write(f"export LEVERET_PLACE_DENSITY = {setting['place_density']}\n")
+        if pin_places:
+            mk.write(f"export LEVERET_PIN_PLACES = {os.path.abspath(os.path.join(args.out, 'pin_places.tcl'))}\n")
 
     # Tcl for the floorplan hook
     with open(os.path.join(args.out, "floorplan.tcl"), "w") as tcl:
@@ -751,6 +887,14 @@ def main():
             tcl.write(f"set_io_pin_constraint -pin_names [ports_with_prefix {pin['prefix']}] "
                       f"-region {pin['edge']}:{pin['begin']:.2f}-{pin['end']:.2f}\n")
 
+    if pin_places:
+        with open(os.path.join(args.out, "pin_places.tcl"), "w") as tcl:
+            tcl.write(f"# Written by floorplan/floorplan.py from {setting['pin_order']}: {len(pin_places)} signal pins "
+                      f"in its order along each edge\n")
+            for p in sorted(pin_places, key=lambda p: p["name"]):
+                tcl.write(f"place_pin -pin_name {{{p['name']}}} -layer {p['layer']} "
+                          f"-location {{{p['location'][0]:g} {p['location'][1]:g}}} -pin_size {{{p['size'][0]:g} {p['size'][1]:g}}}\n")
+
     # Figures for the placement check and the documents
     figures = {
         "netlist": source,
@@ -762,7 +906,7 @@ def main():
         "macro_um2": round(macro_um2, 1),
         "scan_flops": scan_flops,
         "utilization": round(utilization, 4),
-        "utilization_target": args.utilization,
+        "utilization_target": target,
         "die": die,
         "core": core,
         "row_gap_um": ROW_GAP_UM,
@@ -770,8 +914,8 @@ def main():
         "slice_pitch_um": round(slice_pitch, 3),
         "column_pitch_um": round(column_w, 3),
         "bands_um": {"west": west_w, "macros": round(field_w, 3), "east": round(east_w, 3)},
-        "west_band": {"station_um2": round(west_um2, 1), "density": WEST_DENSITY,
-                      "root_table_um": round(root_w, 3), "encoder_um": encoder_w, "lane_um": LANE_UM},
+        "west_band": {"station_um2": round(west_um2, 1), "density": west_density,
+                      "root_table_um": round(root_w, 3), "encoder_um": encoder_w, "lane_um": lane_w},
         "field_rows_um": {"south": round(south_h, 3), "north": round(north_h, 3)},
         "macros": {str(s): slots[s] for s in slots},
         "channels": {str(s): channels[s] for s in channels},
@@ -793,6 +937,12 @@ def main():
             "area_um2": round(spare_um2, 2),
         },
     }
+    if setting["ring_reach_um"]:
+        figures["spares"]["ring_reach_um"] = setting["ring_reach_um"]
+        figures["spares"]["ring_design_reach_um"] = setting["ring_design_reach_um"]
+    if pin_places:
+        figures["pin_order"] = setting["pin_order"]
+        figures["pin_places"] = pin_places
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(figures, out, indent=1)
 
@@ -800,8 +950,8 @@ def main():
           f"macros {macro_um2:.0f} um2")
     print(f"floorplan: core {core_w:.2f} x {core_h:.2f} um at {100 * utilization:.1f}% "
           f"(west {west_w:.1f}, macros {field_w:.1f}, east {east_w:.1f})")
-    print(f"floorplan: west band {west_um2:.0f} um2 at {100 * WEST_DENSITY:.0f}% over {core_h:.2f} um "
-          f"and a lane of {LANE_UM} um, rows {south_h:.2f} um south and {north_h:.2f} um north of the slices")
+    print(f"floorplan: west band {west_um2:.0f} um2 at {100 * west_density:.0f}% over {core_h:.2f} um "
+          f"and a lane of {lane_w} um, rows {south_h:.2f} um south and {north_h:.2f} um north of the slices")
     print(f"floorplan: channel density {100 * slice_density:.0f}%, limit {100 * channel_limit:.0f}%")
     print(f"floorplan: {len(clusters)} spare clusters of {len(SPARE_MIX)} cells, {spare_um2:.1f} um2 "
           f"({100 * spare_um2 / cell_um2:.2f}% of the netlist's cells), farthest row {far[0]:.1f} um from a core cluster")
