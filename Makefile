@@ -62,9 +62,10 @@ equiv-placed: $(FLOW_WORK)/placed.v
 # What every landing runs; a failed step fails the whole run. mutant-cases holds the bench
 # to every recorded mutant, the discard change's among them, since the drawn mutants may
 # miss its few lines. Steps named g1333-TARGET make TARGET for the 1.333 GHz grade in its
-# own build folder.
+# own build folder, and compact-TARGET for the area-reduced derivative in its own.
 CI_STEPS := function mutant-cases place placement-check check-spares check-bus check-exceptions equiv-placed early \
-    g1333-bench g1333-place g1333-placement-check g1333-check-spares g1333-check-bus g1333-equiv-placed g1333-early
+    g1333-bench g1333-place g1333-placement-check g1333-check-spares g1333-check-bus g1333-equiv-placed g1333-early \
+    compact-place compact-placement-check compact-check-spares compact-check-bus compact-equiv-placed compact-early
 
 ci:
 	@passed=0; failed=0; \
@@ -77,26 +78,73 @@ ci:
 g1333-%:
 	$(MAKE) --no-print-directory GRADE=1333 $*
 
+compact-%:
+	$(MAKE) --no-print-directory VARIANT=compact $*
+
 # Whole sign-off from a clean tree, grade by grade: release 1.3 rebuilt and checked, the
 # release 1.4 metal-only change on it with its sign-off, own checks, spare check and mask
 # list, the full build of the 1.4 RTL with the same, and the hand-off views from the
 # metal-only change. Each [frozen] table starts from the grade's checked release 1.3 DEF,
-# whose pins release 1.3 held to release 1.0's. SIGNOFF_ARGS=--record renews
+# whose pins release 1.3 held to release 1.0's. The area-reduced derivative follows with
+# its own full build, sign-off and hand-off views. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff-grade: final $(METAL_DIR)/base.checked
+# Lines that call make run even under make -n, and the sign-off command on the same line
+# runs with them, so a dry run of these legs needs a stand-in signoff on PATH.
+
+# Release 1.4's four routed DEFs against the checksums of run r24. The record is read on
+# every call, so these targets leave no stamp. The derivative checks its [frozen] start
+# (signoff/leveret_compact.toml), the 1.125 GHz full build, which the grade's leg has made
+# by then. No rule of this variant makes that DEF, so a missing one fails the check.
+RELEASE_RECORD := runs/r24.rst
+ifeq ($(VARIANT),base)
+RELEASE_FULL_DEF ?= $(FLOW_WORK)/final.def
+else
+RELEASE_FULL_DEF ?= $(CURDIR)/build/flow/final.def
+endif
+RELEASE_METAL_DEF ?= $(METAL_DIR)/final.def
+
+define compare-release
+expected=$$(grep -o -E 'release 1\.4 $(1) routed DEF sha256 [0-9a-f]{64}\b' $(RELEASE_RECORD) | awk '{print $$NF}'); \
+actual=$$(sha256sum $(2) | awk '{print $$1}'); \
+echo "release 1.4, $(1), routed DEF $(2): record $${expected:-missing}, rebuilt $${actual:-missing}"; \
+test -n "$$expected" && test "$$expected" = "$$actual"
+endef
+
+release-full-checksum: $(RELEASE_FULL_DEF)
+	$(call compare-release,full $(GRADE),$<)
+
+release-metal-checksum: $(RELEASE_METAL_DEF)
+	$(call compare-release,metal $(GRADE),$<)
+
+# A full build's sign-off: signoff-grade for the two grades, which also need release 1.3
+# rebuilt and checked, and signoff-variant for the derivative
+FULL_BUILD_NEEDS := $(if $(filter base,$(VARIANT)),$(METAL_DIR)/base.checked)
+
+signoff-grade signoff-variant: final $(FULL_BUILD_NEEDS)
 	status=0; \
+	$(MAKE) --no-print-directory release-full-checksum || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(FLOW_WORK)/final.def SPARES_STAGE=routed || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
+	$(MAKE) --no-print-directory check-cases || status=1; \
 	exit $$status
+
+ifeq ($(VARIANT),base)
+ifneq ($(filter signoff-variant,$(MAKECMDGOALS)),)
+$(error signoff-variant signs off a derivative, such as VARIANT=compact)
+endif
+else ifneq ($(filter signoff-grade metal-signoff,$(MAKECMDGOALS)),)
+$(error signoff-grade and metal-signoff are release 1.4's legs, and VARIANT=$(VARIANT) signs off with signoff-variant)
+endif
 
 # The metal-only change: sign-off, the own checks on its database, the spare check with
 # the change's record, and the timing of every changed net
 metal-signoff: metal-eco
 	status=0; \
+	$(MAKE) --no-print-directory release-metal-checksum || status=1; \
 	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(METAL_DIR)/final.v RESET_NETLIST=$(METAL_DIR)/final.v \
 	    BUS_DESIGN=$(METAL_DIR)/final.def BUS_SPEF=$(METAL_RESULTS)/6_final.spef CELLS_DESIGN=$(METAL_DIR)/final.def \
@@ -114,6 +162,9 @@ signoff:
 	  $(MAKE) --no-print-directory GRADE=$$grade metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; \
 	done; \
+	$(MAKE) --no-print-directory VARIANT=compact signoff-variant || status=1; \
+	$(MAKE) --no-print-directory VARIANT=compact handoff || status=1; \
 	exit $$status
 
-.PHONY: bench function early equiv-placed ci signoff signoff-grade metal-signoff
+.PHONY: bench function early equiv-placed ci signoff signoff-grade signoff-variant metal-signoff \
+    release-full-checksum release-metal-checksum

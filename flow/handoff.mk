@@ -1,10 +1,19 @@
-# Hand-off views of each grade, in the grade's build folder, from the database of the
-# release 1.4 metal-only change: the masks that chip integration receives
+# Hand-off views in the build folder. Each grade's come from the database of the release
+# 1.4 metal-only change, the masks that chip integration receives, and the derivative's
+# from its own full build.
 
 HANDOFF := $(BUILD)/handoff
+ifeq ($(VARIANT),base)
 HANDOFF_ODB := $(METAL_RESULTS)/6_final.odb
 HANDOFF_GDS := $(METAL_RESULTS)/6_final.gds
 HANDOFF_VERILOG := $(METAL_DIR)/final.v
+else
+HANDOFF_ODB := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS := $(FLOW_RESULTS)/6_final.gds
+HANDOFF_VERILOG := $(FLOW_WORK)/final.v
+
+$(FLOW_WORK)/final.v: $(FLOW_WORK)/final.def
+endif
 
 $(HANDOFF)/leveret.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
