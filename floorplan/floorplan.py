@@ -70,6 +70,7 @@ DEFAULTS = {
     "stage10": "east_band",
     "lane_rows_only": False,
     "place_density": None,
+    "keep_port_buffers": False,
     "ring_clusters_per_column": 0,
     "ring_reach_um": None,
     "ring_design_reach_um": None,
@@ -840,6 +841,8 @@ def main():
         mk.write(f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
         mk.write(f"export MACRO_ROWS_HALO_X = {ROW_GAP_UM}\n")
         mk.write(f"export MACRO_ROWS_HALO_Y = {ROW_GAP_UM}\n")
+        if setting["keep_port_buffers"]:
+            mk.write("export LEVERET_KEEP_PORT_BUFFERS = 1\n")
         if setting["place_density"] is not None:
             mk.write(f"export LEVERET_PLACE_DENSITY = {setting['place_density']}\n")
         if pin_places:

@@ -43,7 +43,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffer_groups.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_place.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_cells.tcl
 

@@ -30,7 +30,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/pdn.tcl flow/wire_rc.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow/scan_enable_tree.tcl flow/region_cells.tcl \
+PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl flow/region_cells.tcl \
     flow/place_repair.tcl floorplan/release_pins.tcl
 CTS_HOOKS = flow/cts_macros.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/bus_layers.tcl flow/region_wrap.tcl flow/region_cells.tcl \
     $(PNR_NET_LAYERS_TCL)
