@@ -72,6 +72,7 @@ DEFAULTS = {
     "place_density": None,
     "keep_port_buffers": False,
     "ring_clusters_per_column": 0,
+    "ring_cluster_at_writer": False,
     "ring_reach_um": None,
     "ring_design_reach_um": None,
     "pin_order": None,
@@ -776,6 +777,13 @@ def main():
             add_cluster(f"slice_{s}", f"ring staging of column {column}",
                         ((channel[0] + channel[2]) / 2, channel[1] + free_middle + 8 * ROW_UM), "ring_clk")
 
+    # The ring-to-core crossings end at the writer, so their repeaters and the acknowledge's
+    # inverter stand there, over 60 um from the ring node. One ring-domain cluster in the
+    # encoder strip beside the writer serves them.
+    if setting["ring_cluster_at_writer"]:
+        add_cluster("root_encoder", "ring crossings at the writer",
+                    (x0 + root_w + encoder_w / 2, writer_box[1] - 12 * ROW_UM), "ring_clk")
+
     # Every row of the core must lie within the designed reach of a core cluster
     core_targets = [c["target"] for c in clusters if c["domain"] == "clk"]
     row_areas = [box(x0, y0, field_x, y1), box(field_end, y0, x1, y1)] + [b for _, _, b, _ in bands]
@@ -790,6 +798,8 @@ def main():
     if setting["ring_reach_um"]:
         ring_targets = [c["target"] for c in clusters if c["domain"] == "ring_clk"]
         ring_areas = [ring_box] + [channels[s] for s in range(slices)]
+        if setting["ring_cluster_at_writer"]:
+            ring_areas.append(writer_box)
         ring_far = max((reach(point, ring_targets), point) for area in ring_areas for point in samples(area))
         if ring_far[0] > setting["ring_design_reach_um"]:
             fail(f"no ring-domain cluster within {setting['ring_design_reach_um']} um of "
