@@ -18,6 +18,13 @@ SCAN_CHAINS = 8
 SCAN_FANOUT_LIMIT = 64
 UTILIZATION_GROWTH = 0.10
 TOLERANCE_UM = 0.01
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+RELEASE_PINS = "floorplan/release_pins.tcl"
+PLACE_PIN = re.compile(r"^place_pin\s+-pin_name\s+\{(\S+)\}\s+-layer\s+(\S+)\s+-location\s+\{(\S+)\s+(\S+)\}"
+                       r"\s+-pin_size\s+\{(\S+)\s+(\S+)\}$")
+EDGES = ("west", "east", "north", "south")
+LISTED = 5
+WEST_BAND = ("root_table", "root_encoder", "west_ports", "writer")
 
 
 class Def:
@@ -31,6 +38,10 @@ class Def:
         self.nets = {}
         self.regions = {}
         self.groups = {}
+        self.rows = [(int(x) / self.units, int(y) / self.units, int(nx), int(ny), int(sx) / self.units, int(sy) / self.units, site)
+                     for site, x, y, nx, ny, sx, sy in re.findall(
+                         r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                         text, flags=re.M)]
         for body in self.section(text, "COMPONENTS"):
             words = body.split()
             name, master = self.plain(words[1]), words[2]
@@ -88,6 +99,59 @@ def inside(point, boxes):
     return any(b[0] - TOLERANCE_UM <= x <= b[2] + TOLERANCE_UM and b[1] - TOLERANCE_UM <= y <= b[3] + TOLERANCE_UM for b in boxes)
 
 
+def read_sites(path, sites):
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "SITE":
+            name = words[1]
+        elif name and len(words) >= 4 and words[0] == "SIZE":
+            sites[name] = (float(words[1]), float(words[3]))
+            name = None
+
+
+def read_pin_order(path):
+    """Pins of a placement file with the edge that each one lies on."""
+    pins = []
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = PLACE_PIN.match(text)
+        if not match:
+            raise ValueError(f"{path} line {number}: cannot read {text[:80]!r}")
+        pins.append({"name": match.group(1), "location": (float(match.group(3)), float(match.group(4)))})
+    if not pins:
+        raise ValueError(f"{path} places no pins")
+    names = [p["name"] for p in pins]
+    if len(set(names)) != len(names):
+        raise ValueError(f"{path} places a pin twice")
+
+    # The outermost x or y of the whole set marks each edge
+    low_x = min(p["location"][0] for p in pins)
+    high_x = max(p["location"][0] for p in pins)
+    low_y = min(p["location"][1] for p in pins)
+    high_y = max(p["location"][1] for p in pins)
+    for p in pins:
+        x, y = p["location"]
+        edges = [edge for edge, on in (("west", x == low_x), ("east", x == high_x),
+                                       ("south", y == low_y), ("north", y == high_y)) if on]
+        if len(edges) != 1:
+            raise ValueError(f"pin {p['name']} of {path} lies on {len(edges)} edges")
+        p["edge"] = edges[0]
+    return pins
+
+
+def along_edge(edge, point):
+    return point[1] if edge in ("west", "east") else point[0]
+
+
+def overlap_um2(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
@@ -110,6 +174,12 @@ def main():
         for vt in ("R", "L", "SL"):
             read_lef(os.path.join(args.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
         read_lef(os.path.join(args.platform, "lef", f"{MACRO}.lef"), masters)
+        sites = {}
+        read_sites(os.path.join(args.platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"), sites)
+        order_path = plan.get("pin_order", RELEASE_PINS)
+        if not os.path.isabs(order_path):
+            order_path = os.path.normpath(os.path.join(ROOT, order_path))
+        reference = read_pin_order(order_path)
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"placement check: cannot read the inputs: {error}", file=sys.stderr)
         return 2
@@ -199,6 +269,77 @@ def main():
                 if wrong_pins <= 3:
                     miss(f"pin {name} at {point} is off its stretch of the {rule['edge']} edge")
         figures["pins_off_edge"] = wrong_pins
+
+        # Pin order along each edge against the reference placement
+        die_edges = {"west": lambda p: abs(p[0] - layout.die[0]), "east": lambda p: abs(p[0] - layout.die[2]),
+                     "south": lambda p: abs(p[1] - layout.die[1]), "north": lambda p: abs(p[1] - layout.die[3])}
+        placed_edge = {}
+        for name, pin in layout.pins.items():
+            if pin["place"] is not None:
+                placed_edge[name] = min(EDGES, key=lambda edge: die_edges[edge](pin["place"]))
+        reference_edge = {p["name"]: p["edge"] for p in reference}
+        figures["pin_order_reference"] = os.path.relpath(order_path, ROOT)
+        order_figures = {}
+        for edge in EDGES:
+            want = [p["name"] for p in sorted((p for p in reference if p["edge"] == edge),
+                                              key=lambda p: along_edge(edge, p["location"]))]
+            have = sorted((name for name, placed in placed_edge.items() if placed == edge),
+                          key=lambda name: along_edge(edge, layout.pins[name]["place"]))
+            found = []
+            for name in want:
+                if name not in layout.pins:
+                    found.append(f"pin {name} of the {edge} edge is not in the layout")
+                elif name not in placed_edge:
+                    found.append(f"pin {name} of the {edge} edge is not placed")
+                elif placed_edge[name] != edge:
+                    found.append(f"pin {name} is on the {placed_edge[name]} edge, the reference has it on the {edge} edge")
+            found += [f"pin {name} on the {edge} edge is not in the reference" for name in have if name not in reference_edge]
+            common_want = [name for name in want if placed_edge.get(name) == edge]
+            common_have = [name for name in have if reference_edge.get(name) == edge]
+            found += [f"{edge} edge pin {index + 1} is {placed}, the reference order has {wanted}"
+                      for index, (placed, wanted) in enumerate(zip(common_have, common_want)) if placed != wanted]
+            for message in found[:LISTED]:
+                miss(f"pin order: {message}")
+            if len(found) > LISTED:
+                miss(f"pin order: {len(found) - LISTED} more differences on the {edge} edge")
+            order_figures[edge] = {"compared": len(common_have), "order_equal": want == have}
+        figures["pin_order"] = order_figures
+
+        # Band density, reported without a limit. A band's cells are the standard cells other than
+        # fill whose centre lies in it, and its area is that of the site rows inside it, which stop
+        # row_gap_um short of every macro, so the macro halos do not count.
+        bands_um = plan["bands_um"]
+        field_x0 = core[0] + bands_um["west"]
+        field_x1 = field_x0 + bands_um["macros"]
+        bands = {
+            "west": [box for label in WEST_BAND for box in plan["regions"][label]],
+            "field_south": [[field_x0, core[1], field_x1, core[1] + plan["field_rows_um"]["south"]]],
+            "field_north": [[field_x0, core[3] - plan["field_rows_um"]["north"], field_x1, core[3]]],
+            "east": [[core[2] - bands_um["east"], core[1], core[2], core[3]]],
+        }
+        for label, boxes in bands.items():
+            if any(overlap_um2(a, b) for i, a in enumerate(boxes) for b in boxes[i + 1:]):
+                raise ValueError(f"the boxes of the {label} band overlap")
+        if not layout.rows:
+            raise ValueError("the DEF has no rows")
+        rows_um2 = defaultdict(float)
+        for x, y, count_x, count_y, step_x, step_y, site in layout.rows:
+            site_w, site_h = sites[site]
+            row = [x, y, x + (count_x - 1) * step_x + site_w, y + (count_y - 1) * step_y + site_h]
+            for label, boxes in bands.items():
+                rows_um2[label] += sum(overlap_um2(row, box) for box in boxes)
+        cells_um2 = defaultdict(float)
+        for name, component in layout.components.items():
+            if component["master"] == MACRO or component["master"].startswith(("FILLER", "DECAP", "FILL")):
+                continue
+            point = center(name)
+            for label, boxes in bands.items():
+                if inside(point, boxes):
+                    cells_um2[label] += size(name)[0] * size(name)[1]
+                    break
+        figures["band_density"] = {label: round(cells_um2[label] / rows_um2[label], 3) if rows_um2[label] else None
+                                   for label in bands}
+        figures["band_rows_um2"] = {label: round(rows_um2[label], 1) for label in bands}
 
         # Station regions and their members
         for label, boxes in plan["regions"].items():

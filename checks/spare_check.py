@@ -727,6 +727,38 @@ class Check:
         else:
             self.figures["worst ring register distance"] = "none (no ring register or no complete ring cluster)"
 
+        # Ring reach: only where the floorplan states one, and reported only after an ECO
+        ring_reach = self.plan["spares"].get("ring_reach_um")
+        required = ring_reach is not None and not self.eco
+
+        def ring_miss(message):
+            (self.misses if required else self.notes).append((11, message))
+
+        if ring_reach is None:
+            self.notes.append((11, "ring reach not required: the floorplan states no ring_reach_um"))
+        unplaced = [name for name in cells["ring_clk"] if self.layout.components[name][1] is None]
+        for name in unplaced[:LISTED]:
+            ring_miss("ring logic cell %s is not placed" % name)
+        ring = [name for name in cells["ring_clk"] if self.layout.components[name][1] is not None]
+        distance, centres = nearest(ring, "ring_clk")
+        limit = "limit %g um" % ring_reach if ring_reach is not None else "no limit"
+        if centres is None:
+            ring_miss("no complete cluster of domain ring_clk" if ring else "no ring logic cell")
+            self.figures["worst ring reach"] = "none (%s)" % limit
+        else:
+            worst = max(range(len(distance)), key=distance.__getitem__)
+            self.figures["worst ring reach"] = "%.2f um at %s (%s)" % (distance[worst], ring[worst], limit)
+            if ring_reach is not None:
+                far = sorted(((value, name) for value, name in zip(distance, ring) if value > ring_reach + 1e-6),
+                             reverse=True)
+                for value, name in far[:LISTED]:
+                    x, y = self.layout.components[name][1:3]
+                    ring_miss("ring logic cell %s at (%.3f, %.3f) is %.2f um from the nearest ring_clk cluster, "
+                              "over %g um" % (name, x, y, value, ring_reach))
+                if len(far) > LISTED:
+                    ring_miss("%d more ring logic cells out of reach" % (len(far) - LISTED))
+                self.figures["ring logic cells out of reach"] = len(far)
+
     # Area, record, protection
 
     def item_area(self):

@@ -37,7 +37,8 @@ $(METAL_DIR)/base.checked: $(METAL_BASE_DEF) $(METAL_BASE_RECORD)
 
 # The RTL, bench, model and test cases of release 1.4 as a patch on release 1.3, applied
 # to a copy that must equal this tree. The copy's own scripts synthesize the reference
-# netlist of each grade's ECO.
+# netlist of each grade's ECO. The generators of the own checks' bad inputs
+# (tests/cases/check_*.py) follow this tree's checks and are left out of the compare.
 METAL_PATCH := eco/discard_default.patch
 METAL_PATCHED := build/base13/patched
 METAL_PATCH_PATHS := rtl tb model tests/cases
@@ -49,7 +50,7 @@ $(METAL_PATCHED)/applied.patch: $(METAL_PATCH) FORCE
 	  patch -d $(METAL_PATCHED) -p1 --quiet < $(METAL_PATCH) && \
 	  cp $(METAL_PATCH) $@; \
 	fi
-	for path in $(METAL_PATCH_PATHS); do diff -r -x __pycache__ $$path $(METAL_PATCHED)/$$path; done
+	for path in $(METAL_PATCH_PATHS); do diff -r -x __pycache__ -x 'check_*.py' $$path $(METAL_PATCHED)/$$path; done
 
 METAL_SYNTH := $(METAL_PATCHED)/$(BUILD)/synth/leveret.v
 

@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
 import spare_check  # noqa: E402
 
-CASES = ("short", "loaded", "reach", "rail", "chain", "tie", "eco")
+CASES = ("short", "loaded", "reach", "rail", "chain", "tie", "eco", "ring")
 
 
 def name_pattern(name):
@@ -170,6 +170,31 @@ def main():
         text.move_component(victim, round(point[0] * layout.units), round(point[1] * layout.units))
         print("reach: %s moved to (%.3f, %.3f), %.2f um from the nearest clk cluster" % (
             victim, point[0], point[1], distance))
+
+    elif arguments.case == "ring":
+        # Every ring_clk cluster goes to the south-west corner of the core, as a whole, which
+        # leaves the ring node and the far channels out of any ring reach
+        if "ring_reach_um" not in plan["spares"]:
+            raise SystemExit("the ring case needs a floorplan with ring_reach_um")
+        corner = plan["core"][:2]
+        moved = []
+        for item in check.clusters:
+            if item["domain"] != "ring_clk":
+                continue
+            names = ["%s%s_%s" % (check.prefix, item["name"], kind) for kind, _ in check.mix]
+            names = [name for name in names if name in layout.components and layout.components[name][1] is not None]
+            if not names:
+                continue
+            low_x = min(layout.components[name][1] for name in names)
+            low_y = min(layout.components[name][2] for name in names)
+            for name in names:
+                x, y = layout.components[name][1:3]
+                text.move_component(name, round((corner[0] + x - low_x) * layout.units),
+                                    round((corner[1] + y - low_y) * layout.units))
+            moved.append(item["name"])
+        if not moved:
+            raise SystemExit("no placed ring_clk cluster in %s" % arguments.def_path)
+        print("ring: clusters %s moved to the core corner (%.3f, %.3f)" % (", ".join(moved), corner[0], corner[1]))
 
     elif arguments.case == "rail":
         pin = layout.pins(gate, "INPUT")[0]
