@@ -74,7 +74,7 @@ CASES_GDS ?= $(BUILD)/flow/final.gds
 SPARE_CASE_CHECK = python3 -B checks/spare_check.py --floorplan $(FLOORPLAN_OUT)/floorplan.json --stage routed \
     --inserted $(FLOW_REPORTS)/asap7/leveret/base/spare_cells.txt
 
-check-cases:
+check-cases: $(FLOW_WORK)/placed.def
 	mkdir -p $(CHECKS_WORK)/cases
 	python3 -B tests/cases/check_scan_break.py $(CASES_NETLIST) $(CHECKS_WORK)/cases/scan_broken.v
 	python3 -B checks/scan_shift/scan_shift.py $(CHECKS_WORK)/cases/scan_broken.v \
@@ -103,5 +103,17 @@ check-cases:
 	$(SPARE_CASE_CHECK) $(CHECKS_WORK)/cases/spare_eco.def --eco-record $(CHECKS_WORK)/cases/spare_eco_good.txt
 	$(SPARE_CASE_CHECK) $(CHECKS_WORK)/cases/spare_eco.def --eco-record $(CHECKS_WORK)/cases/spare_eco_bad.txt; test $$? -eq 1
 	$(LAYOUT_PYTHON) -B tests/cases/check_layer_moved.py $(CASES_GDS) $(CHECKS_WORK)/cases/layers
+	python3 -B tests/cases/check_pin_swap.py $(FLOW_WORK)/placed.def west $(CHECKS_WORK)/cases/pins_swapped.def
+	python3 -B checks/placement_check.py --def $(CHECKS_WORK)/cases/pins_swapped.def --floorplan $(FLOORPLAN_OUT)/floorplan.json \
+	    --config flow/config.mk > $(CHECKS_WORK)/cases/pins_swapped.txt; test $$? -eq 1
+	grep '^MISS pin order' $(CHECKS_WORK)/cases/pins_swapped.txt
+	if grep -q '"ring_reach_um"' $(FLOORPLAN_OUT)/floorplan.json; then \
+	  python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json ring \
+	      $(CHECKS_WORK)/cases/spare_ring.def || exit 2; \
+	  $(SPARE_CASE_CHECK) $(CHECKS_WORK)/cases/spare_ring.def > $(CHECKS_WORK)/cases/spare_ring.txt; test $$? -eq 1 || exit 1; \
+	  grep -m 3 '^MISS 11 ' $(CHECKS_WORK)/cases/spare_ring.txt; \
+	else \
+	  echo "spare case ring skipped: $(FLOORPLAN_OUT)/floorplan.json states no ring_reach_um"; \
+	fi
 
 .PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases
