@@ -7,8 +7,9 @@ and each fault was shown on a concrete case. A second review of the fixed plan
 found three more (S1 to S3). One more case (P1) came from gate-level
 simulation from a random start in run r1, and C1 is the change of release 1.1.
 G1 to G10 come from the review of the plan for the 1.333 GHz grade, SP1 to
-SP5 from the review of the spare cell plan of release 1.3, and E1 to E6 from
-the review of the metal-only change of release 1.4. Each finding below
+SP5 from the review of the spare cell plan of release 1.3, E1 to E6 from
+the review of the metal-only change of release 1.4, and D1 to D6 from the
+review of the area-reduced derivative of release 1.5. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -326,6 +327,74 @@ sign-off check that covers it.
        by name.
      - ``equiv`` of both ECOs, ``frozen`` with its ``layers``,
        ``checks/layer_compare.py``, ``make metal-nets``
+
+   * - D1
+     - Release 1.4's metal-only sign-off runs this tree's spare check on
+       release 1.3's own floorplan output (one ring cluster, its keys of
+       today) and this tree's bus check. A new required key, a ring-reach rule
+       applied to every floorplan or a changed layer file would fail both
+       grades there, and CI never runs that leg.
+     - serious
+     - New floorplan keys are optional, the ring-reach item applies only
+       where the floorplan states a ring reach, and the derivative keeps the
+       bus layers of release 1.4. Both grades' metal-only sign-off passed
+       before the changed checks landed.
+     - ``make metal-signoff`` of both grades (runs/r25.rst) and the release
+       run
+   * - D2
+     - The run records held checksums of release 1.3's DEFs only. The
+       derivative's levers (channel, lane, west density, region minimums,
+       spare layout, placement density) are settings that release 1.4's
+       builds read too. Moving one would still pass the 1.125 GHz full build
+       within its record and frozen pins, and the derivative's frozen start
+       would silently stop being release 1.4's layout.
+     - serious
+     - The sha256 of release 1.4's four routed DEFs were recorded first
+       (runs/r24.rst, from the builds of runs r22 and r23), every changed
+       setting comes from the derivative's outline file, and ``make
+       signoff`` compares each rebuilt DEF with its checksum.
+     - ``release-full-checksum`` and ``release-metal-checksum`` in ``make
+       signoff``
+   * - D3
+     - A target left in a pending row makes the verdict SIGNOFF OPEN, which
+       ``--release`` refuses, so a fallback outline could only be released by
+       relaxing the goal.
+     - serious
+     - If three recorded attempts had missed the area, the derivative would
+       not have been signed off: the goal stays, and the release run records
+       the verdict as it is.
+     - the verdict of ``leveret-compact`` in the release run
+   * - D4
+     - Release 1.0's pins stand at absolute places outside the smaller die,
+       its order is neither bit order nor one port per stretch, and a pin
+       placer left to the edge changes it. Only the frozen check of the full
+       build would have compared the order.
+     - serious
+     - The floorplan generator keeps each edge's order and spacing from
+       ``floorplan/release_pins.tcl`` at the new floorplan's windows, and the
+       placement check compares each edge's order with that file.
+     - ``make VARIANT=compact placement-check`` in CI, and ``frozen``
+       (``pin_order``) of ``leveret-compact``
+   * - D5
+     - The lock item needs every locked file in the project, so a clean clone
+       of release 1.4 or earlier fails it once the derivative's limits are
+       locked.
+     - serious
+     - The README says that a clone of an older release takes
+       ``signoff/leveret_compact.limits.toml`` from the current tree before
+       its ``make signoff``, with its DEFs compared against runs/r24.rst.
+     - the README's reproduction steps
+   * - D6
+     - The floorplan generator fails a core more than a point from its
+       utilization target and the placement check caps placed utilization
+       ten points above it, so 48% would have failed the derivative. The 2:1
+       ratio is the core's. Raising the shared placement density would move
+       release 1.4.
+     - minor
+     - The derivative's target (60%) and its placement density (0.68) stand
+       in its outline file.
+     - the floorplan generator and ``checks/placement_check.py`` on the
+       derivative
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

@@ -11,8 +11,9 @@ and the LEF gives the final figure. The behaviour at the ports is specified in
 doc/interface.rst, and the block's floorplan and budgets in doc/plan.rst.
 
 The block comes in two speed grades that drop into the same slot, at 1.125
-GHz (889 ps) and at 1.333 GHz (750 ps). What follows holds for both unless a
-grade is named.
+GHz (889 ps) and at 1.333 GHz (750 ps), and in an area-reduced derivative of
+the 1.125 GHz grade with a smaller die (section "Area-reduced derivative").
+What follows holds for all of them unless one is named.
 
 
 Changes in release 1.4
@@ -82,6 +83,80 @@ The two LEFs have the same size and pins but different obstructions, since
 the routing inside differs. The Liberty views give each grade's own clock
 insertion delay and port arcs, and the chip must take the view of the grade it
 places.
+
+
+Area-reduced derivative
+=======================
+
+The derivative is the 1.125 GHz grade in a smaller slot. Its die is 223.56 x
+113.94 um (25,472 um\ :sup:`2`) with a core of 219.24 x 109.62 um, against
+250.128 x 127.44 um for the grades. It is the same block in everything that
+the chip sees apart from the outline and the pin positions:
+
+- the same ports, each on the same edge, in the same order along the edge and
+  with the same spacing as in release 1.0, on the same layers and with the
+  same pin shapes,
+- the same port budgets, clocks, modes and scan chains, the same function,
+  register map and 11-cycle latency, and the same RTL as release 1.4,
+- the supply pins on M9 and the 3% share of static IR drop per rail.
+
+Each edge's pins are moved along the edge as one group by a whole number of
+pin tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.0 to 1.4 (um)
+     - Derivative (um)
+   * - west
+     - request pins and ``req_hold``
+     - y = 55.12 to 72.30
+     - y = 48.40 to 65.58
+   * - east
+     - result pins
+     - y = 55.12 to 72.30
+     - y = 48.40 to 65.58
+   * - north
+     - ring pins, ``ring_clk``, ``ring_rst_n``
+     - x = 138.25 to 158.80
+     - x = 127.31 to 147.85
+   * - south
+     - ``clk``, ``rst_n``, scan ports
+     - x = 26.60 to 64.72
+     - x = 24.11 to 62.22
+
+``make VARIANT=compact handoff`` builds the derivative's views in
+``build/compact/handoff/`` from its own routed database, the same set and in
+the same way as for the grades (section "Hand-off views"). Its LEF has the
+smaller outline, and its Liberty views give its own insertion delays, which
+are about 31 ps longer at SS than the 1.125 GHz grade's, because its clock
+tree is longer (run r25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and model
+     - Derivative, min / max (ps)
+     - 1.125 GHz grade, release 1.4 (ps)
+   * - ``clk``, SS
+     - 218.6 / 287.1
+     - 187.2 / 255.5
+   * - ``ring_clk``, SS
+     - 160.7 / 175.9
+     - 144.8 / 159.8
+   * - ``clk``, FF
+     - 132.8 / 178.7
+     - 114.3 / 158.2
+   * - ``ring_clk``, FF
+     - 100.5 / 114.1
+     - 92.1 / 104.1
+
+The figures are at a rising clock edge with 20 ps of input transition and are
+estimates, as the models are. In run r25 the derivative drew 144.1 mW at TT on
+the workload and dropped 1.08% on both rails (estimates), about the same as
+the 1.125 GHz grade.
 
 
 Pins
@@ -299,6 +374,13 @@ Release 1.4 used 10 spares in each grade, the same in both: both flops and
 ``c26``, and ``and`` of ``c27`` (doc/plan.rst, "Metal-only change of release
 1.4"). Those three clusters are no longer complete, and the other 37 are as
 release 1.3 left them.
+
+The derivative carries 44 clusters of the same kinds at places of its own: 37
+in the core domain by the same rules, with the farthest core logic cell within
+30 um of one, and seven on ``ring_clk``, ``c37`` at the ring node and ``c38``
+to ``c43`` in the channels of slices 1, 2, 5, 6, 9 and 10, so that every
+ring-domain logic cell, the row staging included, lies within 60 um of one.
+runs/spares_compact.rst lists them with their routed centres.
 
 An ECO reaches a spare as follows. To use a gate input, cut it from its tie
 net and connect the new signal. Leave the tie cells in place, since the other

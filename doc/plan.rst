@@ -1599,9 +1599,12 @@ each station, and as many in the rows south and north of the stacks and in the
 east band as the 28 um design reach needs. That gives 37 core clusters, whose
 farthest row lies 27.7 um from one. The derivative adds ring-domain clusters,
 because its ring-domain cells must lie within 60 um of one: two in each
-column, in slices 1 and 2, eight rows above the slice's own cluster, and the
-ring node's own. The farthest channel row then lies under 56 um from a ring
-cluster. The 44 clusters take 82.1 um\ :sup:`2`, 1.40% of the cell area.
+column, in slices 1 and 2, eight rows above the slice's own cluster, the ring
+node's own, and one in the encoder strip beside the writer. The last serves
+the ring-to-core crossings, whose repeaters and the acknowledge's inverter
+stand at the writer, up to 72 um from the ring node (run r25). The farthest
+channel row then lies under 56 um from a ring cluster. The 45 clusters take
+84.0 um\ :sup:`2`, 1.43% of the cell area.
 
 Power grid
 ----------
@@ -1624,3 +1627,43 @@ at the middle of each channel at y = 57.24 um, the block winner below column
 1's, and stage 10 north of the result flops at the east edge. The longest
 planned segment, the reduction from the block winner to stage 10, is about 80
 um from x = 137 to 217 um, against about 95 um in release 1.0.
+
+As built
+--------
+
+The placed and routed derivative (run r25) confirmed the sums with three
+corrections. The stage 3 key region in the lane is sized from the 2.32 um of
+rows that the lane has, not from its 4.32 um width. The port buffers are kept
+out of repair, because repair removed the one at ``rst_n``. The ring-to-core
+crossings end at the writer, where their repeaters stood 72 um from the ring
+node, so a ring-domain cluster stands beside the writer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Placed (run r25)
+   * - Starting utilization
+     - 60.4%
+     - 62.3% placed, 63.9% routed
+   * - West band density
+     - 62%
+     - 65.0%
+   * - Channel density, fullest
+     - 51.3% before repair
+     - 53.8 to 63.3%, limit 65%
+   * - Rows south and north of the stacks
+     - repeaters, port buffers, ring node
+     - 8.0% and 17.4% full
+   * - East band
+     - result flops and stage 10
+     - 10.4% full
+   * - IR drop
+     - near 1.4%
+     - 1.08% on both rails (estimate)
+
+The channels filled about 10 points more than the estimate, as in release 1.0,
+and the fullest (slice 5, which the middle column's stations cut) stays 1.7
+points under its limit. The drop stayed at release 1.4's figure, because the
+current per macro strap did not change and the worst points sit at the macros.

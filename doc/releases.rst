@@ -2,6 +2,34 @@
 Leveret-LPM releases
 =====================
 
+Release 1.5
+===========
+
+Release 1.5 adds the area-reduced derivative of the 1.125 GHz grade: release
+1.4's RTL, unchanged, in a 2:1 die of 223.56 x 113.94 um (25,472 um\ :sup:`2`,
+80% of release 1.0's die), with the same function, ports, pin edges and pin
+order, latency and limits (doc/plan.rst, "Area-reduced derivative"). It is
+built by ``make VARIANT=compact`` from the outline file
+``floorplan/compact.json`` with the same scripts, and signed off as
+``leveret-compact``, whose goals hold the die to at most 25,500 um\ :sup:`2`
+and to the chosen outline. The 1.333 GHz grade keeps release 1.0's outline.
+
+Release 1.4 stays as released in both grades. Its four routed DEFs were
+recorded first (runs/r24.rst), and ``make signoff`` compares each rebuilt DEF
+with its checksum. ``make check-cases`` became part of ``make signoff`` on
+each full build.
+
+In run r25 the derivative signed off with +72.8 ps of setup slack at SS and
++6.7 ps of hold slack at FF, 143.8 mW and 1.08% of static IR drop (power and
+IR drop are estimates), 63.9% routed utilization and every bus segment
+positive (+107.6 ps worst, the row index). Its spare plan has 37 core clusters
+and eight ring-domain ones, so that every ring-domain cell lies within 60 um
+of one (44.1 um measured).
+
+From this release the locked limits hold ``signoff/leveret_compact.limits.toml``.
+A clean clone of an older release commit takes that one file from the current
+tree before its ``make signoff``, with its other inputs unchanged.
+
 Release 1.4
 ===========
 

@@ -440,3 +440,33 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,672 um² cells, 51.1%
+   * - `r24 <r24.rst>`_, release 1.4's four layouts
+     - 5331a6e
+     - 36
+     - checksums recorded from runs r22 and r23
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as r22
+   * - `r25 <r25.rst>`_, derivative, first routes
+     - 83f0a0b, then 702a802
+     - 36
+     - SIGNOFF FAIL (port buffer at ``rst_n``), then PASS after the fix
+     - +81.4, then +88.3 (signoff)
+     - 0
+     - +10.7, then +9.7 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,604 um² cells, 64.1%
+   * - `r25 <r25.rst>`_, derivative, final
+     - 3d3256b
+     - 36
+     - SIGNOFF PASS, record renewed
+     - +72.8 (signoff)
+     - 0
+     - +6.7 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,567 um² cells, 63.9%, die 25,472 um²

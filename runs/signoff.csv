@@ -61,20 +61,20 @@ leveret-compact,bench_latency_cycles,11
 leveret-compact,bench_throughput_pct,100
 leveret-compact,bench_workload_end_ns,14836.4
 leveret-compact,bench_workload_start_ns,9715.4
-leveret-compact,cell_area_um2,6603.28
+leveret-compact,cell_area_um2,6566.83
 leveret-compact,core_area_um2,24033.1
 leveret-compact,die_area_um2,25472.4
 leveret-compact,excepted_endpoints,34768
 leveret-compact,exceptions,22
-leveret-compact,hold_slack_ns,0.009691
+leveret-compact,hold_slack_ns,0.006704
 leveret-compact,latency_spread_cycles,0
 leveret-compact,max_delays_ns,4.889
 leveret-compact,period_ns,0.889
-leveret-compact,power_mw,144.128
-leveret-compact,setup_slack_ns,0.088272
+leveret-compact,power_mw,143.805
+leveret-compact,setup_slack_ns,0.072755
 leveret-compact,synth_cells,29226
-leveret-compact,timed_endpoints,50466
-leveret-compact,wire_length_um,271757
+leveret-compact,timed_endpoints,50470
+leveret-compact,wire_length_um,272501
 leveret-eco,bench_cycles,5760
 leveret-eco,bench_latency_cycles,11
 leveret-eco,bench_throughput_pct,100

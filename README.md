@@ -7,7 +7,8 @@ that bucket's row across 24 single-port SRAMs, compares its 36 entries at
 once and returns the longest match exactly 11 cycles later. Table writes
 arrive over a register ring on their own clock and take one lookup slot
 each. The block is flat, in ASAP7, and comes in two speed grades that drop
-into the same slot: 1.125 GHz and 1.333 GHz.
+into the same slot, 1.125 GHz and 1.333 GHz, and in an area-reduced
+derivative of the 1.125 GHz grade whose die is a fifth smaller.
 
 ![Routed layout of the 1.333 GHz grade, release 1.4](runs/layout_small.png)
 
@@ -17,6 +18,22 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Releases
+
+Release 1.5 adds the area-reduced derivative: release 1.4's RTL at 1.125 GHz,
+unchanged, in a 2:1 die of 223.56 x 113.94 um (25,472 um², 80% of release
+1.0's), with the same function, ports, pin edges and pin order, latency and
+limits. It has its own floorplan, bus plan and spare plan, and its power grid
+was checked for the smaller core ([doc/plan.rst](doc/plan.rst), "Area-reduced
+derivative"). It is built with the
+same scripts from the outline file `floorplan/compact.json` by `make
+VARIANT=compact`, in `build/compact/`, and signed off as `leveret-compact`.
+The 1.333 GHz grade keeps release 1.0's outline, and release 1.4 stays as
+released in both grades: `make signoff` compares each of its four rebuilt
+routed DEFs with the checksums that [runs/r24.rst](runs/r24.rst) took from
+release 1.4's own builds. The derivative's layout is run r25
+([runs/r25.rst](runs/r25.rst)). The release run of 1.5, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of the release commit, is recorded
+after that commit.
 
 Release 1.4 lets bit `D[13]` of a bucket's default field mark a discard
 route: a lookup that falls to it returns `res_hit` 0 with the default's next
@@ -41,6 +58,13 @@ project's own checks, the spare check and the layer compare passed on every
 database. Its routed DEFs equal those of run r22
 ([runs/r22.rst](runs/r22.rst)), which made the change and renewed the record.
 Commits after 0594764 change run records and documents only.
+
+From release 1.5 the locked limits hold the derivative's file,
+`signoff/leveret_compact.limits.toml`, and the lock item needs every locked
+file in the project. A clean clone of release 1.4 or an older release commit
+therefore takes that one file from the current tree before its `make
+signoff`, with all its other inputs as committed. A rebuild of release 1.4
+must give the routed DEFs whose checksums runs/r24.rst records.
 
 Release 1.3 is commit 069059e, and its release run is r21
 ([runs/r21.rst](runs/r21.rst)). It put 40 clusters of 16 spare cells into the
@@ -73,8 +97,10 @@ What is known about all of them:
   because their budget counts from the mean clock arrival at the port
   registers and the 5% derate of the whole clock latency falls on both sides
   ([doc/plan.rst](doc/plan.rst), "Insertion delay").
-- The ring-domain row staging in the slice channels lies up to 159 um from
-  the only ring-domain spare cluster, at the ring node.
+- In both grades the ring-domain row staging in the slice channels lies up
+  to 159 um from the only ring-domain spare cluster, at the ring node. The
+  derivative has eight ring-domain clusters, and every ring-domain logic cell
+  lies within 44.1 um of one.
 - After release 1.4's change, 30 core logic cells of the 1.125 GHz grade and
   32 of the 1.333 GHz grade lie more than 30 um (at most 32.4 um) from a
   complete core cluster, since clusters c20, c26 and c27 are no longer
@@ -90,6 +116,15 @@ What is known about all of them:
   ([runs/r13.rst](runs/r13.rst)).
 - The metal-only change needs the project's git history, since it rebuilds
   release 1.3 from its commit.
+- The derivative's worst hold path is a request input with +6.7 ps, against
+  +16.9 ps in the 1.125 GHz full build, because its clock tree is 27 ps
+  longer and the budget counts from the mean arrival at the port registers.
+  Its fullest slice channel is 63.3% placed, 1.7 points under the limit.
+- The derivative's power grid has release 1.0's pitches. It was checked by its
+  drop (1.08%), not derived again in the script.
+- In the derivative the row index segment has nearly twice release 1.4's wire
+  (13,432 against 7,346 um) and the least routed slack of its segments
+  (+107.6 ps). The cause was not traced.
 
 ## Targets and results
 
@@ -98,39 +133,46 @@ commit that made it. Figures that involve the macros rest on their
 typical-only timing view and are estimates. Where the 1.333 GHz grade has a
 target of its own, the specification column gives it after the semicolon.
 
-| Target | Specification | 1.125 GHz, 1.4 metal-only | 1.333 GHz, 1.4 metal-only | 1.125 GHz, 1.4 full build | 1.333 GHz, 1.4 full build |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup slack +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps |
-| Hold at FF, 8 ps | met | hold slack +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps |
-| Ring clock, scan shift | 4 ns, 10 ns | met in both modes | met in both modes | met in both modes | met in both modes |
-| Request and hold budgets, west (65%) | 578 ps; 488 ps | met | met | met | met |
-| Result budget, east | 400 ps | met | met | met | met |
-| Ring budgets, north | 2 ns | met | met | met | met |
-| Latency | at most 11, identical | 11 in every run | 11 in every run | 11 in every run | 11 in every run |
-| Throughput | one lookup per cycle less write slots | 100% | 100% | 100% | 100% |
-| Outline | die 31,870 to 31,880 um², release 1.0's | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% routed | same die, 50.8% routed | same die, 51.1% routed |
-| Pins and pin order | release 1.0's | held (frozen) | held (frozen) | held (frozen) | held (frozen) |
-| Cells | at most 72,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 29,226 synthesized, 36,266 placed | 29,346 synthesized, 37,086 placed |
-| Masks changed against release 1.3 | metal and vias only | M1 to M5, V1 to V4 (18 nets) | M1 to M5, V1 to V4 (18 nets) | full mask set | full mask set |
-| Spare cells | 1 to 2% of the cell area, every logic cell within 30 um | 10 of 640 used, 1.13%; 30 cells beyond 30 um of a complete cluster (32.4 um) | 10 of 640 used, 1.12%; 32 cells beyond (32.3 um) | 640 in 40 clusters, 1.13%, 27.4 um | 640 in 40 clusters, 1.12%, 27.3 um |
-| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% |
-| Static IR drop per rail | at most 3%, 2.5 mW a macro; 2.97 mW | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) |
-| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) |
-| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps |
-| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps worst (row index) | +146.8 ps worst (row index) | +80.6 ps worst (row index) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Specification | 1.125 GHz, 1.4 metal-only | 1.333 GHz, 1.4 metal-only | 1.125 GHz, 1.4 full build | 1.333 GHz, 1.4 full build | 1.125 GHz derivative, 1.5 |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup slack +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +72.8 ps |
+| Hold at FF, 8 ps | met | hold slack +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +6.7 ps |
+| Ring clock, scan shift | 4 ns, 10 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
+| Request and hold budgets, west (65%) | 578 ps; 488 ps | met | met | met | met | met |
+| Result budget, east | 400 ps | met | met | met | met | met |
+| Ring budgets, north | 2 ns | met | met | met | met | met |
+| Latency | at most 11, identical | 11 in every run | 11 in every run | 11 in every run | 11 in every run | 11 in every run |
+| Throughput | one lookup per cycle less write slots | 100% | 100% | 100% | 100% | 100% |
+| Outline | die 31,870 to 31,880 um², release 1.0's; derivative at most 25,500 um² | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% routed | same die, 50.8% routed | same die, 51.1% routed | 223.56 x 113.94 um (25,472 um²), 63.9% routed |
+| Pins and pin order | release 1.0's | held (frozen) | held (frozen) | held (frozen) | held (frozen) | order and edges held (frozen), places moved |
+| Cells | at most 72,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 29,226 synthesized, 36,266 placed | 29,346 synthesized, 37,086 placed | 29,226 synthesized, 36,459 placed |
+| Masks changed against release 1.3 | metal and vias only | M1 to M5, V1 to V4 (18 nets) | M1 to M5, V1 to V4 (18 nets) | full mask set | full mask set | full mask set |
+| Spare cells | 1 to 2% of the cell area, every logic cell within 30 um | 10 of 640 used, 1.13%; 30 cells beyond 30 um of a complete cluster (32.4 um) | 10 of 640 used, 1.12%; 32 cells beyond (32.3 um) | 640 in 40 clusters, 1.13%, 27.4 um | 640 in 40 clusters, 1.12%, 27.3 um | 720 in 45 clusters, 1.28%, 27.1 um; ring domain 44.1 um (60 um) |
+| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 3.0% |
+| Static IR drop per rail | at most 3%, 2.5 mW a macro; 2.97 mW | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) | 1.08% (estimate) |
+| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.81 mW (estimate) |
+| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 24.8, 8.4 ps |
+| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 37.4 ps |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps worst (row index) | +146.8 ps worst (row index) | +80.6 ps worst (row index) | +107.6 ps worst (row index) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Every figure comes from run r22 ([runs/r22.rst](runs/r22.rst)), `make
-signoff SIGNOFF_ARGS=--record` started at commit 2d50dde, whose later
-commits during the run (up to f29e1ab) changed comments only. The metal-only
+The first four columns come from run r22 ([runs/r22.rst](runs/r22.rst)),
+`make signoff SIGNOFF_ARGS=--record` started at commit 2d50dde, whose later
+commits during the run (up to f29e1ab) changed comments only. The
+derivative's column comes from run r25 ([runs/r25.rst](runs/r25.rst)), its
+layout at commit 3d3256b with the sign-off record renewed. The metal-only
 columns change only 18 nets of release 1.3's layout, so their timing, power
 and IR figures stay within 1 ps and 0.01 mW of release 1.3's (run r20), and
 each changed net's slack is listed by name in runs/r22.rst. The bus figures at
 placement, which CI checks, are those of the full builds' placement.
 
 ## Status
+
+Release 1.5's derivative passed sign-off in run r25 (`leveret-compact`,
+SIGNOFF PASS with the record renewed), with its own checks, spare check and
+`check-cases`, and its hand-off views were built. The release run of 1.5 has
+not been recorded yet.
 
 Release 1.4 is signed off in both grades: in the release run r23
 `leveret-metal`, `leveret-1333-metal`, `leveret` and `leveret-1333` each gave
@@ -154,20 +196,21 @@ Python 3 and GNU make, and four team tools for synthesis, place and route,
 simulation and equivalence, which [tools/README.rst](tools/README.rst)
 names with their versions.
 
-Every target builds the 1.125 GHz grade in `build/`, and with `GRADE=1333`
-the 1.333 GHz grade in `build/g1333/`.
+Every target builds the 1.125 GHz grade in `build/`, with `GRADE=1333`
+the 1.333 GHz grade in `build/g1333/`, and with `VARIANT=compact` the
+area-reduced derivative in `build/compact/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench, coverage and mutants, the recorded mutants, and for each grade the flow through placement with its checks, the spare check and the bus plan's check on the placed design, equivalence of the placed netlist and the early sign-off, with the exceptions check and the 750 ps bench besides |
+| `make ci` | the landing checks: bench, coverage and mutants, the recorded mutants, and for each grade and the derivative the flow through placement with its checks, the spare check and the bus plan's check on the placed design, equivalence of the placed netlist and the early sign-off, with the exceptions check and the 750 ps bench besides |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make final` | the routed design, repaired where it misses, and its GDS |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delay in the grade's `handoff/` folder, from the grade's metal-only change of release 1.4 |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delay in the grade's `handoff/` folder, from the grade's metal-only change of release 1.4, or for the derivative from its own layout |
 | `make check-spares` | the spare check on the placed design, or with `SPARES_STAGE=routed SPARES_DESIGN=...` on the routed one |
 | `make metal-eco` | release 1.3 rebuilt from its commit and checked, the patched copy and its synthesis, the netlist edit, the held-net route, the final views and the mask list in `build/metal/gGRADE/` |
 | `make metal-signoff` | the metal-only change's sign-off run, the own checks on its database, the spare check with its record and the slack through every changed net |
 | `make metal-eco-patch` | writes `eco/discard_default.patch` again from the tree's changes since release 1.3 |
 | `make release-pins` | writes `floorplan/release_pins.tcl` again from the rebuilt release 1.0 |
-| `make signoff` | for each grade from a clean tree: the full build to GDS with its sign-off, own checks, spare check and worst paths, then release 1.3 rebuilt and checked, the metal-only change with `make metal-signoff`, and the hand-off views (`SIGNOFF_ARGS=--record` renews the record, `--release` applies the release bars) |
+| `make signoff` | for each grade from a clean tree: the full build to GDS, checked against its release 1.4 checksum, with its sign-off, own checks, spare check, worst paths and `check-cases`, then release 1.3 rebuilt and checked, the metal-only change with `make metal-signoff` and its checksum, and the hand-off views; then the same for the derivative without the metal-only change (`SIGNOFF_ARGS=--record` renews the record, `--release` applies the release bars) |
 
 The test command is `make ci`.
