@@ -131,8 +131,8 @@ pin tracks:
 ``build/compact/handoff/`` from its own routed database, the same set and in
 the same way as for the grades (section "Hand-off views"). Its LEF has the
 smaller outline, and its Liberty views give its own insertion delays, which
-are about 31 ps longer at SS than the 1.125 GHz grade's, because its clock
-tree is longer (run r25).
+are 12 to 14 ps longer for ``clk`` at SS than the 1.125 GHz grade's (run
+r25).
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +141,16 @@ tree is longer (run r25).
      - Derivative, min / max (ps)
      - 1.125 GHz grade, release 1.4 (ps)
    * - ``clk``, SS
-     - 218.6 / 287.1
+     - 201.5 / 267.2
      - 187.2 / 255.5
    * - ``ring_clk``, SS
-     - 160.7 / 175.9
+     - 157.6 / 173.2
      - 144.8 / 159.8
    * - ``clk``, FF
-     - 132.8 / 178.7
+     - 124.4 / 163.6
      - 114.3 / 158.2
    * - ``ring_clk``, FF
-     - 100.5 / 114.1
+     - 97.1 / 108.4
      - 92.1 / 104.1
 
 The figures are at a rising clock edge with 20 ps of input transition and are
@@ -375,11 +375,12 @@ Release 1.4 used 10 spares in each grade, the same in both: both flops and
 1.4"). Those three clusters are no longer complete, and the other 37 are as
 release 1.3 left them.
 
-The derivative carries 44 clusters of the same kinds at places of its own: 37
+The derivative carries 45 clusters of the same kinds at places of its own: 37
 in the core domain by the same rules, with the farthest core logic cell within
-30 um of one, and seven on ``ring_clk``, ``c37`` at the ring node and ``c38``
-to ``c43`` in the channels of slices 1, 2, 5, 6, 9 and 10, so that every
-ring-domain logic cell, the row staging included, lies within 60 um of one.
+30 um of one, and eight on ``ring_clk``, ``c37`` at the ring node, ``c38`` to
+``c43`` in the channels of slices 1, 2, 5, 6, 9 and 10 and ``c44`` beside the
+writer, so that every ring-domain logic cell, the row staging included, lies
+within 60 um of one.
 runs/spares_compact.rst lists them with their routed centres.
 
 An ECO reaches a spare as follows. To use a gate input, cut it from its tie
