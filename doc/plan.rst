@@ -1628,6 +1628,71 @@ at the middle of each channel at y = 57.24 um, the block winner below column
 planned segment, the reduction from the block winner to stage 10, is about 80
 um from x = 137 to 217 um, against about 95 um in release 1.0.
 
+The layers are those of ``flow/bus_layers.tcl``, which the derivative reads
+as release 1.4 does, and the station boxes are where run r25 placed the start
+and end registers (um). The read slack rests on the macro's typical-only view
+and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Segment
+     - Cycle
+     - Layers
+     - Start registers (placed)
+     - End registers (placed)
+     - Routed slack at SS (run r25)
+   * - read
+     - macro pins to read station
+     - 5 to 6
+     - M2 to M7, M4 out of the macro
+     - 24 macros, (60, 11) to (215, 104)
+     - 1,525 read station bits, (79, 11) to (196, 103)
+     - +530.2 ps
+   * - key
+     - port flops to root entries
+     - 1 to 2
+     - M2 to M7
+     - 40 port flops, (3, 48) to (6, 66)
+     - 128 match bits, (25, 5) to (48, 109)
+     - +151.2 ps
+   * - key
+     - root table to macro field
+     - 2 to 5
+     - M6, M7
+     - stage 2 to 4 copies, (56, 5) to (92, 61)
+     - stage 3 to 5 copies, (56, 53) to (143, 61)
+     - +606.8 ps
+   * - key
+     - into the slices
+     - 5 to 6
+     - M5 to M7
+     - stage 5 copies above column 1's winner, (131, 59) to (143, 61)
+     - 288 slice copies, (81, 11) to (192, 103)
+     - +363.7 ps
+   * - row index
+     - final select to the slices
+     - 3 to 4
+     - M6, M7
+     - encoder strip, (53, 6) to (56, 106)
+     - 96 stage 4 address and enable flops, (81, 31) to (190, 104)
+     - +107.6 ps
+   * - reduction
+     - slices to column winner
+     - 7 to 8
+     - M5 to M7
+     - 241 slice winner bits, (84, 21) to (195, 90)
+     - column winners at y = 56 to 59
+     - +156.9 ps
+   * - reduction
+     - columns to east edge
+     - 8 to 11
+     - M6, M7
+     - column and block winners, (79, 53) to (220, 70)
+     - block winner, stage 10 and result flops, (133, 53) to (221, 70)
+     - +191.3 ps
+
 As built
 --------
 

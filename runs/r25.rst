@@ -222,6 +222,25 @@ rebuilt ECO DEFs equal their checksums. The patch check of the metal-only
 change now leaves out the own checks' bad-input generators
 (``tests/cases/check_*.py``), since those follow this tree's checks.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layout of release 1.4
+     - Checksum (runs/r24.rst)
+     - Rebuilt in this run
+   * - 1.125 GHz full build
+     - 8d2508a6ceaa73a2f13008e0a71d182d123aa8ffccb78f26479403f04a5a424f
+     - equal (fresh clone of 702a802)
+   * - 1.333 GHz full build
+     - fe824e6733120b589bf44745e2adc94d563f7eb32cbbc714eeb704e8d4fa239e
+     - equal (fresh clone of 702a802)
+   * - 1.125 GHz metal-only change
+     - 91fde0b9a5a14d80c9db573efec2b5064efcc86b1e9ad859f72013ad13bfcd37
+     - equal (``make metal-signoff``)
+   * - 1.333 GHz metal-only change
+     - 2d302da1f78e8045ab76c20f27179077555c5ae24eec65acb496cbb635ed3856
+     - equal (``make metal-signoff``)
+
 Pictures at one scale: release 1.4's 1.125 GHz full build and the derivative.
 
 .. image:: r25_release14_1125.png
