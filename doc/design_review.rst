@@ -336,9 +336,10 @@ sign-off check that covers it.
        grades there, and CI never runs that leg.
      - serious
      - New floorplan keys are optional, the ring-reach item applies only
-       where the floorplan states a ring reach, and the derivative keeps the
-       bus layers of release 1.4. Both grades' metal-only sign-off passed
-       before the changed checks landed.
+       where the floorplan states a ring reach. The derivative keeps the bus
+       layers of release 1.4, so it reads the same layer file and needs none
+       of its own. Both grades' metal-only sign-off passed before the changed
+       checks landed.
      - ``make metal-signoff`` of both grades (runs/r25.rst) and the release
        run
    * - D2
@@ -361,7 +362,7 @@ sign-off check that covers it.
        relaxing the goal.
      - serious
      - If three recorded attempts had missed the area, the derivative would
-       not have been signed off: the goal stays, and the release run records
+       not have been signed off. The goal stays, and the release run records
        the verdict as it is.
      - the verdict of ``leveret-compact`` in the release run
    * - D4

@@ -96,7 +96,8 @@ the chip sees apart from the outline and the pin positions:
 - the same ports, each on the same edge, in the same order along the edge and
   with the same spacing as in release 1.0, on the same layers and with the
   same pin shapes,
-- the same port budgets, clocks, modes and scan chains, the same function,
+- the same port budgets, clocks, modes and eight scan chains (chain 7 holds
+  1,769 flops with the ring-domain spares), the same function,
   register map and 11-cycle latency, and the same RTL as release 1.4,
 - the supply pins on M9 and the 3% share of static IR drop per rail.
 
@@ -131,8 +132,8 @@ pin tracks:
 ``build/compact/handoff/`` from its own routed database, the same set and in
 the same way as for the grades (section "Hand-off views"). Its LEF has the
 smaller outline, and its Liberty views give its own insertion delays, which
-are 12 to 14 ps longer for ``clk`` at SS than the 1.125 GHz grade's (run
-r25).
+are 12 to 14 ps longer for ``clk`` at SS than those of the 1.125 GHz grade's
+hand-off views (run r25).
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,7 @@ r25).
      - 92.1 / 104.1
 
 The figures are at a rising clock edge with 20 ps of input transition and are
-estimates, as the models are. In run r25 the derivative drew 144.1 mW at TT on
+estimates, as the models are. In run r25 the derivative drew 143.8 mW at TT on
 the workload and dropped 1.08% on both rails (estimates), about the same as
 the 1.125 GHz grade.
 
@@ -205,8 +206,8 @@ output delays of 0.
      - ``clk`` or ``ring_clk`` in shift
      - 10 ns shift clock
 
-Positions along an edge are measured from the die's south-west corner. The
-request and ``req_hold`` pins lie on the west edge between y = 55.08 and
+Positions along an edge are measured from the die's south-west corner. In
+both grades the request and ``req_hold`` pins lie on the west edge between y = 55.08 and
 72.36 um, and the result pins on the east edge over the same span. The ring
 pins are on the north edge from x = 120.62 to 176.17 um, and the south pins
 from x = 26.57 to 64.80 um.
@@ -309,7 +310,7 @@ hold the ``clk`` domain and chain 7 the ``ring_clk`` domain, so no chain mixes
 clocks. From release 1.3 the spare flops are on the chains as well. Chain 7
 holds the ring node, the row staging of all slices and the ring node's two
 spare flops, 1,755 flops, and the core chains hold 1,407 or 1,408 each, 11,610
-scan flops in all (run r20). Shift runs at 100 MHz with ``scan_en`` high. All clock
+scan flops in all (run r20), in both grades. Shift runs at 100 MHz with ``scan_en`` high. All clock
 gates are then open, and the macros' chip and write enables are forced low, so
 shifting cannot write the SRAMs. The capture cycle is timed in the functional
 mode.

@@ -1430,7 +1430,8 @@ Outline
 The core is 2:1 and stands 2.16 um in from each die edge. The largest such
 core under the target is 4,060 sites by 406 rows, 219.24 x 109.62 um, and the
 die is then 223.56 x 113.94 um (25,472 um\ :sup:`2`). One row more (109.89 um)
-with its width would give 25,559 um\ :sup:`2`. The cells after the scan swap
+and twice that width (219.78 um) would give a die of 224.10 x 114.21 um, or
+25,594 um\ :sup:`2`. The cells after the scan swap
 (5,857 um\ :sup:`2`) and the macros (8,668 um\ :sup:`2`) fill the core to
 60.4%, the derivative's starting utilization, against 48% in release 1.0.
 
@@ -1484,7 +1485,7 @@ um\ :sup:`2` over the macro's height. A slice has 155 um\ :sup:`2` after
 synthesis, so the generator estimates 51.3% before repair for the fullest
 channel (39.7% in release 1.0, where the placed channels read 42 to 49%). The
 placement check's channel limit stays 15 points above the estimate, capped at
-65%. Below 18 um the estimate passes 55% at 17 um and 60% at 16 um, which
+65%. Below 18 um the estimate passes 55% at 17 um and is about 60% at 16 um, which
 the first review of the plan (R7) found too full for the stations.
 
 The lane carries the encoders' nets into the first column. In release 1.0 it
@@ -1502,8 +1503,8 @@ Heights
 
 Four slices take 92.88 um, which leaves 16.74 um of core height. The stacks
 stand 8.64 um above the south edge of the core and 8.10 um below the north
-edge, each a whole number of 2.16 um steps from the core edge as the M4
-tracks of the macros' pins require. With the 2 um that rows keep from the
+edge. Their origin lies a whole number of 2.16 um steps from the south edge of
+the core, as the M4 tracks of the macros' pins require. With the 2 um that rows keep from the
 macros, 6.64 um of rows run south of the stacks and 6.10 um north, against
 13.12 um on both sides in release 1.0. The north rows hold the ring node
 (112 um\ :sup:`2` in a box of 33.7 x 6.1 um at 54%, above column 1), and both
@@ -1569,13 +1570,20 @@ Tracks
 A channel's 14.0 um of rows carry about 388 vertical M3 tracks and 291 M5
 tracks, less about 24 M5 tracks for the three strap pairs that cross it. The
 read bus leaves each macro on M4, one pin on every third track of the
-21.6 um pin edge, and runs under 14 um to its station, so it needs no
-vertical track at all. The key (24 bits) and the row index with its enables
-(9 bits) enter each slice over the macros on M7, which has about 260 tracks
-across a macro less about 17 for a power strap pair. The reduction leaves each
-slice with 32 bits (the winner and the default) on M5 and M7. These figures
-are release 1.0's per channel, since the wires per slice do not change, and
-the channel loses a fifth of its M3 and M5 tracks.
+21.6 um pin edge, and runs under 30 um to its station, mostly on M4. In run
+r25 its 1,525 nets took 6,424 um of M4, 2,353 um of M3 and 1,948 um of M5 in
+all 12 channels, about 1.5 um of vertical wire a net. The key (24 bits)
+and the row index with its enables (9 bits) enter each slice over the macros
+on M7, which has about 260 tracks across a macro less about 17 for a power
+strap pair. The reduction leaves each slice with 32 bits (the winner and the
+default) on M5 and M7. The wires per slice are the same as in release 1.0,
+while the channel has a fifth fewer M3 and M5 tracks.
+
+The placement check holds the derivative to a channel density of at most
+65%, to a placed utilization at most ten points over its 60% target, and to
+release 1.4's keep-outs, pin edges and pin order. It reports the density of
+the west band, the rows south and north of the stacks and the east band,
+without a limit.
 
 Pins
 ----
@@ -1585,9 +1593,10 @@ spacing, and the whole group moves along its edge by a whole number of
 0.096 um pin tracks to the middle of its window in the new floorplan. The
 floorplan generator reads ``floorplan/release_pins.tcl`` and writes the
 derivative's ``pin_places.tcl``. The request pins lie on the west edge and the
-result pins on the east edge between y = 48.35 and 65.63, the ring pins on the
-north edge from x = 127.26 to 147.90, and ``clk``, ``rst_n`` and the scan
-ports on the south edge from x = 24.06 to 62.27. The placement check compares
+result pins on the east edge within y = 48.35 to 65.63, the ring pins on the
+north edge within x = 127.26 to 147.90, and ``clk``, ``rst_n`` and the scan
+ports on the south edge within x = 24.06 to 62.27 (the pins' own span is
+0.05 um inside each). The placement check compares
 each edge's order with that file.
 
 Spare cells
@@ -1602,9 +1611,11 @@ because its ring-domain cells must lie within 60 um of one: two in each
 column, in slices 1 and 2, eight rows above the slice's own cluster, the ring
 node's own, and one in the encoder strip beside the writer. The last serves
 the ring-to-core crossings, whose repeaters and the acknowledge's inverter
-stand at the writer, up to 72 um from the ring node (run r25). The farthest
+stand at the writer, up to 72 um from the nearest ring-domain cluster (run
+r25). The farthest
 channel row then lies under 56 um from a ring cluster. The 45 clusters take
-84.0 um\ :sup:`2`, 1.43% of the cell area.
+84.0 um\ :sup:`2`, 1.43% of the synthesized cell area and 1.28% of the
+routed one.
 
 Power grid
 ----------
@@ -1624,13 +1635,14 @@ The cycles are release 1.4's, since the RTL is the same, and so are the
 layers. The stations move with the floorplan: the key copies of stages 3 to 5
 stand in the lane and above the winners of columns 0 and 1, the column winners
 at the middle of each channel at y = 57.24 um, the block winner below column
-1's, and stage 10 north of the result flops at the east edge. The longest
-planned segment, the reduction from the block winner to stage 10, is about 80
-um from x = 137 to 217 um, against about 95 um in release 1.0.
+1's, and stage 10 north of the result flops at the east edge. The block
+winner stands about 80 um from stage 10 (x = 137 to 217 um), against about 95
+um in release 1.0. The longest routed nets are the row index's (165 um) and
+the reduction's last segment's (151 um).
 
 The layers are those of ``flow/bus_layers.tcl``, which the derivative reads
-as release 1.4 does, and the station boxes are where run r25 placed the start
-and end registers (um). The read slack rests on the macro's typical-only view
+as release 1.4 does, and the station boxes are those of the start and end
+registers in run r25's routed layout (um). The read slack rests on the macro's typical-only view
 and is an estimate.
 
 .. list-table::
@@ -1640,8 +1652,8 @@ and is an estimate.
      - Segment
      - Cycle
      - Layers
-     - Start registers (placed)
-     - End registers (placed)
+     - Start registers
+     - End registers
      - Routed slack at SS (run r25)
    * - read
      - macro pins to read station
@@ -1709,8 +1721,8 @@ node, so a ring-domain cluster stands beside the writer.
    * - Figure
      - Planned
      - Placed (run r25)
-   * - Starting utilization
-     - 60.4%
+   * - Utilization
+     - 60.4% at the start
      - 62.3% placed, 63.9% routed
    * - West band density
      - 62%

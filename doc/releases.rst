@@ -5,8 +5,8 @@ Leveret-LPM releases
 Release 1.5
 ===========
 
-Release 1.5 adds the area-reduced derivative of the 1.125 GHz grade: release
-1.4's RTL, unchanged, in a 2:1 die of 223.56 x 113.94 um (25,472 um\ :sup:`2`,
+Release 1.5 adds the area-reduced derivative of the 1.125 GHz grade, which is
+release 1.4's RTL, unchanged, in a 2:1 die of 223.56 x 113.94 um (25,472 um\ :sup:`2`,
 80% of release 1.0's die), with the same function, ports, pin edges and pin
 order, latency and limits (doc/plan.rst, "Area-reduced derivative"). It is
 built by ``make VARIANT=compact`` from the outline file
@@ -28,7 +28,9 @@ of one (44.1 um measured).
 
 From this release the locked limits hold ``signoff/leveret_compact.limits.toml``.
 A clean clone of an older release commit takes that one file from the current
-tree before its ``make signoff``, with its other inputs unchanged.
+tree before its ``make signoff``, with its other inputs unchanged, and a
+rebuild of release 1.4 must give the routed DEFs whose checksums runs/r24.rst
+records.
 
 Release 1.4
 ===========

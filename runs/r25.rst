@@ -22,8 +22,8 @@ Three layouts came before the final one, each stopped by one finding:
      - What failed
      - Cause
      - Fix
-   * - first placement (commit 83f0a0b)
-     - global placement stopped (GPL-0301): the stage 3 key region was 105%
+   * - first placement (the working tree before commit 83f0a0b)
+     - global placement stopped (GPL-0301), with the stage 3 key region 105%
        full
      - rows stop 2 um short of the first column, so a 4.32 um lane has rows
        over 2.32 um of its width, and the region was sized from the whole
@@ -31,15 +31,15 @@ Three layouts came before the final one, each stopped by one finding:
      - the outline file sizes the lane's region from its rows
        (``lane_rows_only``)
    * - first route
-     - sign-off's port buffer item: ``rst_n`` met the reset synchronizer with
-       no buffer
+     - sign-off's port buffer item, because ``rst_n`` met the reset
+       synchronizer with no buffer
      - repair before placement removed the port buffer, and the setup repair
        after it removed the slew buffer that had taken its place
      - port buffers are marked do-not-touch before the first repair where the
        outline file asks (``keep_port_buffers``, commit 702a802), which passed
        sign-off at +88.3 and +9.7 ps
    * - second route
-     - the spare check's new ring-reach item: five ring-domain cells were
+     - the spare check's new ring-reach item, with five ring-domain cells
        66.7 to 71.9 um from a ring cluster
      - the ring-to-core crossings end at the writer, so the acknowledge's
        inverter and the repeaters of ``root_value_q`` and ``command_index_q``
@@ -47,8 +47,9 @@ Three layouts came before the final one, each stopped by one finding:
      - a ring-domain cluster (c44) in the encoder strip beside the writer
        (``ring_cluster_at_writer``)
 
-The final layout met every other item of the plan: no global-route overflow,
-every group's timing and every bus segment positive from placement on.
+The final layout met every other item of the plan, with no global-route
+overflow and every group's timing and every bus segment positive from
+placement on.
 
 Against release 1.4
 ===================
@@ -101,7 +102,7 @@ figures rest on the macro's typical-only view and are estimates.
      - 1.08%, 1.08%
    * - SLVT share (``checks/cell_mix.py``)
      - 2.7%
-     - 3.0%
+     - 5.3%
    * - Clock skew, port-register skew (worst corner)
      - 22.2, 6.0 ps
      - 24.8, 8.4 ps
@@ -127,16 +128,16 @@ figures rest on the macro's typical-only view and are estimates.
 
 The power moved by 0.1 mW. The wire is 2% shorter and its capacitance 1%
 higher, since more of it runs on M7, and the switching power moved by 0.01 mW,
-so almost nothing of the change is wire. The clock tree is 27 ps longer at
-SS and draws 0.19 mW less. The drop stayed the same because the grid, whose
+so almost nothing of the change is wire. The mean clock arrival at SS is 27
+ps later than release 1.4's, and the tree draws 0.19 mW less. The drop stayed the same because the grid, whose
 pitches are release 1.0's, still feeds every macro through at least two M5
 straps, and the worst points sit at the macros in both layouts.
 
-The worst hold path is a request input, as in the 1.333 GHz grade: the
+The worst hold path is a request input, as in the 1.333 GHz grade. The
 budget counts from the mean clock arrival at the port registers, and the
 derivative's tree is longer, so the 5% derate falls on more latency. It has
-+6.7 ps. The densest channel (slice 5, which the column winner, key station 5
-and the block winner cut) is 1.7 points under its limit.
++6.7 ps. The densest channel (slice 5, which the middle column's winner and
+the block winner cut) is 1.7 points under its limit.
 
 Placement and global route
 ==========================
@@ -150,7 +151,8 @@ rows, a detour of about 170 um, and the repair after the tree had mended it.
 The repair after the tree gave +62.1 ps, and global routing +61.9 ps with no
 overflow. The fullest GCell, near the middle line over the first column,
 took 82% of what detailed routing can fill. The router left no violation, and
-the routed timing needed no repair (flow reading +75.3 and +6.8 ps).
+the routed timing needed no repair (+75.3 and +6.8 ps as the route repair
+step read them, +77.4 and +5.8 ps in the flow's final report).
 
 Bus plan
 ========
@@ -243,9 +245,13 @@ change now leaves out the own checks' bad-input generators
 
 Pictures at one scale: release 1.4's 1.125 GHz full build and the derivative.
 
-.. image:: r25_release14_1125.png
+.. figure:: r25_release14_1125.png
 
-.. image:: r25_compact.png
+   Release 1.4, 1.125 GHz full build, 250.128 x 127.44 um
+
+.. figure:: r25_compact.png
+
+   The derivative, 223.56 x 113.94 um, at the same scale
 
 Not checked
 ===========
@@ -255,3 +261,7 @@ Not checked
 - The power grid was not derived anew in the script: its pitches are release
   1.0's, and only its drop was checked.
 - Only one set of floorplan settings was laid out, since it met the targets.
+- Release 1.4's full builds were rebuilt from 702a802. Commit 3d3256b changed
+  the floorplan generator again, with a setting that is off for release 1.4,
+  and its full builds were not rebuilt from it before the release run, whose
+  checksum compare covers it.

@@ -450,16 +450,36 @@ typical-only timing view and are estimates.
      - not run
      - not run
      - as r22
-   * - `r25 <r25.rst>`_, derivative, first routes
-     - 83f0a0b, then 702a802
+   * - `r25 <r25.rst>`_, derivative, first placement
+     - working tree before 83f0a0b
      - 36
-     - SIGNOFF FAIL (port buffer at ``rst_n``), then PASS after the fix
-     - +81.4, then +88.3 (signoff)
+     - global placement stopped (GPL-0301, stage 3 key region 105% full)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 14,731 um² cells and macros, 61%
+   * - `r25 <r25.rst>`_, derivative, first route
+     - 83f0a0b
+     - 36
+     - SIGNOFF FAIL (port buffer at ``rst_n``; no record yet)
+     - +81.4 (signoff)
      - 0
-     - +10.7, then +9.7 (signoff)
+     - +10.7 (signoff)
      - 0
      - 0 router, 0 deck
      - 6,604 um² cells, 64.1%
+   * - `r25 <r25.rst>`_, derivative, second route
+     - 702a802
+     - 36
+     - SIGNOFF PASS, record written; the spare check's ring reach then missed
+     - +88.3 (signoff)
+     - 0
+     - +9.7 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,603 um² cells, 64.1%
    * - `r25 <r25.rst>`_, derivative, final
      - 3d3256b
      - 36

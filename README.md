@@ -19,8 +19,8 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Releases
 
-Release 1.5 adds the area-reduced derivative: release 1.4's RTL at 1.125 GHz,
-unchanged, in a 2:1 die of 223.56 x 113.94 um (25,472 um², 80% of release
+Release 1.5 adds the area-reduced derivative, which is release 1.4's RTL at
+1.125 GHz, unchanged, in a 2:1 die of 223.56 x 113.94 um (25,472 um², 80% of release
 1.0's), with the same function, ports, pin edges and pin order, latency and
 limits. It has its own floorplan, bus plan and spare plan, and its power grid
 was checked for the smaller core ([doc/plan.rst](doc/plan.rst), "Area-reduced
@@ -57,7 +57,8 @@ fresh clone of that commit with an empty build folder gave SIGNOFF PASS for
 project's own checks, the spare check and the layer compare passed on every
 database. Its routed DEFs equal those of run r22
 ([runs/r22.rst](runs/r22.rst)), which made the change and renewed the record.
-Commits after 0594764 change run records and documents only.
+The commits after 0594764 up to 97b9525 changed run records and documents
+only.
 
 From release 1.5 the locked limits hold the derivative's file,
 `signoff/leveret_compact.limits.toml`, and the lock item needs every locked
@@ -83,8 +84,8 @@ What is known about all of them:
 - The SRAM macro has a typical-only timing view, so every figure that
   involves the macros (their paths, power and the IR drop they cause, and the
   block's Liberty views) is an estimate.
-- The DRC deck runs on 68 of the die's 338 windows each time, as it draws
-  them.
+- The DRC deck runs on 68 of the die's 338 windows each time (56 of 276 in
+  the derivative), as it draws them.
 - The IR analysis is static only.
 - The design has about 29,200 cells after synthesis and 35,000 to 37,000
   after layout, against the first estimate of about 48,000. The
@@ -117,8 +118,9 @@ What is known about all of them:
 - The metal-only change needs the project's git history, since it rebuilds
   release 1.3 from its commit.
 - The derivative's worst hold path is a request input with +6.7 ps, against
-  +16.9 ps in the 1.125 GHz full build, because its clock tree is 27 ps
-  longer and the budget counts from the mean arrival at the port registers.
+  +16.9 ps in the 1.125 GHz full build, because its mean clock arrival at SS
+  is 27 ps later than that build's and the budget counts from the mean
+  arrival at the port registers.
   Its fullest slice channel is 63.3% placed, 1.7 points under the limit.
 - The derivative's power grid has release 1.0's pitches. It was checked by its
   drop (1.08%), not derived again in the script.
@@ -148,7 +150,7 @@ target of its own, the specification column gives it after the semicolon.
 | Cells | at most 72,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 29,226 synthesized, 36,266 placed | 29,346 synthesized, 37,086 placed | 29,226 synthesized, 36,459 placed |
 | Masks changed against release 1.3 | metal and vias only | M1 to M5, V1 to V4 (18 nets) | M1 to M5, V1 to V4 (18 nets) | full mask set | full mask set | full mask set |
 | Spare cells | 1 to 2% of the cell area, every logic cell within 30 um | 10 of 640 used, 1.13%; 30 cells beyond 30 um of a complete cluster (32.4 um) | 10 of 640 used, 1.12%; 32 cells beyond (32.3 um) | 640 in 40 clusters, 1.13%, 27.4 um | 640 in 40 clusters, 1.12%, 27.3 um | 720 in 45 clusters, 1.28%, 27.1 um; ring domain 44.1 um (60 um) |
-| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 3.0% |
+| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 5.3% |
 | Static IR drop per rail | at most 3%, 2.5 mW a macro; 2.97 mW | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) | 1.08% (estimate) |
 | Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.81 mW (estimate) |
 | Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 24.8, 8.4 ps |
@@ -185,8 +187,9 @@ and the bench failing on each of the 12 recorded mutants), as did the spare
 check on all four and the layer compare on both changed grades. The bench
 proves the discard default on the RTL and, through gate simulation in
 sign-off, on both changed netlists. `make check-cases` saw each check refuse
-its bad inputs on run r22's full builds of both grades, and CI passed 16 steps on 0594764 in
-12 minutes. Nothing stands in a pending list.
+its bad inputs on run r22's full builds of both grades, and CI passed 16
+steps on 0594764 in 12 minutes. CI passed 22 steps, the derivative's among
+them, on 04ab214 in 18 minutes. Nothing stands in a pending list.
 
 ## Building
 
