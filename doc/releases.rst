@@ -26,6 +26,12 @@ positive (+107.6 ps worst, the row index). Its spare plan has 37 core clusters
 and eight ring-domain ones, so that every ring-domain cell lies within 60 um
 of one (44.1 um measured).
 
+Release 1.5 is commit 2a31786, and its release run is r26 (runs/r26.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for ``leveret-compact`` and for release 1.4's four configurations, whose
+routed DEFs equal their checksums, and the own checks, the spare check and
+``check-cases`` passed.
+
 From this release the locked limits hold ``signoff/leveret_compact.limits.toml``.
 A clean clone of an older release commit takes that one file from the current
 tree before its ``make signoff``, with its other inputs unchanged, and a

@@ -490,3 +490,23 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,567 um² cells, 63.9%, die 25,472 um²
+   * - `r26 <r26.rst>`_, release 1.4's four configurations
+     - 2a31786 (release 1.5)
+     - 36
+     - SIGNOFF PASS with --release, DEFs equal to r24's checksums
+     - as r22
+     - 0
+     - as r22
+     - 0
+     - 0 router, 0 deck
+     - as r22
+   * - `r26 <r26.rst>`_, derivative
+     - 2a31786 (release 1.5)
+     - 36
+     - SIGNOFF PASS with --release
+     - +72.8 (signoff)
+     - 0
+     - +6.7 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 6,567 um² cells, 63.9%, die 25,472 um²

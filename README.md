@@ -31,9 +31,12 @@ The 1.333 GHz grade keeps release 1.0's outline, and release 1.4 stays as
 released in both grades: `make signoff` compares each of its four rebuilt
 routed DEFs with the checksums that [runs/r24.rst](runs/r24.rst) took from
 release 1.4's own builds. The derivative's layout is run r25
-([runs/r25.rst](runs/r25.rst)). The release run of 1.5, `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of the release commit, is recorded
-after that commit.
+([runs/r25.rst](runs/r25.rst)). Release 1.5 is commit 2a31786, and its release
+run is r26 ([runs/r26.rst](runs/r26.rst)): `make signoff SIGNOFF_ARGS=--release`
+from a fresh clone of that commit with an empty build folder gave SIGNOFF PASS
+for `leveret-compact` and for release 1.4's four configurations, whose routed
+DEFs equal their checksums. Commits after 2a31786 change run records and
+documents only.
 
 Release 1.4 lets bit `D[13]` of a bucket's default field mark a discard
 route: a lookup that falls to it returns `res_hit` 0 with the default's next
@@ -171,10 +174,13 @@ placement, which CI checks, are those of the full builds' placement.
 
 ## Status
 
-Release 1.5's derivative passed sign-off in run r25 (`leveret-compact`,
-SIGNOFF PASS with the record renewed), with its own checks, spare check and
-`check-cases`, and its hand-off views were built. The release run of 1.5 has
-not been recorded yet.
+Release 1.5 is signed off: in the release run r26 `leveret-compact`,
+`leveret`, `leveret-metal`, `leveret-1333` and `leveret-1333-metal` each gave
+SIGNOFF PASS with the release bars, the lock and the record compared. The own
+checks and the spare check passed on all five databases, the layer compare on
+both metal-only changes, and `check-cases` on the three full builds saw every
+check refuse its bad inputs. Release 1.4's four routed DEFs equal their
+checksums, and the derivative's equals run r25's.
 
 Release 1.4 is signed off in both grades: in the release run r23
 `leveret-metal`, `leveret-1333-metal`, `leveret` and `leveret-1333` each gave
