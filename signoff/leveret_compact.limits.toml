@@ -1,6 +1,6 @@
 # Leveret-LPM area-reduced derivative at 1.125 GHz: limits from the specification
 # The same block, function, clocks, port budgets and latency as the 1.125 GHz grade, in a
-# smaller outline of its own. The outline is the derivative's target and is not held here.
+# smaller outline of its own, held below as it was fixed for release 1.5.
 kind = "block"
 kit = "asap7"
 cells = 72000  # twice the corrected estimate of 36,000 cells at 36 entries
@@ -72,3 +72,14 @@ max = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline: at most 80% of release 1.0's die, and the die that release 1.5 fixed,
+# 223.56 x 113.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 25500.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 25467.4
+max = 25477.4
