@@ -11,7 +11,9 @@ and each write takes one lookup slot. The block announces a slot by raising
 A cycle of a clock is named by the rising edge that ends it. A value present
 at an input in cycle t is sampled at the end of cycle t, and a flop loaded
 there holds its new value in cycle t+1. Sizes below are for 36 entries, the
-value of ``ENTRIES`` in the plan (doc/plan.rst).
+value of ``ENTRIES`` in the plan (doc/plan.rst), and for the base part with
+128 buckets. The large-table derivative has 256 buckets and differs only as
+described under Large-table derivative.
 
 
 Ports
@@ -470,7 +472,8 @@ Registers
      - ``COMMAND``
      - read, write
      - [6:0] index, [9:8] type: 0 clear the collision flag, 1 root, 2 row,
-       3 row and root. A write starts a commit.
+       3 row and root. A write starts a commit. Bit 7 is the index's top bit
+       in the large-table derivative.
    * - 0x0002
      - ``ROOT_VALUE``
      - read, write
@@ -543,6 +546,38 @@ on the phase between the clocks.
 An insert is one row commit. A split is two commits: the new bucket with its
 pivot as a row-and-root commit at a free index, then the old row without the
 moved entries.
+
+
+Large-table derivative
+======================
+
+The large-table derivative holds 256 buckets behind a root table of 256
+entries. Its bucket rows have the same ``ROW_BITS`` (1,536), entries, spare
+bits and default field as above, and each macro holds 256 words. Everything
+seen at the ports is the same as in the base part, including the latency of
+exactly 11 cycles, the throughput, the commit cycles and the resets, except
+for these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base part
+     - Large-table derivative
+   * - root entries, bucket rows
+     - 128 (index 0 to 127)
+     - 256 (index 0 to 255)
+   * - ``COMMAND`` index
+     - [6:0]; bit 7 is ignored and reads 0
+     - [7:0]
+   * - root tie
+     - lowest index of 0 to 127
+     - lowest index of 0 to 255
+
+A root commit writes entry ``index`` and a row commit writes row ``index``,
+with the full 8-bit index in the derivative. In the base part a ``COMMAND``
+write with bit 7 set acts on ``index[6:0]``.
 
 
 Ordering and conflicts
