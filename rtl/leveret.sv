@@ -54,17 +54,17 @@ module leveret
   );
 
   // Register ring
-  logic                 commit_req;
-  logic [1:0]           command_type;
-  logic [6:0]           command_index;
-  logic [23:0]          root_value;
-  logic [23:0]          root_mask;
-  logic [4:0]           root_length;
-  logic                 root_valid;
-  logic [31:0]          staging_data;
-  logic [ROW_WORDS-1:0] staging_write;
-  logic                 acknowledge;
-  logic                 collision;
+  logic                  commit_req;
+  logic [1:0]            command_type;
+  logic [INDEX_BITS-1:0] command_index;
+  logic [23:0]           root_value;
+  logic [23:0]           root_mask;
+  logic [4:0]            root_length;
+  logic                  root_valid;
+  logic [31:0]           staging_data;
+  logic [ROW_WORDS-1:0]  staging_write;
+  logic                  acknowledge;
+  logic                  collision;
 
   lpm_ring_node u_ring_node (
     .ring_clk       (ring_clk),
@@ -87,16 +87,16 @@ module leveret
   );
 
   // Commit writer
-  logic       stage1_valid_q;
-  logic       stage1_slot_q;
-  logic       stage3_slot_q;
-  logic       stage4_slot_q;
-  logic       collision_in_stage1;
-  logic       hold_next;
-  logic       slot;
-  logic       root_write;
-  logic       row_write_next;
-  logic [6:0] write_index;
+  logic                  stage1_valid_q;
+  logic                  stage1_slot_q;
+  logic                  stage3_slot_q;
+  logic                  stage4_slot_q;
+  logic                  collision_in_stage1;
+  logic                  hold_next;
+  logic                  slot;
+  logic                  root_write;
+  logic                  row_write_next;
+  logic [INDEX_BITS-1:0] write_index;
 
   assign collision_in_stage1 = stage1_valid_q & stage1_slot_q;
 
@@ -233,11 +233,11 @@ module leveret
   end
 
   // Stage 3: group winners
-  logic        encoder_hit;
-  logic [6:0]  encoder_index;
-  logic        stage3_clk;
-  logic [23:0] stage3_key_q;
-  logic [15:0] stage3_tag_q;
+  logic                  encoder_hit;
+  logic [INDEX_BITS-1:0] encoder_index;
+  logic                  stage3_clk;
+  logic [23:0]           stage3_key_q;
+  logic [15:0]           stage3_tag_q;
 
   lpm_root_encoder u_root_encoder (
     .clk          (clk),
@@ -264,14 +264,14 @@ module leveret
   // Stage 4: final select. A lookup that met the write slot is a collision and
   // goes on as a root miss, because the slot belongs to the row write. Its
   // collision mark follows it and sets the next hop to all ones in stage 10.
-  logic        root_hit;
-  logic        read_next;
-  logic [6:0]  address_next;
-  logic        stage4_clk;
-  logic [23:0] stage4_key_q;
-  logic [15:0] stage4_tag_q;
-  logic        stage4_root_hit_q;
-  logic        stage4_collision_q;
+  logic                  root_hit;
+  logic                  read_next;
+  logic [INDEX_BITS-1:0] address_next;
+  logic                  stage4_clk;
+  logic [23:0]           stage4_key_q;
+  logic [15:0]           stage4_tag_q;
+  logic                  stage4_root_hit_q;
+  logic                  stage4_collision_q;
 
   assign root_hit = encoder_hit & ~stage3_slot_q;
   assign read_next = stage3_valid_q & root_hit;

@@ -10,13 +10,26 @@ package lpm_pkg;
   /* verilator lint_on UNUSEDPARAM */
   localparam int ROW_WORDS = 2 * MACROS;
 
-  // Root table and its encoder groups
+  // Root table and its encoder groups. The large-table derivative doubles the
+  // buckets, and its twelve slices stand in four columns of three.
+`ifdef LEVERET_LARGE
+  localparam int ROOT_ENTRIES = 256;
+  localparam int ROOT_GROUPS = 16;
+`else
   localparam int ROOT_ENTRIES = 128;
   localparam int ROOT_GROUPS = 8;
+`endif
   localparam int GROUP_ENTRIES = ROOT_ENTRIES / ROOT_GROUPS;
+  localparam int INDEX_BITS = $clog2(ROOT_ENTRIES);
+  localparam int GROUP_BITS = $clog2(ROOT_GROUPS);
+  localparam int GROUP_INDEX_BITS = $clog2(GROUP_ENTRIES);
 
   // Reduction columns
+`ifdef LEVERET_LARGE
+  localparam int COLUMNS = 4;
+`else
   localparam int COLUMNS = (SLICES > 10) ? 3 : 2;
+`endif
   localparam int COLUMN_SLICES = (SLICES + COLUMNS - 1) / COLUMNS;
 
   // Default next hop and its valid bit, in the spare bits of the low slices

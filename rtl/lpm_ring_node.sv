@@ -17,7 +17,7 @@ module lpm_ring_node
   input  logic                 collision,
   output logic                 commit_req,
   output logic [1:0]           command_type,
-  output logic [6:0]           command_index,
+  output logic [INDEX_BITS-1:0] command_index,
   output logic [23:0]          root_value,
   output logic [23:0]          root_mask,
   output logic [4:0]           root_length,
@@ -79,7 +79,7 @@ module lpm_ring_node
   logic [63:0] ring_out_data_q;
 
   logic [1:0] command_type_q;
-  logic [6:0] command_index_q;
+  logic [INDEX_BITS-1:0] command_index_q;
   logic [23:0] root_value_q;
   logic [23:0] root_mask_q;
   logic [4:0] root_length_q;
@@ -145,7 +145,7 @@ module lpm_ring_node
   always_comb begin
     case (in_address)
       ADDRESS_STATUS: read_value = {30'd0, collision_sync, busy};
-      ADDRESS_COMMAND: read_value = {22'd0, command_type_q, 1'b0, command_index_q};
+      ADDRESS_COMMAND: read_value = {22'd0, command_type_q, 8'(command_index_q)};
       ADDRESS_ROOT_VALUE: read_value = {8'd0, root_value_q};
       ADDRESS_ROOT_MASK: read_value = {8'd0, root_mask_q};
       ADDRESS_ROOT_CONTROL: read_value = {23'd0, root_valid_q, 3'd0, root_length_q};
@@ -176,7 +176,7 @@ module lpm_ring_node
   always_ff @(posedge ring_clk) begin
     if (write_accept & select_command) begin
       command_type_q <= in_data[9:8];
-      command_index_q <= in_data[6:0];
+      command_index_q <= in_data[INDEX_BITS-1:0];
     end
     if (write_accept & select_root_value) begin
       root_value_q <= in_data[23:0];

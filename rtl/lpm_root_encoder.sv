@@ -1,6 +1,6 @@
 // The root encoder picks the matching entry with the longest pivot, the lowest
-// index on a tie. Stage 3 registers the winner of each group of 16 entries, found
-// in two steps of four, and the final select over the eight group winners is
+// index on a tie. Stage 3 registers the winner of each group, found in two
+// steps, the first over four entries, and the final select over the group winners is
 // left combinational for the stage-4 registers in the slices and the top.
 module lpm_root_encoder
   import lpm_pkg::*;
@@ -11,10 +11,11 @@ module lpm_root_encoder
   input  logic [ROOT_ENTRIES-1:0]      match,
   input  logic [ROOT_ENTRIES-1:0][4:0] pivot_length,
   output logic                         root_hit,
-  output logic [6:0]                   row_index
+  output logic [INDEX_BITS-1:0]        row_index
 );
 
   localparam int QUADS = GROUP_ENTRIES / 4;
+  localparam int QUAD_BITS = $clog2(QUADS);
 
   // Every select compares all its inputs in pairs at once instead of in a
   // tree, which takes one comparator delay per select. An input wins when it
@@ -24,7 +25,7 @@ module lpm_root_encoder
   logic                        stage3_clk;
   logic [ROOT_GROUPS-1:0]      stage3_hit;
   logic [ROOT_GROUPS-1:0][4:0] stage3_length;
-  logic [ROOT_GROUPS-1:0][3:0] stage3_index;
+  logic [ROOT_GROUPS-1:0][GROUP_INDEX_BITS-1:0] stage3_index;
 
   lpm_clock_gate u_stage3_gate (
     .clk       (clk),
@@ -76,10 +77,10 @@ module lpm_root_encoder
       assign quad_index[quad] = selected_index;
     end
 
-    // Four quads
+    // Quads
     logic [QUADS-1:0] quad_win;
     logic [4:0]       group_length;
-    logic [3:0]       group_index;
+    logic [GROUP_INDEX_BITS-1:0] group_index;
 
     for (genvar quad = 0; quad < QUADS; quad++) begin : g_quad_win
       logic [QUADS-1:0] prefer;
@@ -99,17 +100,17 @@ module lpm_root_encoder
 
     always_comb begin
       group_length = 5'd0;
-      group_index = 4'd0;
+      group_index = '0;
       for (int quad = 0; quad < QUADS; quad++) begin
         group_length |= {5{quad_win[quad]}} & quad_length[quad];
-        group_index |= {4{quad_win[quad]}} & {2'(quad), quad_index[quad]};
+        group_index |= {GROUP_INDEX_BITS{quad_win[quad]}} & {QUAD_BITS'(quad), quad_index[quad]};
       end
     end
 
     // Stage 3: group winner
     logic       stage3_hit_q;
     logic [4:0] stage3_length_q;
-    logic [3:0] stage3_index_q;
+    logic [GROUP_INDEX_BITS-1:0] stage3_index_q;
 
     always_ff @(posedge stage3_clk) begin
       stage3_hit_q <= |quad_hit;
@@ -144,9 +145,9 @@ module lpm_root_encoder
   assign root_hit = |stage3_hit;
 
   always_comb begin
-    row_index = 7'd0;
+    row_index = '0;
     for (int group = 0; group < ROOT_GROUPS; group++) begin
-      row_index |= {7{group_win[group]}} & {3'(group), stage3_index[group]};
+      row_index |= {INDEX_BITS{group_win[group]}} & {GROUP_BITS'(group), stage3_index[group]};
     end
   end
 

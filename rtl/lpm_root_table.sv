@@ -1,4 +1,4 @@
-// The root table holds 128 ternary entries in flops and matches all of them
+// The root table holds its ternary entries in flops and matches all of them
 // against the stage-1 key, registering one match bit per entry in stage 2. A
 // root write loads one entry through its own clock gate, while the valid bits
 // stay on the free-running clock so that a core reset clears them.
@@ -9,7 +9,7 @@ module lpm_root_table
   input  logic                             core_reset,
   input  logic                             scan_en,
   input  logic                             root_write,
-  input  logic [6:0]                       write_index,
+  input  logic [INDEX_BITS-1:0]            write_index,
   input  logic [23:0]                      root_value,
   input  logic [23:0]                      root_mask,
   input  logic [4:0]                       root_length,
@@ -41,7 +41,7 @@ module lpm_root_table
     logic [23:0] mask_q;
     logic [4:0]  length_q;
 
-    assign entry_write = root_write & (write_index == 7'(entry));
+    assign entry_write = root_write & (write_index == INDEX_BITS'(entry));
 
     lpm_clock_gate u_write_gate (
       .clk       (clk),

@@ -4,27 +4,29 @@
 // masked compares and a longest-length select give the slice winner. During a
 // row write the macros take their data straight from the row staging words,
 // which the ring clock loads.
-module lpm_slice #(
+module lpm_slice
+  import lpm_pkg::*;
+#(
   // Row bits 126 and up that carry default bits
   parameter int SPARE_BITS = 2,
   // Registers row bit 127 as the default's discard mark
   parameter bit DISCARD_BIT = 1'b0
 ) (
-  input  logic        clk,
-  input  logic        core_reset,
-  input  logic        scan_en,
-  input  logic [6:0]  address_next,
-  input  logic        read_next,
-  input  logic        write_next,
-  input  logic [23:0] key_stage5,
-  input  logic        ring_clk,
-  input  logic [31:0] staging_data,
-  input  logic [3:0]  staging_write,
-  output logic        winner_hit,
-  output logic [5:0]  winner_length,
-  output logic [11:0] winner_next_hop,
-  output logic [1:0]  spare,
-  output logic        discard
+  input  logic                  clk,
+  input  logic                  core_reset,
+  input  logic                  scan_en,
+  input  logic [INDEX_BITS-1:0] address_next,
+  input  logic                  read_next,
+  input  logic                  write_next,
+  input  logic [23:0]           key_stage5,
+  input  logic                  ring_clk,
+  input  logic [31:0]           staging_data,
+  input  logic [3:0]            staging_write,
+  output logic                  winner_hit,
+  output logic [5:0]            winner_length,
+  output logic [11:0]           winner_next_hop,
+  output logic [1:0]            spare,
+  output logic                  discard
 );
 
   localparam int ENTRY_BITS = 42;
@@ -49,7 +51,7 @@ module lpm_slice #(
   // Stage 4: row address and enables
   logic       address_load;
   logic       address_clk;
-  logic [6:0] stage4_address_q;
+  logic [INDEX_BITS-1:0] stage4_address_q;
   logic       stage4_read_q;
   logic       stage4_write_q;
   logic       stage5_read_q;

@@ -3,23 +3,25 @@
 // raises the hold for one cycle and then marks the next port cycle as the write
 // slot. The root write, the row write and the collision clear are timed by that
 // marker in the top's valid chain, and the acknowledge rises as it leaves stage 4.
-module lpm_writer (
-  input  logic       clk,
-  input  logic       core_reset,
-  input  logic       commit_req,
-  input  logic [1:0] command_type,
-  input  logic [6:0] command_index,
-  input  logic       slot_in_stage1,
-  input  logic       slot_in_stage3,
-  input  logic       slot_in_stage4,
-  input  logic       collision_in_stage1,
-  output logic       hold_next,
-  output logic       slot,
-  output logic       root_write,
-  output logic       row_write_next,
-  output logic [6:0] write_index,
-  output logic       acknowledge,
-  output logic       collision
+module lpm_writer
+  import lpm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_reset,
+  input  logic                  commit_req,
+  input  logic [1:0]            command_type,
+  input  logic [INDEX_BITS-1:0] command_index,
+  input  logic                  slot_in_stage1,
+  input  logic                  slot_in_stage3,
+  input  logic                  slot_in_stage4,
+  input  logic                  collision_in_stage1,
+  output logic                  hold_next,
+  output logic                  slot,
+  output logic                  root_write,
+  output logic                  row_write_next,
+  output logic [INDEX_BITS-1:0] write_index,
+  output logic                  acknowledge,
+  output logic                  collision
 );
 
   localparam logic [1:0] TYPE_CLEAR = 2'd0;
