@@ -11,10 +11,11 @@ package lpm_pkg;
   localparam int ROW_WORDS = 2 * MACROS;
 
   // Root table and its encoder groups. The large-table derivative doubles the
-  // buckets, and its twelve slices stand in four columns of three.
+  // buckets in groups of 32, so that the final select across the macro field stays
+  // eight-way, and its twelve slices stand in four columns of three.
 `ifdef LEVERET_LARGE
   localparam int ROOT_ENTRIES = 256;
-  localparam int ROOT_GROUPS = 16;
+  localparam int ROOT_GROUPS = 8;
 `else
   localparam int ROOT_ENTRIES = 128;
   localparam int ROOT_GROUPS = 8;

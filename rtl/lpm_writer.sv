@@ -58,10 +58,28 @@ module lpm_writer
 
   assign slot = slot_q;
 
-  // Table writes
+  // Table writes. The large-table derivative copies the command into core flops
+  // when it takes the commit. Its index drives 256 root entries and the farthest
+  // slice column, which the ring node's flops could not reach in one core period.
+`ifdef LEVERET_LARGE
+  logic [1:0]            command_type_q;
+  logic [INDEX_BITS-1:0] command_index_q;
+
+  always_ff @(posedge clk) begin
+    if (hold_next) begin
+      command_type_q <= command_type;
+      command_index_q <= command_index;
+    end
+  end
+
+  assign root_write = slot_in_stage1 & command_type_q[0];
+  assign row_write_next = slot_in_stage3 & command_type_q[1];
+  assign write_index = command_index_q;
+`else
   assign root_write = slot_in_stage1 & command_type[0];
   assign row_write_next = slot_in_stage3 & command_type[1];
   assign write_index = command_index;
+`endif
 
   // The acknowledge ignores the core reset. A commit whose marker has left
   // stage 4 is then never repeated, and an unfinished one is redone after reset.
@@ -72,7 +90,11 @@ module lpm_writer
   assign acknowledge = acknowledge_q;
 
   // Collision flag, set wins over clear
+`ifdef LEVERET_LARGE
+  assign collision_clear = slot_in_stage1 & (command_type_q == TYPE_CLEAR);
+`else
   assign collision_clear = slot_in_stage1 & (command_type == TYPE_CLEAR);
+`endif
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
