@@ -14,24 +14,46 @@ $(error unknown speed grade $(GRADE))
 endif
 export LEVERET_GRADE := $(GRADE)
 
-# Variant: base, in release 1.0's outline, or compact, the area-reduced derivative of the
-# 1.125 GHz grade in build/compact/. The outline file holds the variant's floorplan settings.
+# Variant: base, in release 1.0's outline, compact, the area-reduced derivative of the
+# 1.125 GHz grade in build/compact/, or large, the large-table derivative of the same grade
+# in build/large/. The outline file holds the variant's floorplan settings, and the design
+# file its RTL, defines and macro.
 VARIANT ?= base
-ifeq ($(VARIANT),compact)
+ifneq ($(filter compact large,$(VARIANT)),)
 ifneq ($(GRADE),1125)
-$(error the compact variant is made at 1.125 GHz only)
+$(error the $(VARIANT) variant is made at 1.125 GHz only)
 endif
+endif
+ifeq ($(VARIANT),compact)
 BUILD := build/compact
 OUTLINE := floorplan/compact.json
+DESIGN_FILE := design.json
+else ifeq ($(VARIANT),large)
+BUILD := build/large
+OUTLINE := floorplan/large.json
+DESIGN_FILE := designs/leveret_large.json
 else ifeq ($(VARIANT),base)
 BUILD := build$(if $(filter-out 1125,$(GRADE)),/g$(GRADE))
 OUTLINE := floorplan/outline.json
+DESIGN_FILE := design.json
 else
 $(error unknown variant $(VARIANT))
 endif
 export LEVERET_VARIANT := $(VARIANT)
 export LEVERET_BUILD := $(CURDIR)/$(BUILD)
 SIGNOFF_OUT := $(BUILD)/signoff
+
+# RTL files, defines and the bucket macro, from the variant's design file. The checks read
+# the same file through LEVERET_DESIGN, and the layout scripts take the macro's name from
+# LEVERET_MACRO.
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2], [])))' $(DESIGN_FILE) $(1))
+RTL_FILES := $(call design_list,files)
+RTL_DEFINES := $(call design_list,defines)
+export LEVERET_DESIGN := $(DESIGN_FILE)
+export LEVERET_MACRO := $(call design_list,macros)
+ifneq ($(words $(LEVERET_MACRO)),1)
+$(error $(DESIGN_FILE) names $(words $(LEVERET_MACRO)) macros, not one)
+endif
 
 include tools/tools.mk
 include flow/flow.mk
@@ -42,7 +64,9 @@ include flow/handoff.mk
 
 SIGNOFF_CONFIG_1125 := signoff/leveret.toml
 SIGNOFF_CONFIG_1333 := signoff/leveret_1333.toml
-SIGNOFF_CONFIG := $(if $(filter compact,$(VARIANT)),signoff/leveret_compact.toml,$(SIGNOFF_CONFIG_$(GRADE)))
+SIGNOFF_CONFIG_compact := signoff/leveret_compact.toml
+SIGNOFF_CONFIG_large := signoff/leveret_large.toml
+SIGNOFF_CONFIG := $(or $(SIGNOFF_CONFIG_$(VARIANT)),$(SIGNOFF_CONFIG_$(GRADE)))
 
 # Bench, coverage and mutants on the RTL
 bench:
@@ -62,7 +86,8 @@ equiv-placed: $(FLOW_WORK)/placed.v
 # What every landing runs; a failed step fails the whole run. mutant-cases holds the bench
 # to every recorded mutant, the discard change's among them, since the drawn mutants may
 # miss its few lines. Steps named g1333-TARGET make TARGET for the 1.333 GHz grade in its
-# own build folder, and compact-TARGET for the area-reduced derivative in its own.
+# own build folder, compact-TARGET for the area-reduced derivative and large-TARGET for the
+# large-table derivative in theirs.
 CI_STEPS := function mutant-cases place placement-check check-spares check-bus check-exceptions equiv-placed early \
     g1333-bench g1333-place g1333-placement-check g1333-check-spares g1333-check-bus g1333-equiv-placed g1333-early \
     compact-place compact-placement-check compact-check-spares compact-check-bus compact-equiv-placed compact-early
@@ -81,6 +106,9 @@ g1333-%:
 compact-%:
 	$(MAKE) --no-print-directory VARIANT=compact $*
 
+large-%:
+	$(MAKE) --no-print-directory VARIANT=large $*
+
 # Whole sign-off from a clean tree, grade by grade: release 1.3 rebuilt and checked, the
 # release 1.4 metal-only change on it with its sign-off, own checks, spare check and mask
 # list, the full build of the 1.4 RTL with the same, and the hand-off views from the
@@ -94,9 +122,10 @@ SIGNOFF_ARGS ?=
 # runs with them, so a dry run of these legs needs a stand-in signoff on PATH.
 
 # Release 1.4's four routed DEFs against the checksums of run r24. The record is read on
-# every call, so these targets leave no stamp. The derivative checks its [frozen] start
-# (signoff/leveret_compact.toml), the 1.125 GHz full build, which the grade's leg has made
-# by then. No rule of this variant makes that DEF, so a missing one fails the check.
+# every call, so these targets leave no stamp. A derivative checks its [frozen] start
+# (signoff/leveret_compact.toml, signoff/leveret_large.toml), the 1.125 GHz full build, which
+# the grade's leg has made by then. No rule of the variant makes that DEF, so a missing one
+# fails the check.
 RELEASE_RECORD := runs/r24.rst
 ifeq ($(VARIANT),base)
 RELEASE_FULL_DEF ?= $(FLOW_WORK)/final.def
@@ -119,7 +148,7 @@ release-metal-checksum: $(RELEASE_METAL_DEF)
 	$(call compare-release,metal $(GRADE),$<)
 
 # A full build's sign-off: signoff-grade for the two grades, which also need release 1.3
-# rebuilt and checked, and signoff-variant for the derivative
+# rebuilt and checked, and signoff-variant for a derivative
 FULL_BUILD_NEEDS := $(if $(filter base,$(VARIANT)),$(METAL_DIR)/base.checked)
 
 signoff-grade signoff-variant: final $(FULL_BUILD_NEEDS)

@@ -18,7 +18,9 @@ class CheckError(Exception):
 
 
 def design():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    """The variant's design file, which the build names in LEVERET_DESIGN."""
+    path = os.path.join(ROOT, os.environ.get("LEVERET_DESIGN", "design.json"))
+    with open(path) as handle:
         return json.load(handle)
 
 

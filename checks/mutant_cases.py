@@ -47,6 +47,8 @@ def file_list(workdir, platform):
     with open(files, "w") as handle:
         if "timescale" in bench:
             handle.write("--timescale %s\n" % bench["timescale"])
+        for name in dict.fromkeys(settings.get("defines", []) + bench.get("defines", [])):
+            handle.write("+define+%s\n" % name)
         for directory in bench.get("inc", []):
             handle.write("+incdir+%s\n" % os.path.join(common.ROOT, directory))
         for path in [models] + common.macro_models() + design_files:
@@ -80,7 +82,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command template")
     parser.add_argument("--workdir", required=True)
     parser.add_argument("--runs", default=None,
-                        help="comma-separated bench runs, in order (default: every run of design.json)")
+                        help="comma-separated bench runs, in order (default: every run of the design file)")
     parser.add_argument("--platform", default=None)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)

@@ -9,7 +9,8 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "floorplan"))
-from floorplan import MACRO, read_lef  # noqa: E402
+from floorplan import read_lef  # noqa: E402
+import common  # noqa: E402
 
 ORIENT_OF_SIDE = {"left": "FN", "right": "N"}
 LAYERS = [f"M{n}" for n in range(1, 10)]
@@ -173,7 +174,9 @@ def main():
         masters = {}
         for vt in ("R", "L", "SL"):
             read_lef(os.path.join(args.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
-        read_lef(os.path.join(args.platform, "lef", f"{MACRO}.lef"), masters)
+        macro_names = set(common.design()["macros"])
+        for name in sorted(macro_names):
+            read_lef(os.path.join(args.platform, "lef", f"{name}.lef"), masters)
         sites = {}
         read_sites(os.path.join(args.platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"), sites)
         order_path = plan.get("pin_order", RELEASE_PINS)
@@ -216,7 +219,7 @@ def main():
             miss(f"placed utilization {utilization:.3f} grew past {plan['utilization_target'] + UTILIZATION_GROWTH:.2f}")
 
         # Macros: slot, orientation, keep-out
-        macros = {n: c for n, c in layout.components.items() if c["master"] == MACRO}
+        macros = {n: c for n, c in layout.components.items() if c["master"] in macro_names}
         if len(macros) != 2 * plan["slices"]:
             miss(f"{len(macros)} macros placed, {2 * plan['slices']} expected")
         halos = []
@@ -240,7 +243,7 @@ def main():
             halos.append((name, [x - gap, y - gap, x + width + gap, y + height + gap]))
         intruders = 0
         for name, component in layout.components.items():
-            if component["master"] == MACRO or component["place"] is None:
+            if component["master"] in macro_names or component["place"] is None:
                 continue
             point = center(name)
             for _, halo in halos:
@@ -330,7 +333,7 @@ def main():
                 rows_um2[label] += sum(overlap_um2(row, box) for box in boxes)
         cells_um2 = defaultdict(float)
         for name, component in layout.components.items():
-            if component["master"] == MACRO or component["master"].startswith(("FILLER", "DECAP", "FILL")):
+            if component["master"] in macro_names or component["master"].startswith(("FILLER", "DECAP", "FILL")):
                 continue
             point = center(name)
             for label, boxes in bands.items():
@@ -361,7 +364,7 @@ def main():
         densities = {}
         channel_area = defaultdict(float)
         for name, component in layout.components.items():
-            if component["master"] == MACRO:
+            if component["master"] in macro_names:
                 continue
             point = center(name)
             for slice_index, channel in plan["channels"].items():

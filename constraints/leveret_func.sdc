@@ -18,9 +18,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macro has a typical view only, so its delays get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+# The macro has a typical view only, so its delays get twice the derate of the cells. The
+# pattern takes the bucket macro of every variant (fakeram7_128x64, fakeram_256x64).
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Scan is off in this mode, so every clock gate follows its enable and the macros follow their enables.
 set_case_analysis 0 [get_ports scan_en]

@@ -16,9 +16,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macro has a typical view only, so its delays get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+# The macro has a typical view only, so its delays get twice the derate of the cells. The
+# pattern takes the bucket macro of every variant (fakeram7_128x64, fakeram_256x64).
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Scan shifts in this mode, so every clock gate is held open and the macros' enables are held low.
 set_case_analysis 1 [get_ports scan_en]

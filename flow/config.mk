@@ -3,6 +3,7 @@
 export LEVERET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(LEVERET_ROOT)/flow
 LEVERET_BUILD ?= $(LEVERET_ROOT)/build
+export LEVERET_MACRO ?= fakeram7_128x64
 export FLOORPLAN_DIR = $(LEVERET_BUILD)/floorplan
 
 # Design
@@ -13,10 +14,11 @@ export SYNTH_NETLIST_FILES = $(LEVERET_BUILD)/synth/leveret.v
 export SDC_FILE = $(LEVERET_BUILD)/flow/leveret_flow.sdc
 export LEVERET_SDC = $(SDC_FILE)
 
-# Libraries: the netlist mixes three Vts, RVT first for flops, taps and fill
+# Libraries: the netlist mixes three Vts, RVT first for flops, taps and fill, and the
+# variant's bucket macro
 export ASAP7_USE_VT = RVT LVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LEVERET_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(LEVERET_MACRO).lib
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

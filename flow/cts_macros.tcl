@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/region_wrap.tcl
 # flops around them, so their clock pins wait off the net until the register tree stands.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] == "fakeram7_128x64" } {
+  if { [[$inst getMaster] isBlock] } {
     set iterm [$inst findITerm clk]
     lappend ::macro_clock_pins $iterm
     $iterm disconnect

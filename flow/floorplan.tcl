@@ -47,7 +47,7 @@ proc net_driver { net } {
 proc place_slice_macros { slots } {
   set placed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] != "fakeram7_128x64" } {
+    if { ![[$inst getMaster] isBlock] } {
       continue
     }
     if { ![regexp {^g_slice\[([0-9]+)\][./]u_slice[./]u_sram_(left|right)[./]} [plain_name $inst] -> slice side] } {

@@ -12,7 +12,7 @@ FLOW_CORES ?= 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-    fakeram7_128x64.lef)
+    $(LEVERET_MACRO).lef)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. The scan
 # swap needs SDFH free, and DFFHQx4 has no scan twin.

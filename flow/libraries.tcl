@@ -14,5 +14,5 @@ proc read_corner_libraries { corner { timing_corner "" } } {
       read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$name
     }
   }
-  read_liberty {*}$corner_option $lib_dir/fakeram7_128x64.lib
+  read_liberty {*}$corner_option $lib_dir/$::env(LEVERET_MACRO).lib
 }

@@ -9,7 +9,7 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Groups by the kind of start and end point
-set macros [get_cells -filter "ref_name == fakeram7_128x64"]
+set macros [get_cells -filter "is_memory"]
 set flops {}
 foreach cell [all_registers -cells] {
   if { [lsearch -exact $macros $cell] < 0 } {

@@ -39,7 +39,7 @@ def kit_cells_in(files, platform):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--rtl", action="store_true", help="the RTL of design.json")
+    source.add_argument("--rtl", action="store_true", help="the RTL of the design file")
     source.add_argument("--netlist", help="a gate-level netlist")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL_FILE=COPY",
                         help="simulate COPY in place of one RTL file")
@@ -55,12 +55,14 @@ def main():
     platform = common.platform_dir(arguments.platform)
     models = os.path.join(workdir, "cells.v")
     plusargs = []
+    defines = []
     try:
         if arguments.rtl:
             replacements = dict(item.split("=", 1) for item in arguments.replace)
             design_files = rtl_sources(replacements)
             cells, names = kit_cells_in(design_files, platform)
             cell_models.write_models(cells, names, models)
+            defines = common.design().get("defines", [])
             plusargs.append("+check_scan_out")
             label = "RTL" + "".join(" with %s for %s" % (copy, original) for original, copy in replacements.items())
         else:
@@ -75,6 +77,8 @@ def main():
             label = "netlist %s (%d instances)" % (arguments.netlist, len(netlist.instances))
         files = os.path.join(workdir, "files.f")
         with open(files, "w") as handle:
+            for name in defines:
+                handle.write("+define+%s\n" % name)
             for path in [models] + common.macro_models() + design_files + [os.path.join(HERE, "reset_xcheck_tb.sv")]:
                 handle.write(path + "\n")
 
