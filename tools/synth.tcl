@@ -12,14 +12,15 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+set macro $env(SYNTH_MACRO)
+read_liberty $platform/lib/NLDM/$macro.lib
 
 # Wires of the process
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                         $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                         $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                        $platform/lef/fakeram7_128x64.lef]
+                        $platform/lef/$macro.lef]
 flow_source $platform/setRC.tcl
 
 # Cells
@@ -38,7 +39,11 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 
 # Design, flat
-read_rtl -top leveret $rtl_files
+set rtl_options {}
+foreach define $env(SYNTH_DEFINES) {
+    lappend rtl_options -define $define
+}
+read_rtl -top leveret {*}$rtl_options $rtl_files
 read_sdc -read_dir /opt/signoff constraints/leveret_func.sdc
 
 # The wrappers' clock gates stay as instantiated, also where their enable is constant.

@@ -17,27 +17,27 @@ PNR_CTS_ARGS ?= -max_skew 20 -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx
 # layout scripts pick the nets and this hook applies the layers.
 export PNR_NET_LAYERS_TCL ?= $(CURDIR)/tools/net_layers.tcl
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-             $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
+             $(ASAP7_DIR)/lib/NLDM/$(LEVERET_MACRO).lib
 
-# Synthesis
+# Synthesis, with the variant's macro and defines
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/leveret.v
+SYNTH_ENV = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO=$(LEVERET_MACRO) SYNTH_DEFINES='$(RTL_DEFINES)'
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/leveret_func.sdc $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl constraints/leveret_func.sdc $(DESIGN_FILE) $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # Trial sizes: BUILD/synth/sizes/N/leveret.v synthesizes a copy of the package with ENTRIES = N
-$(SYNTH_DIR)/sizes/%/leveret.v: tools/synth.tcl constraints/leveret_func.sdc $(RTL_FILES)
+$(SYNTH_DIR)/sizes/%/leveret.v: tools/synth.tcl constraints/leveret_func.sdc $(DESIGN_FILE) $(RTL_FILES)
 	mkdir -p $(@D)
 	sed -E 's/(localparam int ENTRIES = )[0-9]+;/\1$*;/' rtl/lpm_pkg.sv > $(@D)/lpm_pkg.sv
 	grep -q "ENTRIES = $*;" $(@D)/lpm_pkg.sv
-	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(@D) $(@D)/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(@D) $(@D)/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]" $(@D)/synth.log
 
 # Equivalence of a netlist with the RTL, scan held off. The checker refuses inputs in its own folder
@@ -50,7 +50,7 @@ EQUIV_WALL_S ?= 3600
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json
 	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top leveret $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top leveret $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || (tail -30 $(EQUIV_DIR)/ref.log; exit 1)
 	python3 tools/remove_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/leveret.v
 	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages; fi
