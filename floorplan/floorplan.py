@@ -20,20 +20,21 @@ WEST_DENSITY = 0.55
 WEST_GROUPS = ("root_table", "root_encoder", "west_ports", "writer")
 
 # Slices start on multiples of 2.16 um from the core edge, a whole number of rows and of
-# M4 tracks, so the macros' pins stay on track.
+# M4 tracks, so the macros' pins stay on track and the macros on the row grid.
 STACK_GRID_UM = 2.16
 
 # Macros never abut. Their M4 shapes fill the whole outline, so back-to-back columns stand
-# four sites apart and stacked slices one stack grid apart, which also clears the pins at
-# the top and bottom edges for the router.
+# four sites apart and stacked slices at least one stack grid apart, which also clears the
+# pins at the top and bottom edges for the router.
 MACRO_GAP_UM = 4 * SITE_UM
 PORT_DENSITY = 0.35
 # Free lane between the west band's stations and the macro field. Without it the nets
 # from the encoders crowd the corners of the first column and global routing overflows.
 LANE_UM = 8.64
-# The key copies that carry the key from the root table to the slices, and the column
-# whose channel holds each one (None for the lane)
-KEY_STAGES = {3: None, 4: "first", 5: "middle"}
+# The key copies that carry the key from the root table to the slices. Each stands above
+# the winner of the column that the outline names for it, or in the lane.
+KEY_STAGES = (3, 4, 5)
+KEY_COLUMNS = {"4": "first", "5": "middle"}
 CHANNEL_ALLOWANCE = 0.15
 CHANNEL_CAP = 0.65
 
@@ -54,10 +55,16 @@ STATION_MARGIN_UM = 0.54
 # In a channel the read station lines up with the macros' read data pins and the row index
 # registers with the address pins, each with this margin
 PIN_ROWS_MARGIN_UM = 1.0
+# The power grid's M5 strap pair over a macro (VDD, gap, VSS, as in flow/pdn.tcl), which
+# starts half a pitch in from the macro's west edge. Each macro needs two pairs at least.
+MACRO_STRAP_PAIR_UM = 0.12 + 0.072 + 0.12
+MACRO_STRAP_PITCH_UM = 2.16
 
 # Settings that an outline file may change for its own floorplan. These defaults are
 # release 1.0's floorplan, which every release at its outline keeps.
 DEFAULTS = {
+    "macro": MACRO,
+    "columns": None,
     "utilization": 0.48,
     "channel_um": CHANNEL_UM,
     "lane_um": LANE_UM,
@@ -70,7 +77,14 @@ DEFAULTS = {
     "stage10": "east_band",
     "lane_rows_only": False,
     "place_density": None,
+    "macro_strap_pitch_um": None,
     "keep_port_buffers": False,
+    "key_columns": KEY_COLUMNS,
+    "block_column": "middle",
+    "block_side": "below",
+    "spare_lattice": [2, 4],
+    "slice_gap_clusters": False,
+    "ring_node_at": "middle",
     "ring_clusters_per_column": 0,
     "ring_cluster_at_writer": False,
     "ring_reach_um": None,
@@ -292,7 +306,7 @@ def cell_area(netlist, name):
     return width * height
 
 
-def assign_groups(netlist, rules):
+def assign_groups(netlist, rules, macro):
     drivers = {}
     loads = defaultdict(list)
     for name, (master, pins) in netlist.instances.items():
@@ -333,7 +347,7 @@ def assign_groups(netlist, rules):
                         else:
                             for out in outputs(load):
                                 for second, _ in loads[out]:
-                                    if sequential(second) and not netlist.instances[second][0].startswith(MACRO):
+                                    if sequential(second) and not netlist.instances[second][0].startswith(macro):
                                         group.setdefault(second, label)
                 elif net in drivers:
                     driver = drivers[net]
@@ -347,7 +361,7 @@ def assign_groups(netlist, rules):
             expression = re.compile(pattern)
             for name in netlist.instances:
                 if name not in group and sequential(name) and expression.match(name):
-                    if not netlist.instances[name][0].startswith(MACRO):
+                    if not netlist.instances[name][0].startswith(macro):
                         group[name] = label
 
     # Logic that feeds one group alone joins it; logic shared with others stays free
@@ -356,7 +370,7 @@ def assign_groups(netlist, rules):
     for name in netlist.instances:
         if sequential(name):
             label = group.get(name, "-")
-            if netlist.instances[name][0].startswith(MACRO):
+            if netlist.instances[name][0].startswith(macro):
                 slice_match = re.match(rf"^g_slice\[(\d+)\]{SEP}", name)
                 label = f"slice_{slice_match.group(1)}" if slice_match else "-"
             for net in data_inputs(name):
@@ -536,20 +550,49 @@ def main():
     lef_dir = os.path.join(args.platform, "lef")
     for vt in ("R", "L", "SL"):
         read_lef(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
-    read_lef(os.path.join(lef_dir, f"{MACRO}.lef"), masters)
+    macro = setting["macro"]
+    read_lef(os.path.join(lef_dir, f"{macro}.lef"), masters)
     netlist = Netlist(args.netlist, masters)
 
-    # Sizes from the package and the netlist
+    # Sizes from the package and the netlist. The outline may fix the number of columns,
+    # which must then match the reduction's columns in the RTL.
     entries = package_entries(args.package)
     slices = entries // 3
-    columns = 3 if slices > 10 else 2
+    columns = setting["columns"] or (3 if slices > 10 else 2)
     column_slices = (slices + columns - 1) // columns
-    macros = sorted(n for n, (m, _) in netlist.instances.items() if m == MACRO)
+    macros = sorted(n for n, (m, _) in netlist.instances.items() if m == macro)
     if len(macros) != 2 * slices:
         fail(f"{len(macros)} macros in the netlist, but ENTRIES = {entries} asks for {2 * slices}")
-    macro_w, macro_h = masters[MACRO]["size"]
+    macro_w, macro_h = masters[macro]["size"]
+    reduce_columns = {int(c) for c in re.findall(rf"^u_reduce{SEP}g_column\[(\d+)\]{SEP}",
+                                                 "\n".join(netlist.instances), re.M)}
+    if reduce_columns and reduce_columns != set(range(columns)):
+        fail(f"the netlist's reduction has columns {sorted(reduce_columns)}, the floorplan {columns}")
 
-    cells = {n: cell_area(netlist, n) for n, (m, _) in netlist.instances.items() if m != MACRO}
+    def column_of(place):
+        index = {"first": 0, "middle": columns // 2, "last": columns - 1}.get(place, place)
+        if not isinstance(index, int) or not 0 <= index < columns:
+            fail(f"no column {place!r} among {columns}")
+        return index
+
+    key_columns = {stage: None for stage in KEY_STAGES}
+    for stage, place in setting["key_columns"].items():
+        if int(stage) not in key_columns:
+            fail(f"no key station at stage {stage}")
+        key_columns[int(stage)] = column_of(place)
+    placed_keys = [c for c in key_columns.values() if c is not None]
+    if len(set(placed_keys)) != len(placed_keys):
+        fail("two key stations stand above the same column's winner")
+    places = setting["block_column"]
+    block_columns = [column_of(place) for place in (places if isinstance(places, list) else [places])]
+    if len(set(block_columns)) != len(block_columns):
+        fail("the block winner names a column twice")
+    if setting["ring_node_at"] not in ("middle", "west"):
+        fail(f"the ring node stands in the middle or at the west end of the field, not {setting['ring_node_at']!r}")
+    if setting["block_side"] not in ("below", "above"):
+        fail(f"the block winner stands below or above its column's winner, not {setting['block_side']!r}")
+
+    cells = {n: cell_area(netlist, n) for n, (m, _) in netlist.instances.items() if m != macro}
     cell_um2 = sum(cells.values())
     macro_um2 = len(macros) * macro_w * macro_h
     scan_flops = sum(1 for n, (m, _) in netlist.instances.items() if SCAN_TWIN.match(m) and not UNSCANNED.match(n))
@@ -578,7 +621,7 @@ def main():
 
     # Areas of the groups
     rules = group_rules(slices, columns)
-    group = assign_groups(netlist, rules)
+    group = assign_groups(netlist, rules, macro)
     group_um2 = defaultdict(float)
     group_cells = defaultdict(int)
     for name, label in group.items():
@@ -610,8 +653,9 @@ def main():
     column_w = snap(right_offset + macro_w + MACRO_GAP_UM, SITE_UM, "up")
     field_w = columns * column_w
     field_x = x0 + west_w
-    slice_pitch = macro_h + STACK_GRID_UM
-    stack_h = column_slices * slice_pitch - STACK_GRID_UM
+    slice_pitch = snap(macro_h + STACK_GRID_UM, STACK_GRID_UM, "up")
+    stack_gap = slice_pitch - macro_h
+    stack_h = column_slices * slice_pitch - stack_gap
     stack_y = y0 + snap((core_h - stack_h) / 2, STACK_GRID_UM, setting["stack_align"])
     south_h = stack_y - y0
     north_h = y1 - stack_y - stack_h
@@ -640,7 +684,7 @@ def main():
     column_boxes = {}
     for column in range(columns):
         members = [s for s in range(slices) if slots[s]["column"] == column]
-        middle = stack_y + (len(members) * slice_pitch - STACK_GRID_UM) / 2
+        middle = stack_y + (len(members) * slice_pitch - stack_gap) / 2
         channel = channels[members[0]]
         width = channel[2] - channel[0]
         height = snap(max(2.16, group_um2[f"column_{column}"] / (width * region_density)), 4 * ROW_UM, "up")
@@ -649,18 +693,17 @@ def main():
             slice_boxes[s] = cut_box(slice_boxes[s], column_boxes[column])
 
     # Key stations along the middle of the die: stage 3 in the lane, stages 4 and 5 on top
-    # of the column winners of the first and the middle column
+    # of the winners of the columns that the outline names
     key_boxes = {}
-    for stage, place in KEY_STAGES.items():
-        if place is None:
+    for stage, column in key_columns.items():
+        if column is None:
             left, right, bottom = x0 + stations_w, field_x, None
         else:
-            column = 0 if place == "first" else columns // 2
             left, _, right, bottom = column_boxes[column]
         # Rows stop short of the first column, so a narrow lane has rows over only part of
         # its width, and the outline may ask for the box to be sized from those rows
         rows_w = right - left
-        if place is None and setting["lane_rows_only"]:
+        if column is None and setting["lane_rows_only"]:
             rows_w -= ROW_GAP_UM
         height = snap(max(2.16, group_um2[f"key_{stage}"] / (rows_w * region_density)), 4 * ROW_UM, "up")
         if bottom is None:
@@ -669,21 +712,39 @@ def main():
         for s in range(slices):
             slice_boxes[s] = cut_box(slice_boxes[s], key_boxes[stage])
 
-    # The block winner stands below the middle column's winner, about as far from each
-    # of the three columns, and stage 10 takes the way east. From the east band the
-    # first column's winner and the select after it took the whole cycle.
-    left, bottom, right, _ = column_boxes[columns // 2]
-    height = snap(max(2.16, group_um2["block_winner"] / ((right - left) * region_density)), 4 * ROW_UM, "up")
-    block_box = box(left, bottom - height, right, bottom)
-    for s in range(slices):
-        slice_boxes[s] = cut_box(slice_boxes[s], block_box)
+    # The block winner stands next to the winner of a central column, about as far from
+    # each of the others, and stage 10 takes the way east. From the east band the first
+    # column's winner and the select after it took the whole cycle. In a tall slice the
+    # rows below the column winner are the read station's, so it goes above the winner and
+    # its key station. With four columns it takes a box in each central channel, because
+    # the legalizer pulls every member into its region, the inverter behind a column
+    # winner's flop among them, and from a single box two pitches away the first column's
+    # flop drove that wire alone.
+    block_boxes = []
+    for block_column in block_columns:
+        left, bottom, right, top = column_boxes[block_column]
+        height = snap(max(2.16, group_um2["block_winner"] / (len(block_columns) * (right - left) * region_density)),
+                      4 * ROW_UM, "up")
+        if setting["block_side"] == "below":
+            block_boxes.append(box(left, bottom - height, right, bottom))
+        else:
+            top = max([top] + [key_boxes[stage][3] for stage, column in key_columns.items() if column == block_column])
+            block_boxes.append(box(left, top, right, top + height))
+        for s in range(slices):
+            slice_boxes[s] = cut_box(slice_boxes[s], block_boxes[-1])
 
     # North strip over the macro field: the ring node
     ring_y0 = stack_y + stack_h + ROW_GAP_UM
     ring_w = snap(group_um2["ring_node"] / ((y1 - ring_y0) * region_density), 8 * SITE_UM, "up")
     ring_w = min(ring_w, field_w)
-    field_mid = field_x + field_w / 2
-    ring_box = box(field_mid - ring_w / 2, ring_y0, field_mid + ring_w / 2, y1)
+    # In a wide field the middle lies too far from the root table, whose entries take the
+    # staging fields within one core period, so the node may stand at the field's west end
+    # next to the writer instead.
+    if setting["ring_node_at"] == "middle":
+        field_mid = field_x + field_w / 2
+        ring_box = box(field_mid - ring_w / 2, ring_y0, field_mid + ring_w / 2, y1)
+    else:
+        ring_box = box(field_x, ring_y0, field_x + ring_w, y1)
 
     # East band: stage 10, then the result flops at the edge
     result_h = snap(max(16.0, group_um2["east_ports"] / (port_w * setting["port_density"])), 8 * ROW_UM, "up")
@@ -703,16 +764,17 @@ def main():
         regions[f"column_{column}"] = [column_boxes[column]]
     for stage in KEY_STAGES:
         regions[f"key_{stage}"] = [key_boxes[stage]]
-    regions["block_winner"] = [block_box]
+    regions["block_winner"] = block_boxes
 
     # Spare clusters. Stations of the bus plan keep their rows: the station regions and, in
     # each channel, the rows beside the macros' read data and address pins.
-    macro_pins = masters[MACRO]["pins"]
+    macro_pins = masters[macro]["pins"]
     read_top = max(p["y"][1] for n, p in macro_pins.items() if n.startswith("rd_out"))
     address_bottom = min(p["y"][0] for n, p in macro_pins.items() if n.startswith(("addr_in", "we_in", "ce_in")))
-    keep_out = [grow(regions[label][0], STATION_MARGIN_UM)
+    keep_out = [grow(station, STATION_MARGIN_UM)
                 for label in ["west_ports", "east_ports", "reduce", "block_winner"]
-                + [f"column_{c}" for c in range(columns)] + [f"key_{stage}" for stage in KEY_STAGES]]
+                + [f"column_{c}" for c in range(columns)] + [f"key_{stage}" for stage in KEY_STAGES]
+                for station in regions[label]]
     for s in range(slices):
         channel = channels[s]
         keep_out.append(box(channel[0], channel[1], channel[2], channel[1] + read_top + PIN_ROWS_MARGIN_UM))
@@ -729,10 +791,12 @@ def main():
         b = regions[label][0]
         return ((b[0] + b[2]) / 2, b[1] - STATION_MARGIN_UM - 2 * ROW_UM)
 
-    # Root table and encoder strip: a lattice over the band, four rows high and two columns
-    # wide in the table, one column in the strip that also reaches across the lane
-    lattice_y = [y0 + core_h * (2 * k + 1) / 8 for k in range(4)]
-    for x in (x0 + root_w / 4, x0 + 3 * root_w / 4):
+    # Root table and encoder strip: a lattice over the band, as many columns wide in the
+    # table as the outline asks and as many rows high, one column in the strip that also
+    # reaches across the lane
+    lattice_columns, lattice_rows = setting["spare_lattice"]
+    lattice_y = [y0 + core_h * (2 * k + 1) / (2 * lattice_rows) for k in range(lattice_rows)]
+    for x in [x0 + root_w * (2 * j + 1) / (2 * lattice_columns) for j in range(lattice_columns)]:
         for y in lattice_y:
             add_cluster("root_table", "root table", (x, y))
     for y in lattice_y:
@@ -740,15 +804,43 @@ def main():
     add_cluster("root_table", "request port", below("west_ports"))
     add_cluster("root_table", "writer", ((writer_box[0] + writer_box[2]) / 2, writer_box[1] - 2 * ROW_UM))
 
-    # Slices: the free rows between the read station and the row index registers
+    def footprint(point):
+        return box(point[0] - 1.5, point[1] - 2 * ROW_UM, point[0] + 1.5, point[1] + 2 * ROW_UM)
+
+    # Slices: the free rows between the read station and the row index registers. Where a
+    # station takes the middle of them, the cluster moves to the middle of the longest run of
+    # rows that the stations leave.
     free_middle = (read_top + address_bottom) / 2
+    slice_cluster_y = {}
     for s in range(slices):
         channel = channels[s]
-        add_cluster(f"slice_{s}", f"slice {s}", ((channel[0] + channel[2]) / 2, channel[1] + free_middle))
-    # A column winner lies between the address rows of the slice below it and the read rows
-    # of the slice above, so the clusters of those two slices serve it. The block winner
-    # keeps a cluster of its own below it.
-    add_cluster("block_winner", "block winner", below("block_winner"))
+        x = (channel[0] + channel[2]) / 2
+        y = channel[1] + free_middle
+        if any(overlap(footprint((x, y)), b) for b in keep_out):
+            low, high = channel[1] + read_top + PIN_ROWS_MARGIN_UM, channel[1] + address_bottom - PIN_ROWS_MARGIN_UM
+            taken = sorted((max(low, b[1]), min(high, b[3])) for b in keep_out
+                           if b[0] < channel[2] and channel[0] < b[2] and b[1] < high and low < b[3])
+            runs, start = [], low
+            for bottom, top in taken:
+                runs.append((bottom - start, start, bottom))
+                start = max(start, top)
+            runs.append((high - start, start, high))
+            _, bottom, top = max(runs)
+            y = (bottom + top) / 2
+        slice_cluster_y[s] = y
+        add_cluster(f"slice_{s}", f"slice {s}", (x, y))
+    # A tall macro leaves the free rows of two stacked slices too far apart, and those of
+    # the lowest slice too far above its read station, so the rows just below each slice's
+    # channel get a cluster of their own, clear of the pin rows on both sides
+    if setting["slice_gap_clusters"]:
+        for s in range(slices):
+            channel = channels[s]
+            add_cluster(f"slice_{s}", f"rows below slice {s}", ((channel[0] + channel[2]) / 2, channel[1] - stack_gap / 2))
+    # The clusters of the slices around a column winner serve it. The block winner keeps a
+    # cluster of its own below it, and above the column winner the cluster of its slice
+    # serves it.
+    if setting["block_side"] == "below":
+        add_cluster("block_winner", "block winner", below("block_winner"))
     if setting["stage10"] == "east_band":
         add_cluster("reduce", "reduction", below("reduce"))
     else:
@@ -775,7 +867,7 @@ def main():
         for s in members[first:first + per_column]:
             channel = channels[s]
             add_cluster(f"slice_{s}", f"ring staging of column {column}",
-                        ((channel[0] + channel[2]) / 2, channel[1] + free_middle + 8 * ROW_UM), "ring_clk")
+                        ((channel[0] + channel[2]) / 2, slice_cluster_y[s] + 8 * ROW_UM), "ring_clk")
 
     # The ring-to-core crossings end at the writer, so their repeaters and the acknowledge's
     # inverter stand there, over 60 um from the ring node. One ring-domain cluster in the
@@ -805,11 +897,21 @@ def main():
             fail(f"no ring-domain cluster within {setting['ring_design_reach_um']} um of "
                  f"({ring_far[1][0]:.1f}, {ring_far[1][1]:.1f})")
     for c in clusters:
-        footprint = box(c["target"][0] - 1.5, c["target"][1] - 2 * ROW_UM, c["target"][0] + 1.5, c["target"][1] + 2 * ROW_UM)
-        if any(overlap(footprint, b) for b in keep_out):
+        if any(overlap(footprint(c["target"]), b) for b in keep_out):
             fail(f"spare cluster {c['name']} ({c['serves']}) stands in a station's rows")
     spare_um2 = len(clusters) * sum(masters[f"{m}_ASAP7_75t_R"]["size"][0] * masters[f"{m}_ASAP7_75t_R"]["size"][1]
                                     for _, m in SPARE_MIX)
+
+    # M5 strap pairs over each macro. The grid drops a pair inside the halo of the macro
+    # that stands back to back with it in the next column, so the worst macro counts.
+    strap_pitch = setting["macro_strap_pitch_um"] or MACRO_STRAP_PITCH_UM
+    starts = [strap_pitch / 2 + k * strap_pitch for k in range(int(macro_w / strap_pitch) + 1)]
+    starts = [x for x in starts if x + MACRO_STRAP_PAIR_UM <= macro_w]
+    halo_over = max(0.0, ROW_GAP_UM - (column_w - right_offset - macro_w)) if columns > 1 else 0.0
+    macro_straps = min(sum(1 for x in starts if x >= halo_over),
+                       sum(1 for x in starts if x + MACRO_STRAP_PAIR_UM <= macro_w - halo_over))
+    if macro_straps < 2:
+        fail(f"M5 straps at a pitch of {strap_pitch} um leave {macro_straps} pair over a macro {macro_w} um wide")
 
     # Channel density and its limit
     channel_um2 = (channels[0][2] - channels[0][0]) * macro_h
@@ -855,6 +957,8 @@ def main():
             mk.write("export LEVERET_KEEP_PORT_BUFFERS = 1\n")
         if setting["place_density"] is not None:
             mk.write(f"export LEVERET_PLACE_DENSITY = {setting['place_density']}\n")
+        if setting["macro_strap_pitch_um"] is not None:
+            mk.write(f"export LEVERET_MACRO_STRAP_PITCH = {setting['macro_strap_pitch_um']}\n")
         if pin_places:
             mk.write(f"export LEVERET_PIN_PLACES = {os.path.abspath(os.path.join(args.out, 'pin_places.tcl'))}\n")
 
@@ -966,6 +1070,7 @@ def main():
     print(f"floorplan: west band {west_um2:.0f} um2 at {100 * west_density:.0f}% over {core_h:.2f} um "
           f"and a lane of {lane_w} um, rows {south_h:.2f} um south and {north_h:.2f} um north of the slices")
     print(f"floorplan: channel density {100 * slice_density:.0f}%, limit {100 * channel_limit:.0f}%")
+    print(f"floorplan: {macro_straps} M5 strap pairs at least over each macro at a pitch of {strap_pitch} um")
     print(f"floorplan: {len(clusters)} spare clusters of {len(SPARE_MIX)} cells, {spare_um2:.1f} um2 "
           f"({100 * spare_um2 / cell_um2:.2f}% of the netlist's cells), farthest row {far[0]:.1f} um from a core cluster")
     for label in sorted(group_um2):

@@ -32,9 +32,22 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: their supplies are horizontal M4 stripes, which M6 cannot reach, so vertical
-# M5 straps cross each macro and drop V4 onto the stripes.
-define_pdn_grid -name macros -macro -cells fakeram7_128x64 -voltage_domains CORE \
+# M5 straps cross each macro and drop V4 onto the stripes, starting half a pitch in.
+# An outline with a taller macro of the same power sets a wider pitch in floorplan.mk, so
+# that each strap still carries about the same current per um of its length.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_strap_pitch 2.16
+if { [info exists ::env(LEVERET_MACRO_STRAP_PITCH)] } {
+  set macro_strap_pitch $::env(LEVERET_MACRO_STRAP_PITCH)
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch \
+  -offset [expr { $macro_strap_pitch / 2 }]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
