@@ -40,7 +40,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=idle",
-      "+test=cases"
+      "+test=cases",
+      "+test=large",
+      "+test=cases +cases=tests/cases/model_cases.hex"
     ]
   },
   "spec": "doc/interface.rst",

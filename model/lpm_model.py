@@ -1,5 +1,6 @@
 """Bit-accurate reference model of the lookup engine, as seen at its ports and registers."""
 
+# Root entries and bucket rows of the base part. The large-table derivative has 256.
 ROOT_ENTRIES = 128
 LATENCY = 11
 
@@ -94,13 +95,13 @@ class RootEntry:
 class Tables:
     """Root table and bucket rows; a lookup returns (hit, next hop)."""
 
-    def __init__(self, entries):
+    def __init__(self, entries, root_entries=ROOT_ENTRIES):
         self.entries = entries
-        self.root = [RootEntry() for _ in range(ROOT_ENTRIES)]
-        self.rows = [None] * ROOT_ENTRIES
+        self.root = [RootEntry() for _ in range(root_entries)]
+        self.rows = [None] * root_entries
 
     def copy(self):
-        other = Tables(self.entries)
+        other = Tables(self.entries, len(self.root))
         other.root = [RootEntry(e.value, e.mask, e.length, e.valid) for e in self.root]
         other.rows = list(self.rows)
         return other
@@ -144,9 +145,14 @@ class Leveret:
     in the slot itself is a collision that misses and sets the flag.
     """
 
-    def __init__(self, entries, row_words):
-        self.tables = Tables(entries)
+    def __init__(self, entries, row_words, root_entries=ROOT_ENTRIES):
+        self.tables = Tables(entries, root_entries)
         self.row_words = row_words
+        if root_entries & (root_entries - 1):
+            raise ValueError(f"{root_entries} root entries: the index must fill whole bits")
+        # COMMAND keeps the type and as many index bits as the root table needs
+        self.index_mask = root_entries - 1
+        self.command_mask = 0x300 | self.index_mask
         self.stage_row = [0] * row_words
         self.stage_value = 0
         self.stage_mask = 0
@@ -182,7 +188,7 @@ class Leveret:
         if self.busy():
             return data, 1
         if address == COMMAND:
-            self.command = data & 0x37F
+            self.command = data & self.command_mask
             self.open_commit = self.snapshot()
         elif address == ROOT_VALUE:
             self.stage_value = data & 0xFFFFFF
@@ -218,7 +224,7 @@ class Leveret:
             row |= word << (32 * index)
         return {
             "kind": (self.command >> 8) & 3,
-            "index": self.command & 0x7F,
+            "index": self.command & self.index_mask,
             "root": RootEntry(self.stage_value, self.stage_mask, self.stage_control & 0x1F, (self.stage_control >> 8) & 1),
             "row": row,
         }

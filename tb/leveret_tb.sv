@@ -344,7 +344,7 @@ module leveret_tb;
   typedef struct {
     int id;
     logic [1:0] kind;
-    logic [6:0] index;
+    logic [INDEX_BITS-1:0] index;
     logic [23:0] value;
     logic [23:0] mask;
     logic [4:0] length;
@@ -762,7 +762,7 @@ module leveret_tb;
   logic [23:0] stage_mask = '0;
   logic [4:0] stage_len = '0;
   logic stage_valid = 1'b0;
-  logic [6:0] command_index = '0;
+  logic [INDEX_BITS-1:0] command_index = '0;
   logic [1:0] command_kind = '0;
   bit command_known = 1'b0;
 
@@ -820,7 +820,7 @@ module leveret_tb;
     commit_t entry;
     entry.id = commits_issued;
     entry.kind = item.word[9:8];
-    entry.index = item.word[6:0];
+    entry.index = item.word[INDEX_BITS-1:0];
     entry.value = stage_value;
     entry.mask = stage_mask;
     entry.length = stage_len;
@@ -883,7 +883,7 @@ module leveret_tb;
           ring_expect.care[1] = 1'b0;
         end
       end else if (addr == REG_COMMAND) begin
-        read_data = {22'd0, command_kind, 1'b0, command_index};
+        read_data = {22'd0, command_kind, 8'(command_index)};
         if (!command_known) begin
           ring_expect.care[31:0] = '0;
         end
@@ -911,7 +911,7 @@ module leveret_tb;
         error = 1'b1;
       end else if (addr == REG_COMMAND) begin
         command_kind = data[9:8];
-        command_index = data[6:0];
+        command_index = data[INDEX_BITS-1:0];
         command_known = 1'b1;
         issue_commit(item);
       end else if (addr == REG_ROOT_VALUE) begin
@@ -1125,7 +1125,7 @@ module leveret_tb;
   endfunction
 
   function automatic void expand_commit(logic [1:0] kind, int index, int route_add, int route_delete, bit consistent);
-    push_word(ring_word(4'd0, OP_WRITE, REG_COMMAND, {22'd0, kind, 1'b0, 7'(index)}), 1'b0, route_add, route_delete, consistent);
+    push_word(ring_word(4'd0, OP_WRITE, REG_COMMAND, {22'd0, kind, 8'(index)}), 1'b0, route_add, route_delete, consistent);
   endfunction
 
   function automatic void push_request(request_t request);
@@ -1627,6 +1627,14 @@ module leveret_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test_name == "large") begin
+      test_large();
+      bench_finish();
+    end
+  end
+
   // Watchdog
   initial begin
     #200_000;
@@ -1655,7 +1663,7 @@ module leveret_tb;
     void'($urandom(seed));
     bench_start();
     started = 1'b1;
-    if (!(test_name inside {"workload", "root", "select", "updates", "slots", "ring", "core_reset", "ring_reset", "idle", "cases"})) begin
+    if (!(test_name inside {"workload", "root", "select", "updates", "slots", "ring", "core_reset", "ring_reset", "idle", "cases", "large"})) begin
       fail($sformatf("unknown test %s", test_name));
       bench_finish();
     end

@@ -1441,6 +1441,251 @@
     core_drain();
   endtask
 
+  // ------------------------------------------------------------------ large-table derivative
+
+  // Each index gets its own exact key, an entry and a default, so a result names the row it came from. The
+  // generation, 0 to 6, tells the writes of one row apart.
+  function automatic logic [23:0] index_key(int index);
+    return {8'd7, 8'h40, 8'(index)};
+  endfunction
+
+  function automatic logic [31:0] index_entry_address(int index);
+    return {8'h40, 8'(index), 8'h5a, 8'(rnd())};
+  endfunction
+
+  function automatic logic [31:0] index_default_address(int index);
+    return {8'h40, 8'(index), 8'h5a ^ 8'(rnd_range(1, 255)), 8'(rnd())};
+  endfunction
+
+  function automatic row_t index_row(int index, int generation);
+    row_t row;
+    row = put_entry('0, (index + generation) % ENTRIES, make_entry(24, {1'b1, 3'(generation), 8'(index)}, {8'(index), 16'h5a00}));
+    return put_default(row, {2'b01, 1'b0, 3'(generation + 1), 8'(index)});
+  endfunction
+
+  // Lengths of the quads in the last settings of the large run's grid
+  localparam int QUAD_LENGTHS [4] = '{1, 2, 4, 8};
+  localparam int ABOVE_LENGTHS [4] = '{3, 0, 5, 9};
+  localparam int BELOW_LENGTHS [4] = '{2, 0, 4, 8};
+
+  // Root mask of entry 32x + 4y + z in the grid of the large run
+  function automatic logic [23:0] grid_mask(int index);
+    return (24'd1 << (16 + index / 32)) | (24'd1 << ((index / 4) % 8)) | (24'd1 << (8 + index % 4));
+  endfunction
+
+  // A lookup whose result the test gives; the driver also holds it against the bench model
+  function automatic void expect_lookup(logic [7:0] vrf, logic [31:0] addr, result_t expected);
+    stim_t item;
+    item = '{default: '0};
+    item.kind = S_LOOKUP;
+    item.vrf = vrf;
+    item.addr = addr;
+    item.tag = next_tag;
+    next_tag++;
+    item.from_file = 1'b1;
+    item.expect_old = expected;
+    item.expect_new = expected;
+    core_push(item);
+  endfunction
+
+  function automatic void index_lookups(int index, int generation);
+    row_t row;
+    row = index_row(index, generation);
+    expect_lookup(8'd7, index_entry_address(index), {1'b1, get_entry(row, (index + generation) % ENTRIES)[35:24]});
+    expect_lookup(8'd7, index_default_address(index), {1'b1, get_default(row)[11:0]});
+  endfunction
+
+  task automatic test_large();
+    int generation [ROOT_ENTRIES];
+    int lengths [ROOT_ENTRIES];
+    int half;
+    int last;
+    int index;
+    int partner;
+    int winner;
+    logic [23:0] key;
+    logic [31:0] addr;
+
+    if (ROOT_ENTRIES != 256) begin
+      fail($sformatf("test large applies to the large-table derivative only, not to %0d root entries", ROOT_ENTRIES));
+      return;
+    end
+    half = ROOT_ENTRIES / 2;
+    last = ROOT_ENTRIES - 1;
+
+    // Every index in turn, so that an upper write that lands on index k - 128 hides row k
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      generation[i] = 0;
+      load_pivot(i, index_key(i), 24'hffffff, 5'(rnd_range(0, 31)), index_row(i, 0));
+    end
+    ring_settle();
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      index_lookups(i, 0);
+    end
+    core_drain();
+
+    // The last entry matches every key, at each length from 0 to 31. Against it each other entry wins from its own
+    // length up, so every length bit of every entry decides some lookup.
+    for (int length = 0; length < 32; length++) begin
+      load_root(last, 24'd0, 24'd0, 5'(length), 1'b1);
+      ring_settle();
+      for (int i = 0; i < last; i++) begin
+        key = index_key(i);
+        lookup(key[23:16], {key[15:0], 8'h5a, 8'(rnd())});
+      end
+      core_drain();
+    end
+    load_root(last, index_key(last), 24'hffffff, 5'd16, 1'b1);
+
+    // Row commits on one half and root commits on the other leave the partner index as it was
+    for (int k = 0; k < 24; k++) begin
+      index = rnd_range(half, last);
+      generation[index] = generation[index] % 3 + 1;
+      load_row(index, index_row(index, generation[index]));
+      index = rnd_range(0, half - 1);
+      generation[index] = generation[index] % 3 + 1;
+      load_pivot(index, index_key(index), 24'hffffff, 5'd16, index_row(index, generation[index]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      index = rnd_range(0, last);
+      load_root(index, index_key(index), 24'hffffff, 5'd16, 1'b0);
+      load_root(index ^ half, index_key(index ^ half), 24'hffffff, 5'd16, 1'b1);
+    end
+    ring_settle();
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      if (root_valid[i]) begin
+        index_lookups(i, generation[i]);
+      end else begin
+        expect_lookup(8'd7, index_entry_address(i), 13'd0);
+      end
+    end
+    core_drain();
+
+    // Entry 32x + 4y + z compares VRF bit x, address bit 16 + y and address bit 24 + z, each to be 1. A key of two
+    // such entries that differ in one of x, y and z meets those two alone, whatever the encoder's grouping, so
+    // every pair in a quad, across quads and across groups, k and k + 128 among them, is decided on its own. The
+    // lengths are random, then in the reverse order, then all equal at 21.
+    //
+    // In the last two settings one half holds lengths 1, 2, 4 and 8 in every quad and the other half 3, 0, 5 and 9
+    // above it or 2, 0, 4 and 8 below it. A key then meets two entries of a quad and the same two of the other
+    // half, and the other half wins by one length or by the lower index. A quad that let both its entries win
+    // would carry the two lengths ORed together and take that lookup.
+    for (int setting = 0; setting < 5; setting++) begin
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        case (setting)
+          0: lengths[i] = rnd_range(0, 31);
+          1: lengths[i] = 31 - lengths[i];
+          2: lengths[i] = 21;
+          3: lengths[i] = (i < half) ? QUAD_LENGTHS[i % 4] : ABOVE_LENGTHS[i % 4];
+          default: lengths[i] = (i >= half) ? QUAD_LENGTHS[i % 4] : BELOW_LENGTHS[i % 4];
+        endcase
+        load_root(i, grid_mask(i) | (24'(rnd()) & ~grid_mask(i)), grid_mask(i), 5'(lengths[i]), 1'b1);
+      end
+      ring_settle();
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        for (int distance = 1; distance < ROOT_ENTRIES; distance++) begin
+          partner = i ^ distance;
+          if (partner > i && (distance < 4 || (distance % 4 == 0 && distance < 32) || distance % 32 == 0)) begin
+            winner = (lengths[partner] > lengths[i]) ? partner : i;
+            key = grid_mask(i) | grid_mask(partner);
+            addr = {key[15:0], 16'(rnd())};
+            expect_lookup(key[23:16], addr, row_result(row_model[winner], addr));
+          end
+        end
+      end
+      if (setting >= 3) begin
+        for (int quad = 0; quad < half; quad += 4) begin
+          for (int first = 0; first < 4; first++) begin
+            for (int second = first + 1; second < 4; second++) begin
+              int members [4];
+              members = '{quad + first, quad + second, quad + first + half, quad + second + half};
+              winner = members[0];
+              foreach (members[m]) begin
+                if (lengths[members[m]] > lengths[winner]) begin
+                  winner = members[m];
+                end
+              end
+              key = grid_mask(members[0]) | grid_mask(members[1]) | grid_mask(members[2]);
+              addr = {key[15:0], 16'(rnd())};
+              expect_lookup(key[23:16], addr, row_result(row_model[winner], addr));
+            end
+          end
+        end
+      end
+
+      // Keys of two quads, two entries in each, where a wrong quad length shows against the other quad. Then keys
+      // of random bits.
+      for (int i = 0; i < ROOT_ENTRIES; i++) begin
+        key = grid_mask(i) | grid_mask(i ^ rnd_range(1, 3)) | grid_mask(i ^ (4 * rnd_range(1, 7)));
+        lookup(key[23:16], {key[15:0], 16'(rnd())});
+        key = grid_mask(i) | grid_mask(i ^ rnd_range(1, 3)) | grid_mask(i ^ (32 * rnd_range(1, 7)));
+        lookup(key[23:16], {key[15:0], 16'(rnd())});
+      end
+      for (int k = 0; k < 100; k++) begin
+        key = 24'(rnd()) & 24'(rnd()) & 24'(rnd());
+        lookup(key[23:16], {key[15:0], 16'(rnd())});
+      end
+      core_drain();
+    end
+
+    // A core reset clears every root entry and keeps the rows
+    core_reset_pulse(4);
+    core_idle(6);
+    core_drain();
+
+    // COMMAND holds bit 7 of the index, and bits above the type are ignored
+    stage_root(index_key(200), 24'hffffff, 5'd16, 1'b1);
+    reg_write(REG_COMMAND, 32'hffff_fdc8);
+    reg_read(REG_COMMAND);
+    ring_settle();
+    reg_write(REG_COMMAND, 32'h0000_00ff);
+    reg_read(REG_COMMAND);
+    ring_settle();
+    index_lookups(200, generation[200]);
+    expect_lookup(8'd7, index_entry_address(200 - half), 13'd0);
+    core_drain();
+
+    // Commits at the last index and at the first upper one, with lookups in every cycle around the slot
+    load_root(last, index_key(last), 24'hffffff, 5'd16, 1'b1);
+    load_root(half - 1, index_key(half - 1), 24'hffffff, 5'd16, 1'b1);
+    load_root(half, index_key(half), 24'hffffff, 5'd16, 1'b1);
+    ring_settle();
+    stream_fixed = '{{8'd7, index_entry_address(last)}, {8'd7, index_default_address(last)},
+                     {8'd7, index_entry_address(half - 1)}, {8'd7, index_default_address(half)}};
+    mix_old.delete();
+    mix_new.delete();
+    foreach (stream_fixed[i]) begin
+      mix_new.push_back(model_lookup(stream_fixed[i][39:32], stream_fixed[i][31:0]));
+    end
+
+    mix_old = mix_new;
+    mix_new[0] = row_result(index_row(last, 4), stream_fixed[0][31:0]);
+    mix_new[1] = row_result(index_row(last, 4), stream_fixed[1][31:0]);
+    stage_row_data(index_row(last, 4));
+    slot_mix(2'd2, last, "row commit at the last index");
+
+    mix_old = mix_new;
+    mix_new[0] = 13'd0;
+    mix_new[1] = 13'd0;
+    stage_root(index_key(last), 24'hffffff, 5'd16, 1'b0);
+    slot_mix(2'd1, last, "root commit at the last index");
+
+    mix_old = mix_new;
+    mix_new[0] = row_result(index_row(last, 5), stream_fixed[0][31:0]);
+    mix_new[1] = row_result(index_row(last, 5), stream_fixed[1][31:0]);
+    stage_row_data(index_row(last, 5));
+    stage_root(index_key(last), 24'hffffff, 5'd16, 1'b1);
+    slot_mix(2'd3, last, "row and root commit at the last index");
+
+    mix_old = mix_new;
+    mix_new[3] = row_result(index_row(half, 6), stream_fixed[3][31:0]);
+    stage_row_data(index_row(half, 6));
+    slot_mix(2'd2, half, "row commit at the first upper index");
+    commit(2'd0, 0);
+    ring_settle();
+    check_status(1'b0);
+  endtask
+
   // ------------------------------------------------------------------ cases from the reference model
 
   localparam logic [7:0] CASE_END = 8'h00;
@@ -1465,7 +1710,7 @@
     int file_commits;
     int count;
 
-    path = "tests/cases/model_cases.hex";
+    path = (ROOT_ENTRIES == 256) ? "tests/cases/model_cases_large.hex" : "tests/cases/model_cases.hex";
     void'($value$plusargs("cases=%s", path));
     for (int i = 0; i < CASE_RECORDS; i++) begin
       case_records[i] = '0;
