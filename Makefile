@@ -88,17 +88,38 @@ equiv-placed: $(FLOW_WORK)/placed.v
 # miss its few lines. Steps named g1333-TARGET make TARGET for the 1.333 GHz grade in its
 # own build folder, compact-TARGET for the area-reduced derivative and large-TARGET for the
 # large-table derivative in theirs.
-CI_STEPS := function mutant-cases place placement-check check-spares check-bus check-exceptions equiv-placed early \
-    g1333-bench g1333-place g1333-placement-check g1333-check-spares g1333-check-bus g1333-equiv-placed g1333-early \
-    compact-place compact-placement-check compact-check-spares compact-check-bus compact-equiv-placed compact-early
+CI_STEPS_base := function mutant-cases place placement-check check-spares check-bus check-exceptions equiv-placed early
+CI_STEPS_g1333 := $(addprefix g1333-,bench place placement-check check-spares check-bus equiv-placed early)
+CI_STEPS_compact := $(addprefix compact-,place placement-check check-spares check-bus equiv-placed early)
+CI_STEPS_large := $(addprefix large-,function place placement-check check-spares check-bus equiv-placed early)
+CI_GROUPS := base g1333 compact large
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
+
+# The four layouts' steps run as four groups side by side, each at its own pinned thread
+# count, because one after another they take over 20 minutes. Each group writes its log to
+# build/ci/GROUP.log, and its failed steps are listed at the end.
+CI_THREADS := 4
+CI_LOG := build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
-	done; \
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
+	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) $(addprefix ci-group-,$(CI_GROUPS)); \
+	passed=$$(cat $(CI_LOG)/*.passed | wc -l); failed=$$(cat $(CI_LOG)/*.failed | wc -l); \
+	for step in $$(cat $(CI_LOG)/*.failed); do echo "step failed: $$step"; done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+ci-group-%:
+	@: > $(CI_LOG)/$*.passed; : > $(CI_LOG)/$*.failed; \
+	for step in $(CI_STEPS_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory FLOW_CORES=$(CI_THREADS) TOOL_THREADS=$(CI_THREADS) $$step >> $(CI_LOG)/$*.log 2>&1; then \
+	    echo $$step >> $(CI_LOG)/$*.passed; result=passed; \
+	  else \
+	    echo $$step >> $(CI_LOG)/$*.failed; result=failed; tail -40 $(CI_LOG)/$*.log; \
+	  fi; \
+	  echo "$$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done
 
 g1333-%:
 	$(MAKE) --no-print-directory GRADE=1333 $*
@@ -113,20 +134,22 @@ large-%:
 # release 1.4 metal-only change on it with its sign-off, own checks, spare check and mask
 # list, the full build of the 1.4 RTL with the same, and the hand-off views from the
 # metal-only change. Each [frozen] table starts from the grade's checked release 1.3 DEF,
-# whose pins release 1.3 held to release 1.0's. The area-reduced derivative follows with
-# its own full build, sign-off and hand-off views. SIGNOFF_ARGS=--record renews
+# whose pins release 1.3 held to release 1.0's. The area-reduced and the large-table
+# derivatives follow, each with its own full build, sign-off and hand-off views. Both take
+# their [frozen] ports and pin order from the 1.125 GHz full build. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 # Lines that call make run even under make -n, and the sign-off command on the same line
 # runs with them, so a dry run of these legs needs a stand-in signoff on PATH.
 
-# Release 1.4's four routed DEFs against the checksums of run r24. The record is read on
-# every call, so these targets leave no stamp. A derivative checks its [frozen] start
+# Release 1.5's five routed DEFs against the checksums of run r27: both grades' metal-only
+# changes and full builds, and the area-reduced derivative. The record is read on every
+# call, so these targets leave no stamp. A derivative checks its [frozen] start
 # (signoff/leveret_compact.toml, signoff/leveret_large.toml), the 1.125 GHz full build, which
 # the grade's leg has made by then. No rule of the variant makes that DEF, so a missing one
 # fails the check.
-RELEASE_RECORD := runs/r24.rst
+RELEASE_RECORD := runs/r27.rst
 ifeq ($(VARIANT),base)
 RELEASE_FULL_DEF ?= $(FLOW_WORK)/final.def
 else
@@ -135,9 +158,9 @@ endif
 RELEASE_METAL_DEF ?= $(METAL_DIR)/final.def
 
 define compare-release
-expected=$$(grep -o -E 'release 1\.4 $(1) routed DEF sha256 [0-9a-f]{64}\b' $(RELEASE_RECORD) | awk '{print $$NF}'); \
+expected=$$(grep -o -E 'release 1\.5 $(1) routed DEF sha256 [0-9a-f]{64}\b' $(RELEASE_RECORD) | awk '{print $$NF}'); \
 actual=$$(sha256sum $(2) | awk '{print $$1}'); \
-echo "release 1.4, $(1), routed DEF $(2): record $${expected:-missing}, rebuilt $${actual:-missing}"; \
+echo "release 1.5, $(1), routed DEF $(2): record $${expected:-missing}, rebuilt $${actual:-missing}"; \
 test -n "$$expected" && test "$$expected" = "$$actual"
 endef
 
@@ -147,6 +170,16 @@ release-full-checksum: $(RELEASE_FULL_DEF)
 release-metal-checksum: $(RELEASE_METAL_DEF)
 	$(call compare-release,metal $(GRADE),$<)
 
+# The area-reduced derivative's own layout, as released in 1.5
+release-compact-checksum: $(FLOW_WORK)/final.def
+	$(call compare-release,compact,$<)
+
+ifneq ($(filter release-compact-checksum,$(MAKECMDGOALS)),)
+ifneq ($(VARIANT),compact)
+$(error release-compact-checksum checks VARIANT=compact)
+endif
+endif
+
 # A full build's sign-off: signoff-grade for the two grades, which also need release 1.3
 # rebuilt and checked, and signoff-variant for a derivative
 FULL_BUILD_NEEDS := $(if $(filter base,$(VARIANT)),$(METAL_DIR)/base.checked)
@@ -154,6 +187,7 @@ FULL_BUILD_NEEDS := $(if $(filter base,$(VARIANT)),$(METAL_DIR)/base.checked)
 signoff-grade signoff-variant: final $(FULL_BUILD_NEEDS)
 	status=0; \
 	$(MAKE) --no-print-directory release-full-checksum || status=1; \
+	$(if $(filter compact,$(VARIANT)),$(MAKE) --no-print-directory release-compact-checksum || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(FLOW_WORK)/final.def SPARES_STAGE=routed || status=1; \
@@ -191,9 +225,11 @@ signoff:
 	  $(MAKE) --no-print-directory GRADE=$$grade metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; \
 	done; \
-	$(MAKE) --no-print-directory VARIANT=compact signoff-variant || status=1; \
-	$(MAKE) --no-print-directory VARIANT=compact handoff || status=1; \
+	for variant in compact large; do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-variant || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant handoff || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: bench function early equiv-placed ci signoff signoff-grade signoff-variant metal-signoff \
-    release-full-checksum release-metal-checksum
+    release-full-checksum release-metal-checksum release-compact-checksum
