@@ -65,7 +65,7 @@ def run_bench(patch, arguments, runs, platform):
     patched_copy(patch, workdir)
     files, top = file_list(workdir, platform)
     for run in runs:
-        log = os.path.join(workdir, run.lstrip("+").replace("=", "_") + ".log")
+        log = os.path.join(workdir, re.sub(r"[^\w.-]+", "_", run.lstrip("+")) + ".log")
         returncode, text = common.run_simulator(arguments.simulator, files, top, workdir, arguments.seed,
                                                 [run], log, arguments.timeout)
         failures = [line.strip() for line in text.splitlines() if line.startswith("BENCH FAIL")]

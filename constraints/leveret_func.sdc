@@ -94,13 +94,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknow
 # Qualified staging, ring to core. The ring holds these fields stable from before the synchronized
 # request rises until the acknowledge has fallen, so the core samples them many cycles after they
 # change. Bound them to one core period to keep the bus short and its bits together, and cut hold,
-# which cannot fail while the fields stand still. Each of the two covers 8,685 endpoints:
-#   row words to the macros' wd_in                                          1,536
-#   root value, mask and length to the root entries                         6,784
-#   root valid, command type and index to the root valid bits                 128
-#   command type and index to the root entries' write clock gates             128
-#   command type and index to the slices' row address and write enable        108
-#   command type to the writer's collision flag (type 0 clears it)              1
+# which cannot fail while the fields stand still. Each of the two covers 8,685 endpoints in the base
+# part and 15,370 in the large-table derivative, whose writer copies the command into core flops:
+#                                                                            base   large
+#   row words to the macros' wd_in                                          1,536   1,536
+#   root value, mask and length to the root entries                         6,784  13,568
+#   root valid, command type and index to the root valid bits                 128     256
+#   command type and index to the root entries' write clock gates             128       0
+#   command type and index to the slices' row address and write enable        108       0
+#   command type to the writer's collision flag (type 0 clears it)              1       0
+#   command type and index to the writer's command copy                         0      10
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
 # Hold cannot fail on staging fields that stand still while the core reads them.
 set_false_path -hold -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]

@@ -88,7 +88,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_acknow
 # Qualified staging, ring to core, as in the functional mode: row words into the macros' wd_in and
 # the root and command fields into the root table, the writer and the slices. They keep the bound
 # of one core period, and hold is cut because the fields stand still while the core reads them.
-# Each of the two covers the same 8,685 endpoints as in the functional mode.
+# Each of the two covers the same endpoints as in the functional mode (8,685, or 15,370 in the
+# large-table derivative).
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]
 # Hold cannot fail on staging fields that stand still while the core reads them.
 set_false_path -hold -from [get_cells {g_slice*.u_slice.g_staging*.word_q* u_ring_node.root_value_q* u_ring_node.root_mask_q* u_ring_node.root_length_q* u_ring_node.root_valid_q* u_ring_node.command_type_q* u_ring_node.command_index_q*}] -to [get_clocks clk]

@@ -28,6 +28,7 @@ GROUPS = [
     ("slice row address and write enable",
      r"^g_slice\[\d+\]\.u_slice\.(stage4_(address|write)_q\S*/D|u_address_gate\.u_icg/ENA)$"),
     ("collision flag clear", r"^u_writer\.collision_q\S*/D$"),
+    ("writer's command copy", r"^u_writer\.command_(type|index)_q\S*/D$"),
 ]
 
 # What each exception's reason names: by its start points as written in the SDC, then for each group of
@@ -45,7 +46,7 @@ REACH = [
       (r"^u_ring_node\.root_valid_q$", ["root table valid bits"]),
       (r"^u_ring_node\.command_(type|index)_q\[\*\]$",
        ["root table write enables", "root table valid bits", "slice row address and write enable",
-        "collision flag clear"])]),
+        "collision flag clear", "writer's command copy"])]),
 ]
 
 
