@@ -78,6 +78,7 @@ DEFAULTS = {
     "lane_rows_only": False,
     "place_density": None,
     "macro_strap_pitch_um": None,
+    "setup_margin_ps": None,
     "keep_port_buffers": False,
     "key_columns": KEY_COLUMNS,
     "block_column": "middle",
@@ -959,6 +960,8 @@ def main():
             mk.write(f"export LEVERET_PLACE_DENSITY = {setting['place_density']}\n")
         if setting["macro_strap_pitch_um"] is not None:
             mk.write(f"export LEVERET_MACRO_STRAP_PITCH = {setting['macro_strap_pitch_um']}\n")
+        if setting["setup_margin_ps"] is not None:
+            mk.write(f"export LEVERET_SETUP_MARGIN = {setting['setup_margin_ps']}\n")
         if pin_places:
             mk.write(f"export LEVERET_PIN_PLACES = {os.path.abspath(os.path.join(args.out, 'pin_places.tcl'))}\n")
 

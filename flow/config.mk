@@ -63,11 +63,11 @@ export HOLD_SLACK_MARGIN = 20
 # buffers routed at +77 and +19 ps of setup slack. Hold repair also gives back any buffer
 # that takes an end below it. At 750 ps the request inputs have about 78 ps of setup slack
 # and need about 40 ps of hold buffering, which a margin of 60 refused, so that grade
-# keeps 25.
+# keeps 25. An outline file may set its own margin, which the floorplan passes on.
 ifeq ($(LEVERET_GRADE),1333)
 export SETUP_SLACK_MARGIN = 25
 else
-export SETUP_SLACK_MARGIN = 60
+export SETUP_SLACK_MARGIN = $(or $(LEVERET_SETUP_MARGIN),60)
 endif
 
 # Routing: signals on M2 to M7, M8 and M9 carry power alone
