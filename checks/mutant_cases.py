@@ -67,7 +67,7 @@ def run_bench(patch, arguments, runs, platform):
     for run in runs:
         log = os.path.join(workdir, re.sub(r"[^\w.-]+", "_", run.lstrip("+")) + ".log")
         returncode, text = common.run_simulator(arguments.simulator, files, top, workdir, arguments.seed,
-                                                [run], log, arguments.timeout)
+                                                run.split(), log, arguments.timeout)
         failures = [line.strip() for line in text.splitlines() if line.startswith("BENCH FAIL")]
         if failures:
             return run, failures[0]
