@@ -94,6 +94,25 @@ leveret-eco,setup_slack_ns,0.066825
 leveret-eco,synth_cells,29199
 leveret-eco,timed_endpoints,50274
 leveret-eco,wire_length_um,323036
+leveret-large,bench_cycles,5670
+leveret-large,bench_latency_cycles,11
+leveret-large,bench_throughput_pct,100
+leveret-large,bench_workload_end_ns,14756.4
+leveret-large,bench_workload_start_ns,9715.4
+leveret-large,cell_area_um2,11057.8
+leveret-large,core_area_um2,55252.8
+leveret-large,die_area_um2,57425.1
+leveret-large,excepted_endpoints,61508
+leveret-large,exceptions,22
+leveret-large,hold_slack_ns,0.01276
+leveret-large,latency_spread_cycles,0
+leveret-large,max_delays_ns,4.889
+leveret-large,period_ns,0.889
+leveret-large,power_mw,148.516
+leveret-large,setup_slack_ns,0.053819
+leveret-large,synth_cells,48096
+leveret-large,timed_endpoints,79296
+leveret-large,wire_length_um,594424
 leveret-metal,bench_cycles,5760
 leveret-metal,bench_latency_cycles,11
 leveret-metal,bench_throughput_pct,100
