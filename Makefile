@@ -97,13 +97,14 @@ CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
 # The four layouts' steps run as four groups side by side, each at its own pinned thread
 # count, because one after another they take over 20 minutes. Each group writes its log to
-# build/ci/GROUP.log, and its failed steps are listed at the end.
+# build/ci/GROUP.log, and its failed steps are listed at the end. The groups start from the
+# shell, not from make -j, because the flow's own makefile breaks under a job server.
 CI_THREADS := 4
 CI_LOG := build/ci
 
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
-	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) $(addprefix ci-group-,$(CI_GROUPS)); \
+	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory ci-group-$$group & done; wait; \
 	passed=$$(cat $(CI_LOG)/*.passed | wc -l); failed=$$(cat $(CI_LOG)/*.failed | wc -l); \
 	for step in $$(cat $(CI_LOG)/*.failed); do echo "step failed: $$step"; done; \
 	echo "$$passed passed, $$failed failed"; \
