@@ -8,8 +8,9 @@ found three more (S1 to S3). One more case (P1) came from gate-level
 simulation from a random start in run r1, and C1 is the change of release 1.1.
 G1 to G10 come from the review of the plan for the 1.333 GHz grade, SP1 to
 SP5 from the review of the spare cell plan of release 1.3, E1 to E6 from
-the review of the metal-only change of release 1.4, and D1 to D6 from the
-review of the area-reduced derivative of release 1.5. Each finding below
+the review of the metal-only change of release 1.4, D1 to D6 from the
+review of the area-reduced derivative of release 1.5, and L1 to L6 from the
+review of the large-table derivative of release 1.6. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -396,6 +397,60 @@ sign-off check that covers it.
        in its outline file.
      - the floorplan generator and ``checks/placement_check.py`` on the
        derivative
+   * - L1
+     - A memory of 32-bit words splits the slice. With 48 ``fakeram7_256x32``
+       a slice of four 42 um macros is 85.2 um tall, two rows need about
+       172 um of a 166 um core, and three macro levels put four slices on two
+       channels.
+     - serious
+     - The derivative takes 24 ``fakeram_256x64``, two a slice as in the base,
+       in four columns of three slices (doc/plan.rst, "Large-table
+       derivative").
+     - the plan's band sums and the placed channel densities
+       (``make VARIANT=large placement-check``)
+   * - L2
+     - The grid was to be sized for 2.5 mW a macro, while sign-off's IR adds
+       that to each macro's Liberty power, about 5.7 mW a macro (136 mW of
+       macros).
+     - serious
+     - The macro grid is derived from 5.66 mW a macro: a 4.32 um M5 pitch over
+       the 42 um macro keeps the base's current per um of strap, and the worst
+       macro carries 2.7 mA a strap.
+     - ``ir`` of ``leveret-large`` and the plan's current per strap
+   * - L3
+     - CI would run past its 20 minutes. The compact leg took CI from 11.6 to
+       18.4 minutes, and a larger leg with a second bench and its mutants
+       would take it to 30 to 40.
+     - serious
+     - CI runs the four layouts as groups side by side, each at four pinned
+       threads, with a log for each.
+     - CI's measured time in the release record
+   * - L4
+     - The commit path was not budgeted. The writer's index drives every root
+       entry's write decode and every slice's address under one core period,
+       across a band of 256 entries far from the ring node.
+     - serious
+     - Budgeted in the plan. The first placement missed by 80.9 ps, so the
+       derivative's writer copies the command into core flops when it takes a
+       commit, and the ring node stands over column 0 beside the writer.
+     - the placed and routed slack of those paths (``slack`` of
+       ``leveret-large``), the exceptions check, ``+test=large``
+   * - L5
+     - The derivative's outline is not locked. A die goal in the project's
+       own configuration can move with the layout unnoticed.
+     - minor
+     - The compact's outline is in its locked limits. The large derivative's
+       configuration holds its die within 5 um\ :sup:`2`, until the lock
+       takes it.
+     - ``goals`` of ``leveret-large``, ``lock``
+   * - L6
+     - Routed with release 1.4's setup margin of 60 ps, the derivative's hold
+       at the request inputs was +1.4 ps at sign-off, because the hold buffers
+       that they needed would have taken their setup below that margin.
+     - minor
+     - The derivative's outline file sets a margin of 25 ps, as the 1.333 GHz
+       grade has, and the derivative's hold rose to +13.4 ps in the flow.
+     - ``slack`` of ``leveret-large`` at FF
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.
@@ -419,3 +474,24 @@ built at 36 entries.
        third column, on M6 and M7 (3,317 um on M7 and 1,781 um on M6 over all
        its nets in run r8). Its routed slack at SS is +115.7 ps in run r8.
      - ``checks/bus_slack.py``, row index segment
+
+Release 1.6 moved lines of the RTL, so the recorded mutants whose patched line
+moved were rebased to the same mutation at the new line. Each still fails the
+bench at both selections (``make mutant-cases``, 12 caught, and with
+``VARIANT=large``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Recorded mutant
+     - Rebased because
+   * - ``20_group4_quad1_win``, ``29_root67_quad_hit``
+     - lines above them in ``rtl/lpm_root_encoder.sv`` moved, and the second
+       one's context line now takes the group index's width from the package
+   * - ``discard_row_bit62``, ``discard_slice7``, ``discard_stage_short``
+     - lines above them in ``rtl/lpm_slice.sv`` and ``rtl/lpm_pkg.sv`` moved
+   * - ``release_1v0_collision``
+     - it applied 11 lines off already at release 1.5, and now applies exactly
+   * - ``comment_only`` (the bad mutant of ``check-cases``)
+     - the comment it changes moved

@@ -11,9 +11,11 @@ and the LEF gives the final figure. The behaviour at the ports is specified in
 doc/interface.rst, and the block's floorplan and budgets in doc/plan.rst.
 
 The block comes in two speed grades that drop into the same slot, at 1.125
-GHz (889 ps) and at 1.333 GHz (750 ps), and in an area-reduced derivative of
-the 1.125 GHz grade with a smaller die (section "Area-reduced derivative").
-What follows holds for all of them unless one is named.
+GHz (889 ps) and at 1.333 GHz (750 ps), in an area-reduced derivative of
+the 1.125 GHz grade with a smaller die (section "Area-reduced derivative"),
+and in a large-table derivative of that grade with 256 buckets and a larger
+die (section "Large-table derivative"). What follows holds for all of them
+unless one is named.
 
 
 Changes in release 1.4
@@ -158,6 +160,91 @@ The figures are at a rising clock edge with 20 ps of input transition and are
 estimates, as the models are. In run r25 the derivative drew 143.8 mW at TT on
 the workload and dropped 1.08% on both rails (estimates), about the same as
 the 1.125 GHz grade.
+
+
+Large-table derivative
+======================
+
+The large-table derivative is the 1.125 GHz grade with 256 buckets behind a
+root table of 256 entries, for a higher-end part. Its die is 336.528 x 170.64
+um (57,425 um\ :sup:`2`) with a core of 332.208 x 166.32 um. It holds 24
+``fakeram_256x64`` of 16.72 x 42 um in four columns of three slices. It is the
+same block as the 1.125 GHz grade in everything that the chip sees apart from
+the table's depth, the outline and the pin positions:
+
+- the same ports, each on the same edge and in the same order along the edge
+  as in release 1.0, on the same layers and with the same pin shapes,
+- the same port budgets, clocks, modes, eight scan chains, entry and default
+  formats, register map and latency of exactly 11 cycles, so the adjacency
+  block's schedule is the same for both parts,
+- the ``COMMAND`` index is 8 bits wide (doc/interface.rst, "Large-table
+  derivative"), so software addresses rows and root entries 0 to 255,
+- the supply pins on M9 and the 3% share of static IR drop per rail.
+
+Each edge's pins keep their order and spacing and move along the edge as one
+group by a whole number of pin tracks. The ring pins stand above the ring
+node, which sits over the first column, near the writer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.0 to 1.4 (um)
+     - Large-table derivative (um)
+   * - west
+     - request pins and ``req_hold``
+     - y = 55.12 to 72.30
+     - y = 76.72 to 93.90
+   * - east
+     - result pins
+     - y = 55.12 to 72.30
+     - y = 76.72 to 93.90
+   * - north
+     - ring pins, ``ring_clk``, ``ring_rst_n``
+     - x = 138.25 to 158.80
+     - x = 88.62 to 109.16
+   * - south
+     - ``clk``, ``rst_n``, scan ports
+     - x = 26.60 to 64.72
+     - x = 45.71 to 83.82
+
+``make VARIANT=large handoff`` builds its views in ``build/large/handoff/``
+from its own routed database, the same set and in the same way as for the
+grades (section "Hand-off views"). Its clock insertion delays are longer than
+the 1.125 GHz grade's, because its tree spans a wider die, and the chip's
+tree must allow for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and model
+     - Large-table derivative, min / max (ps)
+     - 1.125 GHz grade, release 1.4 (ps)
+   * - ``clk``, SS
+     - 244.6 / 309.5
+     - 187.2 / 255.5
+   * - ``ring_clk``, SS
+     - 205.1 / 223.9
+     - 144.8 / 159.8
+   * - ``clk``, FF
+     - 155.3 / 199.4
+     - 114.3 / 158.2
+   * - ``ring_clk``, FF
+     - 126.8 / 146.0
+     - 92.1 / 104.1
+
+The figures are at a rising clock edge with 20 ps of input transition (run
+r28's views) and are estimates, as the models are.
+
+In run r28 the derivative drew 148.5 mW at TT on the workload, 135.8 mW of it
+in the macros, and dropped 0.80% on VDD and 0.78% on VSS (estimates). It
+carries 85 spare clusters of the usual kinds: 71 in the core domain, one
+below and one in each slice among them, and 14 on ``ring_clk``, one in each
+slice for the row staging, one at the ring node and one beside the writer.
+Every core logic cell lies within 30 um of a core cluster (26.4 um routed)
+and every ring-domain cell within 60 um of a ring cluster (44.4 um).
+runs/spares_large.rst lists them with their routed centres.
 
 
 Pins

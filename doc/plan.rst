@@ -1744,3 +1744,390 @@ The channels filled about 10 points more than the estimate, as in release 1.0,
 and the fullest (slice 5, which the middle column's stations cut) stays 1.7
 points under its limit. The drop stayed at release 1.4's figure, because the
 current per macro strap did not change and the worst points sit at the macros.
+
+
+Large-table derivative
+======================
+
+The large-table derivative is the 1.125 GHz grade with twice the buckets: 256
+buckets of 36 entries (9,216 entries) behind a root table of 256 entries, in
+24 ``fakeram_256x64``. Its ports, pin edges and pin order, entry and default
+formats, latency of exactly 11 cycles, clocks, modes and port budgets are
+release 1.4's. ``make VARIANT=large`` builds it in ``build/large/`` with the
+same scripts, and its sign-off configuration is ``signoff/leveret_large.toml``
+(``leveret-large``), with the design file ``designs/leveret_large.json``.
+doc/interface.rst gives what differs at the ports: the 8-bit ``COMMAND`` index
+and the bucket count. The base part and the area-reduced derivative stay as
+released in 1.5, and ``make signoff`` compares their five routed DEFs with the
+checksums in runs/r27.rst.
+
+Memory
+------
+
+The derivative keeps the slice of three entries in two macros of 64 bits,
+and only the macro's depth changes. ``fakeram_256x64`` is 16.72 x 42 um, has
+the pin names of ``fakeram7_128x64`` with an 8-bit address and all 141 signal
+pins on its west edge on M4, and has the same typical-only view, so all
+figures that rest on it are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 32
+
+   * - Memory
+     - Macros, read a lookup
+     - Read-bus wires to the stations
+     - Macro area (um\ :sup:`2`)
+     - Against it
+   * - 24 ``fakeram_256x64``, two a slice (chosen)
+     - 24, 24
+     - 1,536
+     - 16,853
+     - 42 um tall, so the slices stand in three rows
+   * - 48 ``fakeram7_256x32``, four a slice
+     - 48, 48
+     - 1,536
+     - 16,853
+     - a slice of four is 85.2 um tall, two rows need about 172 um of a
+       166 um core, and twice the macro clock pins
+   * - 48 ``fakeram7_128x64`` in two banks
+     - 48, 24
+     - 3,072, muxed 2:1
+     - 17,335
+     - doubles the read bus and its pins
+   * - 6 ``fakeram7_256x256``
+     - 6, 6
+     - 1,536
+     - 16,758
+     - 84 um tall, 525 pins on one edge, no slice
+
+Function
+--------
+
+The RTL selects the derivative with the define ``LEVERET_LARGE``, which the
+design file passes to synthesis, the simulator and the equivalence check, and
+with ``rtl/lpm_sram_large.sv`` in place of ``rtl/lpm_sram.sv``. Every index
+is ``INDEX_BITS`` wide (7 in the base, 8 in the derivative). The base's
+synthesized netlists at 889 and 750 ps are byte-identical to release 1.5's,
+which was checked before any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Name
+     - Base
+     - Derivative
+     - Note
+   * - ``ROOT_ENTRIES``
+     - 128
+     - 256
+     - bucket rows and macro words
+   * - ``ROOT_GROUPS``, ``GROUP_ENTRIES``
+     - 8, 16
+     - 8, 32
+     - stage 3 holds one winner a group
+   * - ``INDEX_BITS``
+     - 7
+     - 8
+     - ``COMMAND[7:0]`` in the derivative
+   * - ``COLUMNS``, ``COLUMN_SLICES``
+     - 3, 4
+     - 4, 3
+     - reduction columns of the macro field
+   * - ``ENTRIES``, ``MACROS``, ``ROW_BITS``, ``ROW_WORDS``
+     - 36, 24, 1,536, 48
+     - the same
+     -
+
+We synthesized both splits of the 256 entries. With 16 groups of 16 the final
+select over 16 group winners comes ahead of the row index's run across the
+field, and that path was the slowest of the synthesis timing report, at
+-52.2 ps with its longer wires. With 8 groups of 32 the final select stays
+eight-way as in release 1.4, and the extra level of the group select lies
+inside the root band, where the worst path read -30.8 ps. We took 8 groups of
+32, since the root band's path is short and the row index is the bus of the
+plan with the least slack in every release. Both netlists hold about 48,200
+cells (47,306 and 48,203).
+
+The commit path was the second decision. In the base the writer uses the ring
+node's command fields in place, as a qualified crossing bounded to one core
+period. In the derivative the index drives 256 root entries' write decode in
+the west band and the row address of the farthest column, from a ring node at
+the north edge above the field. The first placement missed that bound by
+80.9 ps (``u_ring_node.command_index_q[7]`` to
+``u_root_table.entry_valid_q[90]``). The derivative's writer therefore copies
+the command's type and index into core flops at the edge that takes the
+commit, when the staging already stands still, and drives the writes from
+them. The copy adds ten flops beside the writer, changes no cycle at the
+ports, and exists only under the define.
+
+Outline
+-------
+
+The outline follows the count that fixed release 1.0's: the cells after the
+scan swap and the macros, at 48%, in a 2:1 core. The plan's first estimate was
+41,700 cells and 9,466 um\ :sup:`2`. The first synthesis has 48,120 cells
+(18,632 registers), because the root table's flops and compares and their
+encoder double, and the generator counts 9,605 um\ :sup:`2` after the scan
+swap (18,624 scan flops). The placed design holds about 62,000 cells, under
+the specification's ceiling of 102,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Item
+     - Figure
+     - Basis
+   * - Cells
+     - 9,605 um\ :sup:`2`
+     - after the scan swap
+   * - Macros
+     - 16,854 um\ :sup:`2`
+     - 24 x 16.72 x 42 um
+   * - Core area at 48%
+     - 55,121 um\ :sup:`2`
+     - (9,605 + 16,854) / 0.48
+   * - Core outline, 2:1
+     - 332.208 x 166.32 um
+     - the square root of 2 x 55,121 rounded to 8 sites, and half of it
+       rounded to 8 rows
+   * - Starting utilization
+     - 47.9%
+     - 26,459 / 55,253 um\ :sup:`2`
+   * - Die
+     - 336.528 x 170.64 um (57,426 um\ :sup:`2`)
+     - a margin of 2.16 um on each side
+
+Four rows of slices would need 4 x 45.36 = 181.4 um of a 166.32 um core, so
+the twelve slices stand in four columns of three. The bands from west to east
+are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Band
+     - Width (um)
+     - Basis
+   * - West band
+     - 89.42
+     - 7,370 um\ :sup:`2` of request port, root table, encoder and writer at
+       55% over the core height: 71.71 um of root table and a 9.07 um
+       encoder strip, then the 8.64 um lane
+   * - Macro field
+     - 206.71
+     - four columns on release 1.0's 51.678 um pitch, each channel 18.0 um
+   * - East band
+     - 36.07
+     - the rest: stages 10 and 11 against the east edge, repeaters and spare
+       clusters
+   * - Core
+     - 332.21
+     -
+
+The 20 um left over goes to the east band and not to the west band, the lane
+or the channels, because each of those would lengthen the key broadcast or
+the row index. A channel of 18 um has 14 um of rows beside a 42 um macro, 588
+um\ :sup:`2`, against 155 um\ :sup:`2` of slice logic, so the generator
+estimates 26.5% before repair and the placement check's limit is 41.5%.
+
+Slices stack on a pitch of 45.36 um, the macro's 42 um rounded up to the
+2.16 um grid, so that the macros' pins stay on M4 tracks (a pitch of 44.16 um
+put them off the rows and failed the place check). The three slices take
+133.92 um, centred with 17.28 um of rows south and 16.32 um north.
+
+Stations
+--------
+
+The generator places each station from the netlist's groups, as in release
+1.0, with these changes for four columns.
+
+- The key copies of stages 3 to 5 stand in the lane, above column 0's winner
+  and above column 2's winner, all on the middle line (y = 84 to 89 um).
+- The block winner has a box in each central channel (columns 1 and 2). With
+  one box in column 2, column 0's winner stood 103 um away and its path missed
+  at placement.
+- The ring node stands over column 0 on the north edge, 20 um from the writer.
+  In the middle of the field the staging crossing to the 256 root entries
+  missed its one-period bound by 542.9 ps at placement. The ring pins move
+  with it, in their order, to x = 88.6 to 109.2 um.
+- Stage 10 and the result flops stand against the east edge as in release
+  1.0.
+
+Budgets
+-------
+
+Three paths grow with the table, each checked against its cycle at placement
+(run r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Path
+     - Length (um)
+     - Placed slack
+     - Basis
+   * - Key, port flops to the farthest root entry (stage 1 to 2)
+     - about 160
+     - +101.0 ps
+     - 24 bits, each into 256 compares across a 72 x 166 um band; the
+       compare and its AND tree take about 200 ps of the 670 ps of logic
+       and wire in a stage
+   * - Row index, final select to the farthest slice (stage 3 to 4)
+     - about 280
+     - +98.0 ps
+     - release 1.4's eight-way select, then the run across the four columns
+       to their stage 4 address flops
+   * - Commit, core command copy to the root entries and slices
+     - about 280
+     - met (+162.1 ps routed)
+     - a core path of one period from the writer's corner, after the copy
+       described under Function; the crossing now ends 20 um from the ring
+       node
+
+Power grid
+----------
+
+Sign-off's IR analysis adds the specification's 2.5 mW to each macro's
+Liberty power, about 5.66 mW a macro, so the macros draw 136 mW, 8.09 mA a
+macro on each rail at 0.7 V. The logic adds about 13 mW, scaled from release
+1.5's power per um\ :sup:`2` of cells, so the block draws about 149 mW, 213 mA
+a rail. A 42 um macro draws the same current as a 21.6 um one over twice the
+area, so its M5 straps can stand twice as far apart for the same current per
+um of strap. The macro grid's pitch is 4.32 um in the derivative (2.16 um in
+the base), set in its outline file. Four strap pairs cross most macros and
+three cross the right macros of columns 0 to 2, where the next column's halo
+takes the last pair, so the worst macro carries 8.09 / 3 = 2.7 mA a strap.
+The core grid keeps release 1.0's pitches (rails, M5 and M6 at 5.4 um, M7 to
+M9 at 10.8 um). An estimate on the placed design with sign-off's sheet and via
+resistances gave 0.79% on VDD and 0.78% on VSS, worst at slice 6's right
+macro, against 0.59% at 2.16 um and 1.05% at 8.64 um.
+
+Spare cells
+-----------
+
+The rules are release 1.5's. A 3 x 6 lattice covers the root table, because
+release 1.0's 2 x 4 left rows 38 um from a cluster in the wider band, and a
+cluster stands below each slice as well as in it, because the 45.36 um slice
+pitch leaves the channels' free rows too far apart. Each slice has a
+ring-domain cluster for its staging, and one stands in the encoder strip
+beside the writer for the crossings. That gives 85 clusters (71 core, 14
+ring), 158.6 um\ :sup:`2`, 1.65% of the synthesized cells. The farthest row
+lies 27.9 um from a core cluster and 37.3 um from a ring cluster.
+
+Bus plan
+--------
+
+The cycles and layers are release 1.4's, since only the table's depth
+changes. The stations move with the floorplan: the key copies of stages 3 to
+5 stand in the lane and above the winners of columns 0 and 2 on the middle
+line, the column winners at the middle of each channel, the block winner in
+boxes above the winners of columns 1 and 2, and stage 10 against the east
+edge beside the result flops. The station boxes below are those of the start
+and end registers in run r28's routed layout (um). The read slack rests on
+the macro's typical-only view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Segment
+     - Cycle
+     - Layers
+     - Start registers
+     - End registers
+     - Routed slack at SS (run r28)
+   * - read
+     - macro pins to read station
+     - 5 to 6
+     - M2 to M7, M4 out of the macro
+     - 24 macros, (92, 19) to (298, 152)
+     - 1,525 read station bits, (110, 19) to (279, 131)
+     - +517.1 ps
+   * - key
+     - port flops to root entries
+     - 1 to 2
+     - M2 to M7
+     - 40 port flops, (2, 77) to (6, 94)
+     - 256 match bits, (14, 6) to (70, 165)
+     - +83.3 ps
+   * - key
+     - root table to macro field
+     - 2 to 5
+     - M6, M7
+     - stage 2 to 4 copies, (83, 49) to (124, 89)
+     - stage 3 to 5 copies, (83, 84) to (227, 89)
+     - +539.6 ps
+   * - key
+     - into the slices
+     - 5 to 6
+     - M5 to M7
+     - stage 5 copies above column 2's winner, (214, 87) to (227, 89)
+     - 288 slice copies, (115, 21) to (274, 130)
+     - +398.9 ps
+   * - row index
+     - final select to the slices
+     - 3 to 4
+     - M6, M7
+     - encoder strip, (78, 14) to (83, 154)
+     - 108 stage 4 address and enable flops, (115, 58) to (269, 152)
+     - +62.3 ps
+   * - reduction
+     - slices to column winner
+     - 7 to 8
+     - M5 to M7
+     - 241 slice winner bits, (116, 31) to (278, 119)
+     - column winners at y = 84 to 87
+     - +130.4 ps
+   * - reduction
+     - columns to east edge
+     - 8 to 11
+     - M6, M7
+     - column and block winners, (112, 84) to (325, 91)
+     - block winner, stage 10 and result flops, (163, 84) to (332, 93)
+     - +139.1 ps
+
+As built
+--------
+
+The routed derivative (run r28) confirmed the sums with two changes found on
+the way: the writer's command copy (above, "Function") and a setup margin of
+25 ps in the flow's repair, as in the 1.333 GHz grade, because with 60 ps the
+request inputs kept only +1.4 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Routed (run r28)
+   * - Utilization
+     - 47.9% at the start
+     - 50.0% placed, 50.9% routed
+   * - Cells
+     - 48,120 synthesized
+     - 48,096 synthesized, 61,040 placed
+   * - West band density
+     - 55%
+     - 56.0%
+   * - Channel density, fullest
+     - 26.5% before repair
+     - 28.6 to 36.1%, limit 41.5%
+   * - Key into the root table
+     - about 200 ps of logic in 670 ps
+     - +83.3 ps
+   * - Row index
+     - eight-way select and 280 um
+     - +62.3 ps
+   * - Commit path from the writer's copy
+     - one core period
+     - +162.1 ps to the root valid bits, +218.6 ps to the slices
+   * - IR drop
+     - 0.79% and 0.78% (placed estimate)
+     - 0.80% on VDD, 0.78% on VSS (estimate)
+   * - Spare reach, core and ring
+     - 27.9 and 37.3 um
+     - 26.4 and 44.4 um

@@ -2,6 +2,35 @@
 Leveret-LPM releases
 =====================
 
+Release 1.6
+===========
+
+Release 1.6 adds the large-table derivative of the 1.125 GHz grade for a
+higher-end part: 256 buckets of 36 entries (9,216 entries) behind a root
+table of 256 entries, in 24 ``fakeram_256x64``, with release 1.4's ports, pin
+edges and pin order, formats, clocks, modes, port budgets and latency of
+exactly 11 cycles (doc/plan.rst, "Large-table derivative"). Software sees an
+8-bit ``COMMAND`` index (doc/interface.rst, "Large-table derivative"). The RTL
+takes the derivative by the define ``LEVERET_LARGE`` and its own macro
+wrapper, and the base's synthesized netlists are byte-identical to release
+1.5's. It is built by ``make VARIANT=large`` from the outline file
+``floorplan/large.json`` with the same scripts, and signed off as
+``leveret-large``, whose configuration holds its die of 336.528 x 170.64 um.
+
+Release 1.5 stays as released. Its five routed DEFs were recorded from a clean
+build of 2a31786 (runs/r27.rst), and ``make signoff`` compares each rebuilt
+DEF with its checksum, the area-reduced derivative's included. The locked
+limits now also hold release 1.5's outline in
+``signoff/leveret_compact.limits.toml``.
+
+In run r28 the derivative signed off with +53.8 ps of setup slack at SS and
++12.8 ps of hold slack at FF, 148.5 mW and 0.80% of static IR drop (power and
+IR drop are estimates), 50.9% routed utilization and every bus segment
+positive (+62.3 ps worst, the row index). Its spare plan has 85 clusters, 14
+of them on the ring clock. The testbench runs release 1.5's ten runs at the
+base unchanged and adds a run of its own at the derivative, and CI runs the
+four layouts side by side.
+
 Release 1.5
 ===========
 

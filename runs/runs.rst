@@ -510,3 +510,44 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,567 um² cells, 63.9%, die 25,472 um²
+   * - `r27 <r27.rst>`_, release 1.5's five configurations
+     - 2a31786 (release 1.5), clean build
+     - 36
+     - 29 items passed each, lock failed (the clone predates the lock's new
+       files); DEFs recorded
+     - as r22 and r25
+     - 0
+     - as r22 and r25
+     - 0
+     - 0 router, 0 deck
+     - as r22 and r25
+   * - `r28 <r28.rst>`_, large-table derivative, second placement
+     - 4a18e60 and the floorplan in progress
+     - 36, 256 buckets
+     - placement; the commit crossing missed
+     - -80.9 (flow, placed)
+     - -3,703.5 (flow)
+     - not timed
+     - not routed
+     - not routed
+     - 27,338 um² with macros, 49%
+   * - `r28 <r28.rst>`_, large-table derivative, first route
+     - d2c4a58
+     - 36, 256 buckets
+     - SIGNOFF PASS, no record kept; hold +1.4 ps decided the margin
+     - +67.4 (signoff)
+     - 0
+     - +1.4 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 10,940 um² cells, 50.7%
+   * - `r28 <r28.rst>`_, large-table derivative, final
+     - 0570a9d
+     - 36, 256 buckets
+     - SIGNOFF PASS, record written
+     - +53.8 (signoff)
+     - 0
+     - +12.8 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 11,058 um² cells, 50.9%, die 57,425 um²
