@@ -12,8 +12,9 @@ first RTL and build commits, while the build was running.
 The build folder of run r26 no longer existed, so the checksums come from a
 clean build of the release commit: ``make signoff SIGNOFF_ARGS=--release`` in a
 fresh clone of 2a31786 with an empty build folder and four threads, where the
-locked limits are compared. Its four release 1.4 DEFs equal the checksums of
-runs/r24.rst, which r26 had also found::
+locked limits are compared. It ran 99 minutes 42 seconds and ended with
+status 1, from the lock items alone. Its four release 1.4 DEFs equal the
+checksums of runs/r24.rst, which r26 had also found::
 
     release 1.4, full 1125, routed DEF: record 8d2508a6...424f, rebuilt 8d2508a6...424f
     release 1.4, metal 1125, routed DEF: record 91fde0b9...cd37, rebuilt 91fde0b9...cd37

@@ -40,7 +40,7 @@ Which part is which:
 
 | Part | Configuration | Build | Outline |
 |---|---|---|---|
-| base, 1.125 GHz | `leveret` (full build), `leveret-metal` (masks of release 1.4) | `make`, `build/` | 250.128 x 127.44 um |
+| base, 1.125 GHz | `leveret` (full build), `leveret-metal` (masks of release 1.4) | no variable, `build/` | 250.128 x 127.44 um |
 | base, 1.333 GHz | `leveret-1333`, `leveret-1333-metal` | `GRADE=1333`, `build/g1333/` | the same |
 | area-reduced derivative, 1.125 GHz | `leveret-compact` | `VARIANT=compact`, `build/compact/` | 223.56 x 113.94 um |
 | large-table derivative, 1.125 GHz | `leveret-large` | `VARIANT=large`, `build/large/` | 336.528 x 170.64 um |
@@ -270,7 +270,7 @@ large-table derivative in `build/large/`.
 | `make check-spares` | the spare check on the placed design, or with `SPARES_STAGE=routed SPARES_DESIGN=...` on the routed one |
 | `make metal-eco` | release 1.3 rebuilt from its commit and checked, the patched copy and its synthesis, the netlist edit, the held-net route, the final views and the mask list in `build/metal/gGRADE/` |
 | `make metal-signoff` | the metal-only change's sign-off run, the own checks on its database, the spare check with its record and the slack through every changed net |
-| `make metal-eco-patch` | writes `eco/discard_default.patch` again from the tree's changes since release 1.3 |
+| `make metal-eco-patch` | writes `eco/discard_default.patch` again from release 1.4's changes (commit 0594764) since release 1.3 |
 | `make release-pins` | writes `floorplan/release_pins.tcl` again from the rebuilt release 1.0 |
 | `make signoff` | for each grade from a clean tree: the full build to GDS, checked against its release 1.5 checksum (run r27), with its sign-off, own checks, spare check, worst paths and `check-cases`, then release 1.3 rebuilt and checked, the metal-only change with `make metal-signoff` and its checksum, and the hand-off views; then the same for both derivatives without the metal-only change, the compact one's DEF compared with its release 1.5 checksum (`SIGNOFF_ARGS=--record` renews the record, `--release` applies the release bars) |
 
