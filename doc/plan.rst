@@ -1867,10 +1867,11 @@ Outline
 
 The outline follows the count that fixed release 1.0's: the cells after the
 scan swap and the macros, at 48%, in a 2:1 core. The plan's first estimate was
-41,700 cells and 9,466 um\ :sup:`2`. The first synthesis has 48,120 cells
-(18,632 registers), because the root table's flops and compares and their
-encoder double, and the generator counts 9,605 um\ :sup:`2` after the scan
-swap (18,624 scan flops). The placed design holds about 62,000 cells, under
+41,700 cells and 9,466 um\ :sup:`2`. The synthesized netlist has 48,120
+cells (18,632 registers) by the synthesis report and 48,096 by sign-off's
+count, because the root table's flops and compares and their encoder double,
+and the generator counts 9,605 um\ :sup:`2` after the scan swap (18,624 scan
+flops). The placed design holds about 62,000 cells, under
 the specification's ceiling of 102,000.
 
 .. list-table::

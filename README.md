@@ -166,6 +166,11 @@ What is known about all of them:
   four columns. It repairs with a setup margin of 25 ps instead of 60 ps, so
   that its request inputs get their hold buffers (+14.7 ps at FF, and +1.4 ps
   with 60 ps in run r28's first route).
+- The macro wrapper and its simulation model exist once for each macro
+  (`rtl/lpm_sram.sv` and `rtl/lpm_sram_large.sv`, and the two models in
+  `rtl/sim/`), nearly line for line, because the module names differ and a
+  shared wrapper with the macro behind a generate block would rename the
+  base's cells and change its netlist.
 - Global routing of the large-table derivative left 89 GCell edges one track
   over the capacity that it keeps for detailed routing, each with free
   tracks, and the router cleared them with no violation.
