@@ -31,6 +31,20 @@ of them on the ring clock. The testbench runs release 1.5's ten runs at the
 base unchanged and adds a run of its own at the derivative, and CI runs the
 four layouts side by side.
 
+Release 1.6 is commit 1c927d9, and its release run is r29 (runs/r29.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for ``leveret-large``, ``leveret-compact`` and release 1.4's four
+configurations, whose five routed DEFs equal release 1.5's checksums, and the
+own checks, the spare check and ``check-cases`` passed. The metal-only
+change's patch check now compares with release 1.4's commit rather than the
+tree, and fails on any differing folder.
+
+From this release the locked limits also hold
+``signoff/leveret_large.limits.toml``, and ``signoff/leveret_compact.limits.toml``
+holds release 1.5's outline. A clean clone of an older release commit takes
+every locked limits file that it lacks or holds in another form from the
+current tree before its ``make signoff``.
+
 Release 1.5
 ===========
 

@@ -551,3 +551,23 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 11,058 um² cells, 50.9%, die 57,425 um²
+   * - `r29 <r29.rst>`_, release 1.5's five configurations
+     - 1c927d9 (release 1.6)
+     - 36
+     - SIGNOFF PASS with --release, DEFs equal to r27's checksums
+     - as r22 and r25
+     - 0
+     - as r22 and r25
+     - 0
+     - 0 router, 0 deck
+     - as r22 and r25
+   * - `r29 <r29.rst>`_, large-table derivative
+     - 1c927d9 (release 1.6)
+     - 36, 256 buckets
+     - SIGNOFF PASS with --release, DEF equal to r28's
+     - +53.8 (signoff)
+     - 0
+     - +12.8 (signoff)
+     - 0
+     - 0 router, 0 deck
+     - 11,058 um² cells, 50.9%, die 57,425 um²

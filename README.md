@@ -32,7 +32,8 @@ its own floorplan, power grid, bus plan and spare plan
 ([doc/plan.rst](doc/plan.rst), "Large-table derivative"), in a die of 336.528
 x 170.64 um, and is built by `make VARIANT=large` in `build/large/` and signed
 off as `leveret-large`. Its layout is run r28 ([runs/r28.rst](runs/r28.rst)).
-Release 1.5 stays as released: `make signoff` compares its five rebuilt routed
+Release 1.6 is commit 1c927d9, and its release run is r29
+([runs/r29.rst](runs/r29.rst)). Release 1.5 stays as released: `make signoff` compares its five rebuilt routed
 DEFs (both grades' metal-only changes and full builds, and the area-reduced
 derivative) with the checksums in [runs/r27.rst](runs/r27.rst).
 
@@ -223,12 +224,18 @@ placement, which CI checks, are those of the full builds' placement.
 
 ## Status
 
-The large-table derivative signs off: run r28 gave SIGNOFF PASS for
-`leveret-large` with its record written, and the own checks, the spare check
-and `check-cases` passed on its routed database. CI (`bash .ci/run` in a fresh
-clone of cb022c6 with an empty HOME) passed 29 steps and failed none in 7
-minutes 42 seconds, with the four layouts' groups side by side. The release
-run of 1.6 is the next step.
+Release 1.6 is signed off: in the release run r29
+([runs/r29.rst](runs/r29.rst)), `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone of commit 1c927d9 with an empty build folder, `leveret-large`,
+`leveret-compact`, `leveret`, `leveret-metal`, `leveret-1333` and
+`leveret-1333-metal` each gave SIGNOFF PASS with the release bars, the lock
+and the record compared. The own checks and the spare check passed on all six
+databases, the layer compare on both metal-only changes, and `check-cases` on
+the four full builds saw every check refuse its bad inputs. Release 1.5's five
+routed DEFs equal their checksums, and the large-table derivative's equals run
+r28's. CI (`bash .ci/run` in a fresh clone of cb022c6 with an empty HOME)
+passed 29 steps and failed none in 7 minutes 42 seconds, with the four
+layouts' groups side by side. Nothing stands in a pending list.
 
 Release 1.5 is signed off: in the release run r26 `leveret-compact`,
 `leveret`, `leveret-metal`, `leveret-1333` and `leveret-1333-metal` each gave
