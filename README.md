@@ -170,7 +170,7 @@ What is known about all of them:
 - The macro wrapper and its simulation model exist once for each macro
   (`rtl/lpm_sram.sv` and `rtl/lpm_sram_large.sv`, and the two models in
   `rtl/sim/`), nearly line for line, because the module names differ and a
-  shared wrapper with the macro behind a generate block would rename the
+  common wrapper with the macro behind a generate block would rename the
   base's cells and change its netlist.
 - Global routing of the large-table derivative left 89 GCell edges one track
   over the capacity that it keeps for detailed routing, each with free
