@@ -70,4 +70,6 @@ bench, and both derivatives, each through placement with the placement, spare
 and bus-plan checks, equivalence at placement and the early sign-off, and the
 large-table derivative's bench, coverage and drawn mutants. The commits
 between cb022c6 and 1c927d9 change documents and the metal-only change's
-patch check, which CI does not run.
+patch check, which CI does not run. CI ran again in a fresh clone of 2ab3eb2,
+which follows the release commit with documents only, and passed the same 29
+steps in 8 minutes 34 seconds.

@@ -235,7 +235,8 @@ the four full builds saw every check refuse its bad inputs. Release 1.5's five
 routed DEFs equal their checksums, and the large-table derivative's equals run
 r28's. CI (`bash .ci/run` in a fresh clone of cb022c6 with an empty HOME)
 passed 29 steps and failed none in 7 minutes 42 seconds, with the four
-layouts' groups side by side. Nothing stands in a pending list.
+layouts' groups side by side, and in 8 minutes 34 seconds on 2ab3eb2. Nothing
+stands in a pending list.
 
 Release 1.5 is signed off: in the release run r26 `leveret-compact`,
 `leveret`, `leveret-metal`, `leveret-1333` and `leveret-1333-metal` each gave
