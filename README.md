@@ -167,6 +167,12 @@ What is known about all of them:
   four columns. It repairs with a setup margin of 25 ps instead of 60 ps, so
   that its request inputs get their hold buffers (+14.7 ps at FF, and +1.4 ps
   with 60 ps in run r28's first route).
+- The base part's rule that `COMMAND` bit 7 is ignored is specified but not
+  tested by the bench, so that the base runs release 1.5's bench unchanged. A
+  check of it passed on the base RTL while the bench was written and was left
+  out. The derivative's bench tests bit 7 in full.
+- `signoff/leveret_compact.toml` still holds the compact derivative's outline
+  goals, which its locked limits now hold too.
 - The macro wrapper and its simulation model exist once for each macro
   (`rtl/lpm_sram.sv` and `rtl/lpm_sram_large.sv`, and the two models in
   `rtl/sim/`), nearly line for line, because the module names differ and a
