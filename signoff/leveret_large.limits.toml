@@ -1,7 +1,6 @@
 # Leveret-LPM large-table derivative at 1.125 GHz: limits from the specification
 # 256 buckets behind a 256-entry root table, in 24 fakeram_256x64, with the clocks, port
-# budgets and latency of the 1.125 GHz grade. The outline joins these limits once the
-# derivative's floorplan has fixed it.
+# budgets and latency of the 1.125 GHz grade, and the outline that its floorplan fixed.
 kind = "block"
 kit = "asap7"
 cells = 102000  # twice the estimate of 51,000 cells after layout, 256 buckets of 36 entries
@@ -78,3 +77,10 @@ min = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline: the die that the derivative's floorplan fixed at 2:1 and 48% starting utilization,
+# 336.528 x 170.64 um, held within 5 um2
+[[goal]]
+figure = "die_area_um2"
+min = 57420.1
+max = 57430.1
