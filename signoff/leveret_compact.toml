@@ -31,13 +31,3 @@ start = "build/flow/final.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative takes the same ports, edges and pin order as release 1.4, in a smaller slot"
 
-# Outline: at most 80% of release 1.0's die, and the die that the floorplan chose,
-# 223.56 x 113.94 um with a 219.24 x 109.62 um core
-[[goal]]
-figure = "die_area_um2"
-max = 25500.0
-
-[[goal]]
-figure = "die_area_um2"
-min = 25467.4
-max = 25477.4

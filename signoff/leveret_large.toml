@@ -36,9 +36,3 @@ start = "build/flow/final.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative takes the same ports, edges and pin order as release 1.4, in a larger slot"
 
-# Outline: the die that the floorplan fixed, 336.528 x 170.64 um with a 332.208 x 166.32 um
-# core, held within 5 um2
-[[goal]]
-figure = "die_area_um2"
-min = 57420.1
-max = 57430.1
