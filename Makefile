@@ -144,42 +144,60 @@ SIGNOFF_ARGS ?=
 # Lines that call make run even under make -n, and the sign-off command on the same line
 # runs with them, so a dry run of these legs needs a stand-in signoff on PATH.
 
-# Release 1.5's five routed DEFs against the checksums of run r27: both grades' metal-only
-# changes and full builds, and the area-reduced derivative. The record is read on every
-# call, so these targets leave no stamp. A derivative checks its [frozen] start
-# (signoff/leveret_compact.toml, signoff/leveret_large.toml), the 1.125 GHz full build, which
-# the grade's leg has made by then. No rule of the variant makes that DEF, so a missing one
-# fails the check.
-RELEASE_RECORD := runs/r27.rst
+# Recorded layouts and netlists against their checksums: release 1.5's five routed DEFs in
+# run r27 (both grades' metal-only changes and full builds, and the area-reduced
+# derivative), and in run r30 release 1.6's large-table DEF and the four netlists that
+# release 1.6 synthesizes, which release 1.7 leaves unchanged. The records are read on
+# every call, so these targets leave no stamp. A derivative checks its [frozen] start
+# (signoff/leveret_compact.toml, signoff/leveret_large.toml), the 1.125 GHz full build,
+# which the grade's leg has made by then. No rule of the variant makes that DEF, so a
+# missing one fails the check.
+RELEASE15_RECORD := runs/r27.rst
+RELEASE16_RECORD := runs/r30.rst
 ifeq ($(VARIANT),base)
 RELEASE_FULL_DEF ?= $(FLOW_WORK)/final.def
+NETLIST_PART := base $(GRADE)
 else
 RELEASE_FULL_DEF ?= $(CURDIR)/build/flow/final.def
+NETLIST_PART := $(VARIANT)
 endif
 RELEASE_METAL_DEF ?= $(METAL_DIR)/final.def
 
-define compare-release
-expected=$$(grep -o -E 'release 1\.5 $(1) routed DEF sha256 [0-9a-f]{64}\b' $(RELEASE_RECORD) | awk '{print $$NF}'); \
-actual=$$(sha256sum $(2) | awk '{print $$1}'); \
-echo "release 1.5, $(1), routed DEF $(2): record $${expected:-missing}, rebuilt $${actual:-missing}"; \
+# $(1) the record, $(2) its key, $(3) the file
+define compare-checksum
+expected=$$(grep -o -E '$(subst .,\.,$(2)) sha256 [0-9a-f]{64}\b' $(1) | awk '{print $$NF}'); \
+actual=$$(sha256sum $(3) | awk '{print $$1}'); \
+echo "$(2), $(3): record $${expected:-missing}, rebuilt $${actual:-missing}"; \
 test -n "$$expected" && test "$$expected" = "$$actual"
 endef
 
 release-full-checksum: $(RELEASE_FULL_DEF)
-	$(call compare-release,full $(GRADE),$<)
+	$(call compare-checksum,$(RELEASE15_RECORD),release 1.5 full $(GRADE) routed DEF,$<)
 
 release-metal-checksum: $(RELEASE_METAL_DEF)
-	$(call compare-release,metal $(GRADE),$<)
+	$(call compare-checksum,$(RELEASE15_RECORD),release 1.5 metal $(GRADE) routed DEF,$<)
 
-# The area-reduced derivative's own layout, as released in 1.5
+# Each derivative's own layout, as released
 release-compact-checksum: $(FLOW_WORK)/final.def
-	$(call compare-release,compact,$<)
+	$(call compare-checksum,$(RELEASE15_RECORD),release 1.5 compact routed DEF,$<)
+
+release-large-checksum: $(FLOW_WORK)/final.def
+	$(call compare-checksum,$(RELEASE16_RECORD),release 1.6 large routed DEF,$<)
 
 ifneq ($(filter release-compact-checksum,$(MAKECMDGOALS)),)
 ifneq ($(VARIANT),compact)
 $(error release-compact-checksum checks VARIANT=compact)
 endif
 endif
+ifneq ($(filter release-large-checksum,$(MAKECMDGOALS)),)
+ifneq ($(VARIANT),large)
+$(error release-large-checksum checks VARIANT=large)
+endif
+endif
+
+# The part's synthesized netlist, as release 1.6 made it
+netlist-checksum: $(SYNTH_NETLIST)
+	$(call compare-checksum,$(RELEASE16_RECORD),release 1.6 netlist $(NETLIST_PART),$<)
 
 # A full build's sign-off: signoff-grade for the two grades, which also need release 1.3
 # rebuilt and checked, and signoff-variant for a derivative
@@ -188,7 +206,8 @@ FULL_BUILD_NEEDS := $(if $(filter base,$(VARIANT)),$(METAL_DIR)/base.checked)
 signoff-grade signoff-variant: final $(FULL_BUILD_NEEDS)
 	status=0; \
 	$(MAKE) --no-print-directory release-full-checksum || status=1; \
-	$(if $(filter compact,$(VARIANT)),$(MAKE) --no-print-directory release-compact-checksum || status=1;) \
+	$(if $(filter-out base,$(VARIANT)),$(MAKE) --no-print-directory release-$(VARIANT)-checksum || status=1;) \
+	$(MAKE) --no-print-directory netlist-checksum || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(FLOW_WORK)/final.def SPARES_STAGE=routed || status=1; \
@@ -233,4 +252,5 @@ signoff:
 	exit $$status
 
 .PHONY: bench function early equiv-placed ci signoff signoff-grade signoff-variant metal-signoff \
-    release-full-checksum release-metal-checksum release-compact-checksum
+    release-full-checksum release-metal-checksum release-compact-checksum \
+    release-large-checksum netlist-checksum
