@@ -43,8 +43,11 @@ check-exceptions:
 	python3 -B checks/exceptions/exceptions.py $(EXCEPTIONS_NETLIST) $(EXCEPTION_MODES) \
 	    --sta '$(CHECK_TIMER)' --workdir $(CHECKS_WORK)/exceptions
 
-# The bench must fail on every recorded mutant of the RTL
-MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch))
+# The bench must fail on every recorded mutant of the RTL. The mutants in mutants_base
+# break rules that hold for the base part alone, such as COMMAND bit 7 being ignored,
+# which the large-table derivative decodes, so they run only where LEVERET_LARGE is unset.
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch)) \
+    $(if $(filter LEVERET_LARGE,$(RTL_DEFINES)),,$(sort $(wildcard tests/cases/mutants_base/*.patch)))
 
 mutant-cases:
 	python3 -B checks/mutant_cases.py $(MUTANT_PATCHES) --seed $(CHECK_SEED) \
