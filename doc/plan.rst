@@ -1621,12 +1621,21 @@ Power grid
 ----------
 
 The grid script is release 1.0's, since it places every strap by pitch from
-the core's edge and finds the macros by query, so each macro keeps at least
-two M5 straps and M7 keeps about 85% of its tracks for the buses. The power is
-about the same (144 mW at TT, 60 mW of it in the macros for IR), and the core
-is 20% smaller, so the current per strap and the drop rise by about a fourth.
-Release 1.4 dropped 1.11% on VDD, so the derivative is expected near 1.4%
-against the 3% share.
+the core's edge and finds the macros by query, and the derivative keeps its
+pitches: rails, M5 and M6 at 5.4 um, M7 to M9 at 10.8 um, and M5 over the
+macros at 2.16 um. M7 keeps about 85% of its tracks for the buses.
+
+The macro pitch follows from the load that sign-off's IR analysis applies
+(see "Large-table derivative", "Power grid"). Each macro draws its Liberty
+power plus the specification's 2.5 mW, about 5.66 mW, which is 8.09 mA on
+each rail at 0.7 V. A fakeram7_128x64 is 16.72 um wide, and at a pitch of
+2.16 um the floorplan generator finds at least seven M5 strap pairs over every
+macro of this outline, so the worst macro carries 8.09 / 7 = 1.16 mA a strap,
+or 0.054 mA per um of its 21.6 um straps. That is below the large-table
+derivative's 2.7 mA a strap over 42 um (0.064 mA per um), which routed at
+0.80%, so the derivation holds the pitch and it stays. Run r25's sign-off
+measured 1.08% on both rails, worst at slice 5's left macro, against the 3%
+share (an estimate, since the macro power rests on the typical-only view).
 
 Bus plan
 --------
@@ -2003,9 +2012,9 @@ the base), set in its outline file. Four strap pairs cross most macros and
 three cross the right macros of columns 0 to 2, where the next column's halo
 takes the last pair, so the worst macro carries 8.09 / 3 = 2.7 mA a strap.
 The core grid keeps release 1.0's pitches (rails, M5 and M6 at 5.4 um, M7 to
-M9 at 10.8 um). An estimate on the placed design with sign-off's sheet and via
-resistances gave 0.79% on VDD and 0.78% on VSS, worst at slice 6's right
-macro, against 0.59% at 2.16 um and 1.05% at 8.64 um.
+M9 at 10.8 um). Only this pitch was routed. Run r28's sign-off measured 0.80%
+on VDD and 0.78% on VSS against the 3% share (estimates, since the macro power
+rests on the typical-only view).
 
 Spare cells
 -----------
@@ -2127,7 +2136,7 @@ request inputs kept only +1.4 ps of hold.
      - one core period
      - +162.1 ps to the root valid bits, +218.6 ps to the slices
    * - IR drop
-     - 0.79% and 0.78% (placed estimate)
+     - 2.7 mA a strap at the worst macro, within 3%
      - 0.80% on VDD, 0.78% on VSS (estimate)
    * - Spare reach, core and ring
      - 27.9 and 37.3 um
