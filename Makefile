@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
+# Set under make -n. A recipe line that calls make runs even then, so the rest of such a
+# line must only print in a dry run.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 # Speed grade: 1125 (the base, 889 ps, in build/) or 1333 (750 ps, in build/g1333/).
 # The constraints, the flow's grade settings and the checks read CORE_PERIOD in ps.
 GRADE ?= 1125
@@ -102,6 +106,22 @@ CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 CI_THREADS := 4
 CI_LOG := build/ci
 
+# A dry run prints each step's commands, group after group, and neither clears the logs
+# nor counts the steps
+ifdef DRY_RUN
+ci:
+	@status=0; \
+	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory ci-group-$$group || status=1; done; \
+	exit $$status
+
+ci-group-%:
+	@status=0; \
+	for step in $(CI_STEPS_$*); do \
+	  echo "step $$step"; \
+	  $(MAKE) --no-print-directory FLOW_CORES=$(CI_THREADS) TOOL_THREADS=$(CI_THREADS) $$step || { echo "step $$step: dry run failed"; status=1; }; \
+	done; \
+	exit $$status
+else
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
 	for group in $(CI_GROUPS); do $(MAKE) --no-print-directory ci-group-$$group & done; wait; \
@@ -121,6 +141,7 @@ ci-group-%:
 	  fi; \
 	  echo "$$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done
+endif
 
 g1333-%:
 	$(MAKE) --no-print-directory GRADE=1333 $*
@@ -141,8 +162,8 @@ large-%:
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# Lines that call make run even under make -n, and the sign-off command on the same line
-# runs with them, so a dry run of these legs needs a stand-in signoff on PATH.
+# The legs below start the sign-off command on a line that calls make, so a dry run echoes it
+SIGNOFF_RUN = $(if $(DRY_RUN),echo )signoff run
 
 # Recorded layouts and netlists against their checksums: release 1.5's five routed DEFs in
 # run r27 (both grades' metal-only changes and full builds, and the area-reduced
@@ -208,7 +229,7 @@ signoff-grade signoff-variant: final $(FULL_BUILD_NEEDS)
 	$(MAKE) --no-print-directory release-full-checksum || status=1; \
 	$(if $(filter-out base,$(VARIANT)),$(MAKE) --no-print-directory release-$(VARIANT)-checksum || status=1;) \
 	$(MAKE) --no-print-directory netlist-checksum || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(FLOW_WORK)/final.def SPARES_STAGE=routed || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
@@ -228,7 +249,7 @@ endif
 metal-signoff: metal-eco
 	status=0; \
 	$(MAKE) --no-print-directory release-metal-checksum || status=1; \
-	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(METAL_DIR)/final.v RESET_NETLIST=$(METAL_DIR)/final.v \
 	    BUS_DESIGN=$(METAL_DIR)/final.def BUS_SPEF=$(METAL_RESULTS)/6_final.spef CELLS_DESIGN=$(METAL_DIR)/final.def \
 	    EXCEPTIONS_NETLIST=$(METAL_DIR)/final.v CHECKS_WORK=$(METAL_DIR)/checks || status=1; \
@@ -237,6 +258,25 @@ metal-signoff: metal-eco
 	    FLOORPLAN_OUT=$(METAL_BASE_BUILD)/floorplan FLOW_REPORTS=$(CURDIR)/$(METAL_BASE_BUILD)/flow/reports || status=1; \
 	$(MAKE) --no-print-directory metal-nets || status=1; \
 	exit $$status
+
+# A dry run writes nothing, so the files that one step of a leg leaves for the next without
+# a rule of their own are taken as made, and the later steps still print their commands
+ifdef DRY_RUN
+$(SIGNOFF_PARASITICS)/%.spef:
+	@echo "$@ is written by the sign-off run"
+
+$(METAL_SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "$@ is written by the sign-off run"
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb
+
+$(CURDIR)/$(METAL_DIR)/final.def: $(METAL_DIR)/final.def
+
+ifneq ($(VARIANT),base)
+$(RELEASE_FULL_DEF):
+	@echo "$@ is written by the 1.125 GHz full build"
+endif
+endif
 
 signoff:
 	status=0; \

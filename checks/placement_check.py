@@ -111,6 +111,7 @@ def read_sites(path, sites):
             name = None
 
 
+# Kept apart from the floorplan generator's reader on purpose, so that each catches the other's faults
 def read_pin_order(path):
     """Pins of a placement file with the edge that each one lies on."""
     pins = []

@@ -9,8 +9,9 @@ ECO_BASE := build/eco/release_1.0
 ECO_BASE_RESULTS := $(ECO_BASE)/build/flow/results/asap7/leveret/base
 ECO_DIR := build/eco/work
 
-# The copies build with their own make, untouched by this one's variables
-SUB_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory
+# The copies build with their own make, untouched by this one's variables. Clearing the flags
+# also clears -n, so a dry run passes it on again.
+SUB_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory$(if $(DRY_RUN), -n)
 
 $(ECO_BASE)/Makefile:
 	rm -rf $(ECO_BASE)

@@ -20,7 +20,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # The netlist and SDC are copied in as the flow's synthesis results, and -o keeps the
 # flow from remaking them with its own synthesis. The tree builder's own options, such
-# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS.
+# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS. Called through this variable,
+# the flow is only printed by make -n, and must stay so, because reading its makefile
+# already starts KLayout.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
