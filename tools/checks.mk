@@ -70,7 +70,8 @@ own-checks:
 	    EXCEPTIONS_NETLIST=$(BUILD)/flow/final.v
 
 # Inputs that each check must refuse, made from the routed design that make signoff leaves.
-# Exit status 1 is a miss and 2 a check that could not run.
+# Exit status 1 is a miss and 2 a check that could not run. The small placement case is
+# drawn with the base part's macro, so it reads the base design file in every variant.
 CASES_NETLIST ?= $(BUILD)/flow/final.v
 CASES_DESIGN ?= $(BUILD)/flow/final.def
 CASES_GDS ?= $(BUILD)/flow/final.gds
@@ -110,6 +111,13 @@ check-cases: $(FLOW_WORK)/placed.def
 	python3 -B checks/placement_check.py --def $(CHECKS_WORK)/cases/pins_swapped.def --floorplan $(FLOORPLAN_OUT)/floorplan.json \
 	    --config flow/config.mk > $(CHECKS_WORK)/cases/pins_swapped.txt; test $$? -eq 1
 	grep '^MISS pin order' $(CHECKS_WORK)/cases/pins_swapped.txt
+	LEVERET_DESIGN=design.json python3 -B checks/placement_check.py --def tests/cases/placement_bad.def \
+	    --floorplan tests/cases/placement_bad.json --config flow/config.mk > $(CHECKS_WORK)/cases/placement_bad.txt; test $$? -eq 1
+	grep '^MISS macro .*u_sram_left.* is N, the left macro must be FN' $(CHECKS_WORK)/cases/placement_bad.txt
+	grep '^MISS pin req_valid .* off its stretch of the left edge' $(CHECKS_WORK)/cases/placement_bad.txt
+	grep '^MISS cell u_writer\.slot_q.* stands in a macro keep-out' $(CHECKS_WORK)/cases/placement_bad.txt
+	grep '^MISS 1 cells of region slice_0 lie outside it' $(CHECKS_WORK)/cases/placement_bad.txt
+	grep '^MISS 0 scan chains traced' $(CHECKS_WORK)/cases/placement_bad.txt
 	if grep -q '"ring_reach_um"' $(FLOORPLAN_OUT)/floorplan.json; then \
 	  python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json ring \
 	      $(CHECKS_WORK)/cases/spare_ring.def || exit 2; \
