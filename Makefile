@@ -65,6 +65,7 @@ include tools/checks.mk
 include flow/eco.mk
 include flow/metal_eco.mk
 include flow/handoff.mk
+include flow/trace.mk
 
 SIGNOFF_CONFIG_1125 := signoff/leveret.toml
 SIGNOFF_CONFIG_1333 := signoff/leveret_1333.toml
