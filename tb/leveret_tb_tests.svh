@@ -1215,6 +1215,11 @@
       endcase
     end
     ring_drain();
+
+    // COMMAND bit 7, which only the large-table derivative decodes
+    if (INDEX_BITS < 8) begin
+      command_bit7();
+    end
   endtask
 
   // ------------------------------------------------------------------ core reset alone
@@ -1684,6 +1689,88 @@
     commit(2'd0, 0);
     ring_settle();
     check_status(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------ COMMAND bit 7 in the base part
+
+  // The base part ignores COMMAND bit 7. Every index first gets its own key and row, and the commits under test
+  // all have bit 7 set, so one that lands anywhere but index[6:0] shows at that index. The register model keeps
+  // index[6:0] alone, so each COMMAND read behind such a write expects bit 7 as 0.
+  function automatic void bit7_lookups(bit valid [ROOT_ENTRIES], int generation [ROOT_ENTRIES]);
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      if (valid[i]) begin
+        index_lookups(i, generation[i]);
+      end else begin
+        expect_lookup(8'd7, index_entry_address(i), 13'd0);
+        expect_lookup(8'd7, index_default_address(i), 13'd0);
+      end
+    end
+  endfunction
+
+  function automatic void bit7_commit(logic [1:0] kind, int index);
+    commit(kind, 128 + index);
+    reg_read(REG_COMMAND);
+  endfunction
+
+  task automatic command_bit7();
+    bit valid [ROOT_ENTRIES];
+    int generation [ROOT_ENTRIES];
+    bit picked [ROOT_ENTRIES];
+    int picks [$];
+    int index;
+
+    stage_forget();
+    for (int i = 0; i < ROOT_ENTRIES; i++) begin
+      valid[i] = 1'b1;
+      generation[i] = 0;
+      picked[i] = 1'b0;
+      load_pivot(i, index_key(i), 24'hffffff, 5'(rnd_range(0, 31)), index_row(i, 0));
+    end
+    ring_settle();
+
+    // Both ends, both sides of bit 6 and four more
+    picks = '{0, 63, 64, ROOT_ENTRIES - 1};
+    foreach (picks[k]) begin
+      picked[picks[k]] = 1'b1;
+    end
+    while (picks.size() < 8) begin
+      index = rnd_range(1, ROOT_ENTRIES - 2);
+      if (!picked[index]) begin
+        picked[index] = 1'b1;
+        picks.push_back(index);
+      end
+    end
+
+    // Root commits that clear valid, then row commits behind them
+    foreach (picks[k]) begin
+      index = picks[k];
+      stage_root(index_key(index), 24'hffffff, 5'd16, 1'b0);
+      bit7_commit(2'd1, index);
+      valid[index] = 1'b0;
+      stage_row_data(index_row(index, 1));
+      bit7_commit(2'd2, index);
+      generation[index] = 1;
+    end
+    ring_settle();
+    bit7_lookups(valid, generation);
+    core_drain();
+
+    // Root commits that set valid again, which must show the rows above, and row-and-root commits
+    foreach (picks[k]) begin
+      index = picks[k];
+      stage_root(index_key(index), 24'hffffff, 5'd16, 1'b1);
+      if (k % 2 == 0) begin
+        bit7_commit(2'd1, index);
+      end else begin
+        stage_row_data(index_row(index, 2));
+        bit7_commit(2'd3, index);
+        generation[index] = 2;
+      end
+      valid[index] = 1'b1;
+    end
+    ring_settle();
+    bit7_lookups(valid, generation);
+    core_drain();
   endtask
 
   // ------------------------------------------------------------------ cases from the reference model
