@@ -9,8 +9,9 @@ simulation from a random start in run r1, and C1 is the change of release 1.1.
 G1 to G10 come from the review of the plan for the 1.333 GHz grade, SP1 to
 SP5 from the review of the spare cell plan of release 1.3, E1 to E6 from
 the review of the metal-only change of release 1.4, D1 to D6 from the
-review of the area-reduced derivative of release 1.5, and L1 to L6 from the
-review of the large-table derivative of release 1.6. Each finding below
+review of the area-reduced derivative of release 1.5, L1 to L6 from the
+review of the large-table derivative of release 1.6, and H1 to H5 from the
+review of the hand-off clean-up of release 1.7. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -451,6 +452,47 @@ sign-off check that covers it.
      - The derivative's outline file sets a margin of 25 ps, as the 1.333 GHz
        grade has, and the derivative's hold rose to +13.4 ps in the flow.
      - ``slack`` of ``leveret-large`` at FF
+   * - H1
+     - The large-table derivative's routed DEF had no recorded checksum. Its
+       release run printed it shortened and ``make signoff`` compared only
+       five DEFs, while release 1.7 touches its wrapper and pin inputs.
+     - serious
+     - Its full sha256 was taken from release 1.6's build and checked
+       against the shortened digits before any change (runs/r30.rst), and its
+       leg of ``make signoff`` compares it.
+     - ``release-large-checksum`` in the release run
+   * - H2
+     - The netlist identity had no reference and named builds that don't
+       exist, since no run recorded a netlist hash and the derivatives are
+       built at 889 ps only.
+     - serious
+     - The four netlists that exist were synthesized from a clean archive of
+       release 1.6 and hashed (runs/r30.rst), and every full leg compares its
+       netlist.
+     - ``netlist-checksum`` before the wrapper change and in the release run
+   * - H3
+     - A base-only mutant that decodes ``COMMAND`` bit 7 would survive the
+       large-table derivative's bench, which decodes the bit by
+       specification, and fail that configuration's own checks.
+     - serious
+     - Base-only mutants sit in ``tests/cases/mutants_base`` and run only
+       where ``LEVERET_LARGE`` is unset.
+     - ``mutant-cases`` in the own checks of all six configurations
+   * - H4
+     - The plan's IR estimates at three macro strap pitches came from placed
+       layouts and a script never committed, and two pitches were never
+       routed, so no run could reproduce them.
+     - minor
+     - The estimates are removed, and the plan keeps the current per strap
+       and cites run r28's routed drop.
+     - doc/plan.rst, "Large-table derivative"
+   * - H5
+     - A pin reader shared by the floorplan generator and the placement check
+       would move the pins and their reference together, and the pin-swap
+       case would pass.
+     - minor
+     - The check keeps its own reader.
+     - the pin-swap case of ``check-cases``
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

@@ -606,3 +606,97 @@ about the block's insertion delay.
 
 The block's share of the static IR drop is 3% per rail at the M9 pins, with
 the figure measured at sign-off.
+
+
+Known limitations
+=================
+
+Each item below names the part it concerns and the run or reason behind it.
+The README lists them in a line each. Nothing stands in a pending list of
+sign-off.
+
+Every part
+----------
+
+- The SRAM macros have a typical-only timing view. Every figure that involves
+  them (their paths, the power and IR drop they cause, and the block's
+  Liberty views) is an estimate.
+- The IR analysis is static only.
+- The DRC deck runs on a drawn subset of the die's windows at each sign-off:
+  68 of 338 in the base part, 56 of 276 in the area-reduced derivative and
+  123 of 612 in the large-table derivative (release run r29).
+- The base part has about 29,200 cells after synthesis and 35,000 to 37,000
+  after layout, against the requirements' estimate of about 48,000, which no
+  allowed bucket size comes near (runs/sizes.rst). The specification's ceiling
+  is 72,000. The large-table derivative has 48,096 after synthesis and 61,040
+  after layout against a ceiling of 102,000, because its root table and
+  encoder are twice the base's (run r28).
+- The worst-path reports of ``make path-groups`` read the port budgets lower
+  than sign-off does, because their timer counts from the reference
+  register's early arrival with reconvergence credit (run r13).
+- The macro wrapper exists once for each macro (``rtl/lpm_sram.sv`` and
+  ``rtl/lpm_sram_large.sv``, three lines apart). One file with the macro and
+  address width chosen by ``LEVERET_LARGE`` gave netlists equal to release
+  1.6's for all four parts, but sign-off's design item failed for the
+  large-table derivative with "1 macros of the RTL are missing from
+  "macros": fakeram7_128x64", both with an ``else`` branch and with a separate
+  ``ifndef`` block, because the item finds macro names in the RTL text outside
+  the design's defines (run r31). The two files stay.
+
+Base part, both grades
+----------------------
+
+- The request inputs are the tightest ends of the 1.333 GHz grade: +30.3 ps
+  of setup slack on the metal-only change and +34.3 ps on the full build, and
+  the full build's worst hold, +11.8 ps, is a request input too, because the
+  budget counts from the mean clock arrival at the port registers and the 5%
+  derate of the whole clock latency falls on both sides (run r22; doc/plan.rst,
+  "Insertion delay").
+- The ring-domain row staging in the slice channels lies up to 159 um from
+  the only ring-domain spare cluster, at the ring node (run r20).
+- After release 1.4's metal-only change, 30 core logic cells of the 1.125 GHz
+  grade and 32 of the 1.333 GHz grade lie more than 30 um (at most 32.4 um)
+  from a complete core spare cluster, since clusters c20, c26 and c27 gave
+  cells to the change. The spare check reports this on a changed database and
+  does not require it (run r22).
+- The discard mask's net from the stage 9 registers to the stage 10 hit
+  register runs 109 um on M2 to M5, outside the M6 and M7 that the bus plan
+  gives the reduction's last segment, so that the M6 and M7 masks stand. The
+  bus check lists it as wire outside the plan (run r22).
+- The metal-only change rebuilds release 1.3 from its commit, so it needs the
+  project's git history.
+
+Area-reduced derivative
+-----------------------
+
+- Its worst hold path is a request input with +6.7 ps, against +16.9 ps in
+  the 1.125 GHz full build, because its mean clock arrival at SS is 27 ps
+  later and the budget counts from that arrival. Its fullest slice channel is
+  63.3% placed, 1.7 points under the limit (run r25).
+- Its row index segment has 13,432 um of routed wire against 7,346 um in
+  release 1.4's full build, and the least routed slack of its segments
+  (+107.6 ps, run r25). Run r31 traced it to placement: the final select of
+  the root encoder left the lane in the second global placement and stands
+  in the rows at both ends of column 0, so its nets span twice as far, and
+  repair added 103 repeaters. The routing itself runs only 2% over the
+  nets' spanning trees. A lane region for the select is the fix proposed for
+  a later release.
+
+Large-table derivative
+----------------------
+
+- Its worst setup path (+53.8 ps) is the 32-entry group select of stage 3
+  inside the root band, and its row index segment has +62.3 ps routed against
+  +146.8 ps in release 1.4's full build, over four columns (run r28).
+- It repairs with a setup margin of 25 ps instead of 60 ps, so that its
+  request inputs get their hold buffers: +14.7 ps at FF, against +1.4 ps with
+  60 ps in run r28's first route.
+- Global routing left 89 GCell edges one track over the capacity that it
+  keeps for detailed routing, each with free tracks, and the router cleared
+  them with no violation (run r28). Run r31 traced them to the root table's
+  east edge, 10 um west of the lane: three quarters of the crossings come
+  from 773 buffers of the table-write, key and scan-enable trees that stand
+  in the lane and drive back into the root table. Moving a buffer whose
+  loads all lie in one region into that region is the fix proposed for a
+  later release. A wider lane would cost the west band about 0.7 points per
+  um and would not move these edges.

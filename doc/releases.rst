@@ -2,6 +2,101 @@
 Leveret-LPM releases
 =====================
 
+Every release is a commit whose ``make signoff SIGNOFF_ARGS=--release``, run
+from a fresh clone with an empty build folder, gave SIGNOFF PASS for each of
+its configurations. The table gives each release's commit, release run and
+the record that holds its layouts' checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Checksums of its layouts
+   * - 1.7
+     - the commit of runs/r32.rst
+     - r32
+     - runs/r27.rst, runs/r30.rst
+   * - 1.6
+     - 1c927d9
+     - r29
+     - runs/r27.rst (release 1.5's five), runs/r30.rst (large-table derivative, netlists)
+   * - 1.5
+     - 2a31786
+     - r26
+     - runs/r27.rst
+   * - 1.4
+     - 0594764
+     - r23
+     - runs/r24.rst
+   * - 1.3
+     - 069059e
+     - r21
+     - runs/r22.rst
+   * - 1.2
+     - d773cd0
+     - r18
+     -
+   * - 1.1
+     - 6edae93
+     - r11
+     -
+   * - 1.0
+     - a228255
+     - r9
+     - runs/r9.rst
+
+Rebuilding a release
+====================
+
+A release is rebuilt by ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of its commit with an empty build folder, at four threads, where the
+sign-off command can compare the locked limits. The lock item needs every
+locked limits file in the project and equal to its locked copy, and later
+releases added files to the lock (``signoff/leveret_compact.limits.toml`` in
+release 1.5, ``signoff/leveret_large.limits.toml`` in release 1.6, with the
+large-table derivative's outline from release 1.7). A clone of an older
+commit therefore takes every limits file that it lacks or holds in another
+form from the current tree (``cp signoff/*.limits.toml`` into the clone's
+``signoff/``) before its ``make signoff``, with all its other inputs as
+committed. Run r27 shows the lock item failing in a clone of release 1.5 that
+skipped this step.
+
+A rebuild must give the routed DEFs whose checksums its release's record
+holds, and ``make signoff`` of the current tree compares release 1.5's five
+layouts and the large-table derivative's with them. Release 1.4's
+metal-only change rebuilds release 1.3 from commit 069059e by itself, so a
+clone needs the project's git history. Release 1.1's ECO is reproduced from a
+clone of its own commit, since it left this tree's ``make signoff``.
+
+Release 1.7
+===========
+
+Release 1.7 changes no routed layout and no synthesized netlist of any part.
+It packages the block for chip integration: a short README with the targets
+table, the release history here, and the known limitations in one section of
+doc/integration.rst. The locked limits of the large-table derivative now hold
+its outline (57,420.1 to 57,430.1 um\ :sup:`2`), and both derivatives'
+configurations dropped the outline goals that their locked limits hold.
+
+The base part's bench tests that ``COMMAND`` bit 7 is ignored, inside the
+ring run, and four base-only mutants that decode the bit are recorded in
+``tests/cases/mutants_base`` (runs/r31.rst). ``make signoff`` compares the
+large-table derivative's routed DEF and all four synthesized netlists with the
+checksums that runs/r30.rst took from release 1.6, besides release 1.5's five
+DEFs. Dry runs of ``make signoff`` and ``make ci`` start nothing, and the
+placement check's bad case is back in ``check-cases``. The compact
+derivative's power grid is now derived in doc/plan.rst, and the large-table
+derivative's grid cites its routed IR drop in place of placed estimates.
+
+Two traces of release 1.6's layouts are recorded in runs/r31.rst with the
+fixes proposed for a later release: the compact derivative's row index wire
+comes from its final select placed at the ends of column 0, and the large-table
+derivative's global-route overflow from buffers in the lane that drive back
+into the root table. One macro wrapper for both macros was tried and left,
+because sign-off's design item refused it for the large-table derivative.
+
 Release 1.6
 ===========
 
