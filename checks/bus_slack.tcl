@@ -70,61 +70,7 @@ proc matching {pattern} {
 # The same registers in the layout database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set instances {}
-foreach inst [$block getInsts] {
-  lappend instances [list [string map {\\ "" / .} [$inst getName]] $inst]
-}
-
-proc matching_instances {pattern} {
-  set found {}
-  foreach item $::instances {
-    if {[regexp -- $pattern [lindex $item 0]]} {
-      lappend found [lindex $item 1]
-    }
-  }
-  return $found
-}
-
-proc is_logic {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-
-# Nets reached from the start outputs and from the end D pins, through logic only
-proc reached_nets {instances forward} {
-  set seen [dict create]
-  set work {}
-  foreach inst $instances {
-    foreach term [$inst getITerms] {
-      set seed [expr {$forward ? [$term isOutputSignal] : [[$term getMTerm] getName] eq "D"}]
-      if {$seed && [$term getNet] ne "NULL"} {
-        lappend work [$term getNet]
-      }
-    }
-  }
-  while {[llength $work]} {
-    set net [lindex $work end]
-    set work [lrange $work 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![is_logic $inst]} {
-        continue
-      }
-      if {$forward ? [$term isInputSignal] : [$term isOutputSignal]} {
-        foreach other [$inst getITerms] {
-          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend work [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $seen
-}
+source [file join [file dirname [file normalize [info script]]] bus_nets.tcl]
 
 # Span of a net over the origins of the cells it connects, as the layer hook measures it
 proc net_span {net} {

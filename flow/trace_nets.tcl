@@ -5,67 +5,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set report [open $::env(TRACE_REPORT) w]
 puts $report "UNITS [$block getDbUnitsPerMicron]"
 
-# Instances by flat name, with hierarchy written with dots as the bus check writes it
-proc plain_name {inst} {
-  return [string map {\\ "" / .} [$inst getName]]
-}
-
-set instances {}
-foreach inst [$block getInsts] {
-  lappend instances [list [plain_name $inst] $inst]
-}
-
-proc matching {pattern} {
-  set found {}
-  foreach item $::instances {
-    if {[regexp -- $pattern [lindex $item 0]]} {
-      lappend found [lindex $item 1]
-    }
-  }
-  return $found
-}
-
-proc is_logic {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-
-# Nets reached from the start outputs and from the end D pins, through logic only, as
-# checks/bus_slack.tcl reaches them
-proc reached_nets {instances forward} {
-  set seen [dict create]
-  set work {}
-  foreach inst $instances {
-    foreach term [$inst getITerms] {
-      set seed [expr {$forward ? [$term isOutputSignal] : [[$term getMTerm] getName] eq "D"}]
-      if {$seed && [$term getNet] ne "NULL"} {
-        lappend work [$term getNet]
-      }
-    }
-  }
-  while {[llength $work]} {
-    set net [lindex $work end]
-    set work [lrange $work 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![is_logic $inst]} {
-        continue
-      }
-      if {$forward ? [$term isInputSignal] : [$term isOutputSignal]} {
-        foreach other [$inst getITerms] {
-          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend work [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $seen
-}
+# Segment nets as the bus check finds them
+source [file join [file dirname [file dirname [file normalize [info script]]]] checks bus_nets.tcl]
 
 # Segments: one line each, name, start pattern and end pattern, separated by tabs
 set wanted [dict create]
@@ -76,8 +17,8 @@ while {[gets $source line] >= 0} {
   if {$end_pattern eq ""} {
     error "cannot read the segment line: $line"
   }
-  set starts [matching $start_pattern]
-  set ends [matching $end_pattern]
+  set starts [matching_instances $start_pattern]
+  set ends [matching_instances $end_pattern]
   set backward [reached_nets $ends 0]
   set nets {}
   dict for {net _} [reached_nets $starts 1] {
