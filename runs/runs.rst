@@ -571,3 +571,24 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 11,058 um² cells, 50.9%, die 57,425 um²
+   * - `r30 <r30.rst>`_, references of release 1.6
+     - 1c927d9 (release 1.6), clean archive and r29's build
+     - 36, 256 buckets
+     - synthesis of four netlists, checksums recorded with the large-table DEF's
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as r28
+   * - `r31 <r31.rst>`_, traces of release 1.6's layouts
+     - 1c927d9 databases, scripts of 77eb50c
+     - 36, 256 buckets
+     - global route rerun from r29's clock tree database (large-table
+       derivative), no layout changed
+     - as r25 and r28
+     - 0
+     - as r25 and r28
+     - 89 tracks over adjusted capacity in 72 GCells, as r28
+     - not run
+     - as r25 and r28
