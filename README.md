@@ -70,7 +70,7 @@ layout questions of the derivatives ([runs/r30.rst](runs/r30.rst),
 Open items and known limitations, each with its run or reason in
 [doc/integration.rst](doc/integration.rst), "Known limitations":
 
-- Every part: macro figures are estimates from a typical-only view; IR is static.
+- Every part: macro figures are estimates from a typical-only view, and IR is static.
 - Every part: the DRC deck runs on a drawn subset of windows at each sign-off.
 - Every part: the worst-path reports read the port budgets lower than sign-off (run r13).
 - Every part: one macro wrapper per macro, since sign-off's design item reads macro names outside the defines (run r31).
