@@ -15,7 +15,7 @@ the record that holds its layouts' checksums.
      - Release run
      - Checksums of its layouts
    * - 1.7
-     - the commit of runs/r32.rst
+     - 68e9a45
      - r32
      - runs/r27.rst, runs/r30.rst
    * - 1.6
@@ -96,6 +96,12 @@ comes from its final select placed at the ends of column 0, and the large-table
 derivative's global-route overflow from buffers in the lane that drive back
 into the root table. One macro wrapper for both macros was tried and left,
 because sign-off's design item refused it for the large-table derivative.
+
+Release 1.7 is commit 68e9a45, and its release run is r32 (runs/r32.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for all six configurations, with all six routed DEFs and all four netlists
+equal to their checksums, and the own checks, the spare check and
+``check-cases`` passed.
 
 Release 1.6
 ===========

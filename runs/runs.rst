@@ -592,3 +592,14 @@ typical-only timing view and are estimates.
      - 89 tracks over adjusted capacity in 72 GCells, as r28
      - not run
      - as r25 and r28
+   * - `r32 <r32.rst>`_, release run of 1.7
+     - 68e9a45 (release 1.7)
+     - 36, 256 buckets
+     - SIGNOFF PASS with --release for six configurations, DEFs and
+       netlists equal to their checksums
+     - as r22, r25 and r28
+     - 0
+     - as r22, r25 and r28
+     - 0
+     - 0 router, 0 deck
+     - as r22, r25 and r28

@@ -46,19 +46,21 @@ has a target of its own, it follows the semicolon.
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
 timing, power and IR figures stay within 1 ps and 0.01 mW of release 1.3's
-(run r20). Release run r29 of commit 1c927d9 rebuilt every column from a clean
+(run r20). Release run r32 of commit 68e9a45 rebuilt every column from a clean
 clone, with the routed DEFs equal to these runs'.
 
 ## Status
 
-Release 1.6 (commit 1c927d9) is signed off. Its release run r29
-([runs/r29.rst](runs/r29.rst)), `make signoff SIGNOFF_ARGS=--release` from a
+Release 1.7 (commit 68e9a45) is signed off. Its release run r32
+([runs/r32.rst](runs/r32.rst)), `make signoff SIGNOFF_ARGS=--release` from a
 fresh clone with an empty build folder, gave SIGNOFF PASS with the lock and
 the record compared for all six configurations: `leveret`, `leveret-metal`,
 `leveret-1333`, `leveret-1333-metal`, `leveret-compact` and `leveret-large`.
 The project's own checks, the spare check and `check-cases` passed on every
-database, and each routed DEF equals its recorded checksum. Nothing stands in
-a pending list.
+database. All six routed DEFs and all four synthesized netlists equal the
+checksums recorded for releases 1.5 and 1.6, so every figure above still
+holds. CI passed 29 steps in 8 minutes 22 seconds. Nothing stands in a pending
+list.
 
 Release 1.7 changes no layout and no netlist. It adds the base bench's test of
 the ignored `COMMAND` bit 7, locks the large-table derivative's outline,
