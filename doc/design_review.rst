@@ -487,7 +487,7 @@ sign-off check that covers it.
        and cites run r28's routed drop.
      - doc/plan.rst, "Large-table derivative"
    * - H5
-     - A pin reader shared by the floorplan generator and the placement check
+     - One pin reader used by both the floorplan generator and the placement check
        would move the pins and their reference together, and the pin-swap
        case would pass.
      - minor
