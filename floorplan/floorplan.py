@@ -91,12 +91,21 @@ DEFAULTS = {
     "ring_reach_um": None,
     "ring_design_reach_um": None,
     "pin_order": None,
+    "select_region": False,
+    "load_regions": [],
 }
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 SCAN_TWIN = re.compile(r"^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$")
 UNSCANNED = re.compile(r"^u_(core|ring)_reset_sync[./]")
 SEP = r"[./]"
+
+# The row index's final select: the logic between the stage 3 group winners and the slices'
+# stage 4 address and read-enable flops, as the bus check finds the segment
+SELECT_REGION = "row_select"
+SELECT_START = rf"^u_root_encoder{SEP}g_group\[\d+\]{SEP}stage3_"
+SELECT_END = rf"^g_slice\[\d+\]{SEP}u_slice{SEP}stage4_(address|read)_q"
 
 
 def fail(message):
@@ -397,6 +406,61 @@ def assign_groups(netlist, rules, macro):
     return group
 
 
+def select_cone(netlist, start, end):
+    """Logic cells between two sets of registers, without the repeater trees after the last gate."""
+    drivers = {}
+    loads = defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            direction = netlist.masters[master]["pins"].get(pin, {}).get("dir")
+            if direction == "OUTPUT":
+                drivers[netlist.find(net)] = name
+            elif direction == "INPUT":
+                loads[netlist.find(net)].append(name)
+
+    def logic(name):
+        return not SEQUENTIAL.match(netlist.instances[name][0])
+
+    def nets(name, wanted):
+        master, pins = netlist.instances[name]
+        return [netlist.find(n) for p, n in pins.items()
+                if n and netlist.masters[master]["pins"].get(p, {}).get("dir") == wanted]
+
+    starts = [n for n in netlist.instances if not logic(n) and re.match(start, n)]
+    ends = [n for n in netlist.instances if not logic(n) and re.match(end, n)]
+    forward = set()
+    work = [net for name in starts for net in nets(name, "OUTPUT")]
+    while work:
+        net = work.pop()
+        for load in loads[net]:
+            if logic(load) and load not in forward:
+                forward.add(load)
+                work += nets(load, "OUTPUT")
+    backward = set()
+    work = [netlist.find(pins["D"]) for name in ends for pins in [netlist.instances[name][1]] if pins.get("D")]
+    while work:
+        net = work.pop()
+        driver = drivers.get(net)
+        if driver and logic(driver) and driver not in backward:
+            backward.add(driver)
+            work += nets(driver, "INPUT")
+    between = forward & backward
+
+    # A repeater belongs to the select when a gate of the select follows it
+    followed = {}
+
+    def feeds_gate(name):
+        if name not in followed:
+            followed[name] = False
+            following = [load for net in nets(name, "OUTPUT") for load in loads[net] if load in between]
+            followed[name] = any(not REPEATER.match(netlist.instances[load][0]) or feeds_gate(load) for load in following)
+        return followed[name]
+
+    return sorted(n for n in between if not REPEATER.match(netlist.instances[n][0]) or feeds_gate(n)), starts, ends
+
+
 # Geometry
 
 def box(x0, y0, x1, y1):
@@ -623,6 +687,14 @@ def main():
     # Areas of the groups
     rules = group_rules(slices, columns)
     group = assign_groups(netlist, rules, macro)
+    select_cells = []
+    if setting["select_region"]:
+        select_cells, select_starts, select_ends = select_cone(netlist, SELECT_START, SELECT_END)
+        if not select_starts or not select_ends or not select_cells:
+            fail(f"the select cone has {len(select_starts)} start registers, {len(select_ends)} end registers "
+                 f"and {len(select_cells)} cells")
+        for name in select_cells:
+            group[name] = SELECT_REGION
     group_um2 = defaultdict(float)
     group_cells = defaultdict(int)
     for name, label in group.items():
@@ -767,6 +839,23 @@ def main():
         regions[f"key_{stage}"] = [key_boxes[stage]]
     regions["block_winner"] = block_boxes
 
+    # The row index's final select keeps rows of its own in the lane, half north and half
+    # south of the stage 3 key station along the encoder strip. Unbounded, the timing-driven
+    # placement pulled it onto the first column's macros and then out to the rows at both
+    # ends of the stack, which doubled its wire (run r31).
+    if setting["select_region"]:
+        if key_columns[3] is not None:
+            fail("the select region stands beside the stage 3 key station, which must then stand in the lane")
+        left, bottom, right, top = key_boxes[3]
+        rows_w = right - left - (ROW_GAP_UM if setting["lane_rows_only"] else 0.0)
+        height = snap(group_um2[SELECT_REGION] / (2 * rows_w * region_density), 4 * ROW_UM, "up")
+        regions[SELECT_REGION] = [box(left, bottom - height, right, bottom), box(left, top, right, top + height)]
+
+    # Regions that take in the signal buffers whose loads all stand in them
+    for label in setting["load_regions"]:
+        if label not in regions:
+            fail(f"no region {label} for load_regions")
+
     # Spare clusters. Stations of the bus plan keep their rows: the station regions and, in
     # each channel, the rows beside the macros' read data and address pins.
     macro_pins = masters[macro]["pins"]
@@ -775,6 +864,7 @@ def main():
     keep_out = [grow(station, STATION_MARGIN_UM)
                 for label in ["west_ports", "east_ports", "reduce", "block_winner"]
                 + [f"column_{c}" for c in range(columns)] + [f"key_{stage}" for stage in KEY_STAGES]
+                + ([SELECT_REGION] if setting["select_region"] else [])
                 for station in regions[label]]
     for s in range(slices):
         channel = channels[s]
@@ -962,6 +1052,10 @@ def main():
             mk.write(f"export LEVERET_MACRO_STRAP_PITCH = {setting['macro_strap_pitch_um']}\n")
         if setting["setup_margin_ps"] is not None:
             mk.write(f"export LEVERET_SETUP_MARGIN = {setting['setup_margin_ps']}\n")
+        if setting["select_region"]:
+            mk.write(f"export LEVERET_SELECT_CONE = {os.path.abspath(os.path.join(args.out, 'select_cone.tcl'))}\n")
+        if setting["load_regions"]:
+            mk.write(f"export LEVERET_LOAD_REGIONS = {' '.join(setting['load_regions'])}\n")
         if pin_places:
             mk.write(f"export LEVERET_PIN_PLACES = {os.path.abspath(os.path.join(args.out, 'pin_places.tcl'))}\n")
 
@@ -979,6 +1073,8 @@ def main():
         for label, kind, pattern in rules:
             command = "claim_port_flops" if kind == "ports" else "claim_hierarchy"
             tcl.write(f"{command} {label} {{{pattern}}}\n")
+        if setting["select_region"]:
+            tcl.write(f"claim_select_cone {SELECT_REGION} {{{SELECT_START}}} {{{SELECT_END}}}\n")
         tcl.write("claim_cones\n\n")
         tcl.write("# Regions\n")
         for label, boxes in regions.items():
@@ -1006,6 +1102,13 @@ def main():
         for pin in pins:
             tcl.write(f"set_io_pin_constraint -pin_names [ports_with_prefix {pin['prefix']}] "
                       f"-region {pin['edge']}:{pin['begin']:.2f}-{pin['end']:.2f}\n")
+
+    if setting["select_region"]:
+        with open(os.path.join(args.out, "select_cone.tcl"), "w") as tcl:
+            tcl.write("# Written by floorplan/floorplan.py: the select cone's region and its registers\n")
+            tcl.write(f"set select_region {SELECT_REGION}\n")
+            tcl.write(f"set select_start {{{SELECT_START}}}\n")
+            tcl.write(f"set select_end {{{SELECT_END}}}\n")
 
     if pin_places:
         with open(os.path.join(args.out, "pin_places.tcl"), "w") as tcl:
@@ -1060,6 +1163,11 @@ def main():
     if setting["ring_reach_um"]:
         figures["spares"]["ring_reach_um"] = setting["ring_reach_um"]
         figures["spares"]["ring_design_reach_um"] = setting["ring_design_reach_um"]
+    if setting["select_region"]:
+        figures["select_cone"] = {"region": SELECT_REGION, "start": SELECT_START, "end": SELECT_END,
+                                  "cells": len(select_cells), "um2": round(group_um2[SELECT_REGION], 1)}
+    if setting["load_regions"]:
+        figures["load_regions"] = setting["load_regions"]
     if pin_places:
         figures["pin_order"] = setting["pin_order"]
         figures["pin_places"] = pin_places
