@@ -57,6 +57,29 @@ proc eco_scan_chains { } {
 # Cells join the region that contains their center, as the flow's placement hook does
 proc eco_join_regions { insts } {
   set block [ord::get_db_block]
+
+  # Rules of the outline file, for the new cells alone, since only their nets are routed again
+  set rules 0
+  if { [info exists ::env(LEVERET_SELECT_CONE)] && $::env(LEVERET_SELECT_CONE) != "" } {
+    source $::env(FLOW_DIR)/region_rules.tcl
+    join_select_cone $insts
+    set rules 1
+  }
+  if { [info exists ::env(LEVERET_LOAD_REGIONS)] && $::env(LEVERET_LOAD_REGIONS) != "" } {
+    source $::env(FLOW_DIR)/region_rules.tcl
+    move_repeaters_to_loads $::env(LEVERET_LOAD_REGIONS) $insts
+    set rules 1
+  }
+  if { $rules } {
+    set free {}
+    foreach inst $insts {
+      if { [$inst getGroup] == "NULL" } {
+        lappend free $inst
+      }
+    }
+    set insts $free
+  }
+
   set joined 0
   foreach inst $insts {
     set box [$inst getBBox]

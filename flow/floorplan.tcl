@@ -193,6 +193,16 @@ proc claim_cones { } {
   }
 }
 
+# The row index's select cone, found from the nets between its registers
+proc claim_select_cone { label start_pattern end_pattern } {
+  source $::env(FLOW_DIR)/region_rules.tcl
+  set cells [select_cone_cells $start_pattern $end_pattern]
+  foreach inst $cells {
+    claim $inst $label
+  }
+  utl::info FLW 976 "Select cone: [llength $cells] cells claimed for $label."
+}
+
 proc make_region { label boxes } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $label]

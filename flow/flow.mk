@@ -31,12 +31,15 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)') \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/pdn.tcl flow/wire_rc.tcl
+FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/pdn.tcl flow/wire_rc.tcl \
+    flow/region_rules.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl flow/region_cells.tcl \
+    flow/region_rules.tcl \
     flow/place_repair.tcl floorplan/release_pins.tcl
 CTS_HOOKS = flow/cts_macros.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/bus_layers.tcl flow/region_wrap.tcl flow/region_cells.tcl \
+    flow/region_rules.tcl \
     $(PNR_NET_LAYERS_TCL)
-ROUTE_HOOKS = flow/region_wrap.tcl
+ROUTE_HOOKS = flow/region_wrap.tcl flow/region_cells.tcl flow/region_rules.tcl
 LAYOUT_TCL_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
 
 # The flow's copy of the functional constraints leaves scan_en free, so that the
@@ -107,8 +110,14 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.v $(FLOW_WORK)/placed.png $(FLOW_REPORTS)/place_timing.rpt \
     $(FLOW_REPORTS)/place_checks.log
 
-placement-check: $(FLOW_WORK)/placed.def
-	python3 checks/placement_check.py --def $< --floorplan $(FLOORPLAN_OUT)/floorplan.json --config flow/config.mk
+# The placed design in CI; a derivative's sign-off leg also checks its routed design
+# (PLACEMENT_STAGE=routed), since the clock tree and repair add buffers after placement
+PLACEMENT_DEF ?= $(FLOW_WORK)/placed.def
+PLACEMENT_STAGE ?= placed
+
+placement-check: $(PLACEMENT_DEF)
+	python3 checks/placement_check.py --def $< --floorplan $(FLOORPLAN_OUT)/floorplan.json --config flow/config.mk \
+	    --stage $(PLACEMENT_STAGE)
 
 # Spare clusters against the floorplan's plan and the insertion record: the placed design
 # in CI, the routed one after a full run (SPARES_STAGE=routed)
@@ -141,15 +150,21 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) grt
 
+# Region rules of the outline file, which route repair applies to its new cells. The top
+# makefile does not read the floorplan's settings, so they are taken from its file.
+floorplan_setting = $$(sed -n 's/^export $(1) = //p' $(FLOORPLAN_OUT)/floorplan.mk)
+ROUTE_RULES_ENV = LEVERET_SELECT_CONE="$(call floorplan_setting,LEVERET_SELECT_CONE)" \
+    LEVERET_LOAD_REGIONS="$(call floorplan_setting,LEVERET_LOAD_REGIONS)"
+
 # The router's result is kept as 5_route_flow.odb, and the last misses are repaired on it
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_repair.tcl flow/eco_common.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_repair.tcl flow/eco_common.tcl flow/region_rules.tcl
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_route_flow.odb $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) route
 	mv $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_flow.odb
 	mkdir -p $(FLOW_REPORTS)
 	ROUTE_IN_ODB=$(FLOW_RESULTS)/5_route_flow.odb ROUTE_OUT_ODB=$@ ROUTE_SDC=$(FLOW_SDC) ROUTE_DONT_USE='$(FLOW_DONT_USE)' \
 	    ROUTE_OUT_DIR=$(FLOW_REPORTS) ROUTE_CHANGES=$(FLOW_REPORTS)/route_repair.txt ROUTE_THREADS=$(FLOW_CORES) \
-	    $(LAYOUT_TCL_ENV) $(PNR_EXE) -exit flow/route_repair.tcl > $(FLOW_REPORTS)/route_repair.log 2>&1 || \
+	    $(LAYOUT_TCL_ENV) $(ROUTE_RULES_ENV) $(PNR_EXE) -exit flow/route_repair.tcl > $(FLOW_REPORTS)/route_repair.log 2>&1 || \
 	    (tail -30 $(FLOW_REPORTS)/route_repair.log; exit 1)
 	tail -1 $(FLOW_REPORTS)/route_repair.txt
 
