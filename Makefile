@@ -233,6 +233,8 @@ signoff-grade signoff-variant: final $(FULL_BUILD_NEEDS)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/leveret || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DESIGN=$(FLOW_WORK)/final.def SPARES_STAGE=routed || status=1; \
+	$(if $(filter-out base,$(VARIANT)),$(MAKE) --no-print-directory placement-check PLACEMENT_DEF=$(FLOW_WORK)/final.def \
+	    PLACEMENT_STAGE=routed || status=1;) \
 	$(MAKE) --no-print-directory path-groups || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
 	exit $$status

@@ -26,6 +26,8 @@ PLACE_PIN = re.compile(r"^place_pin\s+-pin_name\s+\{(\S+)\}\s+-layer\s+(\S+)\s+-
 EDGES = ("west", "east", "north", "south")
 LISTED = 5
 WEST_BAND = ("root_table", "root_encoder", "west_ports", "writer")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
 class Def:
@@ -61,9 +63,14 @@ class Def:
                 "place": (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None,
                 "direction": direction.group(1) if direction else None,
             }
+        self.net_use = {}
         for body in self.section(text, "NETS"):
             name = self.plain(body.split()[1])
-            self.nets[name] = [(self.plain(c), p) for c, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+            use = re.search(r"\+\s+USE\s+(\S+)", body)
+            self.net_use[name] = use.group(1) if use else "SIGNAL"
+            # A routed net's wires follow its pins, and their points must not read as pins
+            self.nets[name] = [(self.plain(c), p) for c, p in
+                               re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\s\+\s", body)[0])]
         for body in self.section(text, "REGIONS"):
             name = body.split()[1]
             points = [int(v) / self.units for v in re.findall(r"-?\d+", body.split("+")[0].split(None, 2)[2])]
@@ -159,6 +166,8 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def")
     parser.add_argument("--floorplan", default="build/floorplan/floorplan.json")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="a routed DEF's fill and decap cells are left out of its utilization")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -210,7 +219,10 @@ def main():
         unplaced = [n for n, c in layout.components.items() if c["place"] is None]
         if unplaced:
             miss(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
-        area = sum(size(n)[0] * size(n)[1] for n in layout.components)
+        counted = [n for n, c in layout.components.items()
+                   if args.stage == "placed" or not c["master"].startswith(("FILLER", "DECAP", "FILL"))]
+        area = sum(size(n)[0] * size(n)[1] for n in counted)
+        counted = set(counted)
         utilization = area / core_um2
         figures["utilization_start"] = plan["utilization"]
         figures["utilization_placed"] = round(utilization, 4)
@@ -360,12 +372,35 @@ def main():
             if not group["members"]:
                 miss(f"region {label} has no cells")
 
+        # Outline rules, decided from the nets and the cells' positions rather than from region
+        # membership, since the cells that escape a region are the ones that never joined it
+        if "select_cone" in plan:
+            rule = plan["select_cone"]
+            boxes = plan["regions"][rule["region"]]
+            cone = select_cone(layout, masters, rule["start"], rule["end"])
+            outside = sorted(n for n in cone if not inside(center(n), boxes))
+            cone_um2 = sum(size(n)[0] * size(n)[1] for n in cone if inside(center(n), boxes))
+            rows_um2 = sum(overlap_um2(row, box) for row in row_boxes(layout, sites) for box in boxes)
+            figures["select_cone"] = {"cells": len(cone), "in_region": len(cone) - len(outside),
+                                      "region_fill": round(cone_um2 / rows_um2, 3) if rows_um2 else None}
+            if not cone:
+                miss(f"the select cone from {rule['start']} to {rule['end']} has no cells")
+            if outside:
+                miss(f"{len(outside)} of {len(cone)} cells of the select cone lie outside region {rule['region']}, "
+                     f"such as {outside[0]}")
+        for label in plan.get("load_regions", []):
+            boxes = plan["regions"][label]
+            strays, members = repeaters_among_loads(layout, masters, boxes, center)
+            figures.setdefault("load_regions", {})[label] = {"repeaters_inside": members, "repeaters_outside": len(strays)}
+            if strays:
+                miss(f"{len(strays)} repeaters whose loads all lie in region {label} stand outside it, such as {strays[0]}")
+
         # Slice channel density (R7)
         limit = plan["channel_density_limit"]
         densities = {}
         channel_area = defaultdict(float)
         for name, component in layout.components.items():
-            if component["master"] in macro_names:
+            if component["master"] in macro_names or name not in counted:
                 continue
             point = center(name)
             for slice_index, channel in plan["channels"].items():
@@ -375,7 +410,8 @@ def main():
         for slice_index, channel in plan["channels"].items():
             density = channel_area[slice_index] / ((channel[2] - channel[0]) * (channel[3] - channel[1]))
             densities[slice_index] = round(density, 3)
-            if density > limit:
+            # The limit is placement's. A routed channel also holds the clock tree's buffers.
+            if density > limit and args.stage == "placed":
                 miss(f"slice {slice_index} channel is {100 * density:.0f}% full, over the limit of {100 * limit:.0f}%")
         figures["channel_density"] = densities
         figures["channel_density_limit"] = limit
@@ -418,6 +454,96 @@ def main():
         print(f"MISS {message}")
     print(f"placement check: {'FAIL' if misses else 'PASS'} ({len(misses)} misses)")
     return 1 if misses else 0
+
+
+def row_boxes(layout, sites):
+    boxes = []
+    for x, y, count_x, count_y, step_x, step_y, site in layout.rows:
+        site_w, site_h = sites[site]
+        boxes.append([x, y, x + (count_x - 1) * step_x + site_w, y + (count_y - 1) * step_y + site_h])
+    return boxes
+
+
+def pin_directions(layout, masters):
+    drivers = {}
+    loads = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            master = layout.components[component]["master"]
+            if master not in masters or pin not in masters[master]["pins"]:
+                raise KeyError(f"pin {pin} of {component} ({master}) has no LEF view")
+            direction = masters[master]["pins"][pin]["dir"]
+            if direction == "OUTPUT":
+                drivers[net] = component
+            elif direction == "INPUT":
+                loads[net].append((component, pin))
+    return drivers, loads
+
+
+def select_cone(layout, masters, start, end):
+    """Logic between the start registers and the end registers' D pins, as the bus check traces a
+    segment, without the repeaters after the last gate, which carry the result to the slices."""
+    drivers, loads = pin_directions(layout, masters)
+    outputs = defaultdict(list)
+    inputs = defaultdict(list)
+    for net, component in drivers.items():
+        outputs[component].append(net)
+    for net, pins in loads.items():
+        for component, pin in pins:
+            inputs[component].append((net, pin))
+
+    def logic(component):
+        return not SEQUENTIAL.match(layout.components[component]["master"])
+
+    starts = [c for c in layout.components if not logic(c) and re.match(start, c)]
+    ends = [c for c in layout.components if not logic(c) and re.match(end, c)]
+    forward = set()
+    work = [net for c in starts for net in outputs[c]]
+    while work:
+        for component, _ in loads.get(work.pop(), []):
+            if logic(component) and component not in forward:
+                forward.add(component)
+                work += outputs[component]
+    backward = set()
+    work = [net for c in ends for net, pin in inputs[c] if pin == "D"]
+    while work:
+        component = drivers.get(work.pop())
+        if component and logic(component) and component not in backward:
+            backward.add(component)
+            work += [net for net, _ in inputs[component]]
+    between = forward & backward
+    cone = {c for c in between if not REPEATER.match(layout.components[c]["master"])}
+    grown = True
+    while grown:
+        grown = False
+        for component in between - cone:
+            if any(load in cone for net in outputs[component] for load, _ in loads.get(net, [])):
+                cone.add(component)
+                grown = True
+    return cone
+
+
+def repeaters_among_loads(layout, masters, boxes, center):
+    """Signal buffers and inverters whose loads all lie in the boxes: those outside, and the count inside."""
+    drivers, loads = pin_directions(layout, masters)
+    strays = []
+    members = 0
+    for net, component in drivers.items():
+        if not REPEATER.match(layout.components[component]["master"]) or layout.net_use.get(net) == "CLOCK":
+            continue
+        sinks = loads.get(net, [])
+        if not sinks or any(c == "PIN" for c, _ in layout.nets[net]):
+            continue
+        if any(masters[layout.components[c]["master"]]["pins"][p].get("use") == "CLOCK" for c, p in sinks):
+            continue
+        if all(inside(center(c), boxes) for c, _ in sinks):
+            if inside(center(component), boxes):
+                members += 1
+            else:
+                strays.append(component)
+    return sorted(strays), members
 
 
 def trace_chains(layout, masters):
