@@ -118,6 +118,7 @@ check-cases: $(FLOW_WORK)/placed.def
 	grep '^MISS cell u_writer\.slot_q.* stands in a macro keep-out' $(CHECKS_WORK)/cases/placement_bad.txt
 	grep '^MISS 1 cells of region slice_0 lie outside it' $(CHECKS_WORK)/cases/placement_bad.txt
 	grep '^MISS 0 scan chains traced' $(CHECKS_WORK)/cases/placement_bad.txt
+	$(MAKE) --no-print-directory region-cases
 	if grep -q '"ring_reach_um"' $(FLOORPLAN_OUT)/floorplan.json; then \
 	  python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json ring \
 	      $(CHECKS_WORK)/cases/spare_ring.def || exit 2; \
@@ -127,4 +128,27 @@ check-cases: $(FLOW_WORK)/placed.def
 	  echo "spare case ring skipped: $(FLOORPLAN_OUT)/floorplan.json states no ring_reach_um"; \
 	fi
 
-.PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases
+# The outline rules of a derivative, each on a case made from its own placed design: a cell of
+# the select cone moved out of its region, a repeater among root table loads moved into the lane
+REGION_CASE_CHECK = python3 -B checks/placement_check.py --floorplan $(FLOORPLAN_OUT)/floorplan.json --config flow/config.mk
+
+region-cases: $(FLOW_WORK)/placed.def
+	mkdir -p $(CHECKS_WORK)/cases
+	if grep -q '"select_cone"' $(FLOORPLAN_OUT)/floorplan.json; then \
+	  python3 -B tests/cases/check_region_break.py $< $(FLOORPLAN_OUT)/floorplan.json select \
+	      $(CHECKS_WORK)/cases/select_out.def || exit 2; \
+	  $(REGION_CASE_CHECK) --def $(CHECKS_WORK)/cases/select_out.def > $(CHECKS_WORK)/cases/select_out.txt; test $$? -eq 1 || exit 1; \
+	  grep '^MISS 1 of [0-9]* cells of the select cone lie outside region row_select' $(CHECKS_WORK)/cases/select_out.txt || exit 1; \
+	else \
+	  echo "region case select skipped: $(FLOORPLAN_OUT)/floorplan.json states no select cone"; \
+	fi
+	if grep -q '"load_regions"' $(FLOORPLAN_OUT)/floorplan.json; then \
+	  python3 -B tests/cases/check_region_break.py $< $(FLOORPLAN_OUT)/floorplan.json loads \
+	      $(CHECKS_WORK)/cases/buffer_out.def || exit 2; \
+	  $(REGION_CASE_CHECK) --def $(CHECKS_WORK)/cases/buffer_out.def > $(CHECKS_WORK)/cases/buffer_out.txt; test $$? -eq 1 || exit 1; \
+	  grep '^MISS 1 repeaters whose loads all lie in region root_table stand outside it' $(CHECKS_WORK)/cases/buffer_out.txt || exit 1; \
+	else \
+	  echo "region case loads skipped: $(FLOORPLAN_OUT)/floorplan.json names no load regions"; \
+	fi
+
+.PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases region-cases
