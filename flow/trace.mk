@@ -89,6 +89,30 @@ trace-congestion:
 	    --first-report $(dir $(TRACE_GRT_REPORT))congestion.rpt \
 	    --stages $(foreach step,$(TRACE_STEPS),$(step)=$(TRACE_CONGESTION)/cells_$(step).txt) --out $(TRACE_CONGESTION)
 
+# The same edges' crossings over the full height, from the build's own global route, which
+# also serves a route that left no edge over capacity, and the nets over a station region.
+# By default the root table's last GCell column of the large-table derivative (run r31).
+TRACE_EDGES_X ?= 72.39 72.96
+TRACE_CROSSINGS := $(TRACE_OUT)/crossings
+# Another build's last congestion report, whose GCells are counted as well, such as that
+# of release 1.6's layout built from its commit
+TRACE_EDGES_REPORT ?=
+TRACE_EDGES_ARGS = $(if $(TRACE_EDGES_REPORT),--edges-report $(TRACE_EDGES_REPORT))
+
+trace-crossings:
+	@$(call trace-need,$(TRACE_BUILD)/$(TRACE_RESULTS)/5_1_grt.odb $(TRACE_BUILD)/$(TRACE_RESULTS)/route.guide \
+	    $(TRACE_BUILD)/floorplan/floorplan.json $(TRACE_EDGES_REPORT))
+	mkdir -p $(TRACE_CROSSINGS)
+	python3 -B flow/trace.py segments $(TRACE_CROSSINGS)/segments.txt
+	python3 -B flow/trace.py crossing-nets --guides $(TRACE_BUILD)/$(TRACE_RESULTS)/route.guide --x $(TRACE_EDGES_X) \
+	    --floorplan $(TRACE_BUILD)/floorplan/floorplan.json --area-region $(TRACE_REGION) $(TRACE_EDGES_ARGS) \
+	    --out $(TRACE_CROSSINGS)/nets.txt
+	$(call trace-nets,$(TRACE_BUILD)/$(TRACE_RESULTS)/5_1_grt.odb,$(TRACE_CROSSINGS)/segments.txt,\
+	    $(TRACE_CROSSINGS)/grt_nets.txt,TRACE_NETS=$(TRACE_CROSSINGS)/nets.txt)
+	python3 -B flow/trace.py crossings --guides $(TRACE_BUILD)/$(TRACE_RESULTS)/route.guide --x $(TRACE_EDGES_X) \
+	    --nets $(TRACE_CROSSINGS)/grt_nets.txt --floorplan $(TRACE_BUILD)/floorplan/floorplan.json \
+	    --area-region $(TRACE_REGION) $(TRACE_EDGES_ARGS) --out $(TRACE_CROSSINGS)
+
 # The west band when the lane widens into it at a fixed die, from the floorplan generator
 # run into the trace folder with the lane and the band's density changed
 TRACE_LANE_STEPS ?= 0 1 2 3 4 5 10 20
@@ -98,4 +122,4 @@ trace-west-band:
 	python3 -B flow/trace.py west-band --outline $(OUTLINE) --floorplan $(TRACE_BUILD)/floorplan/floorplan.json \
 	    --netlist $(TRACE_BUILD)/synth/leveret.v --steps $(TRACE_LANE_STEPS) --out $(TRACE_OUT)/west_band
 
-.PHONY: trace-row-index trace-congestion trace-west-band
+.PHONY: trace-row-index trace-congestion trace-crossings trace-west-band

@@ -994,6 +994,128 @@ def congestion(arguments):
     print("tables in %s" % path)
 
 
+# Crossings of vertical GCell edges over the full height, as congestion() counts them on the
+# overflowed edges alone, for a route with no overflow left
+
+def straddling(guides, lines, units):
+    """For each line x in um, the nets whose guides cross it, with the rows (bottom, top) of each crossing box."""
+    found = {line: defaultdict(set) for line in lines}
+    for name, boxes in guides.items():
+        for bx0, by0, bx1, by1, _ in boxes:
+            for line in lines:
+                if bx0 < round(line * units) < bx1:
+                    found[line][name].add((by0, by1))
+    return found
+
+
+def crossing_nets(arguments):
+    guides = read_guides(arguments.guides)
+    found = straddling(guides, arguments.x, arguments.units)
+    names = {name for nets in found.values() for name in nets}
+    if arguments.edges_report:
+        for entry in read_congestion(arguments.edges_report):
+            names |= {name for name, boxes in guides.items() if crossings(boxes, entry, "east", arguments.units)}
+    if arguments.area_region:
+        plan = Floorplan(arguments.floorplan)
+        names |= set(area_nets(guides, plan.region_box(arguments.area_region), arguments.units))
+    names = sorted(names)
+    with open(arguments.out, "w") as handle:
+        for name in names:
+            handle.write(name + "\n")
+    print("%d nets cross x = %s um" % (len(names), " and ".join("%.2f" % line for line in arguments.x)))
+
+
+def edge_crossings(arguments):
+    report = read_nets_report(arguments.nets)
+    units = report["units"]
+    plan = Floorplan(arguments.floorplan)
+    groups = NetGroups(report)
+    guides = read_guides(arguments.guides)
+    found = straddling(guides, arguments.x, units)
+    heights = [by1 - by0 for nets in found.values() for spans in nets.values() for by0, by1 in spans]
+    if not heights:
+        raise TraceError("no guide of %s crosses x = %s" % (arguments.guides, arguments.x))
+    pitch = min(heights)
+
+    rows = []
+    total = 0
+    buffered_total = 0
+    by_group = Counter()
+    buffered_group = Counter()
+    zones = Counter()
+    for line in arguments.x:
+        crossings_here = 0
+        buffered_here = 0
+        for name, spans in found[line].items():
+            if name not in report["nets"]:
+                raise TraceError("net %s crosses x = %.2f but has no pins in %s" % (name, line, arguments.nets))
+            edges = set()
+            for by0, by1 in spans:
+                edges.update(range(by0, by1, pitch))
+            group = groups.of(name)
+            driver = driver_of(report["nets"][name]["pins"])
+            east = driver is not None and driver.x > line
+            buffer = east and REPEATER.match(driver.master) and "." not in driver.inst
+            crossings_here += len(edges)
+            by_group[group] += len(edges)
+            if buffer:
+                buffered_here += len(edges)
+                buffered_group[group] += len(edges)
+                zones[plan.zone(driver.x, driver.y)[0]] += len(edges)
+        rows.append(["%.2f" % line, str(len(found[line])), str(crossings_here), str(buffered_here)])
+        total += crossings_here
+        buffered_total += buffered_here
+    rows.append(["both", str(len({n for line in arguments.x for n in found[line]})), str(total), str(buffered_total)])
+    text = [list_table("Net crossings of the GCell edges at each x over the full height",
+                       ["x (um)", "Nets", "Crossings", "By a top-level buffer east of the edge"], rows)]
+    rows = [[group, str(count), str(buffered_group[group])] for group, count in sorted(by_group.items(), key=lambda item: -item[1])]
+    text.append(list_table("Crossings by group", ["Group", "Crossings", "By a top-level buffer east of the edge"], rows))
+    rows = [[zone, str(count)] for zone, count in zones.most_common()]
+    text.append(list_table("Where those buffers stand", ["Zone", "Crossings"], rows))
+    print("x = %s um: %d crossings over the full height, %d of them by top-level buffers east of the edge"
+          % (" and ".join("%.2f" % line for line in arguments.x), total, buffered_total))
+
+    # The GCells that another route's congestion report lists, such as release 1.6's, whose
+    # east sides are the overflowed edges of run r31
+    if arguments.edges_report:
+        entries = read_congestion(arguments.edges_report)
+        counted = 0
+        buffered = 0
+        for entry in entries:
+            if entry["direction"] != "Horizontal":
+                raise TraceError("%s lists a vertical edge; the count reads east sides" % arguments.edges_report)
+            for name, boxes in guides.items():
+                if not crossings(boxes, entry, "east", units):
+                    continue
+                counted += 1
+                if name not in report["nets"]:
+                    raise TraceError("net %s crosses a listed edge but has no pins in %s" % (name, arguments.nets))
+                driver = driver_of(report["nets"][name]["pins"])
+                if (driver is not None and driver.x > entry["box"][2] and REPEATER.match(driver.master)
+                        and "." not in driver.inst):
+                    buffered += 1
+        text.append(list_table("Crossings of the east sides of the GCells that %s lists" % arguments.edges_report,
+                               ["GCells", "Crossings", "By a top-level buffer east of the edge"],
+                               [[str(len(entries)), str(counted), str(buffered)]]))
+        print("the %d GCells of %s: %d crossings of their east sides, %d of them by top-level buffers east of the edge"
+              % (len(entries), arguments.edges_report, counted, buffered))
+
+    # The nets over a station region, such as the lane's key station
+    if arguments.area_region:
+        region = plan.region_box(arguments.area_region)
+        over = area_nets(guides, region, units)
+        counts = Counter(groups.of(name) for name in over)
+        rows = [[group, str(count)] for group, count in counts.most_common()]
+        text.append(list_table("Nets with guides over the region %s, (%.2f, %.2f) to (%.2f, %.2f)"
+                               % ((arguments.area_region,) + region), ["Group", "Nets"], rows))
+        print("%d nets have guides over the region %s" % (len(over), arguments.area_region))
+    os.makedirs(arguments.out, exist_ok=True)
+    path = os.path.join(arguments.out, "crossings.rst")
+    with open(path, "w") as handle:
+        handle.write("\n".join(text))
+    print("tables in %s" % path)
+
+
 # The west band when the lane widens into it
 
 SITE_STEP_UM = 8 * 0.054
@@ -1138,6 +1260,24 @@ def main():
     command.add_argument("--first-report", help="congestion report of the first route, before repair")
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("crossing-nets", help="the nets whose route guides cross vertical lines")
+    command.add_argument("--guides", required=True)
+    command.add_argument("--x", type=float, nargs="+", required=True, help="lines in um, on GCell edges")
+    command.add_argument("--units", type=int, default=1000)
+    command.add_argument("--floorplan")
+    command.add_argument("--area-region")
+    command.add_argument("--edges-report")
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("crossings", help="crossings of vertical GCell edges over the full height")
+    command.add_argument("--guides", required=True)
+    command.add_argument("--x", type=float, nargs="+", required=True, help="lines in um, on GCell edges")
+    command.add_argument("--nets", required=True, help="flow/trace_nets.tcl report of the crossing nets")
+    command.add_argument("--floorplan", required=True)
+    command.add_argument("--area-region")
+    command.add_argument("--edges-report", help="another route's congestion report, whose GCells are counted too")
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("west-band", help="the floorplan generator with the lane widened into the west band")
     command.add_argument("--outline", required=True)
     command.add_argument("--floorplan", required=True, help="the build's floorplan.json")
@@ -1150,7 +1290,8 @@ def main():
     arguments = parser.parse_args()
     try:
         {"segments": write_segments, "row-index": row_index, "congestion-nets": congestion_nets,
-         "congestion": congestion, "west-band": west_band}[arguments.command](arguments)
+         "congestion": congestion, "crossing-nets": crossing_nets, "crossings": edge_crossings,
+         "west-band": west_band}[arguments.command](arguments)
     except (TraceError, bus_slack.common.CheckError, OSError) as error:
         print("trace: error: %s" % error, file=sys.stderr)
         return 2
