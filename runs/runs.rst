@@ -603,3 +603,13 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - as r22, r25 and r28
+   * - `r33 <r33.rst>`_, derivatives' placement rules
+     - 16cc9db
+     - 36, 256 buckets
+     - SIGNOFF PASS with --record, ``leveret-compact`` and ``leveret-large``
+     - +64.2 (compact), +33.1 (large), signoff
+     - 0
+     - +17.1, +14.9
+     - 0 (89 in release 1.6's large layout)
+     - 0 router, 0 deck
+     - 6,588.9 and 10,970.7 um² cells, 64.0% and 50.8% routed
