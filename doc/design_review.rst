@@ -10,8 +10,9 @@ G1 to G10 come from the review of the plan for the 1.333 GHz grade, SP1 to
 SP5 from the review of the spare cell plan of release 1.3, E1 to E6 from
 the review of the metal-only change of release 1.4, D1 to D6 from the
 review of the area-reduced derivative of release 1.5, L1 to L6 from the
-review of the large-table derivative of release 1.6, and H1 to H5 from the
-review of the hand-off clean-up of release 1.7. Each finding below
+review of the large-table derivative of release 1.6, H1 to H5 from the
+review of the hand-off clean-up of release 1.7, and Q1 to Q6 from the review
+of release 1.8's placement rules for the derivatives. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -493,6 +494,63 @@ sign-off check that covers it.
      - minor
      - The check keeps its own reader.
      - the pin-swap case of ``check-cases``
+   * - Q1
+     - A repeater that only joins the root table's region is pulled by the
+       legalizer to the region's nearest site, the east edge, which is the
+       GCell column that overflowed, and the upper levels of its tree stay
+       in the lane.
+     - serious
+     - Each repeater moves to the median of its loads, clamped into the
+       region, and the pass repeats until nothing moves.
+     - ``make trace-crossings`` and the last congestion report (run r33: 78
+       crossings against 787, no edge over capacity)
+   * - Q2
+     - A design-wide rule would put buffers into regions that were never
+       budgeted for them, the slice channels, the port stations and clock
+       buffers among them, and route repair joins regions through a proc
+       that the base part runs too.
+     - serious
+     - The rules are outline settings that name their regions, leave clock
+       nets out and are read in every script that they touch. Without them
+       the scripts behave as before.
+     - the base's routed DEF checksums in the release run, and the densities
+       of run r33
+   * - Q3
+     - A check on region members passes by construction, since the placement
+       check already fails members outside their regions. The cells that
+       escape are buffers made after membership was fixed, and the small
+       base-format bad case would skip a derivative's rule.
+     - serious
+     - The check decides both rules from the nets and the cells' positions,
+       on the placed DEF in CI and on the routed DEF in each derivative's
+       sign-off leg.
+     - ``check-cases``: a case made from each derivative's own placed DEF
+   * - Q4
+     - ``--release`` compares the main figures with the record within 2%,
+       and the area-reduced derivative's wire moves by about that much. A
+       checksum taken from a development tree breaks on a later change of the
+       flow.
+     - moderate
+     - Both records are renewed with ``--record`` once the layouts are
+       accepted, and both checksums come from a fresh clone of the final
+       commit built with four threads.
+     - run r33 and the release run
+   * - Q5
+     - The area-reduced derivative starts at 60.4%, not 48%, and the
+       generator fails a frozen outline more than a point off its target.
+     - minor
+     - Each derivative keeps its own starting utilization.
+     - the floorplan generator's check
+   * - Q6
+     - The row index trace needs a routed build, so a placement could not be
+       judged by it. The region's fill changes after each stage, because
+       repair adds cells to the cone, and a bit's cone can be split north and
+       south of the key station.
+     - minor
+     - Placement is judged by the bus check and the placement check's count
+       of cone cells in the region, and the region's fill is reported after
+       placement, clock tree and global route.
+     - run r33
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

@@ -134,8 +134,8 @@ pin tracks:
 ``build/compact/handoff/`` from its own routed database, the same set and in
 the same way as for the grades (section "Hand-off views"). Its LEF has the
 smaller outline, and its Liberty views give its own insertion delays, which
-are 12 to 14 ps longer for ``clk`` at SS than those of the 1.125 GHz grade's
-hand-off views (run r25).
+are 19 to 20 ps longer for ``clk`` at SS than those of the 1.125 GHz grade's
+hand-off views (run r33's layout).
 
 .. list-table::
    :header-rows: 1
@@ -144,20 +144,20 @@ hand-off views (run r25).
      - Derivative, min / max (ps)
      - 1.125 GHz grade, release 1.4 (ps)
    * - ``clk``, SS
-     - 201.5 / 267.2
+     - 206.6 / 275.8
      - 187.2 / 255.5
    * - ``ring_clk``, SS
-     - 157.6 / 173.2
+     - 171.8 / 187.1
      - 144.8 / 159.8
    * - ``clk``, FF
-     - 124.4 / 163.6
+     - 124.4 / 170.5
      - 114.3 / 158.2
    * - ``ring_clk``, FF
-     - 97.1 / 108.4
+     - 105.7 / 116.8
      - 92.1 / 104.1
 
 The figures are at a rising clock edge with 20 ps of input transition and are
-estimates, as the models are. In run r25 the derivative drew 143.8 mW at TT on
+estimates, as the models are. In run r33 the derivative drew 143.8 mW at TT on
 the workload and dropped 1.08% on both rails (estimates), about the same as
 the 1.125 GHz grade.
 
@@ -212,8 +212,8 @@ node, which sits over the first column, near the writer:
 ``make VARIANT=large handoff`` builds its views in ``build/large/handoff/``
 from its own routed database, the same set and in the same way as for the
 grades (section "Hand-off views"). Its clock insertion delays are longer than
-the 1.125 GHz grade's, because its tree spans a wider die, and the chip's
-tree must allow for them:
+the 1.125 GHz grade's, because its tree spans a wider die and, since release
+1.8, has one level more, and the chip's tree must allow for them:
 
 .. list-table::
    :header-rows: 1
@@ -222,28 +222,29 @@ tree must allow for them:
      - Large-table derivative, min / max (ps)
      - 1.125 GHz grade, release 1.4 (ps)
    * - ``clk``, SS
-     - 244.6 / 309.5
+     - 311.2 / 380.9
      - 187.2 / 255.5
    * - ``ring_clk``, SS
-     - 205.1 / 223.9
+     - 207.1 / 229.2
      - 144.8 / 159.8
    * - ``clk``, FF
-     - 155.3 / 199.4
+     - 188.7 / 231.5
      - 114.3 / 158.2
    * - ``ring_clk``, FF
-     - 126.8 / 146.0
+     - 130.1 / 147.9
      - 92.1 / 104.1
 
-The figures are at a rising clock edge with 20 ps of input transition (run
-r28's views) and are estimates, as the models are.
+The figures are at a rising clock edge with 20 ps of input transition (views
+of run r33's layout) and are estimates, as the models are. Release 1.6's
+``clk`` delays were 66 to 71 ps shorter.
 
-In run r28 the derivative drew 148.5 mW at TT on the workload, 135.8 mW of it
-in the macros, and dropped 0.80% on VDD and 0.78% on VSS (estimates). It
+In run r33 the derivative drew 147.7 mW at TT on the workload, 135.8 mW of it
+in the macros, and dropped 0.79% on VDD and 0.78% on VSS (estimates). It
 carries 85 spare clusters of the usual kinds: 71 in the core domain, one
 below and one in each slice among them, and 14 on ``ring_clk``, one in each
 slice for the row staging, one at the ring node and one beside the writer.
-Every core logic cell lies within 30 um of a core cluster (26.4 um routed)
-and every ring-domain cell within 60 um of a ring cluster (44.4 um).
+Every core logic cell lies within 30 um of a core cluster (26.5 um routed)
+and every ring-domain cell within 60 um of a ring cluster (39.4 um).
 runs/spares_large.rst lists them with their routed centres.
 
 
@@ -628,9 +629,9 @@ Every part
 - The base part has about 29,200 cells after synthesis and 35,000 to 37,000
   after layout, against the requirements' estimate of about 48,000, which no
   allowed bucket size comes near (runs/sizes.rst). The specification's ceiling
-  is 72,000. The large-table derivative has 48,096 after synthesis and 61,040
+  is 72,000. The large-table derivative has 48,096 after synthesis and 61,654
   after layout against a ceiling of 102,000, because its root table and
-  encoder are twice the base's (run r28).
+  encoder are twice the base's (run r33).
 - The worst-path reports of ``make path-groups`` read the port budgets lower
   than sign-off does, because their timer counts from the reference
   register's early arrival with reconvergence credit (run r13).
@@ -669,34 +670,34 @@ Base part, both grades
 Area-reduced derivative
 -----------------------
 
-- Its worst hold path is a request input with +6.7 ps, against +16.9 ps in
-  the 1.125 GHz full build, because its mean clock arrival at SS is 27 ps
-  later and the budget counts from that arrival. Its fullest slice channel is
-  63.3% placed, 1.7 points under the limit (run r25).
-- Its row index segment has 13,432 um of routed wire against 7,346 um in
-  release 1.4's full build, and the least routed slack of its segments
-  (+107.6 ps, run r25). Run r31 traced it to placement: the final select of
-  the root encoder left the lane in the second global placement and stands
-  in the rows at both ends of column 0, so its nets span twice as far, and
-  repair added 103 repeaters. The routing itself runs only 2% over the
-  nets' spanning trees. A lane region for the select is the fix proposed for
-  a later release.
+- Its row index segment has +93.9 ps of routed slack, against +107.6 ps in
+  release 1.5 and a target of no less (run r33). The select region brought
+  the segment's wire from 13,432 to 6,726 um, but the bits now leave the lane
+  at mid-height and reach the far slices of the top row over longer repeater
+  trees, which the flow's repair leaves alone above its 60 ps margin. A
+  higher margin for placement's bus repair and a repair of the segment alone
+  gave +86.4 and +91.3 ps and were not kept.
+- Its clock-pin slew at TT is 56.6 ps against the limit of 60 ps, at a spare
+  flop on one leaf that the tree built across the read-enable flops of slices
+  0, 4 and 5 and that also drives their six macro clock drivers (run r33).
+- Its fullest slice channel is 63.4% placed, 1.6 points under the limit
+  (run r33).
 
 Large-table derivative
 ----------------------
 
-- Its worst setup path (+53.8 ps) is the 32-entry group select of stage 3
-  inside the root band, and its row index segment has +62.3 ps routed against
-  +146.8 ps in release 1.4's full build, over four columns (run r28).
+- Its worst setup path is a request input at +33.1 ps, against +53.8 ps (a
+  group select of stage 3) in release 1.6. With the lane cleared of the root
+  table's repeaters, the clock tree builder reached its slew aim, built 1,642
+  clock buffers instead of 718 and a mean arrival 68 ps later, and the
+  request budgets lose that latency's derate (run r33). Its ``clk`` insertion
+  delays grew by 66 to 71 ps accordingly.
+- Its reduction's last segment has +87.4 ps routed against +139.1 ps, since
+  the deeper tree shifts both ends and its select is built of weaker cells
+  above the repair margin (run r33).
 - It repairs with a setup margin of 25 ps instead of 60 ps, so that its
-  request inputs get their hold buffers: +14.7 ps at FF, against +1.4 ps with
-  60 ps in run r28's first route.
-- Global routing left 89 GCell edges one track over the capacity that it
-  keeps for detailed routing, each with free tracks, and the router cleared
-  them with no violation (run r28). Run r31 traced them to the root table's
-  east edge, 10 um west of the lane: three quarters of the crossings come
-  from 773 buffers of the table-write, key and scan-enable trees that stand
-  in the lane and drive back into the root table. Moving a buffer whose
-  loads all lie in one region into that region is the fix proposed for a
-  later release. A wider lane would cost the west band about 0.7 points per
-  um and would not move these edges.
+  request inputs get their hold buffers (run r28).
+- Of the crossings of the root table's last GCell column over its full height,
+  514 still come from top-level repeaters in the lane, whose loads lie both in
+  and outside the root table. Global route leaves no edge over capacity
+  (run r33).

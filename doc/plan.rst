@@ -1755,6 +1755,39 @@ points under its limit. The drop stayed at release 1.4's figure, because the
 current per macro strap did not change and the worst points sit at the macros.
 
 
+Select region
+-------------
+
+Release 1.5 left the row index's final select free, and the timing-driven
+global placement pulled its 206 gates out of the lane to the rows at both
+ends of column 0's stack, which doubled the segment's wire (run r31). Since
+release 1.8 the outline file sets ``select_region``, and the select has a
+region of its own in the lane.
+
+- The generator traces the select cone in the netlist the way the bus check
+  traces the segment: the logic between the stage 3 group winners and the
+  slices' stage 4 address and read-enable flops, without the repeater trees
+  after the last gate, which must stay free to reach the slices. That is 258
+  cells and 28.5 um\ :sup:`2`.
+- At the region density of 55% in the lane's 2.32 um of rows the cone needs
+  51.8 um\ :sup:`2`, so the region has two boxes 11.88 um high, north and
+  south of the stage 3 key station (y = 40.77 to 52.65 and 61.29 to 73.17 um).
+  Spare clusters keep out of it, as out of a station.
+- Repair and global placement make new cells in the cone. After global
+  placement, before every detailed placement and in route repair, the flow
+  finds the cone again from the nets, and a cell outside the region joins it
+  at the region's nearest point.
+- The placement check traces the cone in the placed and the routed DEF and
+  requires every cell of it inside the boxes, whatever its group.
+
+In run r33 all 287 cone cells stood in the region after placement and all
+291 after routing, at 47.5 to 48.7% of its rows. The segment routes 6,726 um
+(13,432 um in release 1.5) and the select itself 3,628 um. Its routed slack
+is +93.9 ps against +107.6 ps, because the bit now leaves the lane at
+mid-height and reaches the far slices of the top row over longer repeater
+trees, which no repair touches above its 60 ps margin.
+
+
 Large-table derivative
 ======================
 
@@ -2141,3 +2174,37 @@ request inputs kept only +1.4 ps of hold.
    * - Spare reach, core and ring
      - 27.9 and 37.3 um
      - 26.4 and 44.4 um
+
+
+Repeaters of the root table
+---------------------------
+
+In release 1.6 the trees of the table writes, the key broadcast and scan
+enable stood in the lane and drove back into the root table. Their crossings
+of the root table's last GCell column left 89 edges one track over global
+route's capacity (run r31). Since release 1.8 the outline file names
+``root_table`` in ``load_regions``.
+
+- A buffer or inverter whose loads all lie in the root table moves to the
+  median of its loads, clamped into the region, and joins it. The pass
+  repeats until nothing moves, so a tree moves in level by level rather than
+  only its last level. Joining alone would leave each repeater at the
+  region's east edge, the column that overflowed.
+- A repeater counts as free where its group holds none of its loads, because
+  repair gives a new buffer its driver's group, such as the request port's
+  station inside the root table.
+- Clock nets are left to the clock tree. The rule runs after global
+  placement, before every detailed placement and in route repair for the new
+  cells, and names its regions, so the channels, the port stations and the
+  base part are not touched.
+- The placement check decides it from the loads' positions: no repeater
+  whose loads all stand in the root table may stand outside it.
+
+In run r33 the flow moved 2,868 repeaters after global placement and 175
+more in the later stages. Global route left no edge over capacity, and the
+crossings of release 1.6's 72 overflowed GCells by top-level repeaters from
+the east fell from 787 to 78. The root table region fills to 58.4% placed
+(56.2% before), and the fullest channel stays at 36.1% against its limit of
+41.5%. With the lane clear, the clock tree builder reached its slew aim,
+built a tree one level deeper and a mean arrival 68 ps later, and the request
+inputs' setup fell to +33.1 ps (run r33, "Figures against release 1.6").

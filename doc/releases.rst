@@ -14,6 +14,10 @@ the record that holds its layouts' checksums.
      - Commit
      - Release run
      - Checksums of its layouts
+   * - 1.8
+     - the commit of runs/r34.rst
+     - r34
+     - runs/r27.rst (the base part's four), runs/r33.rst (both derivatives), runs/r30.rst (netlists)
    * - 1.7
      - 68e9a45
      - r32
@@ -64,11 +68,45 @@ committed. Run r27 shows the lock item failing in a clone of release 1.5 that
 skipped this step.
 
 A rebuild must give the routed DEFs whose checksums its release's record
-holds, and ``make signoff`` of the current tree compares release 1.5's five
-layouts and the large-table derivative's with them. Release 1.4's
+holds. ``make signoff`` of the current tree compares the base part's four
+layouts with release 1.5's checksums (runs/r27.rst), both derivatives' with
+release 1.8's (runs/r33.rst) and the four netlists with release 1.6's
+(runs/r30.rst). Release 1.4's
 metal-only change rebuilds release 1.3 from commit 069059e by itself, so a
 clone needs the project's git history. Release 1.1's ECO is reproduced from a
 clone of its own commit, since it left this tree's ``make signoff``.
+
+Release 1.8
+===========
+
+Release 1.8 changes the placement of both derivatives at the causes that run
+r31 traced, and nothing else: no netlist, RTL, synthesis script or
+constraint, and no layout of the base part. Two settings of the derivatives'
+outline files turn the new rules on, and without them every script behaves
+as before (doc/plan.rst, "Select region" and "Repeaters of the root table").
+
+- ``leveret-compact`` gives the row index's final select a region in the lane,
+  north and south of the stage 3 key station, and the flow keeps every cell of
+  the select cone in it. The segment's routed wire fell from 13,432 to 6,726
+  um, with all 291 cone cells in the region. Its routed slack is +93.9 ps,
+  short of release 1.5's +107.6 ps after three attempts (run r33).
+- ``leveret-large`` moves every buffer and inverter whose loads all lie in the
+  root table among its loads. Global route now leaves no edge over capacity
+  (89 before), and top-level repeaters cross release 1.6's overflowed edges
+  78 times instead of 787. The deeper clock tree that the cleared lane allowed
+  costs the request inputs setup slack, +33.1 ps against +53.8 ps, and
+  lengthens the ``clk`` insertion delays by 66 to 71 ps.
+
+The placement check holds both rules from the nets, on the placed DEF in CI
+and on the routed DEF in each derivative's sign-off leg, and ``check-cases``
+fails it on cases made from each derivative's own layout. ``make
+trace-crossings`` counts a route's crossings of GCell edges without an
+overflow report. Both derivatives' records were renewed, and ``make signoff``
+compares their DEFs with the checksums of run r33.
+
+Release 1.8's release run is r34 (runs/r34.rst), ``make signoff
+SIGNOFF_ARGS=--release`` from a fresh clone of its commit with an empty build
+folder.
 
 Release 1.7
 ===========

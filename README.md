@@ -19,55 +19,55 @@ Each column names the run and commit its figures come from (runs in
 their typical-only timing view and are estimates. Where the 1.333 GHz grade
 has a target of its own, it follows the semicolon.
 
-| Target | Specification | Base 1.125 GHz, metal-only change of 1.4 | Base 1.333 GHz, metal-only change of 1.4 | Base 1.125 GHz, full build of 1.4 | Base 1.333 GHz, full build of 1.4 | Area-reduced derivative, 1.5 | Large-table derivative, 1.6 |
+| Target | Specification | Base 1.125 GHz, metal-only change of 1.4 | Base 1.333 GHz, metal-only change of 1.4 | Base 1.125 GHz, full build of 1.4 | Base 1.333 GHz, full build of 1.4 | Area-reduced derivative, 1.8 | Large-table derivative, 1.8 |
 |---|---|---|---|---|---|---|---|
-| Run, commit | | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r25, 3d3256b | r28, 0570a9d |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +72.8 ps | +53.8 ps |
-| Hold at FF, 8 ps | met | hold +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +6.7 ps | +12.8 ps |
+| Run, commit | | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r33, 16cc9db | r33, 16cc9db |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +64.2 ps | +33.1 ps |
+| Hold at FF, 8 ps | met | hold +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +17.1 ps | +14.9 ps |
 | Ring clock, scan shift | 4 ns, 10 ns | met in both modes | met | met | met | met | met |
 | Request and hold budgets, west (65%) | 578 ps; 488 ps | met | met | met | met | met | met |
 | Result budget, east | 400 ps | met | met | met | met | met | met |
 | Ring budgets, north | 2 ns | met | met | met | met | met | met |
 | Latency | at most 11, identical | 11 in every run | 11 | 11 | 11 | 11 | 11 |
 | Throughput | one lookup per cycle less write slots | 100% | 100% | 100% | 100% | 100% | 100% |
-| Outline | base 31,870 to 31,880 um²; area-reduced at most 25,500 um²; large 57,420.1 to 57,430.1 um² | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% | same die, 50.8% | same die, 51.1% | 223.56 x 113.94 um, 63.9% | 336.528 x 170.64 um, 50.9% |
+| Outline | base 31,870 to 31,880 um²; area-reduced at most 25,500 um²; large 57,420.1 to 57,430.1 um² | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% | same die, 50.8% | same die, 51.1% | 223.56 x 113.94 um, 64.0% | 336.528 x 170.64 um, 50.8% |
 | Pins and pin order | release 1.0's | held | held | held | held | order and edges held | order and edges held |
-| Cells | at most 72,000; large 102,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 36,266 placed | 37,086 placed | 36,459 placed | 61,040 placed |
+| Cells | at most 72,000; large 102,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 36,266 placed | 37,086 placed | 36,741 placed | 61,654 placed |
 | Masks changed against release 1.3 | metal and vias only | M1 to M5, V1 to V4 (18 nets) | M1 to M5, V1 to V4 (18 nets) | full set | full set | full set | full set |
-| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 1.13%, 10 of 640 used | 1.12%, 10 of 640 used | 1.13%, 27.4 um | 1.12%, 27.3 um | 1.28%, 27.1 um | 1.43%, 26.4 um |
-| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 5.3% | 4.2% |
-| Static IR drop per rail | at most 3% | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) | 1.08% (estimate) | 0.80% (estimate) |
-| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.81 mW (estimate) | 148.52 mW (estimate) |
-| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 24.8, 8.4 ps | 34.7, 15.4 ps |
-| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 37.4 ps | 41.0 ps |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 1.13%, 10 of 640 used | 1.12%, 10 of 640 used | 1.13%, 27.4 um | 1.12%, 27.3 um | 1.27%, 27.5 um | 1.45%, 26.5 um |
+| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 1.9% | 1.9% |
+| Static IR drop per rail | at most 3% | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) | 1.08% (estimate) | 0.79% (estimate) |
+| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.81 mW (estimate) | 147.69 mW (estimate) |
+| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 28.4, 5.7 ps | 28.7, 21.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 56.6 ps | 25.8 ps |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps | +146.8 ps | +80.6 ps | +107.6 ps | +62.3 ps |
+| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps | +146.8 ps | +80.6 ps | +93.9 ps (row index) | +87.4 ps (reduction, columns to east edge) |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
 timing, power and IR figures stay within 1 ps and 0.01 mW of release 1.3's
-(run r20). Release run r32 of commit 68e9a45 rebuilt every column from a clean
-clone, with the routed DEFs equal to these runs'.
+(run r20). Release run r32 of commit 68e9a45 rebuilt the four base columns from
+a clean clone, with the routed DEFs equal to these runs', and run r33 built
+both derivatives' columns from a fresh clone of 16cc9db.
 
 ## Status
 
-Release 1.7 (commit 68e9a45) is signed off. Its release run r32
-([runs/r32.rst](runs/r32.rst)), `make signoff SIGNOFF_ARGS=--release` from a
-fresh clone with an empty build folder, gave SIGNOFF PASS with the lock and
-the record compared for all six configurations: `leveret`, `leveret-metal`,
-`leveret-1333`, `leveret-1333-metal`, `leveret-compact` and `leveret-large`.
-The project's own checks, the spare check and `check-cases` passed on every
-database. All six routed DEFs and all four synthesized netlists equal the
-checksums recorded for releases 1.5 and 1.6, so every figure above still
-holds. CI passed 29 steps in 8 minutes 22 seconds. Nothing stands in a pending
-list.
+Release 1.7 (commit 68e9a45) is the last release signed off by a release
+run, r32 ([runs/r32.rst](runs/r32.rst)). For release 1.8, run r33 signed off
+both derivatives' new layouts from a fresh clone, SIGNOFF PASS for
+`leveret-compact` and `leveret-large` with their records renewed, the
+project's own checks, the spare check, the placement check on the routed DEF
+and `check-cases` passing. The base part's four configurations and all four
+netlists are unchanged, and release 1.8's release run repeats every
+configuration (doc/releases.rst). Nothing stands in a pending list.
 
-Release 1.7 changes no layout and no netlist. It adds the base bench's test of
-the ignored `COMMAND` bit 7, locks the large-table derivative's outline,
-compares every part's routed DEF and netlist with recorded checksums in `make
-signoff`, makes dry runs of `make signoff` and `make ci` safe, and traces two
-layout questions of the derivatives ([runs/r30.rst](runs/r30.rst),
-[runs/r31.rst](runs/r31.rst)).
+Release 1.8 changes the placement of both derivatives and nothing else
+([runs/r33.rst](runs/r33.rst)). The area-reduced derivative keeps the row
+index's final select in a region of the lane, which halved the segment's wire
+(6,726 um against 13,432 um). The large-table derivative moves the repeaters
+that serve only the root table among their loads, and global route no longer
+leaves any edge over capacity. The base part's layouts and all four netlists
+are those of earlier releases.
 
 Open items and known limitations, each with its run or reason in
 [doc/integration.rst](doc/integration.rst), "Known limitations":
@@ -81,10 +81,10 @@ Open items and known limitations, each with its run or reason in
 - Base part: after release 1.4's change, 30 and 32 cells lie up to 32.4 um from a complete cluster (run r22).
 - Base part: the discard mask's net runs on M2 to M5, outside its segment's plan (run r22).
 - Base part: the metal-only change needs the project's git history.
-- Area-reduced derivative: worst hold +6.7 ps at a request input, fullest channel 1.7 points under its limit (run r25).
-- Area-reduced derivative: the row index has 13,432 um of wire against 7,346 um, traced to the select's placement (runs r25, r31).
-- Large-table derivative: +53.8 ps worst setup and +62.3 ps on the row index, with a 25 ps repair margin (run r28).
-- Large-table derivative: 89 global-route edges one track over adjusted capacity, traced to buffers in the lane (runs r28, r31).
+- Area-reduced derivative: the row index's routed slack is +93.9 ps, short of release 1.5's +107.6 ps after three attempts (run r33).
+- Area-reduced derivative: clock-pin slew 56.6 ps at TT against 60 ps at one leaf, fullest channel 1.6 points under its limit (run r33).
+- Large-table derivative: +33.1 ps worst setup at the request inputs, from a clock tree one level deeper, and 66 to 71 ps more `clk` insertion delay (run r33).
+- Large-table derivative: the reduction's last segment at +87.4 ps, against +139.1 ps in release 1.6 (run r33).
 
 ## Documents
 
@@ -115,7 +115,7 @@ derivative in `build/large/`.
 | `make place`, `make final` | synthesis, floorplan, scan and placement; the routed, repaired design and its GDS |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delays, from the base part's metal-only change or from a derivative's own layout |
 | `make metal-eco`, `make metal-signoff` | release 1.3 rebuilt from its commit and checked, release 1.4's metal-only change on it, and its sign-off |
-| `make trace-row-index`, `make trace-congestion`, `make trace-west-band` | triage tables of a finished build: a bus segment's wire net by net, global route's overflowed edges, the west band against the lane (run r31) |
+| `make trace-row-index`, `make trace-congestion`, `make trace-crossings`, `make trace-west-band` | triage tables of a finished build: a bus segment's wire net by net, global route's overflowed edges, crossings of chosen GCell edges and the nets over a station, the west band against the lane (runs r31, r33) |
 | `make signoff` | every part from a clean tree to GDS with its sign-off, own checks, spare check and `check-cases`, each routed DEF and netlist compared with its recorded checksum, and the hand-off views (`SIGNOFF_ARGS=--release` applies the release bars) |
 
 The test command is `make ci`.
