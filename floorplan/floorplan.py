@@ -316,7 +316,8 @@ def cell_area(netlist, name):
     return width * height
 
 
-def assign_groups(netlist, rules, macro):
+def net_ends(netlist):
+    """The driving instance of each net, and its loads as (instance, pin)."""
     drivers = {}
     loads = defaultdict(list)
     for name, (master, pins) in netlist.instances.items():
@@ -329,6 +330,11 @@ def assign_groups(netlist, rules, macro):
                 drivers[net] = name
             elif direction == "INPUT":
                 loads[net].append((name, pin))
+    return drivers, loads
+
+
+def assign_groups(netlist, rules, macro):
+    drivers, loads = net_ends(netlist)
 
     def sequential(name):
         return bool(SEQUENTIAL.match(netlist.instances[name][0]))
@@ -408,17 +414,8 @@ def assign_groups(netlist, rules, macro):
 
 def select_cone(netlist, start, end):
     """Logic cells between two sets of registers, without the repeater trees after the last gate."""
-    drivers = {}
-    loads = defaultdict(list)
-    for name, (master, pins) in netlist.instances.items():
-        for pin, net in pins.items():
-            if net is None:
-                continue
-            direction = netlist.masters[master]["pins"].get(pin, {}).get("dir")
-            if direction == "OUTPUT":
-                drivers[netlist.find(net)] = name
-            elif direction == "INPUT":
-                loads[netlist.find(net)].append(name)
+    drivers, pin_loads = net_ends(netlist)
+    loads = {net: [name for name, _ in found] for net, found in pin_loads.items()}
 
     def logic(name):
         return not SEQUENTIAL.match(netlist.instances[name][0])
@@ -434,7 +431,7 @@ def select_cone(netlist, start, end):
     work = [net for name in starts for net in nets(name, "OUTPUT")]
     while work:
         net = work.pop()
-        for load in loads[net]:
+        for load in loads.get(net, []):
             if logic(load) and load not in forward:
                 forward.add(load)
                 work += nets(load, "OUTPUT")
@@ -454,7 +451,7 @@ def select_cone(netlist, start, end):
     def feeds_gate(name):
         if name not in followed:
             followed[name] = False
-            following = [load for net in nets(name, "OUTPUT") for load in loads[net] if load in between]
+            following = [load for net in nets(name, "OUTPUT") for load in loads.get(net, []) if load in between]
             followed[name] = any(not REPEATER.match(netlist.instances[load][0]) or feeds_gate(load) for load in following)
         return followed[name]
 
