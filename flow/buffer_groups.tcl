@@ -59,11 +59,5 @@ foreach inst [$block getInsts] {
 utl::info FLW 982 "$moved placement buffers left a group that holds none of the cells on their nets."
 
 # Rules of the outline file, so that repair after global placement already sees them
-if { [info exists ::env(LEVERET_SELECT_CONE)] && $::env(LEVERET_SELECT_CONE) != "" } {
-  source $::env(FLOW_DIR)/region_rules.tcl
-  join_select_cone
-}
-if { [info exists ::env(LEVERET_LOAD_REGIONS)] && $::env(LEVERET_LOAD_REGIONS) != "" } {
-  source $::env(FLOW_DIR)/region_rules.tcl
-  move_repeaters_to_loads $::env(LEVERET_LOAD_REGIONS)
-}
+source $::env(FLOW_DIR)/region_rules.tcl
+apply_region_rules

@@ -59,18 +59,8 @@ proc eco_join_regions { insts } {
   set block [ord::get_db_block]
 
   # Rules of the outline file, for the new cells alone, since only their nets are routed again
-  set rules 0
-  if { [info exists ::env(LEVERET_SELECT_CONE)] && $::env(LEVERET_SELECT_CONE) != "" } {
-    source $::env(FLOW_DIR)/region_rules.tcl
-    join_select_cone $insts
-    set rules 1
-  }
-  if { [info exists ::env(LEVERET_LOAD_REGIONS)] && $::env(LEVERET_LOAD_REGIONS) != "" } {
-    source $::env(FLOW_DIR)/region_rules.tcl
-    move_repeaters_to_loads $::env(LEVERET_LOAD_REGIONS) $insts
-    set rules 1
-  }
-  if { $rules } {
+  source $::env(FLOW_DIR)/region_rules.tcl
+  if { [apply_region_rules $insts] } {
     set free {}
     foreach inst $insts {
       if { [$inst getGroup] == "NULL" } {

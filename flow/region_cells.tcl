@@ -9,14 +9,8 @@ if { [info exists ::region_members] } {
 }
 
 # Rules of the outline file: the select cone in its region, repeaters among their loads
-if { [info exists ::env(LEVERET_SELECT_CONE)] && $::env(LEVERET_SELECT_CONE) != "" } {
-  source $::env(FLOW_DIR)/region_rules.tcl
-  join_select_cone
-}
-if { [info exists ::env(LEVERET_LOAD_REGIONS)] && $::env(LEVERET_LOAD_REGIONS) != "" } {
-  source $::env(FLOW_DIR)/region_rules.tcl
-  move_repeaters_to_loads $::env(LEVERET_LOAD_REGIONS)
-}
+source $::env(FLOW_DIR)/region_rules.tcl
+apply_region_rules
 
 # Clock, port and repair buffers join no group, and the legalizer would push them out
 # of every region, far from their loads. Each joins the region under its position.

@@ -334,3 +334,18 @@ proc move_repeaters_to_loads { labels { candidates {} } } {
   }
   utl::info FLW 975 "$moved repeaters moved among their loads in [join $labels {, }] in $passes passes."
 }
+
+# The rules that the outline file turns on, for every cell or for the given new cells.
+# Gives 1 where a rule is on.
+proc apply_region_rules { { candidates {} } } {
+  set rules 0
+  if { [info exists ::env(LEVERET_SELECT_CONE)] && $::env(LEVERET_SELECT_CONE) != "" } {
+    join_select_cone $candidates
+    set rules 1
+  }
+  if { [info exists ::env(LEVERET_LOAD_REGIONS)] && $::env(LEVERET_LOAD_REGIONS) != "" } {
+    move_repeaters_to_loads $::env(LEVERET_LOAD_REGIONS) $candidates
+    set rules 1
+  }
+  return $rules
+}
