@@ -10,14 +10,12 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "floorplan"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import placement_check  # noqa: E402
 from floorplan import read_lef  # noqa: E402
+from check_spare_break import name_pattern  # noqa: E402
 
 CASES = ("select", "loads")
-
-
-def name_pattern(name):
-    return "".join(ch if ch.isalnum() or ch == "_" else r"\\?" + re.escape(ch) for ch in name)
 
 
 def move(text, name, x, y, units):
