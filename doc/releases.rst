@@ -15,7 +15,7 @@ the record that holds its layouts' checksums.
      - Release run
      - Checksums of its layouts
    * - 1.8
-     - the commit of runs/r34.rst
+     - cbf618e
      - r34
      - runs/r27.rst (the base part's four), runs/r33.rst (both derivatives), runs/r30.rst (netlists)
    * - 1.7
@@ -104,9 +104,12 @@ trace-crossings`` counts a route's crossings of GCell edges without an
 overflow report. Both derivatives' records were renewed, and ``make signoff``
 compares their DEFs with the checksums of run r33.
 
-Release 1.8's release run is r34 (runs/r34.rst), ``make signoff
-SIGNOFF_ARGS=--release`` from a fresh clone of its commit with an empty build
-folder.
+Release 1.8 is commit cbf618e, and its release run is r34 (runs/r34.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone gave SIGNOFF PASS
+for all six configurations, with the four base DEFs equal to release 1.5's
+checksums, both derivatives' DEFs equal to run r33's and all four netlists
+equal to release 1.6's, and the own checks, the spare check, the placement
+check and ``check-cases`` passed.
 
 Release 1.7
 ===========

@@ -613,3 +613,14 @@ typical-only timing view and are estimates.
      - 0 (89 in release 1.6's large layout)
      - 0 router, 0 deck
      - 6,588.9 and 10,970.7 um² cells, 64.0% and 50.8% routed
+   * - `r34 <r34.rst>`_, release run of 1.8
+     - cbf618e (release 1.8)
+     - 36, 256 buckets
+     - SIGNOFF PASS with --release for six configurations, DEFs and
+       netlists equal to their checksums
+     - as r22 and r33
+     - 0
+     - as r22 and r33
+     - 0
+     - 0 router, 0 deck
+     - as r22 and r33

@@ -46,20 +46,21 @@ has a target of its own, it follows the semicolon.
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
 timing, power and IR figures stay within 1 ps and 0.01 mW of release 1.3's
-(run r20). Release run r32 of commit 68e9a45 rebuilt the four base columns from
-a clean clone, with the routed DEFs equal to these runs', and run r33 built
-both derivatives' columns from a fresh clone of 16cc9db.
+(run r20). Release run r34 of commit cbf618e rebuilt every column from a clean
+clone, with the routed DEFs equal to these runs'.
 
 ## Status
 
-Release 1.7 (commit 68e9a45) is the last release signed off by a release
-run, r32 ([runs/r32.rst](runs/r32.rst)). For release 1.8, run r33 signed off
-both derivatives' new layouts from a fresh clone, SIGNOFF PASS for
-`leveret-compact` and `leveret-large` with their records renewed, the
-project's own checks, the spare check, the placement check on the routed DEF
-and `check-cases` passing. The base part's four configurations and all four
-netlists are unchanged, and release 1.8's release run repeats every
-configuration (doc/releases.rst). Nothing stands in a pending list.
+Release 1.8 (commit cbf618e) is signed off. Its release run r34
+([runs/r34.rst](runs/r34.rst)), `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone with an empty build folder, gave SIGNOFF PASS with the lock and
+the record compared for all six configurations: `leveret`, `leveret-metal`,
+`leveret-1333`, `leveret-1333-metal`, `leveret-compact` and `leveret-large`.
+The project's own checks, the spare check, the placement check on the
+derivatives' routed DEFs and `check-cases` passed on every database. The four
+base DEFs equal release 1.5's checksums, both derivatives' DEFs equal run
+r33's and all four netlists equal release 1.6's, so every figure above holds.
+CI passed 29 steps in 6 minutes 54 seconds. Nothing stands in a pending list.
 
 Release 1.8 changes the placement of both derivatives and nothing else
 ([runs/r33.rst](runs/r33.rst)). The area-reduced derivative keeps the row
