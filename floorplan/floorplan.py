@@ -93,6 +93,10 @@ DEFAULTS = {
     "pin_order": None,
     "select_region": False,
     "load_regions": [],
+    "clock_tree_options": "",
+    "macro_drivers": "leaf",
+    "reduction_margin_ps": None,
+    "route_hold_margin_ps": None,
 }
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
@@ -649,6 +653,8 @@ def main():
     block_columns = [column_of(place) for place in (places if isinstance(places, list) else [places])]
     if len(set(block_columns)) != len(block_columns):
         fail("the block winner names a column twice")
+    if setting["macro_drivers"] not in ("leaf", "tree"):
+        fail(f"macro clock drivers hang on the leaf or join the tree, not {setting['macro_drivers']!r}")
     if setting["ring_node_at"] not in ("middle", "west"):
         fail(f"the ring node stands in the middle or at the west end of the field, not {setting['ring_node_at']!r}")
     if setting["block_side"] not in ("below", "above"):
@@ -1053,6 +1059,14 @@ def main():
             mk.write(f"export LEVERET_SELECT_CONE = {os.path.abspath(os.path.join(args.out, 'select_cone.tcl'))}\n")
         if setting["load_regions"]:
             mk.write(f"export LEVERET_LOAD_REGIONS = {' '.join(setting['load_regions'])}\n")
+        if setting["clock_tree_options"]:
+            mk.write(f"export LEVERET_CTS_ARGS = {setting['clock_tree_options']}\n")
+        if setting["reduction_margin_ps"] is not None:
+            mk.write(f"export LEVERET_REDUCTION_MARGIN = {setting['reduction_margin_ps']}\n")
+        if setting["route_hold_margin_ps"] is not None:
+            mk.write(f"export LEVERET_ROUTE_HOLD_MARGIN = {setting['route_hold_margin_ps']}\n")
+        if setting["macro_drivers"] != "leaf":
+            mk.write(f"export LEVERET_MACRO_DRIVERS = {setting['macro_drivers']}\n")
         if pin_places:
             mk.write(f"export LEVERET_PIN_PLACES = {os.path.abspath(os.path.join(args.out, 'pin_places.tcl'))}\n")
 
@@ -1165,6 +1179,8 @@ def main():
                                   "cells": len(select_cells), "um2": round(group_um2[SELECT_REGION], 1)}
     if setting["load_regions"]:
         figures["load_regions"] = setting["load_regions"]
+    if setting["macro_drivers"] != "leaf":
+        figures["macro_drivers"] = setting["macro_drivers"]
     if pin_places:
         figures["pin_order"] = setting["pin_order"]
         figures["pin_places"] = pin_places

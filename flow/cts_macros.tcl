@@ -4,15 +4,30 @@ source $::env(FLOW_DIR)/region_wrap.tcl
 
 # The tree builder would give the macros a tree of their own, clocked well before the
 # flops around them, so their clock pins wait off the net until the register tree stands.
+# An outline that sets macro_drivers to tree gives each macro its driver now instead, so
+# that the builder counts the driver's input in the net that takes it and balances the
+# macro behind it like the flops.
+source $::env(FLOW_DIR)/macro_drivers.tcl
 set ::macro_clock_pins {}
+set ::macro_drivers_in_tree [expr { [info exists ::env(LEVERET_MACRO_DRIVERS)] && $::env(LEVERET_MACRO_DRIVERS) == "tree" }]
+set index 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set iterm [$inst findITerm clk]
-    lappend ::macro_clock_pins $iterm
-    $iterm disconnect
+    if { $::macro_drivers_in_tree } {
+      add_macro_driver $iterm [$iterm getNet] $index
+      incr index
+    } else {
+      lappend ::macro_clock_pins $iterm
+      $iterm disconnect
+    }
   }
 }
-utl::info FLW 951 "[llength $::macro_clock_pins] macro clock pins taken off the tree."
+if { $::macro_drivers_in_tree } {
+  utl::info FLW 959 "$index macro clock pins on drivers of their own, ahead of the tree."
+} else {
+  utl::info FLW 951 "[llength $::macro_clock_pins] macro clock pins taken off the tree."
+}
 
 # Region members
 

@@ -7,8 +7,6 @@
 # Feeding these from the net above the leaf put ten of them on one net across two columns,
 # at 69 ps of slew at TT, so they hang on the leaf and clock the macro one buffer later.
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 set leaf_nets [dict create]
 foreach iterm $::macro_clock_pins {
@@ -27,31 +25,13 @@ foreach iterm $::macro_clock_pins {
   }
 
   dict set leaf_nets [$leaf getName] $leaf
-
-  set driver [odb::dbInst_create $block $master macro_clock_driver_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $leaf
-  [$driver findITerm Y] connect $net
-  $iterm connect $net
-
-  # In the first row past the halo, on the pin's side of the macro
-  set pin [$iterm getBBox]
-  set bbox [$macro getBBox]
-  set halo [$macro getHalo]
-  if { [$pin xMin] - [$bbox xMin] < [$bbox xMax] - [$pin xMax] } {
-    set x [expr { [$bbox xMin] - [$halo xMin] - [$master getWidth] - $dbu / 10 }]
-  } else {
-    set x [expr { [$bbox xMax] + [$halo xMax] + $dbu / 10 }]
-  }
-  $driver setLocation $x [expr { [$pin yMin] - [$master getHeight] }]
-  $driver setPlacementStatus PLACED
+  add_macro_driver $iterm $leaf $index
   incr index
 }
 
 # The drivers add up to 10 fF to a leaf, which a BUFx3 drove with 84 ps of slew at TT, so
 # the leaf's own driver is sized up too.
-set strong [dict create BUF $master INV [[ord::get_db] findMaster INVx11_ASAP7_75t_L]]
+set strong [dict create BUF [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] INV [[ord::get_db] findMaster INVx11_ASAP7_75t_L]]
 dict for { name leaf } $leaf_nets {
   foreach term [$leaf getITerms] {
     if { [$term isOutputSignal] } {
@@ -68,7 +48,9 @@ dict for { name leaf } $leaf_nets {
   }
 }
 global_connect
-utl::info FLW 957 "$index macro clock pins on drivers of their own, under [dict size $leaf_nets] leaves sized up."
+if { !$::macro_drivers_in_tree } {
+  utl::info FLW 957 "$index macro clock pins on drivers of their own, under [dict size $leaf_nets] leaves sized up."
+}
 
 source $::env(FLOW_DIR)/cts_ports.tcl
 

@@ -20,15 +20,18 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # The netlist and SDC are copied in as the flow's synthesis results, and -o keeps the
 # flow from remaking them with its own synthesis. The tree builder's own options, such
-# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS. Called through this variable,
+# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS. An outline file may add
+# options of its own, which are read from the floorplan's settings when the recipe runs,
+# since the flow's command line overrides what floorplan.mk exports. Called through this variable,
 # the flow is only printed by make -n, and must stay so, because reading its makefile
 # already starts KLayout.
+cts_setting = $$(sed -n 's/^export LEVERET_CTS_ARGS = / /p' $(FLOORPLAN_OUT)/floorplan.mk)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-    $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)') \
+    $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)'"$(cts_setting)") \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/pdn.tcl flow/wire_rc.tcl \
@@ -36,10 +39,10 @@ FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/tapc
 PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/port_buffers.tcl flow/region_cells.tcl \
     flow/region_rules.tcl \
     flow/place_repair.tcl floorplan/release_pins.tcl
-CTS_HOOKS = flow/cts_macros.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/bus_layers.tcl flow/region_wrap.tcl flow/region_cells.tcl \
+CTS_HOOKS = flow/cts_macros.tcl flow/macro_drivers.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/bus_layers.tcl flow/region_wrap.tcl flow/region_cells.tcl \
     flow/region_rules.tcl \
     $(PNR_NET_LAYERS_TCL)
-ROUTE_HOOKS = flow/region_wrap.tcl flow/region_cells.tcl flow/region_rules.tcl
+ROUTE_HOOKS = flow/region_wrap.tcl flow/region_cells.tcl flow/region_rules.tcl flow/segment_repair.tcl flow/bus_layers.tcl
 LAYOUT_TCL_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
 
 # The flow's copy of the functional constraints leaves scan_en free, so that the
@@ -142,7 +145,8 @@ check-layers:
 	    $(if $(LAYERS_ALLOW),--allow $(LAYERS_ALLOW)) --report $(LAYERS_REPORT)
 
 # Later stages: each starts from the saved database of the one before
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.log $(CTS_HOOKS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.log $(CTS_HOOKS) tools/tools.mk \
+    $(FLOORPLAN_OUT)/floorplan.mk
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) cts
 
@@ -154,7 +158,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 # makefile does not read the floorplan's settings, so they are taken from its file.
 floorplan_setting = $$(sed -n 's/^export $(1) = //p' $(FLOORPLAN_OUT)/floorplan.mk)
 ROUTE_RULES_ENV = LEVERET_SELECT_CONE="$(call floorplan_setting,LEVERET_SELECT_CONE)" \
-    LEVERET_LOAD_REGIONS="$(call floorplan_setting,LEVERET_LOAD_REGIONS)"
+    LEVERET_LOAD_REGIONS="$(call floorplan_setting,LEVERET_LOAD_REGIONS)" \
+    LEVERET_ROUTE_HOLD_MARGIN="$(call floorplan_setting,LEVERET_ROUTE_HOLD_MARGIN)"
 
 # The router's result is kept as 5_route_flow.odb, and the last misses are repaired on it
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_repair.tcl flow/eco_common.tcl flow/region_rules.tcl

@@ -12,6 +12,9 @@ source $::env(FLOW_DIR)/eco_common.tcl
 
 set hold_margin 3
 set setup_margin 10
+if { [info exists ::env(LEVERET_ROUTE_HOLD_MARGIN)] && $::env(LEVERET_ROUTE_HOLD_MARGIN) ne "" } {
+  set hold_margin $::env(LEVERET_ROUTE_HOLD_MARGIN)
+}
 define_corners SS FF
 read_corner_libraries SS SS
 read_corner_libraries FF FF
