@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -28,6 +29,13 @@ LISTED = 5
 WEST_BAND = ("root_table", "root_encoder", "west_ports", "writer")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+MACRO_DRIVER_MASTER = "BUFx12f_ASAP7_75t_L"
+MACRO_DRIVER_PREFIX = "macro_clock_driver_"
+SLICE_NAME = re.compile(r"^g_slice\[(\d+)\][./]")
+# The plan puts a driver's centre 2.6 um from its pin (halo, 0.1 um and half the buffer).
+# Legalization moved drivers up to 3.3 um further in the routed derivatives, so the bound is
+# the halo and the buffer's width with 5 um for legalization and repair.
+DRIVER_MOVE_UM = 5.0
 
 
 class Def:
@@ -189,6 +197,10 @@ def main():
             read_lef(os.path.join(args.platform, "lef", f"{name}.lef"), masters)
         sites = {}
         read_sites(os.path.join(args.platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"), sites)
+        clock_pins = {}
+        if plan.get("macro_drivers") == "tree":
+            for name in macro_names:
+                clock_pins[name] = read_pin_box(os.path.join(args.platform, "lef", f"{name}.lef"), "clk")
         order_path = plan.get("pin_order", RELEASE_PINS)
         if not os.path.isabs(order_path):
             order_path = os.path.normpath(os.path.join(ROOT, order_path))
@@ -395,6 +407,10 @@ def main():
             if strays:
                 miss(f"{len(strays)} repeaters whose loads all lie in region {label} stand outside it, such as {strays[0]}")
 
+        # Macro clock drivers in the tree
+        if plan.get("macro_drivers") == "tree":
+            macro_clock_tree(layout, masters, macros, plan, center, clock_pins, miss, figures)
+
         # Slice channel density (R7)
         limit = plan["channel_density_limit"]
         densities = {}
@@ -454,6 +470,130 @@ def main():
         print(f"MISS {message}")
     print(f"placement check: {'FAIL' if misses else 'PASS'} ({len(misses)} misses)")
     return 1 if misses else 0
+
+
+def read_pin_box(path, pin):
+    """Bounding box of a macro pin's shapes in the LEF's own coordinates."""
+    inside_pin = False
+    box = None
+    for line in open(path):
+        words = line.split()
+        if words[:2] == ["PIN", pin]:
+            inside_pin = True
+        elif inside_pin and words[:2] == ["END", pin]:
+            break
+        elif inside_pin and words and words[0] == "RECT" and words[1] != "MASK":
+            x0, y0, x1, y1 = (float(v) for v in words[1:5])
+            if box is not None:
+                x0, y0, x1, y1 = min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1)
+            box = [x0, y0, x1, y1]
+    if box is None:
+        raise ValueError(f"{path} has no shape for pin {pin}")
+    return box
+
+
+def pin_point(layout, masters, name, box):
+    x, y, orient = layout.components[name]["place"]
+    width, height = masters[layout.components[name]["master"]]["size"]
+    px, py = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    offset = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+              "W": (height - py, px), "E": (py, width - px), "FW": (py, px), "FE": (height - py, width - px)}[orient]
+    return x + offset[0], y + offset[1]
+
+
+def macro_clock_tree(layout, masters, macros, plan, center, clock_pins, miss, figures):
+    """Macro clock drivers that joined the tree: each beside its macro's clock pin and driving it
+    alone, and each net that feeds them driving tree cells besides, never a register."""
+    net_of = {}
+    outputs = defaultdict(list)
+    inputs = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+            if component == "PIN":
+                if layout.pins.get(pin, {}).get("direction") == "INPUT":
+                    outputs[net].append(f"port {pin}")
+                continue
+            direction = masters[layout.components[component]["master"]]["pins"][pin]["dir"]
+            if direction == "OUTPUT":
+                outputs[net].append(component)
+            elif direction == "INPUT":
+                inputs[net].append((component, pin))
+
+    # Planned drivers
+    bound = plan["row_gap_um"] + masters[MACRO_DRIVER_MASTER]["size"][0] + DRIVER_MOVE_UM
+    leaves = defaultdict(lambda: {"drivers": [], "slices": set()})
+    distances = {}
+    for macro in sorted(m for m in macros if SLICE_NAME.match(m)):
+        pin = f"{macro}/clk"
+        net = net_of.get((macro, "clk"))
+        if net is None:
+            miss(f"macro clock pin {pin} is on no net")
+            continue
+        if len(outputs[net]) != 1:
+            miss(f"macro clock net {net} of {pin} has {len(outputs[net])} drivers, one expected")
+            continue
+        driver = outputs[net][0]
+        master = layout.components.get(driver, {}).get("master")
+        if not driver.startswith(MACRO_DRIVER_PREFIX) or master != MACRO_DRIVER_MASTER:
+            miss(f"{pin} is driven by {driver} ({master}), not by a macro clock driver")
+            continue
+        others = [f"{c}/{p}" for c, p in inputs[net] if (c, p) != (macro, "clk")]
+        if others:
+            more = f" and {len(others) - 1} more pins" if len(others) > 1 else ""
+            miss(f"macro clock driver {driver} drives {others[0]}{more} besides {pin}")
+        x, y = center(driver)
+        pin_x, pin_y = pin_point(layout, masters, macro, clock_pins[layout.components[macro]["master"]])
+        distances[driver] = math.hypot(x - pin_x, y - pin_y)
+        if distances[driver] > bound:
+            miss(f"macro clock driver {driver} stands {distances[driver]:.1f} um from {pin}, "
+                 f"over the {bound:.1f} um the plan allows")
+        feed = net_of.get((driver, "A"))
+        if feed is None:
+            miss(f"macro clock driver {driver} has no input net")
+            continue
+        leaves[feed]["drivers"].append(driver)
+        leaves[feed]["slices"].add(int(SLICE_NAME.match(macro).group(1)))
+    worst = max(distances, key=distances.get, default=None)
+    figures["macro_clock_drivers"] = {"checked": len(distances), "bound_um": round(bound, 2),
+                                      "worst": worst, "worst_um": round(distances[worst], 2) if worst else None}
+
+    # Nets that feed macro drivers. The tree builder hangs each driver one level above the
+    # register leaves, where the time behind it is balanced, so such a net drives only tree
+    # cells and macro drivers, and no register shares its edge with the macros' load.
+    strays = []
+    feed_figures = {}
+    for feed, found in sorted(leaves.items()):
+        slices = sorted(found["slices"])
+        for component, pin in inputs[feed]:
+            if component in found["drivers"]:
+                continue
+            master = layout.components[component]["master"]
+            if REPEATER.match(master) or master.startswith("ICG"):
+                continue
+            strays.append((feed, slices, f"{component}/{pin}"))
+        feed_figures[feed] = {"slices": slices, "drivers": len(found["drivers"]), "loads": len(inputs[feed])}
+    for feed, slices, load in strays[:LISTED]:
+        named = f"slice {slices[0]}" if len(slices) == 1 else "slices " + ", ".join(map(str, slices))
+        miss(f"clock net {feed} feeds macro drivers of {named} and also drives {load}")
+    if len(strays) > LISTED:
+        miss(f"{len(strays) - LISTED} more loads beside macro drivers that are no tree cells")
+    figures["macro_clock_feeds"] = feed_figures
+
+    # Port registers that the port step moved, reported without a limit. The tree builder
+    # leaves a gate driving either its buffers or its registers, so a register beside buffers
+    # on a gate's output was hung there later.
+    gated = 0
+    for net, drivers in outputs.items():
+        if len(drivers) != 1 or not layout.components.get(drivers[0], {}).get("master", "").startswith("ICG"):
+            continue
+        masters_on_net = [(layout.components[c]["master"], p) for c, p in inputs[net]]
+        if any(REPEATER.match(m) for m, _ in masters_on_net):
+            gated += sum(1 for m, p in masters_on_net if p == "CLK" and SEQUENTIAL.match(m) and not m.startswith("ICG"))
+    figures["port_clock_moves"] = {
+        "delay_buffers": sum(1 for n in layout.components if n.startswith("port_clock_delay_")),
+        "registers_on_gate_outputs": gated,
+    }
 
 
 def row_boxes(layout, sites):
