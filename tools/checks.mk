@@ -119,6 +119,7 @@ check-cases: $(FLOW_WORK)/placed.def
 	grep '^MISS 1 cells of region slice_0 lie outside it' $(CHECKS_WORK)/cases/placement_bad.txt
 	grep '^MISS 0 scan chains traced' $(CHECKS_WORK)/cases/placement_bad.txt
 	$(MAKE) --no-print-directory region-cases
+	$(MAKE) --no-print-directory clock-cases
 	if grep -q '"ring_reach_um"' $(FLOORPLAN_OUT)/floorplan.json; then \
 	  python3 -B tests/cases/check_spare_break.py $(CASES_DESIGN) $(FLOORPLAN_OUT)/floorplan.json ring \
 	      $(CHECKS_WORK)/cases/spare_ring.def || exit 2; \
@@ -151,4 +152,31 @@ region-cases: $(FLOW_WORK)/placed.def
 	  echo "region case loads skipped: $(FLOORPLAN_OUT)/floorplan.json names no load regions"; \
 	fi
 
-.PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases region-cases
+# The clock rules of a derivative whose macro drivers join the tree, on its routed design: a
+# driver moved 40 um off its macro's clock pin, and a read enable flop of another slice put on
+# a net that feeds drivers. A routed DEF misses the placed stage's fill and channel limits
+# whatever the clock rules find, so every run reads it as routed, the unchanged design must
+# pass, and each case must give its own MISS line.
+CLOCK_CASE_CHECK = python3 -B checks/placement_check.py --floorplan $(FLOORPLAN_OUT)/floorplan.json --config flow/config.mk \
+    --stage routed
+
+clock-cases: $(FLOW_WORK)/final.def
+	mkdir -p $(CHECKS_WORK)/cases
+	if grep -q '"macro_drivers": *"tree"' $(FLOORPLAN_OUT)/floorplan.json; then \
+	  $(CLOCK_CASE_CHECK) --def $< > $(CHECKS_WORK)/cases/clock_plain.txt || { grep '^MISS' $(CHECKS_WORK)/cases/clock_plain.txt; exit 1; }; \
+	  python3 -B tests/cases/check_clock_break.py $< $(FLOORPLAN_OUT)/floorplan.json driver \
+	      $(CHECKS_WORK)/cases/clock_driver.def || exit 2; \
+	  $(CLOCK_CASE_CHECK) --def $(CHECKS_WORK)/cases/clock_driver.def > $(CHECKS_WORK)/cases/clock_driver.txt; test $$? -eq 1 || exit 1; \
+	  grep '^MISS macro clock driver macro_clock_driver_[0-9]* stands [0-9.]* um from .*/clk, over the' \
+	      $(CHECKS_WORK)/cases/clock_driver.txt || exit 1; \
+	  python3 -B tests/cases/check_clock_break.py $< $(FLOORPLAN_OUT)/floorplan.json leaf \
+	      $(CHECKS_WORK)/cases/clock_leaf.def || exit 2; \
+	  $(CLOCK_CASE_CHECK) --def $(CHECKS_WORK)/cases/clock_leaf.def > $(CHECKS_WORK)/cases/clock_leaf.txt; test $$? -eq 1 || exit 1; \
+	  grep '^MISS clock net [^ ]* feeds macro drivers of slices* [0-9, ]* and also drives g_slice\[[0-9]*\][./]u_slice[./]stage4_read_q.*/CLK$$' \
+	      $(CHECKS_WORK)/cases/clock_leaf.txt || exit 1; \
+	else \
+	  echo "clock cases skipped: $(FLOORPLAN_OUT)/floorplan.json puts no macro drivers in the tree"; \
+	fi
+
+.PHONY: check-scan check-reset check-bus check-cells check-exceptions mutant-cases checks own-checks check-cases region-cases \
+    clock-cases
