@@ -122,4 +122,38 @@ trace-west-band:
 	python3 -B flow/trace.py west-band --outline $(OUTLINE) --floorplan $(TRACE_BUILD)/floorplan/floorplan.json \
 	    --netlist $(TRACE_BUILD)/synth/leveret.v --steps $(TRACE_LANE_STEPS) --out $(TRACE_OUT)/west_band
 
-.PHONY: trace-row-index trace-congestion trace-crossings trace-west-band
+# The clk and ring_clk trees level by level, sink group by sink group, after the clock tree
+# stage (4_cts, placement estimates) or at the end (6_final, the extracted parasitics), and
+# beside a reference build when TRACE_REFERENCE is given on the command line
+TRACE_CLOCK_STAGE ?= 6_final
+TRACE_CLOCKS := clk ring_clk
+TRACE_CLOCK_DIR := $(TRACE_OUT)/clock
+TRACE_CLOCK_REFERENCE := $(if $(filter file,$(origin TRACE_REFERENCE)),,$(TRACE_REFERENCE))
+
+trace_clock_inputs = $(addprefix $(1)/$(TRACE_RESULTS)/$(TRACE_CLOCK_STAGE).,odb sdc $(if $(filter 6_final,$(TRACE_CLOCK_STAGE)),spef))
+
+# $(1) build folder, $(2) clock, $(3) trace
+define trace-clock-run
+rm -f $(strip $(3)); $(LAYOUT_TCL_ENV) TRACE_CORNER=SS TRACE_ODB=$(1)/$(TRACE_RESULTS)/$(TRACE_CLOCK_STAGE).odb \
+    TRACE_SDC=$(1)/$(TRACE_RESULTS)/$(TRACE_CLOCK_STAGE).sdc \
+    TRACE_SPEF=$(if $(filter 6_final,$(TRACE_CLOCK_STAGE)),$(1)/$(TRACE_RESULTS)/6_final.spef) \
+    TRACE_CLOCK=$(2) TRACE_REPORT=$(strip $(3)) $(PNR_EXE) -exit flow/trace_clock.tcl \
+    > $(basename $(strip $(3))).log 2>&1 || { tail -5 $(basename $(strip $(3))).log; exit 1; }
+endef
+
+trace-clock:
+	@$(if $(filter 4_cts 6_final,$(TRACE_CLOCK_STAGE)),,echo "trace: TRACE_CLOCK_STAGE is 4_cts or 6_final"; exit 1)
+	@$(call trace-need,$(foreach side,$(TRACE_BUILD) $(TRACE_CLOCK_REFERENCE),$(call trace_clock_inputs,$(side))))
+	mkdir -p $(TRACE_CLOCK_DIR)/build $(if $(TRACE_CLOCK_REFERENCE),$(TRACE_CLOCK_DIR)/reference)
+	for clock in $(TRACE_CLOCKS); do \
+	  $(call trace-clock-run,$(TRACE_BUILD),$$clock,$(TRACE_CLOCK_DIR)/build/$$clock.txt); \
+	done
+	$(if $(TRACE_CLOCK_REFERENCE),for clock in $(TRACE_CLOCKS); do \
+	  $(call trace-clock-run,$(TRACE_CLOCK_REFERENCE),$$clock,$(TRACE_CLOCK_DIR)/reference/$$clock.txt); \
+	done)
+	python3 -B flow/trace_clock.py --traces $(TRACE_CLOCK_DIR)/build --name '$(TRACE_LAYOUT_NAME)' \
+	    --folder $(TRACE_BUILD) --clocks $(TRACE_CLOCKS) --stage $(TRACE_CLOCK_STAGE) --out $(TRACE_CLOCK_DIR)/report.rst \
+	    $(if $(TRACE_CLOCK_REFERENCE),--reference-traces $(TRACE_CLOCK_DIR)/reference \
+	        --reference-name '$(TRACE_REFERENCE_NAME)' --reference-folder $(TRACE_CLOCK_REFERENCE))
+
+.PHONY: trace-row-index trace-congestion trace-crossings trace-west-band trace-clock
