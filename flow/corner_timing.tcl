@@ -4,16 +4,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_corner_libraries $::env(CORNER_NAME)
 read_db $::env(LAYOUT_ODB)
 
-# The flow writes its constraints with the slow library named in set_driving_cell, which
-# the fast corner lacks, so the library is dropped and the cell found by name.
-set file [open $::env(LAYOUT_SDC)]
-set constraints [regsub -all -line {^(set_driving_cell.*) -library \S+} [read $file] {\1}]
-close $file
-set corner_sdc [file rootname $::env(REPORT)].sdc
-set file [open $corner_sdc w]
-puts $file $constraints
-close $file
-read_sdc $corner_sdc
+read_corner_sdc $::env(LAYOUT_SDC) $::env(REPORT)
 set_propagated_clock [all_clocks]
 read_spef $::env(LAYOUT_SPEF)
 

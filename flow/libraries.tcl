@@ -1,5 +1,19 @@
 # Cell libraries of one corner (SS or FF) in the three Vts, and the macro's typical view
 
+# The flow writes its constraints with the slow library named in set_driving_cell, which
+# the fast corner lacks, so the library is dropped, the cell is found by name, and the
+# constraints are read from a copy beside the report
+proc read_corner_sdc { sdc report } {
+  set file [open $sdc]
+  set constraints [regsub -all -line {^(set_driving_cell.*) -library \S+} [read $file] {\1}]
+  close $file
+  set corner_sdc [file rootname $report].sdc
+  set file [open $corner_sdc w]
+  puts $file $constraints
+  close $file
+  read_sdc $corner_sdc
+}
+
 # With a timing corner given, the libraries go to that corner of several
 proc read_corner_libraries { corner { timing_corner "" } } {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM

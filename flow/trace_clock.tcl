@@ -6,15 +6,7 @@ read_db $::env(TRACE_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# The flow writes its constraints with the slow library named in set_driving_cell
-set file [open $::env(TRACE_SDC)]
-set constraints [regsub -all -line {^(set_driving_cell.*) -library \S+} [read $file] {\1}]
-close $file
-set corner_sdc [file rootname $::env(TRACE_REPORT)].sdc
-set file [open $corner_sdc w]
-puts $file $constraints
-close $file
-read_sdc $corner_sdc
+read_corner_sdc $::env(TRACE_SDC) $::env(TRACE_REPORT)
 set_propagated_clock [all_clocks]
 
 # Routed parasitics where the build has them, placement estimates before routing
