@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "floorplan"))
-from floorplan import read_lef  # noqa: E402
+from floorplan import read_cell_lefs, read_lef  # noqa: E402
 import common  # noqa: E402
 
 ORIENT_OF_SIDE = {"left": "FN", "right": "N"}
@@ -101,6 +101,14 @@ class Def:
         return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
 
 
+def layout_masters(layout, lef_dir):
+    """The kit's cells and every other master that the layout places, each from its own LEF"""
+    masters = read_cell_lefs(lef_dir)
+    for name in {c["master"] for c in layout.components.values()} - set(masters):
+        read_lef(os.path.join(lef_dir, f"{name}.lef"), masters)
+    return masters
+
+
 def settings(path):
     values = {}
     for line in open(path):
@@ -189,12 +197,8 @@ def main():
         layout = Def(args.def_path)
         plan = json.load(open(args.floorplan))
         flow = settings(args.config)
-        masters = {}
-        for vt in ("R", "L", "SL"):
-            read_lef(os.path.join(args.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
         macro_names = set(common.design()["macros"])
-        for name in sorted(macro_names):
-            read_lef(os.path.join(args.platform, "lef", f"{name}.lef"), masters)
+        masters = read_cell_lefs(os.path.join(args.platform, "lef"), sorted(macro_names))
         sites = {}
         read_sites(os.path.join(args.platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"), sites)
         clock_pins = {}

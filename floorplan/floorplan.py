@@ -125,6 +125,14 @@ def snap(value, grid, mode="near"):
 
 # Library views
 
+def read_cell_lefs(lef_dir, macros=()):
+    """The standard cells of the three Vts and the named macros, from the kit's LEF folder"""
+    masters = {}
+    for name in [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + [f"{m}.lef" for m in macros]:
+        read_lef(os.path.join(lef_dir, name), masters)
+    return masters
+
+
 def read_lef(path, masters):
     name = None
     pin = None
@@ -612,12 +620,9 @@ def main():
     target = setting["utilization"]
     region_density = setting["region_density"]
 
-    masters = {}
     lef_dir = os.path.join(args.platform, "lef")
-    for vt in ("R", "L", "SL"):
-        read_lef(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
     macro = setting["macro"]
-    read_lef(os.path.join(lef_dir, f"{macro}.lef"), masters)
+    masters = read_cell_lefs(lef_dir, [macro])
     netlist = Netlist(args.netlist, masters)
 
     # Sizes from the package and the netlist. The outline may fix the number of columns,

@@ -2,7 +2,6 @@
 """Copy of a derivative's routed DEF with one macro clock driver moved, or one register put on
 a net that feeds macro clock drivers, for the placement check."""
 
-import argparse
 import json
 import os
 import re
@@ -12,31 +11,20 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "floorplan"))
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import placement_check  # noqa: E402
-from floorplan import read_lef  # noqa: E402
-from check_spare_break import DefText  # noqa: E402
+from check_spare_break import DefText, case_parser  # noqa: E402
 
 CASES = ("driver", "leaf")
 SHIFT_UM = 40.0
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_path", metavar="DEF")
-    parser.add_argument("floorplan")
-    parser.add_argument("case", choices=CASES)
-    parser.add_argument("output")
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
-    arguments = parser.parse_args()
+    arguments = case_parser(__doc__, CASES, platform=True).parse_args()
 
     plan = json.load(open(arguments.floorplan))
     if plan.get("macro_drivers") != "tree":
         raise SystemExit("%s puts no macro clock drivers in the tree" % arguments.floorplan)
     layout = placement_check.Def(arguments.def_path)
-    masters = {}
-    for vt in ("R", "L", "SL"):
-        read_lef(os.path.join(arguments.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
-    for name in {c["master"] for c in layout.components.values()} - set(masters):
-        read_lef(os.path.join(arguments.platform, "lef", f"{name}.lef"), masters)
+    masters = placement_check.layout_masters(layout, os.path.join(arguments.platform, "lef"))
     drivers = sorted((n for n in layout.components if n.startswith(placement_check.MACRO_DRIVER_PREFIX)),
                      key=lambda n: int(n.rsplit("_", 1)[1]))
     if not drivers:

@@ -2,7 +2,6 @@
 """Copy of a derivative's placed DEF with one cell moved out of the region that an outline rule
 keeps it in and dropped from the groups, for the placement check."""
 
-import argparse
 import json
 import os
 import re
@@ -12,8 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "floorplan"))
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import placement_check  # noqa: E402
-from floorplan import read_lef  # noqa: E402
-from check_spare_break import name_pattern  # noqa: E402
+from check_spare_break import case_parser, name_pattern  # noqa: E402
 
 CASES = ("select", "loads")
 
@@ -41,21 +39,11 @@ def drop_from_groups(text, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_path", metavar="DEF")
-    parser.add_argument("floorplan")
-    parser.add_argument("case", choices=CASES)
-    parser.add_argument("output")
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
-    arguments = parser.parse_args()
+    arguments = case_parser(__doc__, CASES, platform=True).parse_args()
 
     plan = json.load(open(arguments.floorplan))
     layout = placement_check.Def(arguments.def_path)
-    masters = {}
-    for vt in ("R", "L", "SL"):
-        read_lef(os.path.join(arguments.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"), masters)
-    for name in {c["master"] for c in layout.components.values()} - set(masters):
-        read_lef(os.path.join(arguments.platform, "lef", f"{name}.lef"), masters)
+    masters = placement_check.layout_masters(layout, os.path.join(arguments.platform, "lef"))
 
     def center(name):
         x, y, _ = layout.components[name]["place"]

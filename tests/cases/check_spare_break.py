@@ -13,6 +13,19 @@ import spare_check  # noqa: E402
 CASES = ("short", "loaded", "reach", "rail", "chain", "tie", "eco", "ring")
 
 
+def case_parser(description, cases, platform=False):
+    """The case makers' command line: the DEF, its outline file, the case and the copy to write"""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("floorplan")
+    parser.add_argument("case", choices=cases)
+    parser.add_argument("output")
+    if platform:
+        parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                               "platforms/asap7"))
+    return parser
+
+
 def name_pattern(name):
     return "".join(ch if ch.isalnum() or ch == "_" else r"\\?" + re.escape(ch) for ch in name)
 
@@ -90,11 +103,7 @@ def nearest_inputs(layout, check, gate):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_path", metavar="DEF")
-    parser.add_argument("floorplan")
-    parser.add_argument("case", choices=CASES)
-    parser.add_argument("output")
+    parser = case_parser(__doc__, CASES)
     parser.add_argument("--record", help="ECO record of the eco case, with one pin on the wrong net")
     parser.add_argument("--good-record", help="the eco case's record as the DEF has it")
     arguments = parser.parse_args()
