@@ -411,9 +411,13 @@ def main():
             if strays:
                 miss(f"{len(strays)} repeaters whose loads all lie in region {label} stand outside it, such as {strays[0]}")
 
-        # Macro clock drivers in the tree
+        # Macro clock drivers in the tree, which the clock tree stage makes: a placed DEF has
+        # none yet, so the rules are read on the routed DEF only, and the report says so
         if plan.get("macro_drivers") == "tree":
-            macro_clock_tree(layout, masters, macros, plan, center, clock_pins, miss, figures)
+            if args.stage == "routed":
+                macro_clock_tree(layout, masters, macros, plan, center, clock_pins, miss, figures)
+            else:
+                print("macro clock drivers: not read at the placed stage, before the clock tree makes them")
 
         # Slice channel density (R7)
         limit = plan["channel_density_limit"]
