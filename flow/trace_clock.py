@@ -178,20 +178,16 @@ def mean(values):
     return sum(values) / len(values) if values else None
 
 
-def fmt(value, digits=1):
+def fmt(value, digits=1, sign=""):
     if value is None:
         return "--"
     if isinstance(value, int):
-        return "{:,}".format(value)
-    return "{:,.{}f}".format(value, digits)
+        return ("{:%s,}" % sign).format(value)
+    return ("{:%s,.{}f}" % sign).format(value, digits)
 
 
 def signed(value, digits=1):
-    if value is None:
-        return "--"
-    if isinstance(value, int):
-        return "{:+,}".format(value)
-    return "{:+,.{}f}".format(value, digits)
+    return fmt(value, digits, "+")
 
 
 def spread(values, digits=1):
