@@ -169,14 +169,14 @@ SIGNOFF_RUN = $(if $(DRY_RUN),echo )signoff run
 # Recorded layouts and netlists against their checksums: release 1.5's four routed DEFs of
 # the base part in run r27 (both grades' metal-only changes and full builds), the four
 # netlists that release 1.6 synthesizes in run r30, which later releases leave unchanged,
-# and both derivatives' routed DEFs of release 1.8 in run r33. The records are read on
+# and both derivatives' routed DEFs of release 1.9 in run r35. The records are read on
 # every call, so these targets leave no stamp. A derivative checks its [frozen] start
 # (signoff/leveret_compact.toml, signoff/leveret_large.toml), the 1.125 GHz full build,
 # which the grade's leg has made by then. No rule of the variant makes that DEF, so a
 # missing one fails the check.
 RELEASE15_RECORD := runs/r27.rst
 RELEASE16_RECORD := runs/r30.rst
-RELEASE18_RECORD := runs/r33.rst
+RELEASE19_RECORD := runs/r35.rst
 ifeq ($(VARIANT),base)
 RELEASE_FULL_DEF ?= $(FLOW_WORK)/final.def
 NETLIST_PART := base $(GRADE)
@@ -202,10 +202,10 @@ release-metal-checksum: $(RELEASE_METAL_DEF)
 
 # Each derivative's own layout, as released
 release-compact-checksum: $(FLOW_WORK)/final.def
-	$(call compare-checksum,$(RELEASE18_RECORD),release 1.8 compact routed DEF,$<)
+	$(call compare-checksum,$(RELEASE19_RECORD),release 1.9 compact routed DEF,$<)
 
 release-large-checksum: $(FLOW_WORK)/final.def
-	$(call compare-checksum,$(RELEASE18_RECORD),release 1.8 large routed DEF,$<)
+	$(call compare-checksum,$(RELEASE19_RECORD),release 1.9 large routed DEF,$<)
 
 ifneq ($(filter release-compact-checksum,$(MAKECMDGOALS)),)
 ifneq ($(VARIANT),compact)

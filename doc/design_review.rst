@@ -11,8 +11,9 @@ SP5 from the review of the spare cell plan of release 1.3, E1 to E6 from
 the review of the metal-only change of release 1.4, D1 to D6 from the
 review of the area-reduced derivative of release 1.5, L1 to L6 from the
 review of the large-table derivative of release 1.6, H1 to H5 from the
-review of the hand-off clean-up of release 1.7, and Q1 to Q6 from the review
-of release 1.8's placement rules for the derivatives. Each finding below
+review of the hand-off clean-up of release 1.7, Q1 to Q6 from the review
+of release 1.8's placement rules for the derivatives, and K1 to K4 from the
+review of release 1.9's clock trees for the derivatives. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -551,6 +552,58 @@ sign-off check that covers it.
        of cone cells in the region, and the region's fill is reported after
        placement, clock tree and global route.
      - run r33
+   * - K1
+     - An option set in an outline file never reaches the tree builder. The
+       flow passes ``CTS_ARGS`` on its command line, which overrides an
+       export of the floorplan's settings, and the clock tree stage did not
+       depend on tools/tools.mk, so a changed option would build the old
+       tree without an error, or leave a stale tree in a development build.
+     - serious
+     - The derivative's options are read from the floorplan's settings when
+       the recipe runs and appended to the options of tools/tools.mk. The
+       clock tree stage depends on both files, and each trial quotes the
+       builder's command line from its log. ``ring_clk``'s figures are
+       compared too, since the options build its tree as well.
+     - the quoted log lines in run r35, and the base part's four DEF
+       checksums in the release run
+   * - K2
+     - A bad case made from a routed DEF fails at the placed stage whatever
+       the rule does, because fill and the channel limit already fail a
+       routed DEF read as placed.
+     - serious
+     - The clock cases run with ``--stage routed``, the unchanged DEF must
+       pass the same command, and each case must print its own MISS line.
+     - ``clock-cases`` in ``check-cases`` for both derivatives
+   * - K3
+     - A driver sized for the macros is today's structure: every macro
+       already has its own BUFx12f on the leaf, and a feed from the net
+       above gave 69 ps at TT. A leaf rule of one slice alone would also fail
+       the good layout, whose worst pin is a spare flop on that leaf.
+     - serious
+     - The drivers join the tree before it is built, so the builder counts
+       them in the nets it sizes and places. It hangs them one level above
+       the register leaves, and the plan names that feed and why it avoids
+       the 69 ps. The check requires that a net that feeds drivers drives no
+       register.
+     - the area-reduced derivative's clock-pin slew at sign-off, and the
+       feed case of ``clock-cases``
+   * - K4
+     - Levels that the flow places are not balanced by the builder, so
+       gated branches under flow-placed taps become trees of different depth,
+       and one level costs 30 to 55 ps at SS. ``flow/cts_ports.tcl`` also
+       moves port registers and adds delay buffers after the build.
+     - serious
+     - The upper levels stay with the builder, and the flow places only the
+       macro drivers. The check reads the routed DEF, after the port step,
+       and counts the delay buffers that the step added.
+     - sign-off's skew and port register skew, and the placement check
+
+The review's minor notes were taken as they stood. The clock power target of
+3.75 mW is set so that it does not bind before the buffer count does, the
+insertion delays are compared at SS and FF with release 1.6's table, and the
+port register skew target is the 20 ps aim of ``flow/cts_ports.tcl``. The
+clock buffers that the hooks make are on clock nets, which the repeater rule
+of release 1.8 leaves alone.
 
 R7 and R9 rest on the floorplan, so they were checked again on the layout as
 built at 36 entries.

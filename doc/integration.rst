@@ -134,8 +134,11 @@ pin tracks:
 ``build/compact/handoff/`` from its own routed database, the same set and in
 the same way as for the grades (section "Hand-off views"). Its LEF has the
 smaller outline, and its Liberty views give its own insertion delays, which
-are 19 to 20 ps longer for ``clk`` at SS than those of the 1.125 GHz grade's
-hand-off views (run r33's layout).
+are up to 35 ps longer for ``clk`` at SS than those of the 1.125 GHz grade's
+hand-off views (run r35's layout). Since release 1.9 the macros' clock
+drivers join the tree before it is built, so the macros are clocked with the
+registers, and the ``clk`` minimum at SS rose by 15 ps against release 1.8's
+(206.6 / 275.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -144,20 +147,20 @@ hand-off views (run r33's layout).
      - Derivative, min / max (ps)
      - 1.125 GHz grade, release 1.4 (ps)
    * - ``clk``, SS
-     - 206.6 / 275.8
+     - 221.7 / 256.4
      - 187.2 / 255.5
    * - ``ring_clk``, SS
-     - 171.8 / 187.1
+     - 170.2 / 186.5
      - 144.8 / 159.8
    * - ``clk``, FF
-     - 124.4 / 170.5
+     - 136.0 / 159.3
      - 114.3 / 158.2
    * - ``ring_clk``, FF
-     - 105.7 / 116.8
+     - 104.7 / 116.8
      - 92.1 / 104.1
 
 The figures are at a rising clock edge with 20 ps of input transition and are
-estimates, as the models are. In run r33 the derivative drew 143.8 mW at TT on
+estimates, as the models are. In run r35 the derivative drew 143.8 mW at TT on
 the workload and dropped 1.08% on both rails (estimates), about the same as
 the 1.125 GHz grade.
 
@@ -212,8 +215,8 @@ node, which sits over the first column, near the writer:
 ``make VARIANT=large handoff`` builds its views in ``build/large/handoff/``
 from its own routed database, the same set and in the same way as for the
 grades (section "Hand-off views"). Its clock insertion delays are longer than
-the 1.125 GHz grade's, because its tree spans a wider die and, since release
-1.8, has one level more, and the chip's tree must allow for them:
+the 1.125 GHz grade's, because its tree spans a wider die, and the chip's
+tree must allow for them:
 
 .. list-table::
    :header-rows: 1
@@ -222,24 +225,28 @@ the 1.125 GHz grade's, because its tree spans a wider die and, since release
      - Large-table derivative, min / max (ps)
      - 1.125 GHz grade, release 1.4 (ps)
    * - ``clk``, SS
-     - 311.2 / 380.9
+     - 252.4 / 280.5
      - 187.2 / 255.5
    * - ``ring_clk``, SS
-     - 207.1 / 229.2
+     - 254.8 / 274.5
      - 144.8 / 159.8
    * - ``clk``, FF
-     - 188.7 / 231.5
+     - 158.6 / 182.1
      - 114.3 / 158.2
    * - ``ring_clk``, FF
-     - 130.1 / 147.9
+     - 159.3 / 174.4
      - 92.1 / 104.1
 
 The figures are at a rising clock edge with 20 ps of input transition (views
-of run r33's layout) and are estimates, as the models are. Release 1.6's
-``clk`` delays were 66 to 71 ps shorter.
+of run r35's layout) and are estimates, as the models are. The ``clk`` delays
+are within 8 ps of release 1.6's (244.6 / 309.5 ps at SS, 155.3 / 199.4 ps at
+FF) or shorter. The ``ring_clk`` delays are 28 to 51 ps longer than release
+1.6's, because the tree options that serve ``clk`` built a deeper ``ring_clk``
+tree (doc/plan.rst, "Clock tree" of the large-table derivative).
 
-In run r33 the derivative drew 147.7 mW at TT on the workload, 135.8 mW of it
-in the macros, and dropped 0.79% on VDD and 0.78% on VSS (estimates). It
+In run r35 the derivative drew 147.3 mW at TT on the workload, 135.8 mW of it
+in the macros and 3.84 mW in the clock trees, and dropped 0.79% on VDD and
+0.78% on VSS (estimates). It
 carries 85 spare clusters of the usual kinds: 71 in the core domain, one
 below and one in each slice among them, and 14 on ``ring_clk``, one in each
 slice for the row staging, one at the ring node and one beside the writer.
@@ -629,9 +636,9 @@ Every part
 - The base part has about 29,200 cells after synthesis and 35,000 to 37,000
   after layout, against the requirements' estimate of about 48,000, which no
   allowed bucket size comes near (runs/sizes.rst). The specification's ceiling
-  is 72,000. The large-table derivative has 48,096 after synthesis and 61,654
+  is 72,000. The large-table derivative has 48,096 after synthesis and 61,055
   after layout against a ceiling of 102,000, because its root table and
-  encoder are twice the base's (run r33).
+  encoder are twice the base's (run r35).
 - The worst-path reports of ``make path-groups`` read the port budgets lower
   than sign-off does, because their timer counts from the reference
   register's early arrival with reconvergence credit (run r13).
@@ -670,31 +677,33 @@ Base part, both grades
 Area-reduced derivative
 -----------------------
 
-- Its row index segment has +93.9 ps of routed slack, against +107.6 ps in
-  release 1.5 and a target of no less (run r33). The select region brought
-  the segment's wire from 13,432 to 6,726 um, but the bits now leave the lane
-  at mid-height and reach the far slices of the top row over longer repeater
-  trees, which the flow's repair leaves alone above its 60 ps margin. A
-  higher margin for placement's bus repair and a repair of the segment alone
-  gave +86.4 and +91.3 ps and were not kept.
-- Its clock-pin slew at TT is 56.6 ps against the limit of 60 ps, at a spare
-  flop on one leaf that the tree built across the read-enable flops of slices
-  0, 4 and 5 and that also drives their six macro clock drivers (run r33).
+- Its row index segment has +104.3 ps of routed slack, against +107.6 ps in
+  release 1.5 and a target of no less (run r35; +93.9 ps in run r33). The
+  select region brought the segment's wire from 13,432 to 6,726 um, but the
+  bits now leave the lane at mid-height and reach the far slices of the top
+  row over longer repeater trees, which the flow's repair leaves alone above
+  its 60 ps margin. A higher margin for placement's bus repair and a repair
+  of the segment alone gave +86.4 and +91.3 ps and were not kept (run r33).
 - Its fullest slice channel is 63.4% placed, 1.6 points under the limit
   (run r33).
 
 Large-table derivative
 ----------------------
 
-- Its worst setup path is a request input at +33.1 ps, against +53.8 ps (a
-  group select of stage 3) in release 1.6. With the lane cleared of the root
-  table's repeaters, the clock tree builder reached its slew aim, built 1,642
-  clock buffers instead of 718 and a mean arrival 68 ps later, and the
-  request budgets lose that latency's derate (run r33). Its ``clk`` insertion
-  delays grew by 66 to 71 ps accordingly.
-- Its reduction's last segment has +87.4 ps routed against +139.1 ps, since
-  the deeper tree shifts both ends and its select is built of weaker cells
-  above the repair margin (run r33).
+- Its worst setup path is a request input at +45.0 ps, against +53.8 ps (a
+  group select of stage 3) in release 1.6 and a target of +50 ps, and the
+  narrowest request window is 77.7 ps on the flow's parasitics against 85.6
+  ps (run r35). The tree's latency is back below release 1.6's, but the
+  request registers arrive about 8 ps later at FF, against the budgets'
+  reference register, than at SS, and hold takes one more buffer. Three
+  attempts are in run r35.
+- Its clock trees draw 3.84 mW at TT against 3.66 mW in release 1.6 and a
+  target of 3.75 mW (run r35). The ``ring_clk`` tree, built with the same
+  options as ``clk``, has 169 buffers against 92, and its insertion delays
+  are 28 to 51 ps longer.
+- Its row index has +72.6 ps routed, against +87.8 ps in release 1.8 and
+  +62.3 ps in release 1.6, because repair at global route sized the segment
+  for area above its 25 ps margin (run r35).
 - It repairs with a setup margin of 25 ps instead of 60 ps, so that its
   request inputs get their hold buffers (run r28).
 - Of the crossings of the root table's last GCell column over its full height,

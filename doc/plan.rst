@@ -264,7 +264,9 @@ Clocks and resets
 The ``clk`` tree is built from the south edge. The macros' clock pins are
 taken off the net while the tree is built, and each is then joined to the leaf
 that clocks its slice's stage 4 read enable flop, so that the stage 4 flops and
-the macro capture on balanced edges. The ``ring_clk`` tree starts at the north
+the macro capture on balanced edges. Both derivatives instead give each
+macro its driver before the tree is built (section "Clock tree" of the
+area-reduced derivative). The ``ring_clk`` tree starts at the north
 edge and reaches the node and the staging flops in each slice channel. Port
 budgets count from the mean clock arrival at the port registers, so after the
 tree is built the registers at the request, result and ring ports are brought
@@ -1788,6 +1790,49 @@ mid-height and reaches the far slices of the top row over longer repeater
 trees, which no repair touches above its 60 ps margin.
 
 
+Clock tree
+----------
+
+The macros' clock pins (25 fF each) are taken off the net while the tree is
+built, and each is then joined through its own BUFx12f driver to the leaf
+that clocks its slice's stage 4 read-enable flop (section "Clocks and
+resets"). In the area-reduced derivative the builder had put the read-enable
+flops of slices 0, 4 and 5 on one leaf, a BUFx16f with 15 registers, so that
+leaf took six drivers after the build, a load of 32.0 fF against the 18.4 fF
+that it was sized for. Its registers saw 61.4 ps of slew at SS on the flow's
+parasitics, and sign-off read 56.6 ps at TT at ``spare_c15_flop_1`` (run
+r33), against the limit of 60 ps. Feeding the drivers from the net above the
+leaves, also after the build, gave 69 ps at TT, because ten drivers then
+hung on one net across two columns that the builder had sized without them.
+
+Since this release the outline file sets ``macro_drivers`` to ``tree``, and
+each macro's driver is made before the tree is built: a BUFx12f in the first
+row past the macro's halo, on its clock pin's side, with its input on
+``clk``. The builder then counts every driver's input as a load when it sizes
+and places the net that takes it, and balances the time behind the driver
+like that behind a clock gate. That time (the driver into its 25 fF pin) is
+why the builder hangs each driver one level above the register leaves,
+beside the slice's clock gates, so the feed is the net above the leaves, but
+one that the builder built for the drivers it carries. No register is on a
+net that feeds drivers, so none shares its edge with the macros' load. In run
+r35 the 20 nets that feed drivers carry one or two drivers each, 2.3 to 15.5
+fF in all, at 13.5 to 35.2 ps of slew at SS, and the worst register clock
+slew of the tree is 45.7 ps at SS. The macros' clock now arrives with the
+flops (270 to 295 ps at SS, on the flow's parasitics) instead of one buffer after them (290 to 316 ps).
+
+The placement check holds what the flow places: every driver drives its
+macro's clock pin alone and stands within 8 um of it (the halo, the cell's
+width and 5 um for legalization), and a net that feeds drivers drives only
+drivers, buffers and clock gates. The large-table derivative sets
+``macro_drivers`` too.
+
+The macros' earlier clock moves the window of the request inputs, whose
+budgets count from a register at the mean arrival. Route repair aims hold at
+15 ps (``route_hold_margin_ps``), since the routed tree put the request
+registers up to 10 ps later at FF, against the reference register, than the
+clock tree stage's estimate did.
+
+
 Large-table derivative
 ======================
 
@@ -2208,3 +2253,91 @@ the east fell from 787 to 78. The root table region fills to 58.4% placed
 41.5%. With the lane clear, the clock tree builder reached its slew aim,
 built a tree one level deeper and a mean arrival 68 ps later, and the request
 inputs' setup fell to +33.1 ps (run r33, "Figures against release 1.6").
+
+
+Clock tree
+----------
+
+The ``clk`` tree of the large-table derivative reaches 17,016 registers and
+the 24 macros' clock pins. The root table holds 13,568 of those registers in
+its 256 entries, each entry's 53 value, mask and length bits behind the
+entry's own write gate. The other gated branches are the eight group match
+gates (32 registers each), the slices' station, winner and address gates, the
+four column gates and the stage gates of the pipeline. The free branches
+reach the port registers at the west and east edges, the root valid bits, the
+writer and the spare flops.
+
+``make trace-clock`` reports a built tree level by level, with the arrival of
+every sink group at SS. Release 1.6's layout (run r28) and release 1.8's
+(run r33) share the first three levels. In release 1.8 every root table
+write gate stands one level deeper, with a buffer under it that drives three
+or four leaves of about 16 registers, where release 1.6 has one leaf of 53
+registers under each gate. That adds 924 buffers and one level, and the mean
+register arrival grew from 296.0 to 365.0 ps on the flow's parasitics. The
+tree builder sizes its leaves for a slew aim at the registers, 37.5 ps at SS
+from the libraries, and eases the aim where the rows lack room. Release 1.6's
+lane was full, and its tree settled at 45 ps. One leaf over an entry drives
+27 to 31 fF (53 clock pins and 10 to 13 um of wire), which a BUFx12f drives
+at 41 to 46 ps, so with release 1.8's room the builder split every entry
+into three or four leaves, put a buffer under each gate to drive them, and
+padded the free branches to the same depth. Most of the
+extra buffers stand at levels 8 and 9, below the gates, and 64 at level 6,
+which drives the gates (run r35).
+
+The tree is therefore built with a leaf aim that one leaf per entry meets:
+
+- ``-load_ratio 0.75`` sets the aim at the registers to 46.9 ps at SS, above
+  the 41 to 46 ps of a leaf over one entry. The aim stays under the 45 ps
+  that the integration limit allows at TT, since sign-off reads about 0.75
+  of the builder's SS figure at TT (34.7 ps for 46.8 ps).
+- An aim of 45.0 ps (``-load_ratio 0.72``) still splits the entries and
+  gave 1,476 buffers. Filling clusters to a count instead
+  (``-sink_clustering_size 53``) drove every leaf to the builder's slew
+  limit, and its latency at the clock tree stage was 359 to 371 ps against
+  287 to 302 ps.
+- The macro clock drivers join the tree before it is built (section "Clock
+  tree" of the area-reduced derivative), so the leaves that the drivers would
+  have loaded after the build stay as the builder sized them.
+
+The flow places no buffer of the upper levels. The builder balances the
+gated branches against the free ones, and a level costs 30 to 55 ps at SS,
+so a root or trunk placed by the flow would leave the 316 gated branches
+under it unbalanced. The builder puts the root beside the ``clk`` pin on the
+south edge (x = 45.66 to 83.87 um), runs the trunk north to a BUFx16f at
+(113, 88 um), west of the core's middle, and branches from there west over
+the root table and east over the four slice columns, as in release 1.6. The flow's own cells in the
+tree are the macro clock drivers beside each macro's clock pin, and the
+delay buffers (``port_clock_delay_*``) that ``flow/cts_ports.tcl`` may put
+ahead of a port register or its gate after the build. The placement check
+reads both in the routed DEF.
+
+The options reach the builder from the outline file. ``clock_tree_options``
+in floorplan/large.json is written to the floorplan's settings as
+``LEVERET_CTS_ARGS``, and the flow's rule reads it when the recipe runs and
+appends it to the options of tools/tools.mk, which keep the skew bound of 20
+ps and the LVT buffer list. The flow's command line would override an export
+of the floorplan's settings, which is why the value is read in the recipe.
+The clock tree stage depends on both files, so a changed option builds the
+tree again. The build's log shows the call as
+``clock_tree_synthesis -max_skew 20 -buf_list "BUFx2_ASAP7_75t_L ... BUFx24_ASAP7_75t_L" -load_ratio 0.75``.
+
+The same options build ``ring_clk``. Its tree has the same sinks in either
+release, but at the new aim the builder chained the trunk from the north
+edge and padded the 48 staging gates, which gives 169 buffers and a mean
+arrival 50 ps later than release 1.6's. The ring ports have 2 ns budgets at
+a 4 ns period, and the chip takes the new insertion delays from the hand-off
+table (doc/integration.rst).
+
+Two later steps hold the gains that the new tree gives:
+
+- The reduction's last segment, from the column winners to the block
+  winner, is repaired after global route to its own margin, set by
+  ``reduction_margin_ps`` (150 ps at the global route estimate). The
+  design's repair stops at its margin of 25 ps and at global route gives the
+  slack above it back for area, which left a BUFx4 with 26 fF of wire at 115
+  ps of slew on the segment. The repair runs with every other cell held, and
+  the segment's cells stay held through route repair.
+- Route repair aims hold at 15 ps (``route_hold_margin_ps``) instead of 3 ps.
+  The routed tree puts a port register's FF arrival up to 10 ps later against
+  the budgets' reference register than the clock tree stage's estimate did,
+  and route repair reads the extracted design as sign-off does.

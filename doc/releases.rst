@@ -70,11 +70,39 @@ skipped this step.
 A rebuild must give the routed DEFs whose checksums its release's record
 holds. ``make signoff`` of the current tree compares the base part's four
 layouts with release 1.5's checksums (runs/r27.rst), both derivatives' with
-release 1.8's (runs/r33.rst) and the four netlists with release 1.6's
+release 1.9's (runs/r35.rst) and the four netlists with release 1.6's
 (runs/r30.rst). Release 1.4's
 metal-only change rebuilds release 1.3 from commit 069059e by itself, so a
 clone needs the project's git history. Release 1.1's ECO is reproduced from a
 clone of its own commit, since it left this tree's ``make signoff``.
+
+Release 1.9
+===========
+
+Release 1.9 builds both derivatives' clock trees again from their data flow
+and the causes that ``make trace-clock`` found, and changes nothing else: no
+netlist, RTL, synthesis script or constraint, and no layout of the base part.
+Four settings of the derivatives' outline files turn the changes on, and
+without them every script behaves as before (doc/plan.rst, "Clock tree" of
+both derivatives; run r35).
+
+- ``leveret-large`` builds its tree with ``-load_ratio 0.75``, an aim at which
+  one leaf serves a root entry's 53 registers. The tree has 779 ``clk``
+  buffers instead of 1,642, and the mean ``clk`` arrival at SS is 268.3 ps
+  (343.2 ps in release 1.8, 274.9 ps in release 1.6). Setup rose to +45.0 ps
+  and hold to +15.2 ps, and the reduction's last segment, repaired to its
+  own margin after global route, routes at +182.8 ps. Setup, the request
+  window and clock power stay short of their targets (+50 ps, 85 ps and 3.75
+  mW), and ``ring_clk``'s tree came out deeper.
+- Both derivatives make their macro clock drivers before the tree, so the
+  builder sizes the nets that feed them with their load. The area-reduced
+  derivative's clock-pin slew at TT fell from 56.6 to 33.8 ps.
+- Route repair aims hold at 15 ps in both derivatives.
+
+The placement check holds the macro drivers and the nets that feed them on
+each derivative's routed DEF, and ``check-cases`` fails it on a case of each
+rule. Both records were renewed, and ``make signoff`` compares the
+derivatives' DEFs with the checksums of run r35.
 
 Release 1.8
 ===========

@@ -624,3 +624,13 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - as r22 and r33
+   * - `r35 <r35.rst>`_, derivatives' clock trees
+     - dd776f0
+     - 36, 256 buckets
+     - SIGNOFF PASS with --record, ``leveret-compact`` and ``leveret-large``
+     - +63.3 (compact), +45.0 (large), signoff
+     - 0
+     - +14.8, +15.2
+     - 0
+     - 0 router, 0 deck
+     - 6,639.7 and 10,896.5 um² cells, 64.2% and 50.6% routed

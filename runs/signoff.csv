@@ -61,20 +61,20 @@ leveret-compact,bench_latency_cycles,11
 leveret-compact,bench_throughput_pct,100
 leveret-compact,bench_workload_end_ns,14836.4
 leveret-compact,bench_workload_start_ns,9715.4
-leveret-compact,cell_area_um2,6588.92
+leveret-compact,cell_area_um2,6639.7
 leveret-compact,core_area_um2,24033.1
 leveret-compact,die_area_um2,25472.4
 leveret-compact,excepted_endpoints,34768
 leveret-compact,exceptions,22
-leveret-compact,hold_slack_ns,0.017091
+leveret-compact,hold_slack_ns,0.014813
 leveret-compact,latency_spread_cycles,0
 leveret-compact,max_delays_ns,4.889
 leveret-compact,period_ns,0.889
-leveret-compact,power_mw,143.807
-leveret-compact,setup_slack_ns,0.06422
+leveret-compact,power_mw,143.84
+leveret-compact,setup_slack_ns,0.063271
 leveret-compact,synth_cells,29226
 leveret-compact,timed_endpoints,50470
-leveret-compact,wire_length_um,270114
+leveret-compact,wire_length_um,269015
 leveret-eco,bench_cycles,5760
 leveret-eco,bench_latency_cycles,11
 leveret-eco,bench_throughput_pct,100
@@ -99,20 +99,20 @@ leveret-large,bench_latency_cycles,11
 leveret-large,bench_throughput_pct,100
 leveret-large,bench_workload_end_ns,14756.4
 leveret-large,bench_workload_start_ns,9715.4
-leveret-large,cell_area_um2,10970.7
+leveret-large,cell_area_um2,10896.5
 leveret-large,core_area_um2,55252.8
 leveret-large,die_area_um2,57425.1
 leveret-large,excepted_endpoints,61508
 leveret-large,exceptions,22
-leveret-large,hold_slack_ns,0.014911
+leveret-large,hold_slack_ns,0.015225
 leveret-large,latency_spread_cycles,0
 leveret-large,max_delays_ns,4.889
 leveret-large,period_ns,0.889
-leveret-large,power_mw,147.687
-leveret-large,setup_slack_ns,0.033067
+leveret-large,power_mw,147.32
+leveret-large,setup_slack_ns,0.045018
 leveret-large,synth_cells,48096
 leveret-large,timed_endpoints,79296
-leveret-large,wire_length_um,495263
+leveret-large,wire_length_um,508884
 leveret-metal,bench_cycles,5760
 leveret-metal,bench_latency_cycles,11
 leveret-metal,bench_throughput_pct,100

@@ -19,29 +19,29 @@ Each column names the run and commit its figures come from (runs in
 their typical-only timing view and are estimates. Where the 1.333 GHz grade
 has a target of its own, it follows the semicolon.
 
-| Target | Specification | Base 1.125 GHz, metal-only change of 1.4 | Base 1.333 GHz, metal-only change of 1.4 | Base 1.125 GHz, full build of 1.4 | Base 1.333 GHz, full build of 1.4 | Area-reduced derivative, 1.8 | Large-table derivative, 1.8 |
+| Target | Specification | Base 1.125 GHz, metal-only change of 1.4 | Base 1.333 GHz, metal-only change of 1.4 | Base 1.125 GHz, full build of 1.4 | Base 1.333 GHz, full build of 1.4 | Area-reduced derivative, 1.9 | Large-table derivative, 1.9 |
 |---|---|---|---|---|---|---|---|
-| Run, commit | | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r33, 16cc9db | r33, 16cc9db |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +64.2 ps | +33.1 ps |
-| Hold at FF, 8 ps | met | hold +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +17.1 ps | +14.9 ps |
+| Run, commit | | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r35, dd776f0 | r35, dd776f0 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +63.3 ps | +45.0 ps |
+| Hold at FF, 8 ps | met | hold +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +14.8 ps | +15.2 ps |
 | Ring clock, scan shift | 4 ns, 10 ns | met in both modes | met | met | met | met | met |
 | Request and hold budgets, west (65%) | 578 ps; 488 ps | met | met | met | met | met | met |
 | Result budget, east | 400 ps | met | met | met | met | met | met |
 | Ring budgets, north | 2 ns | met | met | met | met | met | met |
 | Latency | at most 11, identical | 11 in every run | 11 | 11 | 11 | 11 | 11 |
 | Throughput | one lookup per cycle less write slots | 100% | 100% | 100% | 100% | 100% | 100% |
-| Outline | base 31,870 to 31,880 um²; area-reduced at most 25,500 um²; large 57,420.1 to 57,430.1 um² | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% | same die, 50.8% | same die, 51.1% | 223.56 x 113.94 um, 64.0% | 336.528 x 170.64 um, 50.8% |
+| Outline | base 31,870 to 31,880 um²; area-reduced at most 25,500 um²; large 57,420.1 to 57,430.1 um² | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% | same die, 50.8% | same die, 51.1% | 223.56 x 113.94 um, 64.2% | 336.528 x 170.64 um, 50.6% |
 | Pins and pin order | release 1.0's | held | held | held | held | order and edges held | order and edges held |
-| Cells | at most 72,000; large 102,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 36,266 placed | 37,086 placed | 36,741 placed | 61,654 placed |
+| Cells | at most 72,000; large 102,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 36,266 placed | 37,086 placed | 37,082 placed | 61,055 placed |
 | Masks changed against release 1.3 | metal and vias only | M1 to M5, V1 to V4 (18 nets) | M1 to M5, V1 to V4 (18 nets) | full set | full set | full set | full set |
-| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 1.13%, 10 of 640 used | 1.12%, 10 of 640 used | 1.13%, 27.4 um | 1.12%, 27.3 um | 1.27%, 27.5 um | 1.45%, 26.5 um |
-| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 1.9% | 1.9% |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 1.13%, 10 of 640 used | 1.12%, 10 of 640 used | 1.13%, 27.4 um | 1.12%, 27.3 um | 1.26%, 27.5 um | 1.46%, 26.5 um |
+| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 6.2% | 3.1% |
 | Static IR drop per rail | at most 3% | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) | 1.08% (estimate) | 0.79% (estimate) |
-| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.81 mW (estimate) | 147.69 mW (estimate) |
-| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 28.4, 5.7 ps | 28.7, 21.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 56.6 ps | 25.8 ps |
+| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.84 mW (estimate) | 147.32 mW (estimate) |
+| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 22.9, 4.9 ps | 16.6, 5.7 ps |
+| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 33.8 ps | 35.0 ps |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps | +146.8 ps | +80.6 ps | +93.9 ps (row index) | +87.4 ps (reduction, columns to east edge) |
+| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps | +146.8 ps | +80.6 ps | +104.3 ps (row index) | +72.6 ps (row index) |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
@@ -51,24 +51,26 @@ clone, with the routed DEFs equal to these runs'.
 
 ## Status
 
-Release 1.8 (commit cbf618e) is signed off. Its release run r34
-([runs/r34.rst](runs/r34.rst)), `make signoff SIGNOFF_ARGS=--release` from a
-fresh clone with an empty build folder, gave SIGNOFF PASS with the lock and
-the record compared for all six configurations: `leveret`, `leveret-metal`,
-`leveret-1333`, `leveret-1333-metal`, `leveret-compact` and `leveret-large`.
-The project's own checks, the spare check, the placement check on the
-derivatives' routed DEFs and `check-cases` passed on every database. The four
-base DEFs equal release 1.5's checksums, both derivatives' DEFs equal run
-r33's and all four netlists equal release 1.6's, so every figure above holds.
-CI passed 29 steps in 6 minutes 54 seconds. Nothing stands in a pending list.
+Release 1.8 (commit cbf618e) is the last release signed off by a release
+run, r34 ([runs/r34.rst](runs/r34.rst)). For release 1.9, run r35
+([runs/r35.rst](runs/r35.rst)) signed off both derivatives' new clock trees
+from a fresh clone, SIGNOFF PASS for `leveret-compact` and `leveret-large`
+with their records renewed, the project's own checks, the spare check, the
+placement check on the routed DEF with its new clock rules and `check-cases`
+passing. The base part's four configurations and all four netlists are
+unchanged, and release 1.9's release run repeats every configuration
+(doc/releases.rst). Nothing stands in a pending list.
 
-Release 1.8 changes the placement of both derivatives and nothing else
-([runs/r33.rst](runs/r33.rst)). The area-reduced derivative keeps the row
-index's final select in a region of the lane, which halved the segment's wire
-(6,726 um against 13,432 um). The large-table derivative moves the repeaters
-that serve only the root table among their loads, and global route no longer
-leaves any edge over capacity. The base part's layouts and all four netlists
-are those of earlier releases.
+Release 1.9 changes the derivatives' clock trees and nothing else. Both
+derivatives place each macro's clock driver beside its pin before the tree is
+built, so the builder balances the macros' branches with the registers: the
+area-reduced derivative's worst clock-pin slew at TT fell from 56.6 to 33.8
+ps. The large-table derivative's `clk` tree is built with a load ratio of
+0.75, which brought it from 1,642 buffers to 779 and its mean arrival at SS
+from 343.2 to 268.3 ps, and its reduction's last segment is repaired on its
+own margin after global route, at +182.8 ps against +87.4 ps in run r33. Its
+worst setup, its request window and its clock power miss their targets, as
+listed below.
 
 Open items and known limitations, each with its run or reason in
 [doc/integration.rst](doc/integration.rst), "Known limitations":
@@ -82,10 +84,11 @@ Open items and known limitations, each with its run or reason in
 - Base part: after release 1.4's change, 30 and 32 cells lie up to 32.4 um from a complete cluster (run r22).
 - Base part: the discard mask's net runs on M2 to M5, outside its segment's plan (run r22).
 - Base part: the metal-only change needs the project's git history.
-- Area-reduced derivative: the row index's routed slack is +93.9 ps, short of release 1.5's +107.6 ps after three attempts (run r33).
-- Area-reduced derivative: clock-pin slew 56.6 ps at TT against 60 ps at one leaf, fullest channel 1.6 points under its limit (run r33).
-- Large-table derivative: +33.1 ps worst setup at the request inputs, from a clock tree one level deeper, and 66 to 71 ps more `clk` insertion delay (run r33).
-- Large-table derivative: the reduction's last segment at +87.4 ps, against +139.1 ps in release 1.6 (run r33).
+- Area-reduced derivative: the row index's routed slack is +104.3 ps, short of release 1.5's +107.6 ps (runs r33, r35).
+- Area-reduced derivative: fullest slice channel 1.6 points under its limit (run r33).
+- Large-table derivative: +45.0 ps worst setup at the request inputs against a target of +50 ps, and a request window of 77.7 ps against 85 ps (run r35).
+- Large-table derivative: clock power 3.84 mW at TT against a target of 3.75 mW, with a `ring_clk` tree of 169 buffers against 92 and 28 to 51 ps more insertion delay (run r35).
+- Large-table derivative: the row index at +72.6 ps, against +87.8 ps in run r33 (run r35).
 
 ## Documents
 
@@ -116,7 +119,7 @@ derivative in `build/large/`.
 | `make place`, `make final` | synthesis, floorplan, scan and placement; the routed, repaired design and its GDS |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delays, from the base part's metal-only change or from a derivative's own layout |
 | `make metal-eco`, `make metal-signoff` | release 1.3 rebuilt from its commit and checked, release 1.4's metal-only change on it, and its sign-off |
-| `make trace-row-index`, `make trace-congestion`, `make trace-crossings`, `make trace-west-band` | triage tables of a finished build: a bus segment's wire net by net, global route's overflowed edges, crossings of chosen GCell edges and the nets over a station, the west band against the lane (runs r31, r33) |
+| `make trace-row-index`, `make trace-congestion`, `make trace-crossings`, `make trace-west-band`, `make trace-clock` | triage tables of a finished build: a bus segment's wire net by net, global route's overflowed edges, crossings of chosen GCell edges and the nets over a station, the west band against the lane, and each clock tree level by level with its sink groups and leaves (runs r31, r33, r35) |
 | `make signoff` | every part from a clean tree to GDS with its sign-off, own checks, spare check and `check-cases`, each routed DEF and netlist compared with its recorded checksum, and the hand-off views (`SIGNOFF_ARGS=--release` applies the release bars) |
 
 The test command is `make ci`.
