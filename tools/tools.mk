@@ -13,6 +13,13 @@ PNR_EXE = $(shell command -v $(LAYPNR))
 # timing unless the skew is bounded
 PNR_CTS_ARGS ?= -max_skew 20 -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# Clock tree styles that an outline file may name (its clock_tree_style), each with the
+# builder's own options, which the clock tree stage appends to PNR_CTS_ARGS. entry_leaves
+# aims the leaves at 0.75 of the libraries' pace, 46.9 ps at SS, which one leaf over a
+# root entry's 53 registers meets (tools/README.rst, "Clock tree styles").
+PNR_CTS_STYLES := entry_leaves
+PNR_CTS_STYLE_entry_leaves := -load_ratio 0.75
+
 # Per-net layer ranges for the bus plan. OpenROAD has no such command, so the
 # layout scripts pick the nets and this hook applies the layers.
 export PNR_NET_LAYERS_TCL ?= $(CURDIR)/tools/net_layers.tcl
