@@ -93,7 +93,7 @@ DEFAULTS = {
     "pin_order": None,
     "select_region": False,
     "load_regions": [],
-    "clock_tree_options": "",
+    "clock_tree_style": "",
     "macro_drivers": "leaf",
     "reduction_margin_ps": None,
     "route_hold_margin_ps": None,
@@ -1064,8 +1064,8 @@ def main():
             mk.write(f"export LEVERET_SELECT_CONE = {os.path.abspath(os.path.join(args.out, 'select_cone.tcl'))}\n")
         if setting["load_regions"]:
             mk.write(f"export LEVERET_LOAD_REGIONS = {' '.join(setting['load_regions'])}\n")
-        if setting["clock_tree_options"]:
-            mk.write(f"export LEVERET_CTS_ARGS = {setting['clock_tree_options']}\n")
+        if setting["clock_tree_style"]:
+            mk.write(f"export LEVERET_CLOCK_TREE_STYLE = {setting['clock_tree_style']}\n")
         if setting["reduction_margin_ps"] is not None:
             mk.write(f"export LEVERET_REDUCTION_MARGIN = {setting['reduction_margin_ps']}\n")
         if setting["route_hold_margin_ps"] is not None:

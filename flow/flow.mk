@@ -20,12 +20,14 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # The netlist and SDC are copied in as the flow's synthesis results, and -o keeps the
 # flow from remaking them with its own synthesis. The tree builder's own options, such
-# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS. An outline file may add
-# options of its own, which are read from the floorplan's settings when the recipe runs,
-# since the flow's command line overrides what floorplan.mk exports. Called through this variable,
-# the flow is only printed by make -n, and must stay so, because reading its makefile
-# already starts KLayout.
-cts_setting = $$(sed -n 's/^export LEVERET_CTS_ARGS = / /p' $(FLOORPLAN_OUT)/floorplan.mk)
+# as its skew bound, come from tools/tools.mk as PNR_CTS_ARGS. An outline file may name a
+# tree style, whose options tools/tools.mk lists; the style is read from the floorplan's
+# settings when the recipe runs, since the flow's command line overrides what floorplan.mk
+# exports, and a style without options stops the clock tree stage. Called through this
+# variable, the flow is only printed by make -n, and must stay so, because reading its
+# makefile already starts KLayout.
+cts_style = $$(sed -n 's/^export LEVERET_CLOCK_TREE_STYLE = //p' $(FLOORPLAN_OUT)/floorplan.mk)
+cts_setting = $$(case "$(cts_style)" in $(foreach style,$(PNR_CTS_STYLES),($(style)) echo ' $(PNR_CTS_STYLE_$(style))';;) esac)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
@@ -148,6 +150,8 @@ check-layers:
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_checks.log $(CTS_HOOKS) tools/tools.mk \
     $(FLOORPLAN_OUT)/floorplan.mk
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	style=$(cts_style); if [ -n "$$style" ] && ! echo " $(PNR_CTS_STYLES) " | grep -q " $$style "; then \
+	  echo "clock tree style $$style of $(FLOORPLAN_OUT)/floorplan.mk has no options in tools/tools.mk"; exit 1; fi
 	$(ORFS_MAKE) cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
