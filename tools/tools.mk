@@ -20,6 +20,10 @@ PNR_CTS_ARGS ?= -max_skew 20 -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx
 PNR_CTS_STYLES := entry_leaves
 PNR_CTS_STYLE_entry_leaves := -load_ratio 0.75
 
+# Setup repair of the reduction's last segment after global route, with the tool's own
+# options (flow/segment_repair.tcl sources it)
+export PNR_SEGMENT_REPAIR_TCL ?= $(CURDIR)/tools/segment_repair.tcl
+
 # Per-net layer ranges for the bus plan. OpenROAD has no such command, so the
 # layout scripts pick the nets and this hook applies the layers.
 export PNR_NET_LAYERS_TCL ?= $(CURDIR)/tools/net_layers.tcl
