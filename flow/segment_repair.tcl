@@ -58,11 +58,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 961 "Reduction segment: [dict size $members] cells repaired to $margin ps, [llength $held] cells held."
 
+# The repair that closes the ends within reach and moves no cell comes from a hook in tools/,
+# which reads ::segment_margin; without it the stage stops, since a plain repair would move
+# cells that route repair reads as placed.
 global_route -start_incremental
 estimate_parasitics -global_routing
-set_opt_config -close_reachable 1
-repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_vt_swap
-set_opt_config -close_reachable 0
+if { ![info exists ::env(PNR_SEGMENT_REPAIR_TCL)] || $::env(PNR_SEGMENT_REPAIR_TCL) eq "" } {
+  utl::error FLW 983 "No segment repair hook (PNR_SEGMENT_REPAIR_TCL) for the margin of $margin ps."
+}
+set ::segment_margin $margin
+source $::env(PNR_SEGMENT_REPAIR_TCL)
 detailed_placement
 global_route -end_incremental
 
