@@ -2286,11 +2286,12 @@ which drives the gates (run r35).
 
 The tree is therefore built with a leaf aim that one leaf per entry meets:
 
-- ``-load_ratio 0.75`` sets the aim at the registers to 46.9 ps at SS, above
-  the 41 to 46 ps of a leaf over one entry. The aim stays under the 45 ps
+- The tree style ``entry_leaves`` sets the aim at the registers to 46.9 ps
+  at SS, 0.75 of the libraries' pace, above the 41 to 46 ps of a leaf over
+  one entry. The aim stays under the 45 ps
   that the integration limit allows at TT, since sign-off reads about 0.75
   of the builder's SS figure at TT (34.7 ps for 46.8 ps).
-- An aim of 45.0 ps (``-load_ratio 0.72``) still splits the entries and
+- An aim of 45.0 ps (0.72 of the pace) still splits the entries and
   gave 1,476 buffers. Filling clusters to a count instead
   (``-sink_clustering_size 53``) drove every leaf to the builder's slew
   limit, and its latency at the clock tree stage was 359 to 371 ps against
@@ -2311,15 +2312,16 @@ delay buffers (``port_clock_delay_*``) that ``flow/cts_ports.tcl`` may put
 ahead of a port register or its gate after the build. The placement check
 reads both in the routed DEF.
 
-The options reach the builder from the outline file. ``clock_tree_options``
+The style reaches the builder from the outline file. ``clock_tree_style``
 in floorplan/large.json is written to the floorplan's settings as
-``LEVERET_CTS_ARGS``, and the flow's rule reads it when the recipe runs and
-appends it to the options of tools/tools.mk, which keep the skew bound of 20
-ps and the LVT buffer list. The flow's command line would override an export
-of the floorplan's settings, which is why the value is read in the recipe.
-The clock tree stage depends on both files, so a changed option builds the
-tree again. The build's log shows the call as
-``clock_tree_synthesis -max_skew 20 -buf_list "BUFx2_ASAP7_75t_L ... BUFx24_ASAP7_75t_L" -load_ratio 0.75``.
+``LEVERET_CLOCK_TREE_STYLE``, and the flow's rule reads it when the recipe
+runs and appends the style's options, which tools/tools.mk keeps with the
+skew bound of 20 ps and the LVT buffer list, to the tree builder's command.
+The flow's command line would override an export of the floorplan's
+settings, which is why the value is read in the recipe, and a style that
+tools/tools.mk does not list stops the stage. The clock tree stage depends
+on both files, so a changed style or option builds the tree again. The
+builder's call as the build's log shows it is quoted in tools/README.rst.
 
 The same options build ``ring_clk``. Its tree has the same sinks in either
 release, but at the new aim the builder chained the trunk from the north

@@ -86,8 +86,8 @@ Four settings of the derivatives' outline files turn the changes on, and
 without them every script behaves as before (doc/plan.rst, "Clock tree" of
 both derivatives; run r35).
 
-- ``leveret-large`` builds its tree with ``-load_ratio 0.75``, an aim at which
-  one leaf serves a root entry's 53 registers. The tree has 779 ``clk``
+- ``leveret-large`` builds its tree in the style ``entry_leaves``, a leaf slew
+  aim of 46.9 ps at SS at which one leaf serves a root entry's 53 registers. The tree has 779 ``clk``
   buffers instead of 1,642, and the mean ``clk`` arrival at SS is 268.3 ps
   (343.2 ps in release 1.8, 274.9 ps in release 1.6). Setup rose to +45.0 ps
   and hold to +15.2 ps, and the reduction's last segment, repaired to its
@@ -103,6 +103,14 @@ The placement check holds the macro drivers and the nets that feed them on
 each derivative's routed DEF, and ``check-cases`` fails it on a case of each
 rule. Both records were renewed, and ``make signoff`` compares the
 derivatives' DEFs with the checksums of run r35.
+
+Run r36 (runs/r36.rst), ``make signoff SIGNOFF_ARGS=--release`` from a fresh
+clone of commit a060854, gave SIGNOFF PASS for all six configurations with
+every DEF and netlist equal to its checksum. After it, the tree builder's
+options for the large-table derivative and the segment repair's own options
+moved from the outline file and the flow script into tools/ (the tree style
+``entry_leaves`` and the segment repair hook), which changes no layout, and
+release 1.9's release run repeats every configuration on that commit.
 
 Release 1.8
 ===========

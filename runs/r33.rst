@@ -362,8 +362,9 @@ the tree follows the placement was checked by building the tree alone. The new
 placement with release 1.6's scripts gives the deeper tree (1,642 buffers), and
 release 1.6's placement with the new scripts gives the old one (718).
 
-Building only the tree with a looser slew aim (``-max_slew 45`` and load
-ratios of 0.72, 0.75 and 0.8) gave 1,508, 1,476, 823 and 1,381 buffers, with
+Building only the tree with a looser slew aim (a slew bound of 45 ps, and
+leaf aims of 0.72, 0.75 and 0.8 of the libraries' pace; the builder's options
+are in tools/README.rst) gave 1,508, 1,476, 823 and 1,381 buffers, with
 no order between aim and depth, so no such setting was adopted. The layout
 meets every limit, and the figure stands with its cause among the known
 limitations.

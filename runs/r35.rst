@@ -76,13 +76,10 @@ The first three levels are the same in both. Every sink group arrives 55 to
 buffers serve the root table: each write gate, which clocks its entry's 53
 value, mask and length bits, got a buffer under it that drives three or
 four leaves of about 16 registers, where release 1.6 has one leaf of 53. The
-builder's own report names the rule:
-
-.. code-block:: text
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of
-   37.5 ps at the registers (the libraries' pace and -load_ratio; -max_slew sets
-   another) and drive 64 pin(s) at most (the most that a leaf drives).
+builder's own report names the rule (quoted in tools/README.rst, "Clock tree
+styles"): where the rows have room, the leaves aim at a slew of 37.5 ps at the
+registers, 0.6 of the libraries' pace of 62.5 ps at SS, and drive 64 pins at
+most.
 
 Release 1.6's tree reports the largest slew at a register as 45.0 ps, the eased
 aim of full rows, and release 1.8's as 37.5 ps. One leaf over an entry drives
@@ -102,15 +99,15 @@ Tree options
 ------------
 
 Each trial built the tree alone with the flow's clock tree step on a copy of
-run r33's placed database, with the outline's options appended. The builder's
-call is quoted from each log (``...`` stands for the buffer list of
-tools/tools.mk, ``BUFx2_ASAP7_75t_L`` to ``BUFx24_ASAP7_75t_L``). Figures are
-the builder's own, on placement estimates.
+run r33's placed database, with options appended to those of tools/tools.mk.
+Each trial is named here by its leaf rule; the builder's options and its call
+as quoted from the logs are in tools/README.rst, "Clock tree styles". Figures
+are the builder's own, on placement estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clock_tree_synthesis -max_skew 20 -buf_list "..."`` followed by
+   * - Leaf rule appended
      - ``clk`` buffers
      - Depth
      - Latency (ps)
@@ -120,12 +117,12 @@ the builder's own, on placement estimates.
      - 8 to 9
      - 367.9 to 382.4
      - 109, 249.8 to 263.4
-   * - ``-max_slew 45``
+   * - a slew bound of 45 ps
      - 1,508
      - 8 to 9
      - 377.7 to 399.0
      - 140
-   * - ``-load_ratio 0.72`` (aim 45.0 ps)
+   * - aim 0.72 of the pace (45.0 ps)
      - 1,476
      - 8 to 9
      - 362.7 to 384.8
@@ -135,22 +132,22 @@ the builder's own, on placement estimates.
      - 8 to 9
      - 358.8 to 371.2
      - 93
-   * - ``-load_ratio 0.75`` (aim 46.9 ps)
+   * - aim 0.75 of the pace (46.9 ps)
      - 823
      - 7 to 8
      - 323.3 to 336.7
      - 173
-   * - ``-load_ratio 0.75``, macro drivers in the tree (adopted)
+   * - aim 46.9 ps, macro drivers in the tree (adopted, style ``entry_leaves``)
      - 779
      - 7 to 8
      - 287.3 to 302.4
      - 169, 293.0 to 298.0
-   * - ``-load_ratio 0.77``, macro drivers in the tree
+   * - aim 0.77 of the pace (48.1 ps), macro drivers in the tree
      - 749
      - 8 to 9
      - 310.5 to 331.5
      - 202
-   * - ``-sink_clustering_buffer BUFx16f_ASAP7_75t_L -load_ratio 0.75``,
+   * - ``-sink_clustering_buffer BUFx16f_ASAP7_75t_L`` at aim 46.9 ps,
        macro drivers in the tree
      - 750
      - 6 to 7

@@ -634,3 +634,14 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 6,639.7 and 10,896.5 um² cells, 64.2% and 50.6% routed
+   * - `r36 <r36.rst>`_, release run of a060854
+     - a060854
+     - 36, 256 buckets
+     - SIGNOFF PASS with --release for six configurations, DEFs and
+       netlists equal to their checksums
+     - as r22 and r35
+     - 0
+     - as r22 and r35
+     - 0
+     - 0 router, 0 deck
+     - as r22 and r35

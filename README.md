@@ -46,27 +46,31 @@ has a target of its own, it follows the semicolon.
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
 timing, power and IR figures stay within 1 ps and 0.01 mW of release 1.3's
-(run r20). Release run r34 of commit cbf618e rebuilt every column from a clean
-clone, with the routed DEFs equal to these runs'.
+(run r20). Run r36, the release run of commit a060854, rebuilt every column from a
+clean clone, with the routed DEFs equal to these runs'.
 
 ## Status
 
 Release 1.8 (commit cbf618e) is the last release signed off by a release
 run, r34 ([runs/r34.rst](runs/r34.rst)). For release 1.9, run r35
-([runs/r35.rst](runs/r35.rst)) signed off both derivatives' new clock trees
-from a fresh clone, SIGNOFF PASS for `leveret-compact` and `leveret-large`
-with their records renewed, the project's own checks, the spare check, the
-placement check on the routed DEF with its new clock rules and `check-cases`
-passing. The base part's four configurations and all four netlists are
-unchanged, and release 1.9's release run repeats every configuration
-(doc/releases.rst). Nothing stands in a pending list.
+([runs/r35.rst](runs/r35.rst)) signed off both derivatives' new clock trees,
+SIGNOFF PASS for `leveret-compact` and `leveret-large` with their records
+renewed. Run r36 ([runs/r36.rst](runs/r36.rst)), `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of commit a060854, gave SIGNOFF
+PASS for all six configurations with every routed DEF and netlist equal to
+its checksum, the project's own checks, the spare check, the placement check
+on the derivatives' routed DEFs and `check-cases` passing; CI passed 29 steps
+in 7 minutes 3 seconds. After it, the tree builder's and the segment repair's
+own options moved into tools/, which changes no layout, and release 1.9's
+release run repeats every configuration (doc/releases.rst). Nothing stands in
+a pending list.
 
 Release 1.9 changes the derivatives' clock trees and nothing else. Both
 derivatives place each macro's clock driver beside its pin before the tree is
 built, so the builder balances the macros' branches with the registers: the
 area-reduced derivative's worst clock-pin slew at TT fell from 56.6 to 33.8
-ps. The large-table derivative's `clk` tree is built with a load ratio of
-0.75, which brought it from 1,642 buffers to 779 and its mean arrival at SS
+ps. The large-table derivative's `clk` tree is built with a leaf slew aim
+of 46.9 ps at SS, which brought it from 1,642 buffers to 779 and its mean arrival at SS
 from 343.2 to 268.3 ps, and its reduction's last segment is repaired on its
 own margin after global route, at +182.8 ps against +87.4 ps in run r33. Its
 worst setup, its request window and its clock power miss their targets, as
