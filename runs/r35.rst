@@ -456,11 +456,11 @@ to +201.3 ps, both far above any margin. The row index gained 10.4 ps and the
 slices to the column winner 36.7 ps.
 
 The SLVT share rose from 1.9% to 6.2%, read stage by stage in the build's
-reports: 792 SLVT cells after placement, 2,664 after the clock tree's repair
-(833 in run r33), 2,304 after global route's repair and 4,710 after route
-repair (1,640 in run r33). Both repairs now aim at a hold margin of 15 ps and
-swap cells to SLVT to keep setup while they add hold delay; the share stays
-far under the 25% limit.
+reports: 792 SLVT cells after placement, 2,664 after the clock tree stage's
+repair (833 in run r33), whose margins are unchanged but which now repairs the
+new tree, 2,304 after global route's repair and 4,710 after route repair
+(1,640 in run r33), which now aims hold at 15 ps instead of 3 ps. The share
+stays far under the 25% limit; the swaps were not read cell by cell.
 
 Release 1.8's targets
 =====================
