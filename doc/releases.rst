@@ -14,6 +14,10 @@ the record that holds its layouts' checksums.
      - Commit
      - Release run
      - Checksums of its layouts
+   * - 1.9
+     - b295f10
+     - r37
+     - runs/r27.rst (the base part's four), runs/r35.rst (both derivatives), runs/r30.rst (netlists)
    * - 1.8
      - cbf618e
      - r34
@@ -109,8 +113,14 @@ clone of commit a060854, gave SIGNOFF PASS for all six configurations with
 every DEF and netlist equal to its checksum. After it, the tree builder's
 options for the large-table derivative and the segment repair's own options
 moved from the outline file and the flow script into tools/ (the tree style
-``entry_leaves`` and the segment repair hook), which changes no layout, and
-release 1.9's release run repeats every configuration on that commit.
+``entry_leaves`` and the segment repair hook), which changes no layout.
+
+Release 1.9 is commit b295f10, and its release run is r37 (runs/r37.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of b295f10 gave
+SIGNOFF PASS for all six configurations, with every routed DEF and netlist
+equal to the same checksums as in run r36, and the own checks, spare checks,
+placement checks and ``check-cases`` passing. CI passed 29 steps in 8
+minutes 35 seconds on b295f10.
 
 Release 1.8
 ===========

@@ -645,3 +645,14 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - as r22 and r35
+   * - `r37 <r37.rst>`_, release run of 1.9
+     - b295f10 (release 1.9)
+     - 36, 256 buckets
+     - SIGNOFF PASS with --release for six configurations, DEFs and
+       netlists equal to their checksums
+     - as r22 and r35
+     - 0
+     - as r22 and r35
+     - 0
+     - 0 router, 0 deck
+     - as r22 and r35

@@ -46,23 +46,22 @@ has a target of its own, it follows the semicolon.
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
 timing, power and IR figures stay within 1 ps and 0.01 mW of release 1.3's
-(run r20). Run r36, the release run of commit a060854, rebuilt every column from a
-clean clone, with the routed DEFs equal to these runs'.
+(run r20). Run r37, the release run of commit b295f10 (release 1.9), rebuilt every
+column from a clean clone, with the routed DEFs equal to these runs'.
 
 ## Status
 
-Release 1.8 (commit cbf618e) is the last release signed off by a release
-run, r34 ([runs/r34.rst](runs/r34.rst)). For release 1.9, run r35
-([runs/r35.rst](runs/r35.rst)) signed off both derivatives' new clock trees,
-SIGNOFF PASS for `leveret-compact` and `leveret-large` with their records
-renewed. Run r36 ([runs/r36.rst](runs/r36.rst)), `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone of commit a060854, gave SIGNOFF
-PASS for all six configurations with every routed DEF and netlist equal to
-its checksum, the project's own checks, the spare check, the placement check
-on the derivatives' routed DEFs and `check-cases` passing; CI passed 29 steps
-in 7 minutes 3 seconds. After it, the tree builder's and the segment repair's
-own options moved into tools/, which changes no layout, and release 1.9's
-release run repeats every configuration (doc/releases.rst). Nothing stands in
+Release 1.9 (commit b295f10) is signed off. Its release run r37
+([runs/r37.rst](runs/r37.rst)), `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone, gave SIGNOFF PASS for all six configurations with every routed
+DEF and netlist equal to its checksum, and the project's own checks, the
+spare check, the placement check on the derivatives' routed DEFs and
+`check-cases` passing; CI passed 29 steps in 8 minutes 35 seconds on that
+commit. Run r35 ([runs/r35.rst](runs/r35.rst)) built and signed off both
+derivatives' new clock trees with their records renewed. Run r36
+([runs/r36.rst](runs/r36.rst)) was the same release run on commit a060854,
+before the tree builder's and the segment repair's own options moved into
+tools/, which changed no layout. Nothing stands in
 a pending list.
 
 Release 1.9 changes the derivatives' clock trees and nothing else. Both
