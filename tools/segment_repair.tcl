@@ -1,4 +1,4 @@
-# Setup repair of the reduction's last segment with the place-and-route tool's own options,
+# Setup repair of one bus segment with the place-and-route tool's own options,
 # for flow/segment_repair.tcl, which sets ::segment_margin and holds every other cell:
 # -close_reachable closes every end that the free cells reach instead of stopping at the
 # worst one, and -skip_cell_moves leaves the placement of the segment's cells as it is.

@@ -20,9 +20,17 @@ PNR_CTS_ARGS ?= -max_skew 20 -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx
 PNR_CTS_STYLES := entry_leaves
 PNR_CTS_STYLE_entry_leaves := -load_ratio 0.75
 
-# Setup repair of the reduction's last segment after global route, with the tool's own
-# options (flow/segment_repair.tcl sources it)
+# Setup repair of a bus segment after global route, with the tool's own options
+# (flow/segment_repair.tcl sources it)
 export PNR_SEGMENT_REPAIR_TCL ?= $(CURDIR)/tools/segment_repair.tcl
+
+# A clock's tree built again on its own after the shared build, with every other clock's nets
+# left out (flow/own_clock_trees.tcl sources it), and the builder's options without a style
+export PNR_OWN_TREE_TCL ?= $(CURDIR)/tools/own_clock_tree.tcl
+export PNR_OWN_TREE_ARGS := $(PNR_CTS_ARGS)
+
+# Length bounds that route the named nets first (flow/global_route_setup.tcl sources it)
+export PNR_NET_LENGTH_TCL ?= $(CURDIR)/tools/net_length.tcl
 
 # Per-net layer ranges for the bus plan. OpenROAD has no such command, so the
 # layout scripts pick the nets and this hook applies the layers.
