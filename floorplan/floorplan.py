@@ -97,6 +97,9 @@ DEFAULTS = {
     "macro_drivers": "leaf",
     "reduction_margin_ps": None,
     "route_hold_margin_ps": None,
+    "own_clock_trees": [],
+    "clock_trunk_levels": {},
+    "row_index_margin_ps": None,
 }
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)")
@@ -660,6 +663,12 @@ def main():
         fail("the block winner names a column twice")
     if setting["macro_drivers"] not in ("leaf", "tree"):
         fail(f"macro clock drivers hang on the leaf or join the tree, not {setting['macro_drivers']!r}")
+    for clock in setting["own_clock_trees"]:
+        if clock not in ("clk", "ring_clk"):
+            fail(f"a tree of its own names {clock!r}, which is neither clk nor ring_clk")
+    for clock, levels in setting["clock_trunk_levels"].items():
+        if clock not in ("clk", "ring_clk") or not isinstance(levels, int) or levels < 1:
+            fail(f"a clock trunk is a clock and its levels from the port, not {clock!r}: {levels!r}")
     if setting["ring_node_at"] not in ("middle", "west"):
         fail(f"the ring node stands in the middle or at the west end of the field, not {setting['ring_node_at']!r}")
     if setting["block_side"] not in ("below", "above"):
@@ -1070,6 +1079,13 @@ def main():
             mk.write(f"export LEVERET_REDUCTION_MARGIN = {setting['reduction_margin_ps']}\n")
         if setting["route_hold_margin_ps"] is not None:
             mk.write(f"export LEVERET_ROUTE_HOLD_MARGIN = {setting['route_hold_margin_ps']}\n")
+        if setting["own_clock_trees"]:
+            mk.write(f"export LEVERET_OWN_CLOCK_TREES = {' '.join(setting['own_clock_trees'])}\n")
+        if setting["clock_trunk_levels"]:
+            trunks = " ".join(f"{clock} {levels}" for clock, levels in sorted(setting["clock_trunk_levels"].items()))
+            mk.write(f"export LEVERET_CLOCK_TRUNK_LEVELS = {trunks}\n")
+        if setting["row_index_margin_ps"] is not None:
+            mk.write(f"export LEVERET_ROW_INDEX_MARGIN = {setting['row_index_margin_ps']}\n")
         if setting["macro_drivers"] != "leaf":
             mk.write(f"export LEVERET_MACRO_DRIVERS = {setting['macro_drivers']}\n")
         if pin_places:

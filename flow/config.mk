@@ -74,6 +74,6 @@ endif
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/region_wrap.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/segment_repair.tcl
 

@@ -1,5 +1,7 @@
 # After the clock tree: macros onto it, port registers, constraints again, repair
 
+source $::env(FLOW_DIR)/own_clock_trees.tcl
+
 # Each macro is clocked from the leaf net of its own slice's read enable flop, which
 # launches the address and enables into it. The leaf was sized for a few flops and cannot
 # also drive the macros' 25 fF clock pins (a BUFx2 gave 0.48 ns of slew at SS, and one leaf

@@ -42,10 +42,10 @@ PLACE_HOOKS = flow/scan_stitch.tcl flow/buffer_groups.tcl flow/io_place.tcl flow
     flow/region_rules.tcl \
     flow/place_repair.tcl floorplan/release_pins.tcl
 CTS_HOOKS = flow/cts_macros.tcl flow/macro_drivers.tcl flow/cts_repair.tcl flow/cts_ports.tcl flow/bus_layers.tcl flow/region_wrap.tcl flow/region_cells.tcl \
-    flow/region_rules.tcl \
-    $(PNR_NET_LAYERS_TCL)
+    flow/region_rules.tcl flow/own_clock_trees.tcl \
+    $(PNR_NET_LAYERS_TCL) $(PNR_OWN_TREE_TCL)
 ROUTE_HOOKS = flow/region_wrap.tcl flow/region_cells.tcl flow/region_rules.tcl flow/segment_repair.tcl flow/bus_layers.tcl \
-    $(PNR_SEGMENT_REPAIR_TCL)
+    flow/global_route_setup.tcl $(PNR_SEGMENT_REPAIR_TCL) $(PNR_NET_LENGTH_TCL)
 LAYOUT_TCL_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
 
 # The flow's copy of the functional constraints leaves scan_en free, so that the
