@@ -124,8 +124,10 @@ trace-west-band:
 
 # The clk and ring_clk trees level by level, sink group by sink group, after the clock tree
 # stage (4_cts, placement estimates) or at the end (6_final, the extracted parasitics), and
-# beside a reference build when TRACE_REFERENCE is given on the command line
+# beside a reference build when TRACE_REFERENCE is given on the command line. With
+# TRACE_POWER, sign-off's per-instance power of the build, each tree's cell power is summed.
 TRACE_CLOCK_STAGE ?= 6_final
+TRACE_POWER ?=
 TRACE_CLOCKS := clk ring_clk
 TRACE_CLOCK_DIR := $(TRACE_OUT)/clock
 TRACE_CLOCK_REFERENCE := $(if $(filter file,$(origin TRACE_REFERENCE)),,$(TRACE_REFERENCE))
@@ -153,7 +155,19 @@ trace-clock:
 	done)
 	python3 -B flow/trace_clock.py --traces $(TRACE_CLOCK_DIR)/build --name '$(TRACE_LAYOUT_NAME)' \
 	    --folder $(TRACE_BUILD) --clocks $(TRACE_CLOCKS) --stage $(TRACE_CLOCK_STAGE) --out $(TRACE_CLOCK_DIR)/report.rst \
+	    $(if $(TRACE_POWER),--power $(TRACE_POWER)) \
 	    $(if $(TRACE_CLOCK_REFERENCE),--reference-traces $(TRACE_CLOCK_DIR)/reference \
 	        --reference-name '$(TRACE_REFERENCE_NAME)' --reference-folder $(TRACE_CLOCK_REFERENCE))
 
 .PHONY: trace-row-index trace-congestion trace-crossings trace-west-band trace-clock
+
+# Stage times of finished build folders, from the flow's stage logs and the command and log
+# files of each sign-off tool run in BUILD/signoff, for a run record. The folders default to
+# the release run's full builds, metal-only changes and derivatives.
+STAGE_BUILDS ?= build build/g1333 $(wildcard build/metal/g1125 build/metal/g1333) build/compact build/large
+STAGE_TIMES_OUT ?= build/stage_times.rst
+
+stage-times:
+	python3 -B flow/stage_times.py $(STAGE_BUILDS) --out $(STAGE_TIMES_OUT)
+
+.PHONY: stage-times

@@ -206,10 +206,39 @@ def clock_wire(tree):
     return sum(net.wire for net in tree.nets.values())
 
 
-def totals(tree):
+def read_power(path):
+    """Total power in watts by instance, from sign-off's per-instance power table."""
+    if not os.path.isfile(path):
+        raise TraceError("no such file: %s" % path)
+    power = {}
+    with open(path) as handle:
+        header = handle.readline().split("\t")
+        if header[:1] != ["instance"] or header[-1].strip() != "total_w":
+            raise TraceError("%s has no instance and total_w columns" % path)
+        for line_number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                power[fields[0]] = float(fields[-1])
+            except (ValueError, IndexError):
+                raise TraceError("%s:%d: cannot read the line: %s" % (path, line_number, line.rstrip()))
+    return power
+
+
+def tree_power(tree, power):
+    """Power of the tree's own cells (buffers, gates, macro drivers) in mW: each cell's internal
+    and leakage power and the switching power of the net that it drives."""
+    missing = [cell.instance for cell in tree.cells if cell.instance not in power]
+    if missing:
+        raise TraceError("%d tree cells of %s are not in the power table, such as %s"
+                         % (len(missing), tree.clock, missing[0]))
+    return 1000 * sum(power[cell.instance] for cell in tree.cells)
+
+
+def totals(tree, power=None):
     times = arrivals(tree.registers)
     slews = [load.slew for load in tree.registers]
-    return [
+    rows = [] if power is None else [("tree cell power at TT (mW)", tree_power(tree, power), 3)]
+    return rows + [
         ("buffers and inverters", len(tree.cells_of("buffer")), 0),
         ("clock gates", len(tree.cells_of("gate")), 0),
         ("macro clock drivers", len(tree.cells_of("macro driver")), 0),
@@ -346,10 +375,15 @@ def text_cell(value):
     return fmt(value, 1) if not isinstance(value, str) else value
 
 
-def tree_sections(tree):
+def tree_sections(tree, power=None):
     parts = [heading("Totals", "~"), list_table(
         "Totals of %s" % tree.clock, ["Figure", "Value"],
-        [[name, total_cell(name, value, digits)] for name, value, digits in totals(tree)])]
+        [[name, total_cell(name, value, digits)] for name, value, digits in totals(tree, power)])]
+    if power is not None:
+        parts.append("The tree cell power is the sum of sign-off's per-instance power over the tree's buffers, "
+                     "inverters, clock gates and macro clock drivers: their internal and leakage power and the "
+                     "switching power of the nets that they drive, register clock pins included. The port's own "
+                     "net has no driver in the block and is left out.")
 
     levels = level_rows(tree)
     parts += [heading("Levels", "~"), list_table(
@@ -446,8 +480,8 @@ def comparison_sections(tree, reference, names, folder):
     return parts
 
 
-def summary(tree, reference):
-    figures = {name: value for name, value, _ in totals(tree)}
+def summary(tree, reference, power=None):
+    figures = {name: value for name, value, _ in totals(tree, power)}
     line = ("%s: %s buffers, %s gates, %s macro drivers, %s levels, %s leaves, %s registers; "
             "arrival %s to %s ps (mean %s, skew %s), worst slew %s ps"
             % (tree.clock, fmt(figures["buffers and inverters"]), fmt(figures["clock gates"]),
@@ -455,6 +489,8 @@ def summary(tree, reference):
                fmt(figures["register sinks"]), fmt(figures["earliest register arrival (ps)"]),
                fmt(figures["latest register arrival (ps)"]), fmt(figures["mean register arrival (ps)"]),
                fmt(figures["register skew (ps)"]), fmt(figures["worst register clock slew (ps)"])))
+    if power is not None:
+        line += ", tree cell power %s mW at TT" % fmt(figures["tree cell power at TT (mW)"], 3)
     lines = [line]
     if reference is not None:
         other = {name: value for name, value, _ in totals(reference)}
@@ -479,6 +515,7 @@ def write_report(arguments):
         if tree.clock != clock:
             raise TraceError("%s traces clock %s, not %s" % (tree.path, tree.clock, clock))
 
+    power = read_power(arguments.power) if arguments.power else None
     parasitics = "the extracted parasitics" if arguments.stage == "6_final" else "placement estimates"
     parts = [heading("Clock trees of %s" % arguments.name, "="),
              "These are the clock trees of %s at stage %s, traced from each clock port through buffers, inverters and clock "
@@ -488,7 +525,7 @@ def write_report(arguments):
              % (arguments.folder, arguments.stage, parasitics)]
     for tree, reference in zip(trees, references):
         parts.append(heading("%s (%s ps)" % (tree.clock, fmt(tree.period, 0)), "-"))
-        parts += tree_sections(tree)
+        parts += tree_sections(tree, power)
         if reference is not None:
             parts += comparison_sections(tree, reference, (arguments.name, arguments.reference_name),
                                          arguments.reference_folder)
@@ -496,7 +533,7 @@ def write_report(arguments):
     with open(arguments.out, "w") as handle:
         handle.write("\n\n".join(part.strip("\n") for part in parts) + "\n")
     for tree, reference in zip(trees, references):
-        print(summary(tree, reference))
+        print(summary(tree, reference, power))
     print("report: %s" % arguments.out)
 
 
@@ -510,6 +547,7 @@ def main():
     parser.add_argument("--reference-folder", default="")
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
     parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--power", help="sign-off's per-instance power table of the build (power/instances.tsv)")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
