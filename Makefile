@@ -169,14 +169,16 @@ SIGNOFF_RUN = $(if $(DRY_RUN),echo )signoff run
 # Recorded layouts and netlists against their checksums: release 1.5's four routed DEFs of
 # the base part in run r27 (both grades' metal-only changes and full builds), the four
 # netlists that release 1.6 synthesizes in run r30, which later releases leave unchanged,
-# and both derivatives' routed DEFs of release 1.9 in run r35. The records are read on
+# the area-reduced derivative's routed DEF of release 1.9 in run r35, and the large-table
+# derivative's of release 1.10 in run r38. The records are read on
 # every call, so these targets leave no stamp. A derivative checks its [frozen] start
 # (signoff/leveret_compact.toml, signoff/leveret_large.toml), the 1.125 GHz full build,
 # which the grade's leg has made by then. No rule of the variant makes that DEF, so a
 # missing one fails the check.
 RELEASE15_RECORD := runs/r27.rst
 RELEASE16_RECORD := runs/r30.rst
-RELEASE19_RECORD := runs/r35.rst
+RELEASE_COMPACT_RECORD := runs/r35.rst
+RELEASE_LARGE_RECORD := runs/r38.rst
 ifeq ($(VARIANT),base)
 RELEASE_FULL_DEF ?= $(FLOW_WORK)/final.def
 NETLIST_PART := base $(GRADE)
@@ -202,10 +204,10 @@ release-metal-checksum: $(RELEASE_METAL_DEF)
 
 # Each derivative's own layout, as released
 release-compact-checksum: $(FLOW_WORK)/final.def
-	$(call compare-checksum,$(RELEASE19_RECORD),release 1.9 compact routed DEF,$<)
+	$(call compare-checksum,$(RELEASE_COMPACT_RECORD),release 1.9 compact routed DEF,$<)
 
 release-large-checksum: $(FLOW_WORK)/final.def
-	$(call compare-checksum,$(RELEASE19_RECORD),release 1.9 large routed DEF,$<)
+	$(call compare-checksum,$(RELEASE_LARGE_RECORD),release 1.10 large routed DEF,$<)
 
 ifneq ($(filter release-compact-checksum,$(MAKECMDGOALS)),)
 ifneq ($(VARIANT),compact)
