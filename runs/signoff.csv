@@ -99,20 +99,20 @@ leveret-large,bench_latency_cycles,11
 leveret-large,bench_throughput_pct,100
 leveret-large,bench_workload_end_ns,14756.4
 leveret-large,bench_workload_start_ns,9715.4
-leveret-large,cell_area_um2,10896.5
+leveret-large,cell_area_um2,10891.2
 leveret-large,core_area_um2,55252.8
 leveret-large,die_area_um2,57425.1
 leveret-large,excepted_endpoints,61508
 leveret-large,exceptions,22
-leveret-large,hold_slack_ns,0.015225
+leveret-large,hold_slack_ns,0.017093
 leveret-large,latency_spread_cycles,0
 leveret-large,max_delays_ns,4.889
 leveret-large,period_ns,0.889
-leveret-large,power_mw,147.32
-leveret-large,setup_slack_ns,0.045018
+leveret-large,power_mw,147.268
+leveret-large,setup_slack_ns,0.043108
 leveret-large,synth_cells,48096
 leveret-large,timed_endpoints,79296
-leveret-large,wire_length_um,508884
+leveret-large,wire_length_um,510191
 leveret-metal,bench_cycles,5760
 leveret-metal,bench_latency_cycles,11
 leveret-metal,bench_throughput_pct,100
