@@ -91,6 +91,8 @@ trace-congestion:
 
 # The same edges' crossings over the full height, from the build's own global route, which
 # also serves a route that left no edge over capacity, and the nets over a station region.
+# The guides are written again from the stage's database, because the stage's route.guide
+# is written before its segment repair changes nets.
 # By default the root table's last GCell column of the large-table derivative (run r31).
 TRACE_EDGES_X ?= 72.39 72.96
 TRACE_CROSSINGS := $(TRACE_OUT)/crossings
@@ -100,16 +102,18 @@ TRACE_EDGES_REPORT ?=
 TRACE_EDGES_ARGS = $(if $(TRACE_EDGES_REPORT),--edges-report $(TRACE_EDGES_REPORT))
 
 trace-crossings:
-	@$(call trace-need,$(TRACE_BUILD)/$(TRACE_RESULTS)/5_1_grt.odb $(TRACE_BUILD)/$(TRACE_RESULTS)/route.guide \
+	@$(call trace-need,$(TRACE_BUILD)/$(TRACE_RESULTS)/5_1_grt.odb \
 	    $(TRACE_BUILD)/floorplan/floorplan.json $(TRACE_EDGES_REPORT))
 	mkdir -p $(TRACE_CROSSINGS)
+	TRACE_ODB=$(TRACE_BUILD)/$(TRACE_RESULTS)/5_1_grt.odb TRACE_GUIDES=$(TRACE_CROSSINGS)/route.guide \
+	    $(PNR_EXE) -exit flow/trace_guides.tcl > $(TRACE_CROSSINGS)/guides.log 2>&1 || { tail -5 $(TRACE_CROSSINGS)/guides.log; exit 1; }
 	python3 -B flow/trace.py segments $(TRACE_CROSSINGS)/segments.txt
-	python3 -B flow/trace.py crossing-nets --guides $(TRACE_BUILD)/$(TRACE_RESULTS)/route.guide --x $(TRACE_EDGES_X) \
+	python3 -B flow/trace.py crossing-nets --guides $(TRACE_CROSSINGS)/route.guide --x $(TRACE_EDGES_X) \
 	    --floorplan $(TRACE_BUILD)/floorplan/floorplan.json --area-region $(TRACE_REGION) $(TRACE_EDGES_ARGS) \
 	    --out $(TRACE_CROSSINGS)/nets.txt
 	$(call trace-nets,$(TRACE_BUILD)/$(TRACE_RESULTS)/5_1_grt.odb,$(TRACE_CROSSINGS)/segments.txt,\
 	    $(TRACE_CROSSINGS)/grt_nets.txt,TRACE_NETS=$(TRACE_CROSSINGS)/nets.txt)
-	python3 -B flow/trace.py crossings --guides $(TRACE_BUILD)/$(TRACE_RESULTS)/route.guide --x $(TRACE_EDGES_X) \
+	python3 -B flow/trace.py crossings --guides $(TRACE_CROSSINGS)/route.guide --x $(TRACE_EDGES_X) \
 	    --nets $(TRACE_CROSSINGS)/grt_nets.txt --floorplan $(TRACE_BUILD)/floorplan/floorplan.json \
 	    --area-region $(TRACE_REGION) $(TRACE_EDGES_ARGS) --out $(TRACE_CROSSINGS)
 
