@@ -12,8 +12,9 @@ the review of the metal-only change of release 1.4, D1 to D6 from the
 review of the area-reduced derivative of release 1.5, L1 to L6 from the
 review of the large-table derivative of release 1.6, H1 to H5 from the
 review of the hand-off clean-up of release 1.7, Q1 to Q6 from the review
-of release 1.8's placement rules for the derivatives, and K1 to K4 from the
-review of release 1.9's clock trees for the derivatives. Each finding below
+of release 1.8's placement rules for the derivatives, K1 to K4 from the
+review of release 1.9's clock trees for the derivatives, and T1 to T5 from
+the review of release 1.10's clean-up of the large-table derivative. Each finding below
 was fixed in the plan, and the last column names the testbench run (``+test=NAME`` of
 tb/leveret_tb.sv and tb/leveret_tb_tests.svh), the project's own check or the
 sign-off check that covers it.
@@ -597,8 +598,59 @@ sign-off check that covers it.
        macro drivers. The check reads the routed DEF, after the port step,
        and counts the delay buffers that the step added.
      - sign-off's skew and port register skew, and the placement check
+   * - T1
+     - Neither a second build nor a build on chosen nets scopes an aim to one
+       clock: the flow calls the builder once with one option list, a new
+       build replaces the trees, and a build on chosen nets leaves the nets
+       behind the 256 write gates and the 48 staging gates unbuilt.
+     - serious
+     - The per-clock source that the builder names was tried first, with
+       the limit taken off after the build. The builder took one aim for
+       every clock, the tightest limit's, which run r38 and tools/README.rst
+       quote. ``ring_clk`` is instead built a second time alone after the
+       shared build, with every other clock's nets left out of that build and
+       their cells held, and ``clk`` was measured again against its targets.
+     - the builder's quoted lines, the trial's constraint files read after
+       the build, and ``clk``'s figures at sign-off (run r38)
+   * - T2
+     - The rule on changed files ruled out what the work needs: the floorplan
+       generator stops on an unknown setting, the segment repair hook knew
+       only the reduction, and a hook outside its stage's list does not
+       rebuild the stage.
+     - serious
+     - The shared scripts change only under new settings of
+       floorplan/large.json (``own_clock_trees``, ``clock_trunk_levels``,
+       ``row_index_margin_ps``), and each new hook joins its stage's list.
+     - the large-table derivative rebuilt with the settings off to run r35's
+       DEF, the area-reduced and base 1.125 GHz DEFs equal to their records
+       (run r38), and the release run
+   * - T3
+     - Release 1.6's 92 buffers plus 10% lay below what release 1.8's
+       placement gives with the default aim (109).
+     - serious
+     - The trace splits the placement's 17 buffers from the aim's 60, and
+       the target is 109.
+     - the trace and figures of run r38 (104 buffers)
+   * - T4
+     - The release run's time had no baseline and no allowed way to take one.
+     - serious
+     - ``make stage-times`` reads the flow's stage logs, sign-off's check
+       times and each tool run's files after the run; the first release
+       run that it reads is the baseline.
+     - the release run's record
+   * - T5
+     - ``ring_clk``'s tree power was not a reported figure.
+     - serious
+     - The trace sums sign-off's per-instance power over the tree's cells,
+       gates included, on each traced build (``TRACE_POWER``).
+     - the trace and figures of run r38
 
-The review's minor notes were taken as they stood. The clock power target of
+The T review's minor notes were taken as they stood: the large-table
+derivative's checksum has a record variable of its own, the per-clock limit
+of the trial was shown absent from ``4_cts.sdc`` and ``6_final.sdc``, and the
+request window keeps run r35's method.
+
+The K review's minor notes were taken as they stood. The clock power target of
 3.75 mW is set so that it does not bind before the buffer count does, the
 insertion delays are compared at SS and FF with release 1.6's table, and the
 port register skew target is the 20 ps aim of ``flow/cts_ports.tcl``. The

@@ -225,27 +225,29 @@ tree must allow for them:
      - Large-table derivative, min / max (ps)
      - 1.125 GHz grade, release 1.4 (ps)
    * - ``clk``, SS
-     - 252.4 / 280.5
+     - 250.4 / 280.7
      - 187.2 / 255.5
    * - ``ring_clk``, SS
-     - 254.8 / 274.5
+     - 206.4 / 224.8
      - 144.8 / 159.8
    * - ``clk``, FF
-     - 158.6 / 182.1
+     - 157.6 / 181.8
      - 114.3 / 158.2
    * - ``ring_clk``, FF
-     - 159.3 / 174.4
+     - 132.0 / 147.0
      - 92.1 / 104.1
 
 The figures are at a rising clock edge with 20 ps of input transition (views
-of run r35's layout) and are estimates, as the models are. The ``clk`` delays
-are within 8 ps of release 1.6's (244.6 / 309.5 ps at SS, 155.3 / 199.4 ps at
-FF) or shorter. The ``ring_clk`` delays are 28 to 51 ps longer than release
-1.6's, because the tree options that serve ``clk`` built a deeper ``ring_clk``
-tree (doc/plan.rst, "Clock tree" of the large-table derivative).
+of run r38's layout, release 1.10) and are estimates, as the models are. The
+``clk`` delays are within 6 ps of release 1.6's (244.6 / 309.5 ps at SS,
+155.3 / 199.4 ps at FF) or shorter, and the ``ring_clk`` delays within 6 ps
+of release 1.6's (205.1 / 223.9 ps at SS, 126.8 / 146.0 ps at FF). Release
+1.9's ``ring_clk`` delays were 28 to 51 ps longer, and release 1.10 builds
+that tree again on its own (doc/plan.rst, "Clock tree" of the large-table
+derivative).
 
-In run r35 the derivative drew 147.3 mW at TT on the workload, 135.8 mW of it
-in the macros and 3.84 mW in the clock trees, and dropped 0.79% on VDD and
+In run r38 the derivative drew 147.3 mW at TT on the workload, 135.8 mW of it
+in the macros and 3.79 mW in the clock trees, and dropped 0.79% on VDD and
 0.78% on VSS (estimates). It
 carries 85 spare clusters of the usual kinds: 71 in the core domain, one
 below and one in each slice among them, and 14 on ``ring_clk``, one in each
@@ -636,9 +638,9 @@ Every part
 - The base part has about 29,200 cells after synthesis and 35,000 to 37,000
   after layout, against the requirements' estimate of about 48,000, which no
   allowed bucket size comes near (runs/sizes.rst). The specification's ceiling
-  is 72,000. The large-table derivative has 48,096 after synthesis and 61,055
+  is 72,000. The large-table derivative has 48,096 after synthesis and 61,070
   after layout against a ceiling of 102,000, because its root table and
-  encoder are twice the base's (run r35).
+  encoder are twice the base's (run r38).
 - The worst-path reports of ``make path-groups`` read the port budgets lower
   than sign-off does, because their timer counts from the reference
   register's early arrival with reconvergence credit (run r13).
@@ -690,20 +692,21 @@ Area-reduced derivative
 Large-table derivative
 ----------------------
 
-- Its worst setup path is a request input at +45.0 ps, against +53.8 ps (a
+- Its worst setup path is a request input at +43.1 ps, against +53.8 ps (a
   group select of stage 3) in release 1.6 and a target of +50 ps, and the
-  narrowest request window is 77.7 ps on the flow's parasitics against 85.6
-  ps (run r35). The tree's latency is back below release 1.6's, but the
-  request registers arrive about 8 ps later at FF, against the budgets'
-  reference register, than at SS, and hold takes one more buffer. Three
-  attempts are in run r35.
-- Its clock trees draw 3.84 mW at TT against 3.66 mW in release 1.6 and a
-  target of 3.75 mW (run r35). The ``ring_clk`` tree, built with the same
-  options as ``clk``, has 169 buffers against 92, and its insertion delays
-  are 28 to 51 ps longer.
-- Its row index has +72.6 ps routed, against +87.8 ps in release 1.8 and
-  +62.3 ps in release 1.6, because repair at global route sized the segment
-  for area above its 25 ps margin (run r35).
+  narrowest request window is 75.9 ps on the flow's parasitics against 85.6
+  ps (run r38; +45.0 and 77.7 ps in run r35). The tree's latency is back
+  below release 1.6's, but the request registers arrive about 8 ps later at
+  FF, against the budgets' reference register, than at SS, and hold takes one
+  more buffer. Three attempts are in run r35.
+- Its clock trees draw 3.79 mW at TT against 3.66 mW in release 1.6 and a
+  target of 3.75 mW (run r38). The ``ring_clk`` tree, built on its own since
+  release 1.10, has 104 buffers (92 in release 1.6, 109 in release 1.8) and
+  draws 0.146 mW, against 0.132 mW in release 1.8, in a trunk of larger cells;
+  at the builder's looser aims it grew to 118 and 159 buffers (run r38).
+- Its last reduction segment routes at +155.1 ps, against +182.8 ps in release
+  1.9 and a target of +130 ps, and its key segment into the root table at
+  +97.0 ps against +122.1 ps, behind 63 ps of hold buffers (run r38).
 - It repairs with a setup margin of 25 ps instead of 60 ps, so that its
   request inputs get their hold buffers (run r28).
 - Of the crossings of the root table's last GCell column over its full height,

@@ -2292,8 +2292,8 @@ The tree is therefore built with a leaf aim that one leaf per entry meets:
   that the integration limit allows at TT, since sign-off reads about 0.75
   of the builder's SS figure at TT (34.7 ps for 46.8 ps).
 - An aim of 45.0 ps (0.72 of the pace) still splits the entries and
-  gave 1,476 buffers. Filling clusters to a count instead
-  (``-sink_clustering_size 53``) drove every leaf to the builder's slew
+  gave 1,476 buffers. Filling clusters to a count of 53 registers instead
+  drove every leaf to the builder's slew
   limit, and its latency at the clock tree stage was 359 to 371 ps against
   287 to 302 ps.
 - The macro clock drivers join the tree before it is built (section "Clock
@@ -2323,23 +2323,53 @@ tools/tools.mk does not list stops the stage. The clock tree stage depends
 on both files, so a changed style or option builds the tree again. The
 builder's call as the build's log shows it is quoted in tools/README.rst.
 
-The same options build ``ring_clk``. Its tree has the same sinks in either
-release, but at the new aim the builder chained the trunk from the north
-edge and padded the 48 staging gates, which gives 169 buffers and a mean
-arrival 50 ps later than release 1.6's. The ring ports have 2 ns budgets at
-a 4 ns period, and the chip takes the new insertion delays from the hand-off
-table (doc/integration.rst).
+The builder takes one leaf aim for every clock of a call, and a clock-path
+transition limit on any one clock becomes the aim of all of them (run r38),
+so the style's aim cannot be given to ``clk`` alone. At that aim
+``ring_clk``'s tree grew from 109 to 169 buffers and three levels: the
+builder chained the trunk from the north edge and put a buffer in front of 37
+of the 48 staging gates to balance the gates' slower leaves against the ring
+node's registers, and every ring register arrived 43 ps later. Nothing in the
+ring domain asks for the entry leaves' aim, and a chip balances the ring
+against its neighbours on this insertion delay. ``ring_clk`` is therefore
+built a second time after the shared build, alone (``own_clock_trees`` in
+floorplan/large.json, ``flow/own_clock_trees.tcl``):
 
-Two later steps hold the gains that the new tree gives:
+- Every other clock's nets are left out of the build and their cells held,
+  so ``clk``'s tree stands as built; without the hold the builder resized it
+  for its loads, to SLVT cells.
+- The build takes the builder's own aim for ``ring_clk`` alone, 33.1 ps.
+  Tighter leaves need fewer levels here: 104 buffers and seven levels,
+  against 118 at 37.5 ps and 159 at 42 ps, and an insertion delay within
+  5.2 ps of release 1.6's.
+- Region members come back before legalization, less the old tree's
+  buffers, whose names the build gives to new ones.
 
-- The reduction's last segment, from the column winners to the block
-  winner, is repaired after global route to its own margin, set by
-  ``reduction_margin_ps`` (150 ps at the global route estimate). The
-  design's repair stops at its margin of 25 ps and at global route gives the
-  slack above it back for area, which left a BUFx4 with 26 fF of wire at 115
-  ps of slew on the segment. The repair runs with every other cell held, and
-  the segment's cells stay held through route repair.
-- Route repair aims hold at 15 ps (``route_hold_margin_ps``) instead of 3 ps.
-  The routed tree puts a port register's FF arrival up to 10 ps later against
-  the budgets' reference register than the clock tree stage's estimate did,
-  and route repair reads the extracted design as sign-off does.
+With the new ring trunk, global route gave ``clk``'s second-level trunk a
+14 um detour around the middle line, and every ``clk`` register arrived 2 to
+7 ps later. ``clock_trunk_levels`` gives the nets of ``clk``'s first three
+levels a length bound of their pins' span plus 10 um before global route
+(``flow/global_route_setup.tcl``), so that they are routed first and run
+straight.
+
+Three later steps hold the gains that the trees give:
+
+- Two bus segments are repaired after global route to margins of their own
+  (``flow/segment_repair.tcl``), each with every other cell held and its own
+  cells held through route repair. The design's repair stops at its margin
+  of 25 ps and at global route gives the slack above it back for area.
+
+  - The row index, from the stage 3 group winners to the slices' stage 4
+    flops, at ``row_index_margin_ps`` = 110 ps, first. Its repair also holds
+    every net outside the segment, since the repair otherwise buffers nets
+    between held cells across the design (1,773 buffers). Routed, +91.5 ps
+    (run r38), against +72.6 ps without it.
+  - The reduction's last segment, from the column winners to the block
+    winner, at ``reduction_margin_ps`` = 150 ps. In release 1.9 it removed a
+    BUFx4 with 26 fF of wire at 115 ps of slew (+182.8 ps routed); in
+    release 1.10 it closed no end and the segment routes at +155.1 ps.
+- Route repair aims hold at 18 ps (``route_hold_margin_ps``) instead of 3
+  ps. The routed tree puts a port register's FF arrival up to 10 ps later
+  against the budgets' reference register than the clock tree stage's
+  estimate did, and sign-off read a spare scan pair 5 ps shorter than the
+  flow's extraction (+11.7 against +16.8 ps at 15 ps, run r38).

@@ -656,3 +656,14 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - as r22 and r35
+   * - `r38 <r38.rst>`_, large-table derivative's ring tree and row index
+     - e7da040
+     - 36, 256 buckets
+     - routed; ``leveret-large`` signed off with every check passed but
+       ``frozen`` (not built in that worktree); --record renewed its row
+     - +43.1 (large), signoff
+     - 0
+     - +17.1
+     - 0
+     - 0 router, 0 deck
+     - 10,891.2 um² cells, 50.6% routed

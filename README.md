@@ -19,11 +19,11 @@ Each column names the run and commit its figures come from (runs in
 their typical-only timing view and are estimates. Where the 1.333 GHz grade
 has a target of its own, it follows the semicolon.
 
-| Target | Specification | Base 1.125 GHz, metal-only change of 1.4 | Base 1.333 GHz, metal-only change of 1.4 | Base 1.125 GHz, full build of 1.4 | Base 1.333 GHz, full build of 1.4 | Area-reduced derivative, 1.9 | Large-table derivative, 1.9 |
+| Target | Specification | Base 1.125 GHz, metal-only change of 1.4 | Base 1.333 GHz, metal-only change of 1.4 | Base 1.125 GHz, full build of 1.4 | Base 1.333 GHz, full build of 1.4 | Area-reduced derivative, 1.9 | Large-table derivative, 1.10 |
 |---|---|---|---|---|---|---|---|
-| Run, commit | | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r35, dd776f0 | r35, dd776f0 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +63.3 ps | +45.0 ps |
-| Hold at FF, 8 ps | met | hold +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +14.8 ps | +15.2 ps |
+| Run, commit | | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r22, 2d50dde | r35, dd776f0 | r38, e7da040 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps | 889 ps; 750 ps | setup +82.5 ps | +30.3 ps | +72.5 ps | +34.3 ps | +63.3 ps | +43.1 ps |
+| Hold at FF, 8 ps | met | hold +15.2 ps | +13.0 ps | +16.9 ps | +11.8 ps | +14.8 ps | +17.1 ps |
 | Ring clock, scan shift | 4 ns, 10 ns | met in both modes | met | met | met | met | met |
 | Request and hold budgets, west (65%) | 578 ps; 488 ps | met | met | met | met | met | met |
 | Result budget, east | 400 ps | met | met | met | met | met | met |
@@ -32,16 +32,16 @@ has a target of its own, it follows the semicolon.
 | Throughput | one lookup per cycle less write slots | 100% | 100% | 100% | 100% | 100% | 100% |
 | Outline | base 31,870 to 31,880 um²; area-reduced at most 25,500 um²; large 57,420.1 to 57,430.1 um² | 250.128 x 127.44 um, 50.9% routed | same die, 51.0% | same die, 50.8% | same die, 51.1% | 223.56 x 113.94 um, 64.2% | 336.528 x 170.64 um, 50.6% |
 | Pins and pin order | release 1.0's | held | held | held | held | order and edges held | order and edges held |
-| Cells | at most 72,000; large 102,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 36,266 placed | 37,086 placed | 37,082 placed | 61,055 placed |
+| Cells | at most 72,000; large 102,000 | 36,433 placed, none added, removed, moved or resized | 36,842 placed, the same | 36,266 placed | 37,086 placed | 37,082 placed | 61,070 placed |
 | Masks changed against release 1.3 | metal and vias only | M1 to M5, V1 to V4 (18 nets) | M1 to M5, V1 to V4 (18 nets) | full set | full set | full set | full set |
 | Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 1.13%, 10 of 640 used | 1.12%, 10 of 640 used | 1.13%, 27.4 um | 1.12%, 27.3 um | 1.26%, 27.5 um | 1.46%, 26.5 um |
-| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 6.2% | 3.1% |
+| SLVT share | at most 25% | 2.5% | 6.1% | 2.7% | 7.0% | 6.2% | 2.3% |
 | Static IR drop per rail | at most 3% | 1.11% (estimate) | 1.31% (estimate) | 1.11% (estimate) | 1.37% (estimate) | 1.08% (estimate) | 0.79% (estimate) |
-| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.84 mW (estimate) | 147.32 mW (estimate) |
-| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 22.9, 4.9 ps | 16.6, 5.7 ps |
-| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 33.8 ps | 35.0 ps |
+| Power at TT, workload | reported | 144.37 mW (estimate) | 170.20 mW (estimate) | 143.93 mW (estimate) | 170.66 mW (estimate) | 143.84 mW (estimate) | 147.27 mW (estimate) |
+| Clock skew, port-register skew | port registers within 30 ps | 28.7, 4.9 ps | 22.5, 4.7 ps | 22.2, 6.0 ps | 17.6, 4.0 ps | 22.9, 4.9 ps | 18.7, 8.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 35.8 ps | 25.3 ps | 36.8 ps | 35.3 ps | 33.8 ps | 35.1 ps |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps | +146.8 ps | +80.6 ps | +104.3 ps (row index) | +72.6 ps (row index) |
+| Bus-plan segments, routed slack at SS | reported | +114.7 ps worst (row index) | +80.8 ps | +146.8 ps | +80.6 ps | +104.3 ps (row index) | +91.5 ps (row index) |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
@@ -89,9 +89,9 @@ Open items and known limitations, each with its run or reason in
 - Base part: the metal-only change needs the project's git history.
 - Area-reduced derivative: the row index's routed slack is +104.3 ps, short of release 1.5's +107.6 ps (runs r33, r35).
 - Area-reduced derivative: fullest slice channel 1.6 points under its limit (run r33).
-- Large-table derivative: +45.0 ps worst setup at the request inputs against a target of +50 ps, and a request window of 77.7 ps against 85 ps (run r35).
-- Large-table derivative: clock power 3.84 mW at TT against a target of 3.75 mW, with a `ring_clk` tree of 169 buffers against 92 and 28 to 51 ps more insertion delay (run r35).
-- Large-table derivative: the row index at +72.6 ps, against +87.8 ps in run r33 (run r35).
+- Large-table derivative: +43.1 ps worst setup at the request inputs against a target of +50 ps, and a request window of 75.9 ps against 85 ps (run r38).
+- Large-table derivative: clock power 3.79 mW at TT against a target of 3.75 mW, and a `ring_clk` tree of 0.146 mW against release 1.8's 0.132 mW (run r38).
+- Large-table derivative: the reduction's last segment at +155.1 ps and the key into the root table at +97.0 ps, 27.7 and 25.1 ps under release 1.9's (run r38).
 
 ## Documents
 
