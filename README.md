@@ -122,7 +122,8 @@ derivative in `build/large/`.
 | `make place`, `make final` | synthesis, floorplan, scan and placement; the routed, repaired design and its GDS |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock insertion delays, from the base part's metal-only change or from a derivative's own layout |
 | `make metal-eco`, `make metal-signoff` | release 1.3 rebuilt from its commit and checked, release 1.4's metal-only change on it, and its sign-off |
-| `make trace-row-index`, `make trace-congestion`, `make trace-crossings`, `make trace-west-band`, `make trace-clock` | triage tables of a finished build: a bus segment's wire net by net, global route's overflowed edges, crossings of chosen GCell edges and the nets over a station, the west band against the lane, and each clock tree level by level with its sink groups and leaves (runs r31, r33, r35) |
+| `make trace-row-index`, `make trace-congestion`, `make trace-crossings`, `make trace-west-band`, `make trace-clock` | triage tables of a finished build: a bus segment's wire net by net, global route's overflowed edges, crossings of chosen GCell edges and the nets over a station, the west band against the lane, and each clock tree level by level with its sink groups, leaves and, given sign-off's per-instance power (`TRACE_POWER`), its cells' power (runs r31, r33, r35, r38) |
+| `make stage-times` | each flow stage's time and peak memory, each sign-off check's time and the slowest tool runs of finished build folders (release run r39) |
 | `make signoff` | every part from a clean tree to GDS with its sign-off, own checks, spare check and `check-cases`, each routed DEF and netlist compared with its recorded checksum, and the hand-off views (`SIGNOFF_ARGS=--release` applies the release bars) |
 
 The test command is `make ci`.
