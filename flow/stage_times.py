@@ -73,15 +73,6 @@ def signoff_checks(folder):
     return [(name, float(check["seconds"])) for name, check in checks.items() if check.get("seconds") is not None]
 
 
-def file_span(folder):
-    times = [os.path.getmtime(os.path.join(root, name))
-             for root, _, files in os.walk(folder) for name in files
-             if not os.path.islink(os.path.join(root, name))]
-    if not times:
-        raise StageError("no files in %s" % folder)
-    return min(times), max(times)
-
-
 def minutes(seconds):
     return "%.1f" % (seconds / 60)
 
@@ -107,25 +98,27 @@ def report(builds):
         stages = flow_stages(build) if has_flow else []
         tools = [(os.path.join(os.path.basename(folder), name), seconds)
                  for folder in signoffs for name, seconds in signoff_tools(folder)]
-        start, end = file_span(build)
+        # A check's seconds count from the start of its sign-off run, so the last check's
+        # is the run's length
+        checks = {folder: signoff_checks(folder) for folder in signoffs}
+        signoff_wall = sum(max(seconds for _, seconds in rows) for rows in checks.values() if rows)
         summary.append([build, minutes(sum(seconds for _, seconds, _ in stages)) if stages else "none",
                         "%.0f" % max(peak for _, _, peak in stages) if stages else "none",
-                        minutes(sum(seconds for _, seconds in tools)) if tools else "none",
-                        minutes(end - start)])
+                        minutes(signoff_wall) if signoffs else "none",
+                        minutes(sum(seconds for _, seconds in tools)) if tools else "none"])
         if stages:
             parts.append(table("Flow stages of %s" % build, ["Stage", "Elapsed (s)", "Peak memory (MB)"],
                                [[name, "%.0f" % seconds, "%.0f" % peak] for name, seconds, peak in stages]))
         for folder in signoffs:
-            checks = signoff_checks(folder)
-            parts.append(table("Sign-off checks of %s" % folder, ["Check", "Seconds"],
-                               [[name, "%.0f" % seconds] for name, seconds in checks]))
+            parts.append(table("Sign-off checks of %s" % folder, ["Check", "Seconds from the start"],
+                               [[name, "%.0f" % seconds] for name, seconds in checks[folder]]))
         if tools:
             slowest = sorted(tools, key=lambda run: -run[1])[:8]
             parts.append(table("Slowest sign-off tool runs of %s" % build, ["Log", "Elapsed (s)"],
                                [[name, "%.0f" % seconds] for name, seconds in slowest]))
     parts.insert(0, table("Stage times by build folder",
-                          ["Build", "Flow stages (min)", "Flow peak memory (MB)", "Sign-off tools (min)",
-                           "First to last file (min)"], summary))
+                          ["Build", "Flow stages (min)", "Flow peak memory (MB)", "Sign-off runs (min)",
+                           "Sign-off tool runs, summed (min)"], summary))
     return "\n".join(parts)
 
 

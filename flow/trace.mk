@@ -167,8 +167,9 @@ trace-clock:
 
 # Stage times of finished build folders, from the flow's stage logs and the command and log
 # files of each sign-off tool run in BUILD/signoff, for a run record. The folders default to
-# the release run's full builds, metal-only changes and derivatives.
-STAGE_BUILDS ?= build build/g1333 $(wildcard build/metal/g1125 build/metal/g1333) build/compact build/large
+# the release run's full builds, whose sign-off folders also hold the metal-only changes',
+# the rebuilds of release 1.3 that those changes start from, and the derivatives.
+STAGE_BUILDS ?= build build/g1333 $(wildcard build/base13/g1125/build build/base13/g1333/build/g1333) build/compact build/large
 STAGE_TIMES_OUT ?= build/stage_times.rst
 
 stage-times:
