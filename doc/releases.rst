@@ -14,6 +14,10 @@ the record that holds its layouts' checksums.
      - Commit
      - Release run
      - Checksums of its layouts
+   * - 1.10
+     - ec3cb6b
+     - r39
+     - runs/r27.rst (the base part's four), runs/r35.rst (area-reduced derivative), runs/r38.rst (large-table derivative), runs/r30.rst (netlists)
    * - 1.9
      - b295f10
      - r37
@@ -73,12 +77,48 @@ skipped this step.
 
 A rebuild must give the routed DEFs whose checksums its release's record
 holds. ``make signoff`` of the current tree compares the base part's four
-layouts with release 1.5's checksums (runs/r27.rst), both derivatives' with
-release 1.9's (runs/r35.rst) and the four netlists with release 1.6's
+layouts with release 1.5's checksums (runs/r27.rst), the area-reduced
+derivative's with release 1.9's (runs/r35.rst), the large-table derivative's
+with release 1.10's (runs/r38.rst) and the four netlists with release 1.6's
 (runs/r30.rst). Release 1.4's
 metal-only change rebuilds release 1.3 from commit 069059e by itself, so a
 clone needs the project's git history. Release 1.1's ECO is reproduced from a
 clone of its own commit, since it left this tree's ``make signoff``.
+
+Release 1.10
+============
+
+Release 1.10 changes the large-table derivative's layout alone, by three new
+settings of floorplan/large.json and one changed value, and no netlist, RTL,
+synthesis script or constraint; every other layout is the same (doc/plan.rst,
+"Clock tree" of the large-table derivative; run r38).
+
+- ``ring_clk``'s tree is built a second time on its own after the shared
+  build (``own_clock_trees``), at the builder's aim for that clock alone. It
+  has 104 buffers instead of 169, and its hand-off insertion delays are within
+  5.2 ps of release 1.6's instead of 28 to 51 ps longer.
+- ``clk``'s first three levels are routed first (``clock_trunk_levels``), so
+  that its trunk runs straight past the new ring tree; every ``clk``
+  insertion delay stays within 5.9 ps of release 1.6's or shorter.
+- The row index is repaired after global route to its own margin of 110 ps
+  (``row_index_margin_ps``) and routes at +91.5 ps (+72.6 ps in release 1.9).
+- Route repair aims hold at 18 ps instead of 15 ps; hold is +17.1 ps.
+
+Setup (+43.1 ps), the request window (75.9 ps), clock power (3.79 mW) and
+``ring_clk``'s tree power (0.146 mW against release 1.8's 0.132 mW) stay
+short of their targets, and the reduction's last segment routes at +155.1 ps
+against release 1.9's +182.8 ps (run r38). The derivative's record was
+renewed, and ``make signoff`` compares its DEF with the checksum of run r38.
+
+Release 1.10 is commit ec3cb6b, and its release run is r39 (runs/r39.rst):
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of ec3cb6b gave
+SIGNOFF PASS for all six configurations in 89 minutes, with the four base
+DEFs equal to run r27's checksums, the area-reduced derivative's to run r35's,
+the large-table derivative's to run r38's and the four netlists to run r30's,
+and the own checks, spare checks, placement checks and ``check-cases``
+passing. ``make stage-times`` gives each configuration's stage times, the
+baseline for the next release run. CI passed 29 steps in 7 minutes 23
+seconds on ec3cb6b.
 
 Release 1.9
 ===========

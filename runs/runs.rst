@@ -667,3 +667,14 @@ typical-only timing view and are estimates.
      - 0
      - 0 router, 0 deck
      - 10,891.2 um² cells, 50.6% routed
+   * - `r39 <r39.rst>`_, release run of 1.10
+     - ec3cb6b (release 1.10)
+     - 36, 256 buckets
+     - SIGNOFF PASS with --release for six configurations, DEFs and
+       netlists equal to their checksums
+     - as r22, r35 and r38
+     - 0
+     - as r22, r35 and r38
+     - 0
+     - 0 router, 0 deck
+     - as r22, r35 and r38

@@ -46,34 +46,31 @@ has a target of its own, it follows the semicolon.
 
 The metal-only columns change 18 nets of release 1.3's layout, so their
 timing, power and IR figures stay within 1 ps and 0.01 mW of release 1.3's
-(run r20). Run r37, the release run of commit b295f10 (release 1.9), rebuilt every
+(run r20). Run r39, the release run of commit ec3cb6b (release 1.10), rebuilt every
 column from a clean clone, with the routed DEFs equal to these runs'.
 
 ## Status
 
-Release 1.9 (commit b295f10) is signed off. Its release run r37
-([runs/r37.rst](runs/r37.rst)), `make signoff SIGNOFF_ARGS=--release` from a
-fresh clone, gave SIGNOFF PASS for all six configurations with every routed
-DEF and netlist equal to its checksum, and the project's own checks, the
-spare check, the placement check on the derivatives' routed DEFs and
-`check-cases` passing; CI passed 29 steps in 8 minutes 35 seconds on that
-commit. Run r35 ([runs/r35.rst](runs/r35.rst)) built and signed off both
-derivatives' new clock trees with their records renewed. Run r36
-([runs/r36.rst](runs/r36.rst)) was the same release run on commit a060854,
-before the tree builder's and the segment repair's own options moved into
-tools/, which changed no layout. Nothing stands in
-a pending list.
+Release 1.10 (commit ec3cb6b) is signed off. Its release run r39
+([runs/r39.rst](runs/r39.rst)), `make signoff SIGNOFF_ARGS=--release` from a
+fresh clone, gave SIGNOFF PASS for all six configurations in 89 minutes with
+every routed DEF and netlist equal to its checksum, and the project's own
+checks, the spare check, the placement check on the derivatives' routed DEFs
+and `check-cases` passing; CI passed 29 steps in 7 minutes 23 seconds on that
+commit. Nothing stands in a pending list.
 
-Release 1.9 changes the derivatives' clock trees and nothing else. Both
-derivatives place each macro's clock driver beside its pin before the tree is
-built, so the builder balances the macros' branches with the registers: the
-area-reduced derivative's worst clock-pin slew at TT fell from 56.6 to 33.8
-ps. The large-table derivative's `clk` tree is built with a leaf slew aim
-of 46.9 ps at SS, which brought it from 1,642 buffers to 779 and its mean arrival at SS
-from 343.2 to 268.3 ps, and its reduction's last segment is repaired on its
-own margin after global route, at +182.8 ps against +87.4 ps in run r33. Its
-worst setup, its request window and its clock power miss their targets, as
-listed below.
+Release 1.10 changes the large-table derivative's layout alone (run r38,
+[runs/r38.rst](runs/r38.rst)). Its `ring_clk` tree is built again on its own
+after the shared tree build, at the builder's aim for that clock, with 104
+buffers instead of 169 and insertion delays within 5.2 ps of release 1.6's;
+`clk`'s trunk is routed first and its insertion delays stay within 5.9 ps of
+release 1.6's; the row index is repaired to its own margin after global route
+and routes at +91.5 ps against +72.6 ps; and route repair aims hold at 18 ps.
+Release 1.9 (commit b295f10, release run r37) built the derivatives' clock
+trees from their data flow: the large-table `clk` tree with a leaf slew aim of
+46.9 ps at SS (779 buffers instead of 1,642) and the macro clock drivers in
+both derivatives' trees. Worst setup, the request window, clock power and the
+`ring_clk` tree's power miss their targets, as listed below.
 
 Open items and known limitations, each with its run or reason in
 [doc/integration.rst](doc/integration.rst), "Known limitations":
