@@ -540,8 +540,10 @@ idle, the writer takes the commit. Each type takes one slot.
 
 The acknowledge falls once the synchronized request is low, and the node
 reads busy until it sees the acknowledge low again. A commit therefore takes
-about nine ring cycles from the ``COMMAND`` write until busy reads 0, depending
-on the phase between the clocks.
+seven ring cycles from the ``COMMAND`` write until busy reads 0, or eight when
+a synchronizer resolves a cycle late. With ``COMMAND`` sampled at ring edge R,
+a ``STATUS`` read sampled at R+6 answers busy 1 and one sampled at R+7 answers
+busy 0.
 
 An insert is one row commit. A split is two commits: the new bucket with its
 pivot as a row-and-root commit at a free index, then the old row without the
@@ -623,12 +625,14 @@ Ordering and conflicts
        ``COMMAND``, ``ROOT_*`` and ``ROW_DATA`` get the error flag and change
        nothing, so the staging stays as the core reads it.
    * - commit and a core reset
-     - The commit request synchronizer and the acknowledge are not reset. If
-       the end of cycle s+4 comes no later than the first edge at which the
-       reset acts, the commit is complete and stays acknowledged. Otherwise it
-       is performed again in full after the reset, from the same staging. A
-       repeated write writes the same data. Its root write can make that
-       entry valid again, while the other root entries stay invalid.
+     - The commit request synchronizer and the acknowledge are not reset and
+       go on working during the reset, so busy can fall while the core is
+       still in reset. If the end of cycle s+4 comes no later than the first
+       edge at which the reset acts, the commit is complete and stays
+       acknowledged. Otherwise it is performed again in full after the reset,
+       from the same staging. A repeated write writes the same data. Its root
+       write can make that entry valid again, while the other root entries
+       stay invalid.
    * - commit and a ring reset
      - The node drops its commit request. If the core has already taken the
        commit, it finishes it from the staging and command, which have no
@@ -676,12 +680,16 @@ Core reset alone
   reset acts does not appear.
 - ``res_valid`` is low and the result fields are 0 from the first reset edge.
   The first result can appear in the cycle after E16.
-- All root valid bits are cleared, so all lookups miss until software writes
-  the root entries again. The collision flag is cleared and the writer
-  is idle.
-- The commit request synchronizer, the acknowledge, the root values, masks
-  and lengths, and the SRAM contents are kept. The ring goes on, and a commit
-  that waits for the core keeps the node busy until the core has done it.
+- All root valid bits are cleared, so lookups miss until root entries are
+  written again, by software or by a commit that the reset cut and that is
+  performed again (see Ordering and conflicts). The collision flag is cleared
+  and the writer is idle.
+- The root values, masks and lengths and the SRAM contents are kept. The
+  commit request synchronizer and the acknowledge are not reset and go on
+  working during the reset, so busy can fall while the core is still in
+  reset. The ring goes on, and a commit that waits for the core, including
+  one written during the reset, keeps the node busy until the core has done
+  it.
 
 If a commit is waiting when the reset ends, the writer can take it at once. It
 then keeps ``req_hold`` high in the cycle after E4 as well, the slot is the
@@ -693,13 +701,17 @@ Ring reset alone
 - The node ignores ``ring_in_*`` and holds ``ring_out_valid`` low. Words that
   reach it then are lost and get no response.
 - The commit request flop is cleared. The staging, ``ROOT_*`` and the
-  command's type and index have no reset and keep their values.
+  command's type and index have no reset and keep their values. A
+  ``ROW_DATA`` word accepted at the last edge before the reset acts still
+  lands.
 - The first ring word accepted is the one sampled at R4. It is on
   ``ring_out_*`` in the cycle after R4.
 - The node reads busy for the words sampled at R4 to R11 and after that until
   the synchronized acknowledge is low. It does not wait for an acknowledge to
   rise. The first staging or ``COMMAND`` write that can be accepted is the one
   sampled at R12.
+- The collision flag's synchronizer has no reset, so ``STATUS[1]`` shows the
+  core's flag from R4.
 - Lookups go on.
 
 .. list-table:: Ports after a reset
