@@ -540,10 +540,10 @@ idle, the writer takes the commit. Each type takes one slot.
 
 The acknowledge falls once the synchronized request is low, and the node
 reads busy until it sees the acknowledge low again. A commit therefore takes
-seven ring cycles from the ``COMMAND`` write until busy reads 0, or eight when
-a synchronizer resolves a cycle late. With ``COMMAND`` sampled at ring edge R,
-a ``STATUS`` read sampled at R+6 answers busy 1 and one sampled at R+7 answers
-busy 0.
+seven or eight ring cycles from the ``COMMAND`` write until busy reads 0,
+depending on the phase between the clocks. With ``COMMAND`` sampled at ring
+edge R, a ``STATUS`` read sampled at R+6 answers busy 1 and one sampled at R+8
+answers busy 0.
 
 An insert is one row commit. A split is two commits: the new bucket with its
 pivot as a row-and-root commit at a free index, then the old row without the
